@@ -391,7 +391,7 @@ every strobe is high for one cycle.
    est_start            in     1         start one candidate, operands and entry valid
    est_entry            in     6         Gram entry ``e``, 0 to 61
    est_operands         in     640       ``X_a[j]`` at index ``10*a + j``, ``{Q, I}``
-   est_done             out    1         taps valid, at most 72 cycles after est_start
+   est_done             out    1         taps valid, at most 73 cycles after est_start
    est_taps             out    640       ``h[a][i]`` at index ``10*a + i``, ``{Q, I}``,
                                          held until the next est_start
    ===================  =====  ========  =================================================
@@ -473,19 +473,19 @@ The budgets at N_BMU = 4 are given below. ``S`` is 152 for aligned users and
    =============================================  ==================  ===========
    Item                                           Cycles              Limit
    =============================================  ==================  ===========
-   Stage B                                        1,032 to 1,245      1,400
+   Stage B                                        1,051 to 1,254      1,400
    Stage C (trellis), S x 16 + 17                 2,449 to 2,689
    Stage D (traceback and packet), to last word   about 400
    Burst period, C + D, out_ready high            3,089 at S = 167    3,950
-   Latency, last sample to out_last, B + C + D    4,381 measured      5,000
+   Latency, last sample to out_last, B + C + D    4,390 measured      5,000
    =============================================  ==================  ===========
 
 At 20 carriers the chip delivers one burst every 3,950 cycles on average.
 The testbench measures the burst period in a sustained run with bursts offered
 back to back (``FIGURE burst_cycles``) and the latency of isolated bursts
-(``FIGURE latency_cycles``). The measured figures (3,038 and 4,381 cycles)
+(``FIGURE latency_cycles``). The measured figures (3,038 and 4,390 cycles)
 come from the bench runs ``workload`` and ``latency``. The stage figures come
-from the unit benches, stage B with the estimator answering after 36 to 72
+from the unit benches, stage B with the estimator answering after 36 to 73
 cycles. Stage B overlaps the previous burst's stage C, so its limit stays well
 below the shortest stage C. The correlator's accumulators serve one user at a
 time, so each correlator pass reads the samples once for each user.
@@ -568,7 +568,10 @@ front end and the estimator, the north half the trellis and the back end.
                       local density), residual, selector
    Estimator          8 multiplier lanes and tap accumulators           x 900-1,190, y 0-720
    Gram column        u_gram0..3 flush with the east edge, facing       x 1,196-1,980, y 0-720
-                      pairs, 130 um channels with the read registers
+                      pairs (u_gram0 MX below u_gram2 R0, u_gram1 MX
+                      below u_gram3 R0), 130 um channels with the
+                      read registers and each pair's write-data
+                      register
    Registers          regs and apb_bridge                               x 0-450, y 720-1,320
    Trellis            u_cand_mem on the north edge (R0), the tap        x 450-1,450, y 720-1,320
                       register below it, branch units and the

@@ -36,12 +36,23 @@ set route_args [list \
     -drc_report_iter_step 10 \
     -verbose 1]
 
+# A first pass through a congested global route may cap the router's
+# iterations, and the antenna rounds, to learn what sign-off reports on
+# the result. The stage still fails on any violation that is left.
+if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
+    lappend route_args -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
+}
+set antenna_rounds 2
+if {[info exists ::env(DETAIL_ROUTE_ANTENNA_ROUNDS)]} {
+    set antenna_rounds $::env(DETAIL_ROUTE_ANTENNA_ROUNDS)
+}
+
 file delete -force $out_dir/routed_drc.rpt
 detailed_route {*}$route_args
 
 # Each new diode costs another pass of the router, so the rounds are few.
 set round 0
-while {[check_antennas] && $round < 2} {
+while {$round < $antenna_rounds && [check_antennas]} {
     incr round
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
     detailed_route {*}$route_args

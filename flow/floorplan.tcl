@@ -155,7 +155,11 @@ place_sram [find_macro $narrow u_smp_buf3] $core_lx $y R0
 # Flush with the east edge of the south half, in two facing pairs whose
 # channels hold only the read registers, input flops and hold cells. Each
 # channel is 130 um, because 90 um left the 128 read-data nets of its two
-# banks too few Metal3 and Metal5 tracks to leave it westwards.
+# banks too few Metal3 and Metal5 tracks to leave it westwards. Banks 0
+# and 2 share the south channel and banks 1 and 3 the north one: lanes 0
+# to 3 read banks 0 and 2 only, lanes 4 to 7 banks 1 and 3, and each
+# channel holds the write-data register of its two banks, so that no lane
+# and no write-data net needs both channels.
 set gram_channel 130.0
 set gram_x [expr {$core_ux - $wide_width}]
 
@@ -163,9 +167,9 @@ set y $core_ly
 place_sram [find_macro $wide u_gram0] $gram_x $y MX
 set gram_channel_0 [list [expr {$y + $macro_height}] [expr {$y + $macro_height + $gram_channel}]]
 set y [expr {$y + $macro_height + $gram_channel}]
-place_sram [find_macro $wide u_gram1] $gram_x $y R0
+place_sram [find_macro $wide u_gram2] $gram_x $y R0
 set y [expr {$y + $macro_height + $back_gap}]
-place_sram [find_macro $wide u_gram2] $gram_x $y MX
+place_sram [find_macro $wide u_gram1] $gram_x $y MX
 set gram_channel_1 [list [expr {$y + $macro_height}] [expr {$y + $macro_height + $gram_channel}]]
 set y [expr {$y + $macro_height + $gram_channel}]
 place_sram [find_macro $wide u_gram3] $gram_x $y R0

@@ -118,6 +118,56 @@ foreach macro [$block getInsts] {
 }
 puts "Gram read cells fixed in the channels: [llength $read_cells]"
 
+# Each channel's write-data register drives the data pins of both banks
+# across it. Its flops go in the middle rows of the channel, under the
+# data pins of the lower bank (the one drawn MX, pins up), three rows
+# staggered, between the read cells of the two banks.
+set write_cells {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || ![regexp {(^|\.)u_gram[0-3]\.} [$macro getName]]} continue
+    if {[$macro getOrient] ne "MX"} continue
+    set box [$macro getBBox]
+    set lower_row [expr {([$box yMax] + $gram_halo - $row_origin + $row_height - 1) / $row_height}]
+    set facing_y ""
+    foreach other [$block getInsts] {
+        if {![[$other getMaster] isBlock] || ![regexp {(^|\.)u_gram[0-3]\.} [$other getName]]} continue
+        set other_y [[$other getBBox] yMin]
+        if {$other_y > [$box yMax] && ($facing_y eq "" || $other_y < $facing_y)} {
+            set facing_y $other_y
+        }
+    }
+    if {$facing_y eq ""} {
+        error "no Gram bank faces [$macro getName] across a channel"
+    }
+    set upper_row [expr {($facing_y - $gram_halo - $row_origin) / $row_height - 1}]
+    set middle_row [expr {($lower_row + $upper_row) / 2}]
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set net [[$macro findITerm "A_DIN\[$bit\]"] getNet]
+        if {$net eq "NULL"} {
+            error "[$macro getName] A_DIN\[$bit\] is not connected"
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] findMTerm CLK] eq "NULL"} {
+            error "no write-data flop drives [$macro getName] A_DIN\[$bit\]"
+        }
+        lassign [[$macro findITerm "A_DIN\[$bit\]"] getAvgXY] found pin_x pin_y
+        set x [expr {$pin_x - $pin_x % $site_width}]
+        set y [expr {$row_origin + ($middle_row + $bit % 3 - 1) * $row_height}]
+        $driver setLocation $x $y
+        $driver setPlacementStatus FIRM
+        lappend write_cells $driver
+    }
+}
+if {[llength $write_cells] != 128} {
+    error "expected 128 Gram write-data flops in the channels, found [llength $write_cells]"
+}
+puts "Gram write-data flops fixed in the channels: [llength $write_cells]"
+
 # ---------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------
@@ -128,7 +178,7 @@ global_placement \
     -density 0.62 \
     -pad_left 1 -pad_right 1
 
-foreach cell $read_cells {
+foreach cell [concat $read_cells $write_cells] {
     $cell setPlacementStatus PLACED
 }
 

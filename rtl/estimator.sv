@@ -125,8 +125,7 @@ module estimator
   logic [3:0]  bank_enable;
   logic        bank_write;
   logic [7:0]  bank_address;
-  logic [63:0] bank_write_data;
-  logic        write_data_clk;
+  logic [63:0] bank_write_data [2];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -148,15 +147,23 @@ module estimator
     bank_address <= estimator_read ? {read_entry, read_word} : gram_addr;
   end
 
-  clock_gate u_write_data_gate (
-    .clk         (clk),
-    .enable      (gram_accept && gram_write),
-    .test_enable (scan_en),
-    .gated_clk   (write_data_clk)
-  );
+  // Write data, one register for each channel of the Gram column. Banks 0
+  // and 2 face each other across one channel, banks 1 and 3 across the
+  // other, and each register sits in its channel, so that no write-data
+  // net crosses a bank.
+  for (genvar channel = 0; channel < 2; channel++) begin : g_write_data
+    logic write_data_clk;
 
-  always_ff @(posedge write_data_clk) begin
-    bank_write_data <= gram_wdata;
+    clock_gate u_write_data_gate (
+      .clk         (clk),
+      .enable      (gram_accept && gram_write && gram_bank[0] == 1'(channel)),
+      .test_enable (scan_en),
+      .gated_clk   (write_data_clk)
+    );
+
+    always_ff @(posedge write_data_clk) begin
+      bank_write_data[channel] <= gram_wdata;
+    end
   end
 
   // ---------------------------------------------------------------
@@ -170,7 +177,7 @@ module estimator
     .enable     (bank_enable[0]),
     .write      (bank_write),
     .address    (bank_address),
-    .write_data (bank_write_data),
+    .write_data (bank_write_data[0]),
     .read_data  (bank_read_data[0])
   );
 
@@ -179,7 +186,7 @@ module estimator
     .enable     (bank_enable[1]),
     .write      (bank_write),
     .address    (bank_address),
-    .write_data (bank_write_data),
+    .write_data (bank_write_data[1]),
     .read_data  (bank_read_data[1])
   );
 
@@ -188,7 +195,7 @@ module estimator
     .enable     (bank_enable[2]),
     .write      (bank_write),
     .address    (bank_address),
-    .write_data (bank_write_data),
+    .write_data (bank_write_data[0]),
     .read_data  (bank_read_data[2])
   );
 
@@ -197,7 +204,7 @@ module estimator
     .enable     (bank_enable[3]),
     .write      (bank_write),
     .address    (bank_address),
-    .write_data (bank_write_data),
+    .write_data (bank_write_data[1]),
     .read_data  (bank_read_data[3])
   );
 

@@ -77,12 +77,23 @@ module estimator_tap
     carry_q <= row_carry;
   end
 
-  // Final add and clip, registered beside the accumulator so that the
-  // wires to the tap registers start from a flop. The sums count units of
-  // 2^8, so h = clip16(sum >>> 6).
-  localparam int CLIP_MSB = SUM_SHIFT + VALUE_WIDTH - 1;
+  // Final add in two registered halves, then clip, registered beside the
+  // accumulator so that the wires to the tap registers start from a flop.
+  // The first stage adds the low and high halves of sum and carry apart,
+  // the second adds the low half's carry into the high half. The sums count
+  // units of 2^8, so h = clip16(sum >>> 6).
+  localparam int CLIP_MSB  = SUM_SHIFT + VALUE_WIDTH - 1;
+  localparam int LOW_WIDTH = SUM_WIDTH / 2;
 
-  assign total = sum_q + carry_q;
+  logic [LOW_WIDTH:0]             low_q;
+  logic [SUM_WIDTH-LOW_WIDTH-1:0] high_q;
+
+  always_ff @(posedge lane_clk) begin
+    low_q  <= (LOW_WIDTH+1)'(sum_q[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(carry_q[LOW_WIDTH-1:0]);
+    high_q <= sum_q[SUM_WIDTH-1:LOW_WIDTH] + carry_q[SUM_WIDTH-1:LOW_WIDTH];
+  end
+
+  assign total = {high_q + (SUM_WIDTH-LOW_WIDTH)'(low_q[LOW_WIDTH]), low_q[LOW_WIDTH-1:0]};
 
   always_ff @(posedge lane_clk) begin
     if (total[SUM_WIDTH-1:CLIP_MSB] == '0 || total[SUM_WIDTH-1:CLIP_MSB] == '1) begin

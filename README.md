@@ -35,7 +35,7 @@ that made it (runs/runs.rst lists the runs).
 | Hold after the clock tree | >= 0 | +0.039 ns slow, +0.048 ns fast | run 06 clock-tree stage | met in the flow |
 | SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.82 to 0.95 ns after repair (sample buffers and u_cand_mem short) | run 06 clock-tree stage | open |
 | Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | `make signoff-function` on 83ce8fc, bench `workload` | met |
-| Latency, last sample to out_last | <= 5,000 cycles | 4,381 cycles | same run, bench `latency` | met |
+| Latency, last sample to out_last | <= 5,000 cycles | 4,390 cycles | `signoff --only lock,design,bench` on the two-stage final add, bench `latency` | met |
 | Bench, coverage, mutants | sign-off bars | bench 16/16, lines 99.4%, branches 98.5%, mutants 90% (27 of 30) and 95% in control logic | same run | met |
 | Synthesized logic cells | <= 96,000 (1.5 x 64,000) | 97,731 | `signoff --only size` bar, run 06 synthesis | open |
 | Instance count | about 32,000 | 109,761 placed (97,743 synthesized, 1,437 ties, 10,583 buffers) | run 06 | open |
