@@ -125,7 +125,7 @@ module estimator
   logic [3:0]  bank_enable;
   logic        bank_write;
   logic [7:0]  bank_address;
-  logic [63:0] bank_write_data [2];
+  logic [1:0][63:0] bank_write_data;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
