@@ -174,6 +174,9 @@ $(FLOW_OUT)/grouted.stamp: $(FLOW_DIR)/global_route.tcl $(FLOW_COMMON) $(FUNC_SD
 $(FLOW_OUT)/routed.stamp: $(FLOW_DIR)/detail_route.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
+$(FLOW_OUT)/eco.stamp: $(FLOW_DIR)/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
+	$(content_stamp)
+
 $(FLOW_OUT)/final.stamp: $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
 	$(content_stamp)
 
@@ -197,7 +200,10 @@ $(FLOW_OUT)/grouted.odb: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/grouted.stamp
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/grouted.odb $(FLOW_OUT)/routed.stamp
 	$(call run_timed_stage,detail_route,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/detail_route.tcl)
 
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/routed.odb $(FLOW_OUT)/final.stamp
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb $(FLOW_OUT)/eco.stamp
+	$(call run_timed_stage,eco,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco.tcl)
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/final.stamp
 	$(call run_timed_stage,finish,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/finish.tcl)
 
 $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb ;
@@ -222,9 +228,10 @@ check-gds-faults: $(FLOW_OUT)/final.def
 	@grep -q "vias of the DEF have no layout" $(FLOW_OUT)/gds_faults.log || { echo "the missing vias were not reported"; exit 1; }
 	@echo "stream_gds failed the faulty case as expected"
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 cts:   $(FLOW_OUT)/cts.odb sram-clock-cts
 route: $(FLOW_OUT)/routed.odb
+eco:   $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final.odb
 gds:   $(FLOW_OUT)/final.gds
 
