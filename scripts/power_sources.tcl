@@ -37,6 +37,10 @@ puts $handle "# ---------------------------------------------------------------"
 puts $handle ""
 puts $handle "\[power\]"
 puts $handle "mode = \"func\""
+puts $handle "# The sustained workload, from its first accepted sample to its end."
+puts $handle "workload = \"test=workload\""
+puts $handle "from_ns = \"traffic_start_ns\""
+puts $handle "to_ns = \"traffic_end_ns\""
 
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]

@@ -1,0 +1,89 @@
+=======================================
+Run 07: two-stage final add, Gram channels paired by lane
+=======================================
+
+Run 07 takes the RTL of commit 735c8c4 through the flow of commit 735c8c4
+and later, in ``build/flow``, with 7 threads. Against run 06 it changes
+three things (review rows D4 and D5):
+
+- each estimator tap adds its sum and carry words in two registered stages
+  before the clip, so est_done comes at 73 cycles instead of 72;
+- the Gram banks are paired 0/2 and 1/3 across the two channels, so that
+  each estimator lane reads one channel only;
+- each channel has its own write-data register, and global placement fixes
+  its 64 flops in the middle rows of the channel under the banks' data pins.
+
+Synthesis
+=========
+
+98,026 cells, of which 98,014 logic cells without buffers and ties, 11,432
+flops and 39 clock gates (``build/flow/synth_cells.rpt``). The two-stage
+add costs 280 flops and the second write-data register 64, against run 06's
+97,743 cells.
+
+Placement
+=========
+
+.. code-block:: text
+
+   worst slack max -0.030
+   tns max -0.057
+   Design area 2331427 um^2 51% utilization.
+
+.. table:: Run 06 against run 07 after detailed placement
+
+   ==============================  ======================  ======================
+   Item                            Run 06                  Run 07
+   ==============================  ======================  ======================
+   Synthesized cells               97,743                  98,026
+   Flops                           11,148                  11,432
+   Placed instances                109,761                 112,588
+   Ties                            1,437                   1,472
+   Buffers after repair            10,583                  13,092
+   Core                            2,619 x 1,746 um        2,631 x 1,754 um
+   WNS / TNS before repair_timing  -1.03 / -71.2 ns        -0.63 / -13.5 ns
+   WNS / TNS                       -0.825 / -11.7 ns       -0.030 / -0.057 ns
+   Global-route estimate overflow  2,059                   1,228
+   ==============================  ======================  ======================
+
+The buffer count includes the 2,235 buffers that electrical repair puts on
+scan_en since the placement stage releases its case analysis for that
+repair; run 06's placement was made before that change.
+
+Two endpoints still miss, both in the trellis: the branch unit's
+``error_scaled`` register of lane 0 (-0.030 ns) and the shared term
+``common`` of lane 0 (-0.027 ns). The estimator taps no longer appear among
+the failing paths. The placement-stage global route (10 congestion
+iterations) estimates 1,228 overflowing gcells, with a largest local
+vertical excess of 2 tracks, against 13 in run 06.
+
+Clock tree
+==========
+
+The clock-tree stage took 26 minutes on 7 threads (1,587 s).
+
+.. code-block:: text
+
+   Corner slow  setup WNS  -0.230 TNS    -4.934  hold WNS   0.051 TNS     0.000 ns
+   Corner fast  setup WNS   1.908 TNS     0.000  hold WNS   0.020 TNS     0.000 ns
+   Insertion delay clk_core slow: mean 3.146 min 2.865 max 3.712 ns over 11336 registers
+   Insertion delay clk_apb slow: mean 0.425 min 0.409 max 0.435 ns over 96 registers
+
+The worst setup paths end in the trellis (the feedback register from the
+tap register ``u_back.taps``, -0.230 ns, and the branch unit's
+``error_scaled``, -0.171 ns) and in an estimator multiplier (-0.134 ns).
+
+``scripts/measure_clock.tcl`` on the clock-tree database, each corner in a
+session of its own (review finding R9): every SRAM clock pin leads the mean
+register arrival by 0.901 to 0.949 ns at the slow corner, inside the 0.9 to
+1.0 ns window, and hold is met at every SRAM input at both corners.
+
+.. code-block:: text
+
+   PASS u_back.u_surv_mem.u_macro        lead  0.901  input hold   0.059  read setup   1.498 ns
+   PASS u_estimator.u_gram0.u_macro      lead  0.943  input hold   0.135  read setup   1.724 ns
+   PASS u_front.u_cand_mem.u_macro       lead  0.946  input hold   0.066  read setup   1.124 ns
+   PASS u_front.u_smp_buf0.u_macro       lead  0.945  input hold   0.381  read setup   1.666 ns
+   PASS u_front.u_smp_buf2.u_macro       lead  0.948  input hold   0.498  read setup   1.116 ns
+   SRAM CLOCK PASS (slow)
+   SRAM CLOCK PASS (fast)
