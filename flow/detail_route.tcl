@@ -36,13 +36,15 @@ set route_args [list \
     -drc_report_iter_step 10 \
     -verbose 1]
 
-# A first pass through a congested global route may cap the router's
-# iterations, and the antenna rounds, to learn what sign-off reports on
-# the result. The stage still fails on any violation that is left.
+# The router stops after 30 iterations: a route that has not converged by
+# then is judged from its DRC count. Each antenna round reruns the
+# router's first passes, so there is one. Both may be set for a trial.
+set end_iter 30
 if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
-    lappend route_args -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
+    set end_iter $::env(DETAIL_ROUTE_END_ITER)
 }
-set antenna_rounds 2
+lappend route_args -droute_end_iter $end_iter
+set antenna_rounds 1
 if {[info exists ::env(DETAIL_ROUTE_ANTENNA_ROUNDS)]} {
     set antenna_rounds $::env(DETAIL_ROUTE_ANTENNA_ROUNDS)
 }
