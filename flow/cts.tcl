@@ -54,6 +54,14 @@ foreach clock [all_clocks] {
         dict lappend macro_clock_pins $port $iterm
     }
 }
+# Outlines of all macros in um, which the branch's wires go around
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
 dict for {port iterms} $macro_clock_pins {
     puts "Clock port $port reaches [llength $iterms] macro clock pins"
     foreach iterm $iterms {
@@ -100,8 +108,12 @@ set sram_lead_max 1.00
 set sram_lead_aim 0.95
 set sram_lead_high 0.97
 
+# A group holds the macros that face each other across one channel, so
+# that its head sits in the channel: the banks' pins on the two sides of a
+# channel lie 100 to 130 um apart, the pins of neighbouring pairs over
+# 270 um.
 set repeater_pitch 600.0
-set group_span     800.0
+set group_span     200.0
 set group_size     4
 set driver_gap     14.0
 
@@ -131,13 +143,54 @@ proc add_buffer {name master input_net location} {
     return $net
 }
 
-# Repeaters along the vertical and then the horizontal leg from one point
-# to another; the net that arrives is returned.
+# A leg crosses a macro if it runs through the macro's inside; a leg along
+# its edge, where the clock pins lie (their centres 1 um or less inside),
+# does not.
+proc leg_is_free {x1 y1 x2 y2} {
+    foreach box $::macro_boxes {
+        lassign $box lx ly ux uy
+        set lx [expr {$lx + 2.0}]
+        set ly [expr {$ly + 2.0}]
+        set ux [expr {$ux - 2.0}]
+        set uy [expr {$uy - 2.0}]
+        if {$x1 == $x2} {
+            if {$x1 > $lx && $x1 < $ux && max($y1, $y2) > $ly && min($y1, $y2) < $uy} {
+                return 0
+            }
+        } elseif {$y1 > $ly && $y1 < $uy && max($x1, $x2) > $lx && min($x1, $x2) < $ux} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Repeaters along the shortest path of a horizontal, a vertical and a
+# horizontal leg from one point to another that crosses no macro, since
+# Metal2 to Metal4 are blocked over them and a wire into a channel between
+# two macros must enter from the channel's open end. The vertical leg runs
+# at the start's x or 20 um beside a macro. The net that arrives is returned.
 proc add_wire {prefix net from to} {
+    lassign $from x_from y_from
+    lassign $to x_to y_to
+    set candidates [list $x_from $x_to]
+    foreach box $::macro_boxes {
+        lappend candidates [expr {[lindex $box 0] - 20.0}] [expr {[lindex $box 2] + 20.0}]
+    }
+    set best {}
+    foreach x $candidates {
+        if {![leg_is_free $x_from $y_from $x $y_from] || ![leg_is_free $x $y_from $x $y_to] || ![leg_is_free $x $y_to $x_to $y_to]} continue
+        set length [expr {abs($x - $x_from) + abs($y_to - $y_from) + abs($x_to - $x)}]
+        if {$best eq "" || $length < [lindex $best 0]} {
+            set best [list $length $x]
+        }
+    }
+    if {$best eq ""} {
+        error "no path around the macros from $from to $to"
+    }
+    set x_leg [lindex $best 1]
+    set corners [list $from [list $x_leg $y_from] [list $x_leg $y_to] $to]
     set points {}
-    lassign $from x y
-    set corner [list $x [lindex $to 1]]
-    foreach {start end} [list $from $corner $corner $to] {
+    foreach start [lrange $corners 0 end-1] end [lrange $corners 1 end] {
         set length [distance $start $end]
         set count  [expr {int(floor($length / $::repeater_pitch))}]
         for {set step 1} {$step <= $count} {incr step} {

@@ -45,8 +45,14 @@ set block [ord::get_db_block]
 # Parasitics of the routed wires
 # ---------------------------------------------------------------
 
+# ECO_PARASITICS=placement estimates them instead, for a trial of the
+# script on a database that is not yet routed.
 proc extract {path} {
     global platform_dir
+    if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
+        estimate_parasitics -placement
+        return
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $path
@@ -68,12 +74,120 @@ proc report_slacks {title} {
     puts [format "%s: setup %.3f slow %.3f fast, hold %.3f slow %.3f fast ns" $title $slow_setup $fast_setup $slow_hold $fast_hold]
 }
 
+# ---------------------------------------------------------------
+# SRAM clock leads of the routed branch
+# ---------------------------------------------------------------
+
+# The clock-tree stage trims each SRAM clock pin to lead the mean register
+# arrival by 0.9 to 1.0 ns with placement parasitics. A pin that the routed
+# wires leave short of 0.9 ns loses trim cells, the stages between its
+# group head and its driver, until it nears 0.95 ns.
+set sram_lead_min 0.90
+set sram_lead_max 1.00
+set sram_lead_aim 0.95
+
+proc pin_arrival {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+    set found {}
+    dict for {clock corners} $times {
+        if {[dict exists $corners slow]} {
+            lappend found [sta::time_sta_ui [dict get $corners slow]]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "$name has [llength $found] clock arrivals at the slow corner"
+    }
+    return [lindex $found 0]
+}
+
+proc sram_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins [$inst findITerm A_CLK]
+        }
+    }
+    return $pins
+}
+
+proc report_leads {title mean} {
+    puts [format "%s, mean register arrival %.3f ns:" $title $mean]
+    foreach iterm [sram_clock_pins] {
+        puts [format "  %-40s lead %.3f ns" [[$iterm getInst] getName] [expr {$mean - [pin_arrival $iterm]}]]
+    }
+}
+
+# The trim cells ahead of a clock pin's driver, nearest the driver first
+proc trim_chain {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    set driver [lindex [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
+    set net [[$driver findITerm A] getNet]
+    while {1} {
+        set source [lindex [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
+        if {$source eq "" || ![string match *_trim* [$source getName]]} break
+        lappend cells $source
+        set net [[$source findITerm A] getNet]
+    }
+    return $cells
+}
+
+# Takes a buffer out: its loads move to its input net, whose wire is taken
+# up so that the router draws it again.
+proc bypass {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] eq $inst} continue
+        $load disconnect
+        $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set wire [$input getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
 extract $out_dir/eco_before.spef
 report_slacks "Before the repair"
+set sram_clock clk_core
+set mean [mean_clock_arrival $sram_clock slow]
+report_leads "SRAM clock leads with the routed wires" $mean
+
+# ECO_DRY_RUN=1 reports the leads and the slacks and changes nothing.
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) == 1} {
+    foreach iterm [sram_clock_pins] {
+        puts [format "  %-40s trim cells ahead of the driver: %d" [[$iterm getInst] getName] [llength [trim_chain $iterm]]]
+    }
+    exit 0
+}
+
+global_route -start_incremental
+
+set bypassed 0
+foreach iterm [sram_clock_pins] {
+    set lead [expr {$mean - [pin_arrival $iterm]}]
+    if {$lead >= $sram_lead_min} continue
+    set chain [trim_chain $iterm]
+    # Each trim stage takes about 0.1 ns at the slow corner
+    set count [expr {min([llength $chain], int(round(($sram_lead_aim - $lead) / 0.1)))}]
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+        bypass $inst
+        incr bypassed
+    }
+}
+puts "SRAM branch: $bypassed trim cells taken out"
+if {$bypassed} {
+    report_leads "SRAM clock leads after the trim cells came out (wires of the joined nets not yet drawn)" $mean
+}
 lassign [slacks] slow_setup slow_hold fast_setup fast_hold
 
-if {min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
+if {!$bypassed && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
+    global_route -end_incremental
     write_db $out_dir/eco.odb
     exit 0
 }
@@ -88,7 +202,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.02 -max_utilization 80
 detailed_placement
@@ -139,6 +252,7 @@ if {$category ne "NULL"} {
 
 extract $out_dir/eco_after.spef
 report_slacks "After the repair"
+report_leads "SRAM clock leads after the repair" [mean_clock_arrival $sram_clock slow]
 
 puts "ECO: $violations DRC violations, $antenna_nets nets over the antenna ratio"
 if {$violations || $antenna_nets} {
