@@ -87,3 +87,37 @@ register arrival by 0.901 to 0.949 ns at the slow corner, inside the 0.9 to
    PASS u_front.u_smp_buf2.u_macro       lead  0.948  input hold   0.498  read setup   1.116 ns
    SRAM CLOCK PASS (slow)
    SRAM CLOCK PASS (fast)
+
+Global route
+============
+
+With the placer's layer derating (0.65 on Metal2, 0.5 on Metal3, 0.15 on
+Metal4 and Metal5) and 50 congestion iterations, the global route left
+2,231 overflows (Metal2 675, Metal3 331, Metal4 1,094, Metal5 131), against
+4,840 in run 06 with the same settings. 79% were vertical, with at most
+2 tracks over in any gcell, in a strip 100 um wide along the Gram column's
+west edge (x 1,850 to 1,950 um, y 300 to 700 um) and in the north channel,
+while Metal4 and Metal5 were 22% used over the whole die. The nets named
+in the report are mostly logic nets of the estimator, then the Gram read
+data (168 gcells), the write data from the registers (121) and the lanes'
+clocks.
+
+The stage now gives the router a little more of each layer (0.55, 0.40,
+0.05, 0.05) and 30 iterations, and leaves what overflows to detailed
+routing:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          400587        198166           49.47%             0 /  2 / 436
+   Metal3          753092        404989           53.78%             2 /  1 / 114
+   Metal4          924218        140806           15.24%             1 /  2 / 108
+   Metal5         1080189        166330           15.40%             3 /  0 / 45
+   Total          3158086        910291           28.82%             6 /  5 / 703
+
+The antenna repair inside the global route found 313 nets over the ratio.
+Its incremental reroute runs the congestion iterations again, and its
+first iteration had not ended after 15 minutes (45 in run 06), so the
+repair moved to one round after detailed routing. The first of these global
+routes was lost to an edit of the stage script while it ran; the figures
+above are from the second, with the same settings.

@@ -21,4 +21,7 @@ the estimate of the placement stage's own global route.
    06   9fafc88  detailed placement  -0.825    -11.7     --      2,059 est.  --   97,743 cells
    06   9fafc88  clock tree          -1.012    -23.8     0.039   --          --   109,761 placed
    06   9fafc88  global route        --        --        --      3,143       --   with -allow_congestion
+   07   735c8c4  detailed placement  -0.030    -0.057    --      1,228 est.  --   98,026 cells
+   07   735c8c4  clock tree          -0.230    -4.9      0.020   --          --   112,588 placed
+   07   735c8c4  global route        --        --        --      703         --   lower derating
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================
