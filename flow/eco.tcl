@@ -237,7 +237,13 @@ global_connect
 
 set_routing_layers -signal Metal1-$signal_top_layer
 file delete -force $out_dir/eco_drc.rpt
-detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The router's passes after the edits stop after 10 iterations, like a
+# route that has not converged by then.
+set end_iter 10
+if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
+    set end_iter $::env(ECO_ROUTE_END_ITER)
+}
+detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter $end_iter -verbose 1
 
 # ---------------------------------------------------------------
 # Checks

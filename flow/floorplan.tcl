@@ -212,6 +212,27 @@ foreach inst [$block getInsts] {
 
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# The 40 um gap between the backs of two stacked macros has no pins to
+# serve, and a cell placed there reaches the channels only across a macro,
+# on Metal4 between the macro's supply stripes: in run 07 its 347 cells
+# left about 540 shorts after detailed routing. The gap is a hard
+# blockage across the macros' width.
+foreach lower [$block getInsts] {
+    if {![[$lower getMaster] isBlock]} continue
+    foreach upper [$block getInsts] {
+        if {![[$upper getMaster] isBlock]} continue
+        set low [$lower getBBox]
+        set up  [$upper getBBox]
+        set gap [expr {double([$up yMin] - [$low yMax]) / $dbu}]
+        if {$gap <= 0 || $gap > $back_gap + 1.0 || [$lower getOrient] ne "R0" || [$upper getOrient] ne "MX"} continue
+        if {[$up xMin] >= [$low xMax] || [$low xMin] >= [$up xMax]} continue
+        create_blockage -region [list \
+            [expr {double(max([$low xMin], [$up xMin])) / $dbu}] [expr {double([$low yMax]) / $dbu}] \
+            [expr {double(min([$low xMax], [$up xMax])) / $dbu}] [expr {double([$up yMin]) / $dbu}]]
+        puts "Back gap blocked between [$lower getName] and [$upper getName]"
+    }
+}
+
 # The read registers and ties of two banks fill about an eighth of a Gram
 # channel. A partial blockage keeps the estimator lanes from filling the
 # rest, because each channel's 128 read-data nets must leave it westwards.
