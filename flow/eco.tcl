@@ -222,6 +222,17 @@ foreach inst [$block getInsts] {
         dict set touched_nets [$net getName] $net
     }
 }
+# A route read back from the database can hold off-grid patches at macro
+# pins that the router then refuses (DRT-1010, run 07), so the nets on
+# macro pins are drawn again too.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched_nets [$net getName] $net
+    }
+}
 set destroyed 0
 foreach net [dict values $touched_nets] {
     set wire [$net getWire]
