@@ -118,6 +118,101 @@ routing:
 The antenna repair inside the global route found 313 nets over the ratio.
 Its incremental reroute runs the congestion iterations again, and its
 first iteration had not ended after 15 minutes (45 in run 06), so the
-repair moved to one round after detailed routing. The first of these global
-routes was lost to an edit of the stage script while it ran; the figures
-above are from the second, with the same settings.
+repair moved to one round after detailed routing. A first route with these
+settings was lost to an edit of the stage script while it ran; the figures
+above are from the rerun with the same settings, which gave the same
+result.
+
+With global-route parasitics the slow corner reads setup -7.466 ns (the APB
+read path from ``u_estimator.gram_bank_q`` through the Gram read mux into
+``gram_rdata``, detoured by the congestion) and hold -0.782 ns, at the Gram
+banks' data inputs. The Gram banks' clock pins arrived 0.7 ns later than
+placement had estimated: the branch's group head sat in the 40 um gap
+behind banks 2 and 1, and its wires to the drivers in the channels had to
+go round the banks.
+
+Detailed route
+==============
+
+The first detailed route (12 threads) stood at 18,530, 8,562, 7,612, 794,
+646, 622, 590, 569, 558, 549, 549, 549 and 540 violations after its first
+13 iterations, and was stopped, because the rest no longer fell and its
+antenna round would have rerun the congested incremental global route. The
+route that the later stages use repeats it with 8 iterations
+(``DETAIL_ROUTE_END_ITER=8``, ``DETAIL_ROUTE_ANTENNA_ROUNDS=0``) and gave
+the same counts:
+
+.. code-block:: text
+
+   Detailed routing: 558 DRC violations, 308 nets over the antenna ratio, 0 antenna rounds
+
+516 of the 558 are shorts and 544 lie on Metal4, all between y 400 and
+600 um over the Gram column: nets of cells that placement had put in the
+gap behind banks 2 and 1 (347 cells in the two back gaps) reach the
+channel across bank 1 on Metal4, between the bank's own supply stripes,
+and short to them. The floorplan now blocks the back gaps (run 08).
+
+Timing ECO
+==========
+
+``flow/eco.tcl`` on the routed database read, with parasitics extracted by
+OpenRCX:
+
+.. code-block:: text
+
+   Before the repair: setup -9.253 slow 0.208 fast, hold -0.958 slow -0.527 fast ns
+   SRAM clock leads with the routed wires, mean register arrival 2.837 ns:
+     u_back.u_surv_mem.u_macro                lead 0.617 ns
+     u_estimator.u_gram0.u_macro              lead -0.028 ns
+     u_estimator.u_gram1.u_macro              lead -0.116 ns
+     u_front.u_cand_mem.u_macro               lead 0.686 ns
+     u_front.u_smp_buf0.u_macro               lead 0.611 ns
+
+The extracted register tree arrives 0.31 ns earlier than placement
+estimated (2.837 against 3.146 ns), and every SRAM branch later, so no
+SRAM pin keeps its 0.9 ns lead on the routed database. The stage took 30
+trim cells out of the Gram, u_cand_mem and u_surv_mem branches, upsized 190
+cells (setup -9.253 to -4.266 ns, 23 endpoints left, all on the APB read
+path into ``gram_rdata``) and inserted 1,360 hold buffers, and then its
+detailed route stopped on DRT-1010: the route read back from the database
+holds off-grid patches at macro pins. The repair also ran on wire-load
+estimates for every net it changed (EST-0027), so its own slack figures do
+not hold. The stage now reroutes every net on a macro pin; its rerun had
+not finished when this record was written. The final database below is
+the detailed route itself, without the ECO.
+
+Final database and GDS
+======================
+
+``flow/finish.tcl`` (fill, final database, netlist, SPEF by OpenRCX) took
+221 s and ``flow/stream_gds.py`` 35 s. The final database is the detailed
+route with its 558 violations, without the ECO.
+
+.. code-block:: text
+
+   Instances: 119338 placed without fill, 205826 fill cells
+   Corner slow  setup WNS  -9.253 TNS  -281.343  hold WNS  -0.958 TNS  -223.352 ns
+   Corner fast  setup WNS   0.208 TNS     0.000  hold WNS  -0.527 TNS  -160.105 ns
+   Design area 2504152 um^2 54% utilization.
+
+.. image:: routed_run07.png
+
+The project's own checks on the final database (``make layout-checks``,
+``make eco-room``):
+
+.. code-block:: text
+
+   PASS utilization: 54.3% (cells 1790807 um2, macros 713345 um2, core 4614353 um2)
+   PASS aspect_ratio: core 2630.88 x 1753.92 um, 1.500
+   PASS pin_sides: 208 signal pins, smp_* west, out_* east, the rest north, none south
+   PASS macro_orientation: 10 macros, R0 or MX only
+   PASS routing_layers: 118938 routed nets on Metal1, Metal2, Metal3, Metal4, Metal5, nothing on TopMetal2
+   FAIL instance_count: 119338 placed instances are 1.86 times the planned 64000
+   SRAM CLOCK FAIL (slow): 10 macros   (leads -0.118 to 0.686 ns, hold -0.958 ns at the Gram data pins)
+   SRAM CLOCK FAIL (fast): 6 macros
+   ctrl_leaf  free 1017 um2, need 120: PASS;  sorter  free 21696 um2, need 1320: PASS
+
+At 56% utilization on a 3:2 outline, the measured standard-cell area
+(1,790,807 um2 without fill and decap) and the macros (713,345 um2) need a
+core of 4,471,700 um2, about 2,590 x 1,727 um. This database has no ECO
+cells yet: run 07's ECO attempt added 1,360 hold buffers.

@@ -24,4 +24,6 @@ the estimate of the placement stage's own global route.
    07   735c8c4  detailed placement  -0.030    -0.057    --      1,228 est.  --   98,026 cells
    07   735c8c4  clock tree          -0.230    -4.9      0.020   --          --   112,588 placed
    07   735c8c4  global route        --        --        --      703         --   lower derating
+   07   735c8c4  detailed route      -9.253    -281.3    -0.958  --          558  1.79 mm2, 119,338 inst.
+   08   735c8c4  detailed placement  +0.013    0.0       --      929 est.    --   back gaps blocked
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================
