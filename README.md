@@ -9,42 +9,45 @@ sends six-bit soft bits with each user's delay and residual on a 32-bit
 valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros.
 
-![Placement of run 06](runs/placed_run06.png)
+![Placement of run 07](runs/placed_run07.png)
 
-Placement of run 06 (commit 9fafc88): sample buffers on the west edge,
-Gram banks on the east edge with their read registers in the channels,
-u_cand_mem and u_surv_mem on the north edge.
+Placement of run 07 (commit 735c8c4): sample buffers on the west edge,
+Gram banks on the east edge with their read and write-data registers in
+the channels, u_cand_mem and u_surv_mem on the north edge.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and
-bit-exact against the reference model, and the function checks of the
-sign-off pass. Placed timing misses the trial target by 0.47 ns and the size
-check fails by 1,731 cells. The first pass after placement has reached the
-clock tree and a global route that still overflows. Detailed routing, the
-GDS and the full `signoff run` in both modes have not been done, and RTL
-freeze is not declared.
+The design is **not signed off**. The RTL is complete at full size,
+bit-exact against the reference model, and frozen at commit 735c8c4 (see
+below). The function checks of the sign-off pass. Run 07 meets the trial
+timing target after placement (WNS -0.030 ns against -0.36 ns) and places
+every SRAM clock pin inside its lead window after the clock tree. Its
+global route leaves 703 overflows to detailed routing, and its detailed
+route stops with about 540 Metal4 shorts over one Gram bank, caused by
+cells placed in the gaps behind stacked macros; the floorplan now blocks
+those gaps (run 08, judged at global route). The size check fails by 2,014
+cells. ROUTE_AND_SIGNOFF_PLACEHOLDER
 
 The table compares the targets with the latest measurement and names the run
 that made it (runs/runs.rst lists the runs).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at 7.299 ns after placement, slow corner, 5% derate | WNS >= -0.36 ns (trial), >= 0 at sign-off | -0.825 ns, TNS -11.7 ns | run 06 (9fafc88) | open |
-| Setup after the clock tree | WNS >= 0 | -1.012 ns slow, +2.033 ns fast | run 06 clock-tree stage | open |
-| Hold after the clock tree | >= 0 | +0.039 ns slow, +0.048 ns fast | run 06 clock-tree stage | met in the flow |
-| SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.82 to 0.95 ns after repair (sample buffers and u_cand_mem short) | run 06 clock-tree stage | open |
-| Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | `make signoff-function` on 83ce8fc, bench `workload` | met |
-| Latency, last sample to out_last | <= 5,000 cycles | 4,390 cycles | `signoff --only lock,design,bench` on the two-stage final add, bench `latency` | met |
-| Bench, coverage, mutants | sign-off bars | bench 16/16, lines 99.4%, branches 98.5%, mutants 90% (27 of 30) and 95% in control logic | same run | met |
-| Synthesized logic cells | <= 96,000 (1.5 x 64,000) | 97,731 | `signoff --only size` bar, run 06 synthesis | open |
-| Instance count | about 32,000 | 109,761 placed (97,743 synthesized, 1,437 ties, 10,583 buffers) | run 06 | open |
-| Utilization on the final database | 56% | 50% after placement (core 2,619 x 1,746 um) | run 06 | open, outline set at freeze |
-| Aspect ratio, pin sides, macro orientation, halos, layers, scan chains | as specified | all pass | `make check-floorplan`, run 06 | met |
-| Structure and crossings | sign-off checks | structure 7/7, crossings 8/8 | `signoff --only crossings,structure` on the run 04 placement | met there |
-| Global-route overflow on Metal2 to Metal5 | 0 | 3,143 after the clock tree | run 06 global route | open |
-| Static IR drop | <= 3% per rail | not reached | | open |
-| DRC, LVS, equivalence, gate-level simulation, timing in both modes | clean | not run | | open |
+| Setup at 7.299 ns after placement, slow corner, 5% derate | WNS >= -0.36 ns (trial), >= 0 at sign-off | -0.030 ns, TNS -0.057 ns | run 07 (735c8c4) | trial target met |
+| Setup after the clock tree | WNS >= 0 | -0.230 ns slow, +1.908 ns fast | run 07 clock-tree stage | open |
+| Hold after the clock tree | >= 0 | +0.051 ns slow, +0.020 ns fast | run 07 clock-tree stage | met in the flow |
+| SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.901 to 0.949 ns after the clock tree (placement parasitics); -0.118 to 0.686 ns on the routed database, hold -0.958 ns at the Gram data pins | run 07, `scripts/measure_clock.tcl` | open |
+| Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | `signoff --only lock,design,bench` on 925468d, bench `workload` | met |
+| Latency, last sample to out_last | <= 5,000 cycles | 4,390 cycles | same run, bench `latency` | met |
+| Bench, coverage, mutants | sign-off bars | bench 16/16, lines 99.4%, branches 98.5%, mutants 90% (27 of 30) and 95% in control logic | `make signoff-function` on 83ce8fc | met |
+| Synthesized logic cells | <= 96,000 (1.5 x 64,000) | 98,014 | `signoff --only size` bar, run 07 synthesis | open, in signoff/pending |
+| Instance count | about 32,000 | 112,588 placed (98,026 synthesized, 1,472 ties, 13,092 buffers) | run 07 | open |
+| Utilization on the final database | 56% | 51% after placement (core 2,631 x 1,754 um) | run 07 | outline for 56% below |
+| Aspect ratio, pin sides, macro orientation, halos, layers, scan chains | as specified | all pass | `make check-floorplan` on a global placement with run 08's floorplan, `make layout-checks` on run 07's final database | met |
+| Setup and hold on the routed database | >= 0 | setup -9.253 ns slow, hold -0.958 ns slow and -0.527 ns fast (no ECO) | run 07 finish stage, OpenRCX | open |
+| Global-route overflow on Metal2 to Metal5 | 0 | 703 (2,231 with the placer's derating) | run 07 global route | open |
+| Detailed-route DRC | 0 | 558 (516 shorts, 544 on Metal4 over Gram bank 1) | run 07 detailed route | open |
+| Full `signoff run` in both modes | SIGNOFF PASS | SIGNOFF_PLACEHOLDER | run 07 | open |
 
 The own gate-level runs pass in CI on the netlists of commit ee2ca34: the
 scan flush shifts a marked pattern through all eight chains of the stitched
@@ -52,6 +55,17 @@ netlist (1,579 flops on six chains, 1,578 and 96), and the four-state run
 finds no unknown control output after reset. The latency and
 throughput FIGURE lines are judged by the sign-off goals, so the project has
 no script of its own for them.
+
+### RTL freeze
+
+The RTL is frozen at commit 735c8c4, the RTL of run 07. After freeze, an
+RTL change needs a reason from a report, a review finding or a failing test,
+written in its commit message. The size miss above is such a report: the
+next reductions (the trellis feedback table, fewer estimator lanes) would be
+changes after freeze and carry that reason. Run 07's final database (before
+any timing ECO) measures 1,790,807 um2 of standard cells without fill and
+decap; with the macros' 713,345 um2, 56% utilization on a 3:2 outline needs
+a core of about 2,590 x 1,727 um.
 
 One bench run was changed for a design change, not for a miss: since the
 estimator leaves every second cycle to the APB Gram port (design review D2),
