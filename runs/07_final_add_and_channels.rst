@@ -216,3 +216,65 @@ At 56% utilization on a 3:2 outline, the measured standard-cell area
 (1,790,807 um2 without fill and decap) and the macros (713,345 um2) need a
 core of 4,471,700 um2, about 2,590 x 1,727 um. This database has no ECO
 cells yet: run 07's ECO attempt added 1,360 hold buffers.
+
+Full sign-off run
+=================
+
+``signoff run signoff/crabeater_mud.toml -j 8`` on run 07's final database
+and GDS, both modes, started after the own checks. The tool's own lines:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   OPEN  size         1 of 2 items passed      98014 cells (at most 96000)
+   PASS  placement    3 of 3 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   FAIL  antenna      0 of 1 items passed      308 nets break an antenna rule
+   PASS  crossings    8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   1 of 19 items passed     slew 318, capacitance 164, fanout 4 pins over (slow)
+   FAIL  slack        31 of 39 items passed    setup -10.994 ns slow; hold -1.008 slow, -0.491 fast
+   PASS  corners      12 of 12 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       14 of 16 items passed    clock slew 723 ps (at most 150) at 15 pins
+   PASS  sdc          23 of 23 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       11 of 11 items passed
+   FAIL  lvs          10 of 11 items passed    shorts between VDD, VSS and signal nets
+   FAIL  routing      4 of 10 items passed     511 Metal4 shorts, 59 shorts to supplies
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  rtl          5 of 6 items passed      4564 of 11754 registers' next states differ
+
+Every failure stands in signoff/pending with its figure and reason. The
+shorts, the LVS shorts and most electrical and clock misses come from the
+cells in the back gap over Gram bank 1; the slack and SRAM misses from the
+SRAM branch that extraction makes late and from the ECO that was not
+applied. The rtl failure is not yet analysed: equiv passes against the
+synthesized netlist and gatesim passes the bench on both netlists. The drc
+check had not ended when this record was written. The own scan flush of all
+eight chains passes on the final netlist, and the four-state run on the
+synthesized netlist passes.
+
+Run 07 before and after
+=======================
+
+.. table:: Run 06 against run 07 at each stage, slow corner
+
+   ==============================  ======================  ======================
+   Item                            Run 06                  Run 07
+   ==============================  ======================  ======================
+   Placed WNS / TNS                -0.825 / -11.7 ns       -0.030 / -0.057 ns
+   Clock-tree WNS, hold            -1.012, +0.039 ns       -0.230, +0.051 ns
+   SRAM leads after the tree       0.82 to 0.96 ns         0.90 to 0.95 ns
+   Global-route overflow           4,840 (50 iterations)   2,231 same settings, 703 derated
+   Detailed route                  not finished            558 violations
+   Full sign-off run               not run                 19 pass, 8 fail, drc pending
+   ==============================  ======================  ======================
