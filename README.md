@@ -9,11 +9,12 @@ sends six-bit soft bits with each user's delay and residual on a 32-bit
 valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros.
 
-![Placement of run 07](runs/placed_run07.png)
+![Routed layout of run 07](runs/routed_run07.png)
 
-Placement of run 07 (commit 735c8c4): sample buffers on the west edge,
-Gram banks on the east edge with their read and write-data registers in
-the channels, u_cand_mem and u_surv_mem on the north edge.
+Routed layout of run 07 (RTL of commit 735c8c4, GDS streamed by KLayout):
+sample buffers on the west edge, Gram banks on the east edge with their read
+and write-data registers in the channels, u_cand_mem and u_surv_mem on the
+north edge. The placement is in runs/placed_run07.png.
 
 ## Status
 
@@ -133,4 +134,5 @@ CI runs three lanes side by side: the model's vector check and the unit
 benches; the sign-off function checks (lock, design, bench, coverage,
 mutants); and the flow through global placement with the constraint,
 floorplan and early sign-off checks, then the gate-level runs. From a clean
-clone with an empty HOME it passed in 2,215 s on commit ee2ca34.
+clone with an empty HOME it passed in 2,134 s on commit a4d94c8 (5 of 5
+lanes).
