@@ -252,6 +252,10 @@ and GDS, both modes, started after the own checks. The tool's own lines:
    PASS  mutants      2 of 2 items passed
    PASS  ir           2 of 2 items passed
    FAIL  rtl          5 of 6 items passed      4564 of 11754 registers' next states differ
+   FAIL  drc          3 of 6 items passed      12 M4.b, 4 M4.e, 4 M5.b
+   PASS  goals        2 of 2 items passed
+   ERROR record       0 of 1 items passed      runs/signoff.csv has no row
+   SIGNOFF FAIL crabeater_mud (not signed off): 20 passed; failed: rtl, routing, antenna, drc, lvs, slack, clocks, electrical, record; open: size
 
 Every failure stands in signoff/pending with its figure and reason. The
 shorts, the LVS shorts and most electrical and clock misses come from the
@@ -259,7 +263,8 @@ cells in the back gap over Gram bank 1; the slack and SRAM misses from the
 SRAM branch that extraction makes late and from the ECO that was not
 applied. The rtl failure is not yet analysed: equiv passes against the
 synthesized netlist and gatesim passes the bench on both netlists. The drc
-check had not ended when this record was written. The own scan flush of all
+errors lie over Gram bank 1 with the shorts. The run took 6,788 s, most of
+it in drc. The own scan flush of all
 eight chains passes on the final netlist, and the four-state run on the
 synthesized netlist passes.
 
@@ -276,5 +281,5 @@ Run 07 before and after
    SRAM leads after the tree       0.82 to 0.96 ns         0.90 to 0.95 ns
    Global-route overflow           4,840 (50 iterations)   2,231 same settings, 703 derated
    Detailed route                  not finished            558 violations
-   Full sign-off run               not run                 19 pass, 8 fail, drc pending
+   Full sign-off run               not run                 20 pass, 10 fail
    ==============================  ======================  ======================

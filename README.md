@@ -31,8 +31,9 @@ cells. Run 07 went through detailed routing (558 violations), GDS and one
 full `signoff run` in both modes, without a timing ECO: lock, design, bench,
 coverage, mutants, gatesim, equiv, structure, crossings, placement, grid,
 macros, parasitics, corners, sdc, constrained, exceptions, power and ir
-pass; size, antenna, electrical, slack, clocks, lvs, routing and rtl fail
-and stand in signoff/pending with their figures (runs/07).
+and goals pass; size, antenna, electrical, slack, clocks, lvs, routing, rtl,
+drc and record fail (SIGNOFF FAIL) and stand in signoff/pending with their
+figures (runs/07).
 
 The table compares the targets with the latest measurement and names the run
 that made it (runs/runs.rst lists the runs).
@@ -53,7 +54,7 @@ that made it (runs/runs.rst lists the runs).
 | Setup and hold on the routed database | >= 0 | setup -9.253 ns slow, hold -0.958 ns slow and -0.527 ns fast (no ECO) | run 07 finish stage, OpenRCX | open |
 | Global-route overflow on Metal2 to Metal5 | 0 | 703 (2,231 with the placer's derating) | run 07 global route | open |
 | Detailed-route DRC | 0 | 558 (516 shorts, 544 on Metal4 over Gram bank 1) | run 07 detailed route | open |
-| Full `signoff run` in both modes | SIGNOFF PASS | 19 checks pass, 8 fail (size, antenna, electrical, slack, clocks, lvs, routing, rtl); drc not in at this writing | run 07 (RTL 735c8c4, flow of 0b5f9df) | open |
+| Full `signoff run` in both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 pass, 10 fail (size, antenna, electrical, slack, clocks, lvs, routing, rtl, drc with 20 spacing errors, record), each in signoff/pending | run 07 (RTL 735c8c4, flow of 0b5f9df) | open |
 
 The own gate-level runs pass in CI on the netlists of commit ee2ca34: the
 scan flush shifts a marked pattern through all eight chains of the stitched
