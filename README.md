@@ -44,9 +44,9 @@ that made it (runs/runs.rst lists the runs).
 | Setup after the clock tree | WNS >= 0 | -0.230 ns slow, +1.908 ns fast | run 07 clock-tree stage | open |
 | Hold after the clock tree | >= 0 | +0.051 ns slow, +0.020 ns fast | run 07 clock-tree stage | met in the flow |
 | SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.901 to 0.949 ns after the clock tree (placement parasitics); -0.118 to 0.686 ns on the routed database, hold -0.958 ns at the Gram data pins | run 07, `scripts/measure_clock.tcl` | open |
-| Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | `signoff --only lock,design,bench` on 925468d, bench `workload` | met |
+| Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | run 07 full `signoff run` (RTL 735c8c4), bench `workload` | met |
 | Latency, last sample to out_last | <= 5,000 cycles | 4,390 cycles | same run, bench `latency` | met |
-| Bench, coverage, mutants | sign-off bars | bench 16/16, lines 99.4%, branches 98.5%, mutants 90% (27 of 30) and 95% in control logic | `make signoff-function` on 83ce8fc | met |
+| Bench, coverage, mutants | sign-off bars | bench 16/16, coverage 3/3, mutants 90% (27 of 30) and 95% in control logic | same run (line and branch figures 99.4% and 98.5% from `make signoff-function` on 83ce8fc) | met |
 | Synthesized logic cells | <= 96,000 (1.5 x 64,000) | 98,014 | `signoff --only size` bar, run 07 synthesis | open, in signoff/pending |
 | Instance count | about 32,000 | 112,588 placed (98,026 synthesized, 1,472 ties, 13,092 buffers) | run 07 | open |
 | Utilization on the final database | 56% | 51% after placement (core 2,631 x 1,754 um) | run 07 | outline for 56% below |
@@ -55,6 +55,13 @@ that made it (runs/runs.rst lists the runs).
 | Global-route overflow on Metal2 to Metal5 | 0 | 703 (2,231 with the placer's derating) | run 07 global route | open |
 | Detailed-route DRC | 0 | 558 (516 shorts, 544 on Metal4 over Gram bank 1) | run 07 detailed route | open |
 | Full `signoff run` in both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 pass, 10 fail (size, antenna, electrical, slack, clocks, lvs, routing, rtl, drc with 20 spacing errors, record), each in signoff/pending | run 07 (RTL 735c8c4, flow of 0b5f9df) | open |
+
+Three mutants survive the bench and are listed here as its known
+weaknesses, not yet answered by a better test (run 07's sign-off run):
+`u_front.u_correlator.e1_value` never reset (rtl/correlator.sv:437),
+`u_front.u_operands.arrival[0]` stuck at 1 in a word-gate enable
+(rtl/operand_fetch.sv:100), and `u_front.u_cand_port.recent_uses[2]` stuck
+at 0 in the candidate-use limit (rtl/cand_port.sv:42).
 
 The own gate-level runs pass in CI on the netlists of commit ee2ca34: the
 scan flush shifts a marked pattern through all eight chains of the stitched
