@@ -142,5 +142,5 @@ CI runs three lanes side by side: the model's vector check and the unit
 benches; the sign-off function checks (lock, design, bench, coverage,
 mutants); and the flow through global placement with the constraint,
 floorplan and early sign-off checks, then the gate-level runs. From a clean
-clone with an empty HOME it passed in 2,134 s on commit a4d94c8 (5 of 5
+clone with an empty HOME it passed in 1,609 s on commit 01e734e (5 of 5
 lanes).
