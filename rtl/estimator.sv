@@ -208,19 +208,31 @@ module estimator
     .read_data  (bank_read_data[3])
   );
 
-  // Read data of the port
-  logic read_data_clk;
+  // Read data of the port, selected in two steps. Each channel has one
+  // register, beside its pair of banks, that takes the addressed bank's
+  // read register at stage 3. The port's output selects between the two
+  // channel registers; it is steady from stage 4, the acknowledge, until
+  // the next access, and the register file takes it with the acknowledge.
+  // Only register outputs cross between the channels.
+  logic [1:0][63:0] channel_read_data;
 
-  clock_gate u_read_data_gate (
-    .clk         (clk),
-    .enable      (gram_stage == 3'd3),
-    .test_enable (scan_en),
-    .gated_clk   (read_data_clk)
-  );
+  for (genvar channel = 0; channel < 2; channel++) begin : g_read_data
+    logic read_data_clk;
 
-  always_ff @(posedge read_data_clk) begin
-    gram_rdata <= bank_read_data[gram_bank_q];
+    clock_gate u_read_data_gate (
+      .clk         (clk),
+      .enable      (gram_stage == 3'd3 && gram_bank_q[0] == 1'(channel)),
+      .test_enable (scan_en),
+      .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk) begin
+      channel_read_data[channel] <= gram_bank_q[1] ? bank_read_data[channel + 2]
+                                                   : bank_read_data[channel];
+    end
   end
+
+  assign gram_rdata = channel_read_data[gram_bank_q[0]];
 
   // ---------------------------------------------------------------
   // Coefficient lanes
