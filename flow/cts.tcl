@@ -103,10 +103,19 @@ estimate_parasitics -placement
 # lead of 0.9 to 1.0 ns over the mean register arrival at the slow corner.
 # The read path launches from the SRAM clock, so it gains that lead, and
 # the macros' long input hold is met without delay cells.
-set sram_lead_min 0.90
-set sram_lead_max 1.00
-set sram_lead_aim 0.95
-set sram_lead_high 0.97
+#
+# The routed wires move the leads. In run 07 the register trees arrived
+# 0.29 ns earlier with extracted parasitics than placement had estimated,
+# while the SRAM branch moved by -0.04 to +0.07 ns, so every lead fell by
+# 0.25 to 0.36 ns. This stage therefore aims 0.30 ns above the range, with
+# placement parasitics, and the ECO stage measures the routed leads and
+# trims them into the range. scripts/measure_clock.tcl shifts its range
+# by the same allowance when it reads no extracted parasitics.
+set sram_route_allowance 0.30
+set sram_lead_min  [expr {0.90 + $sram_route_allowance}]
+set sram_lead_max  [expr {1.00 + $sram_route_allowance}]
+set sram_lead_aim  [expr {0.95 + $sram_route_allowance}]
+set sram_lead_high [expr {0.97 + $sram_route_allowance}]
 
 # A group holds the macros that face each other across one channel, so
 # that its head sits in the channel: the banks' pins on the two sides of a
@@ -486,7 +495,7 @@ dict for {port iterms} $macro_clock_pins {
     report_leads $iterms $leads
     foreach iterm $iterms lead $leads {
         if {$lead < $sram_lead_min || $lead > $sram_lead_max} {
-            puts [format "Warning: %s leads by %.3f ns, outside %.2f to %.2f ns" [[$iterm getInst] getName] $lead $sram_lead_min $sram_lead_max]
+            puts [format "Warning: %s leads by %.3f ns, outside %.2f to %.2f ns (the range plus the routing allowance)" [[$iterm getInst] getName] $lead $sram_lead_min $sram_lead_max]
         }
     }
 }

@@ -40,6 +40,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------
 # Parasitics of the routed wires
@@ -167,25 +168,60 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) == 1} {
 
 global_route -start_incremental
 
+# Nominal slow-corner delay of each trim master, to choose how many trim
+# cells come out. The router draws the joined nets again, so the leads are
+# known again only at sign-off.
+set trim_delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.20}
+proc trim_delay {inst} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $::trim_delays $master]} {
+        return [dict get $::trim_delays $master]
+    }
+    return 0.12
+}
+
+# A pin short of the range loses trim cells, nearest its driver first,
+# while each cell's delay brings it nearer the aim. A pin beyond the range
+# gets buffers ahead of its driver, about 0.12 ns each.
 set bypassed 0
+set added 0
 foreach iterm [sram_clock_pins] {
     set lead [expr {$mean - [pin_arrival $iterm]}]
-    if {$lead >= $sram_lead_min} continue
-    set chain [trim_chain $iterm]
-    # Each trim stage takes about 0.1 ns at the slow corner
-    set count [expr {min([llength $chain], int(round(($sram_lead_aim - $lead) / 0.1)))}]
-    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-        bypass $inst
-        incr bypassed
+    set name [[$iterm getInst] getName]
+    if {$lead < $sram_lead_min} {
+        foreach inst [trim_chain $iterm] {
+            set delay [trim_delay $inst]
+            if {$sram_lead_aim - $lead < 0.5 * $delay} break
+            bypass $inst
+            incr bypassed
+            set lead [expr {$lead + $delay}]
+        }
+        puts [format "  %-40s lead expected near %.3f ns after its trims came out" $name $lead]
+    } elseif {$lead > $sram_lead_max} {
+        set net [$iterm getNet]
+        set driver [lindex [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
+        set count [expr {max(1, int(round(($lead - $sram_lead_aim) / 0.12)))}]
+        lassign [$driver getLocation] x y
+        set wire [[[$driver findITerm A] getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list "[$driver getName]/A"] \
+                -location [list [expr {double($x) / $::dbu + 3.0 * ($index + 1)}] [expr {double($y) / $::dbu}]] \
+                -buffer_name "[$driver getName]_trim_eco" -net_name "[$driver getName]_trim_eco"
+            incr added
+        }
+        puts [format "  %-40s lead expected near %.3f ns after %d buffers" $name [expr {$lead - 0.12 * $count}] $count]
     }
 }
-puts "SRAM branch: $bypassed trim cells taken out"
-if {$bypassed} {
-    report_leads "SRAM clock leads after the trim cells came out (wires of the joined nets not yet drawn)" $mean
+puts "SRAM branch: $bypassed trim cells taken out, $added buffers added"
+if {$bypassed || $added} {
+    report_leads "SRAM clock leads after the trims changed (wires of the changed nets not yet drawn)" $mean
 }
 lassign [slacks] slow_setup slow_hold fast_setup fast_hold
 
-if {!$bypassed && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
+if {!$bypassed && !$added && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
     global_route -end_incremental
     write_db $out_dir/eco.odb

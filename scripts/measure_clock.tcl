@@ -49,8 +49,20 @@ if {[info exists ::env(MEASURE_EDITS)] && $::env(MEASURE_EDITS) ne ""} {
 # of its clock by 0.9 to 1.0 ns. At the fast corner the SRAM clock only
 # has to arrive ahead of the registers. At both corners every SRAM input
 # meets hold, which is what the early branch is for.
+#
+# With placement parasitics, after the clock-tree stage, the range moves up
+# by the routing allowance of flow/cts.tcl (0.30 ns): run 07's routed
+# register trees arrived 0.29 ns earlier than placement had estimated, and
+# the ECO stage trims the routed leads into the range itself.
 set lead_range [dict get {slow {0.90 1.00} fast {0.0 1.00}} $corner]
 lassign $lead_range lead_min lead_max
+set route_allowance 0.30
+if {![info exists ::env(MEASURE_SPEF)] || $::env(MEASURE_SPEF) eq ""} {
+    if {$corner eq "slow"} {
+        set lead_min [expr {$lead_min + $route_allowance}]
+    }
+    set lead_max [expr {$lead_max + $route_allowance}]
+}
 
 # ---------------------------------------------------------------
 # Measurement
