@@ -156,6 +156,9 @@ in *Crabeater-MUD specification*, section 2.2:
 Registers are written, and the counters and STATUS are sampled, in the core
 cycle after the core accepts the request.
 
+A write leaves apb_prdata as the last read left it, unless a reset of either
+domain came between the two transfers.
+
 5 Gram tables
 =============
 

@@ -391,11 +391,36 @@ module crabeater_mud_tb;
     access_cycles = result_cycles;
   endtask
 
+  // A write leaves apb_prdata as the last read left it, unless a reset of
+  // either domain came between the two transfers.
+  int          reset_events   = 0;
+  bit          read_held      = 1'b0;
+  logic [31:0] read_held_data = 32'd0;
+
+  always @(negedge rst_core_n or negedge rst_apb_n) begin
+    reset_events++;
+    read_held = 1'b0;
+  end
+
+  function automatic void track_read_data(input int start_events);
+    if (request_write) begin
+      if (read_held && !apb_pslverr && apb_prdata !== read_held_data) begin
+        report($sformatf("APB write at %03h completed with apb_prdata %08h, the last read returned %08h",
+                         request_address, apb_prdata, read_held_data));
+      end
+    end else begin
+      read_held      = !apb_pslverr && reset_events == start_events;
+      read_held_data = apb_prdata;
+    end
+  endfunction
+
   task automatic apb_drive();
+    int start_events;
     result_data    = 32'd0;
     result_error   = 1'b0;
     result_aborted = 1'b0;
     result_cycles  = 0;
+    start_events   = reset_events;
     if (!(clk_apb == 1'b0 && $realtime == apb_fall_time)) begin
       @(negedge clk_apb);
     end
@@ -428,6 +453,7 @@ module crabeater_mud_tb;
         result_data  = apb_prdata;
         result_error = apb_pslverr;
         apb_completions++;
+        track_read_data(start_events);
         break;
       end
       if (result_cycles >= APB_TIMEOUT) begin
@@ -1147,6 +1173,7 @@ module crabeater_mud_tb;
     bit          aborted;
     int          access_cycles;
     bit          in_flight_done;
+    int          reset_offsets[];
     start_up();
     configure_case("isolated");
 
@@ -1309,6 +1336,38 @@ module crabeater_mud_tb;
       end
       apb_expect(REG_ID, ID_VALUE, "ID after a core reset during a read");
     end
+
+    // Core resets across stage B, every 13 cycles over the correlator's
+    // first pass and then at four points of the estimator. The next burst
+    // must decode as if the cut burst had never come.
+    reset_offsets = '{0, 13, 26, 39, 52, 65, 78, 91, 104, 117, 130, 143, 156, 169, 182, 195,
+                      300, 600, 900, 1200};
+    foreach (reset_offsets[position]) begin
+      apb_write(REG_CTRL, case_ctrl);
+      send_burst(position % case_bursts);
+      while (cycle < last_sample_cycle + reset_offsets[position]) begin
+        @(posedge clk_core);
+      end
+      #(core_period_ns * 0.3);
+      rst_core_n = 1'b0;
+      discard_in_flight();
+      repeat (2) begin
+        @(posedge clk_apb);
+      end
+      apb_fall_clear_of_core();
+      rst_core_n = 1'b1;
+      repeat (6) begin
+        @(negedge clk_apb);
+      end
+      apb_expect(REG_STATUS, 32'd0, $sformatf("STATUS after a core reset %0d cycles after the last sample", reset_offsets[position]));
+      check_counters($sformatf("after a core reset %0d cycles after the last sample", reset_offsets[position]));
+
+      apb_write(REG_CTRL, case_ctrl);
+      expect_packet((position + 1) % case_bursts);
+      send_burst((position + 1) % case_bursts);
+      drain();
+    end
+    $display("%s: %0d core resets in stage B, each followed by a checked packet", test_name, reset_offsets.size());
     finish_run();
   endtask
 
@@ -1713,6 +1772,24 @@ module crabeater_mud_tb;
     apb_expect(REG_TRAIN_P1_U2, 32'h021D_D97A, "TRAIN_P1_U2 after writes to unmapped offsets");
     apb_expect(REG_GRAM_WDATA_LO, 32'h4B5A_6978, "GRAM_WDATA_LO after writes to unmapped offsets");
     gram_check(SPARE_WORD, "Gram spare word after writes to unmapped offsets");
+
+    // Read data held across writes of every kind
+    apb_expect(REG_TRAIN_P0_U2, 32'h03AF_2446, "TRAIN_P0_U2 before a series of writes");
+    apb_write(REG_CTRL, 32'h0000_0F01);
+    apb_write(REG_TRAIN_P1_U1, 32'h0123_4567);
+    gram_write(SPARE_WORD + 2, 64'h5A5A_A5A5_0FF0_F00F);
+    apb_write(REG_ID, 32'hFFFF_FFFF);
+    apb_write(REG_GRAM_RDATA_LO, 32'hFFFF_FFFF);
+    apb_write(14'h054, 32'hFFFF_FFFF);
+    repeat (3) begin
+      @(negedge clk_apb);
+    end
+    if (apb_prdata !== 32'h03AF_2446) begin
+      report($sformatf("apb_prdata reads %08h after a series of writes, the last read returned 03AF2446", apb_prdata));
+    end
+    apb_write(REG_CTRL, 32'd0);
+    apb_write(REG_TRAIN_P1_U1, 32'h03B4_7BB4);
+    gram_check(SPARE_WORD + 2, "Gram word written among the writes");
     finish_run();
   endtask
 

@@ -56,12 +56,36 @@ that made it (runs/runs.rst lists the runs).
 | Detailed-route DRC | 0 | 558 (516 shorts, 544 on Metal4 over Gram bank 1) | run 07 detailed route | open |
 | Full `signoff run` in both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 pass, 10 fail (size, antenna, electrical, slack, clocks, lvs, routing, rtl, drc with 20 spacing errors, record), each in signoff/pending | run 07 (RTL 735c8c4, flow of 0b5f9df) | open |
 
-Three mutants survive the bench and are listed here as its known
-weaknesses, not yet answered by a better test (run 07's sign-off run):
-`u_front.u_correlator.e1_value` never reset (rtl/correlator.sv:437),
-`u_front.u_operands.arrival[0]` stuck at 1 in a word-gate enable
-(rtl/operand_fetch.sv:100), and `u_front.u_cand_port.recent_uses[2]` stuck
-at 0 in the candidate-use limit (rtl/cand_port.sv:42).
+Four mutants survived the bench in run 07's sign-off run and are listed
+here as its known weaknesses: `u_front.u_correlator.e1_value` never reset
+(rtl/correlator.sv:437), `u_front.u_operands.arrival[0]` stuck at 1 in a
+word-gate enable (rtl/operand_fetch.sv:100),
+`u_front.u_cand_port.recent_uses[2]` stuck at 0 in the candidate-use limit
+(rtl/cand_port.sv:42), and `!write` stuck at 1 in the read-data register of
+regs (rtl/regs.sv:356). The bench has since been extended for them, and the
+sign-off's mutant check has not been run again on it.
+
+Every run now checks that a write completes with the data of the last read
+still on apb_prdata (*Crabeater-MUD interface*, section 4), and `registers`
+checks it after writes of every kind. With the stuck `!write` made in a copy
+of the RTL, `registers`, `workload`, `core_reset` and `apb_reset` fail.
+
+`core_reset` now resets the core at 20 points of stage B and checks the
+packet of the next burst after each. The lost reset of `e1_value` fails that
+run only through the square bank's assertion that an idle source holds zero.
+At the ports it changes nothing, because the next lag capture overwrites the
+value before the residual unit uses the squarers. The sign-off's mutant runs
+leave out assertions, so it is expected to survive there. A copy built with
+`--no-assert` passes `core_reset`.
+
+The other two cannot be caught at the ports. `recent_uses < 16` depends on
+bit 4 alone, so bit 2 stuck at 0 leaves the compare unchanged. With its
+arrival flag stuck at 1, the gate of user 2's word 3 would also load the
+operand register in cycles in which that word waits for its grant. The
+granted data still arrives last, and no fetch overlaps the estimator's use of
+the operands. A probe in a copy of the RTL found no such wait in `workload`,
+`gram_contention`, `core_reset` or `backpressure`. With either mutation made
+in a copy of the RTL, all twelve runs pass.
 
 The own gate-level runs pass in CI on the netlists of commit ee2ca34: the
 scan flush shifts a marked pattern through all eight chains of the stitched
