@@ -160,7 +160,12 @@ place_sram [find_macro $narrow u_smp_buf3] $core_lx $y R0
 # to 3 read banks 0 and 2 only, lanes 4 to 7 banks 1 and 3, and each
 # channel holds the write-data register of its two banks, so that no lane
 # and no write-data net needs both channels.
-set gram_channel 130.0
+#
+# The north channel is 170 um. Its lanes sit further from the column's
+# west end, and at 130 um its mouth held 110 of the 146 global-route
+# overflows of run 09.
+set gram_channel       130.0
+set gram_channel_north 170.0
 set gram_x [expr {$core_ux - $wide_width}]
 
 set y $core_ly
@@ -170,8 +175,8 @@ set y [expr {$y + $macro_height + $gram_channel}]
 place_sram [find_macro $wide u_gram2] $gram_x $y R0
 set y [expr {$y + $macro_height + $back_gap}]
 place_sram [find_macro $wide u_gram1] $gram_x $y MX
-set gram_channel_1 [list [expr {$y + $macro_height}] [expr {$y + $macro_height + $gram_channel}]]
-set y [expr {$y + $macro_height + $gram_channel}]
+set gram_channel_1 [list [expr {$y + $macro_height}] [expr {$y + $macro_height + $gram_channel_north}]]
+set y [expr {$y + $macro_height + $gram_channel_north}]
 place_sram [find_macro $wide u_gram3] $gram_x $y R0
 
 # ---------------------------------------------------------------
