@@ -269,6 +269,22 @@ foreach inst [$block getInsts] {
         dict set touched_nets [$net getName] $net
     }
 }
+# Nets that the detailed route left in a violation are drawn again too.
+if {[file exists $out_dir/routed_drc.rpt]} {
+    set handle [open $out_dir/routed_drc.rpt]
+    foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+        if {[string match net:* $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+    close $handle
+}
+
 set destroyed 0
 foreach net [dict values $touched_nets] {
     set wire [$net getWire]
@@ -290,7 +306,14 @@ set end_iter 10
 if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
     set end_iter $::env(ECO_ROUTE_END_ITER)
 }
-detailed_route -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter $end_iter -verbose 1
+set route_args [list -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter $end_iter -verbose 1]
+detailed_route {*}$route_args
+
+# One antenna round, as in the detailed-route stage
+if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    detailed_route {*}$route_args
+}
 
 # ---------------------------------------------------------------
 # Checks
