@@ -200,7 +200,23 @@ foreach iterm [sram_clock_pins] {
     } elseif {$lead > $sram_lead_max} {
         set net [$iterm getNet]
         set driver [lindex [lmap load [$net getITerms] {expr {[$load isOutputSignal] ? [$load getInst] : [continue]}}] 0]
-        set count [expr {max(1, int(round(($lead - $sram_lead_aim) / 0.12)))}]
+        # The count whose predicted lead lies nearest the range, then the aim
+        set count 0
+        set best ""
+        for {set trial 0} {$trial <= int(ceil(($lead - $sram_lead_min) / 0.12))} {incr trial} {
+            set predicted [expr {$lead - 0.12 * $trial}]
+            set outside [expr {max(0.0, $sram_lead_min - $predicted, $predicted - $sram_lead_max)}]
+            set cost [list $outside [expr {abs($predicted - $sram_lead_aim)}]]
+            if {$best eq "" || [lindex $cost 0] < [lindex $best 0] ||
+                ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+                set best $cost
+                set count $trial
+            }
+        }
+        if {$count == 0} {
+            puts [format "  %-40s lead %.3f ns left, since a buffer would take it further from the range" $name $lead]
+            continue
+        }
         lassign [$driver getLocation] x y
         set wire [[[$driver findITerm A] getNet] getWire]
         if {$wire ne "NULL"} {
