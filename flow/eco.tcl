@@ -275,8 +275,9 @@ foreach inst [$block getInsts] {
     }
 }
 # A route read back from the database can hold off-grid patches at macro
-# pins that the router then refuses (DRT-1010, run 07), so the nets on
-# macro pins are drawn again too.
+# pins and ports that the router then refuses (DRT-1010, at a macro pin in
+# run 07 and at an output port in run 09), so the nets on macro pins and
+# ports are drawn again too.
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -284,6 +285,11 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         dict set touched_nets [$net getName] $net
     }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched_nets [$net getName] $net
 }
 # Nets that the detailed route left in a violation are drawn again too.
 if {[file exists $out_dir/routed_drc.rpt]} {
