@@ -72,3 +72,10 @@ global route. Setup is still led by the APB Gram read path into
 ``gram_rdata`` (-6.136 ns), whose 256-input mux sits between the two
 channels and is detoured; it needs a register stage or a pre-select in each
 channel. Run 08 was not routed in this session.
+
+A detailed route of run 08 (8 threads) was started later. It stood at
+28,732, 8,604, 7,521 and then 460 to 620 violations for 15 iterations, 441
+of 467 of them Metal4 shorts to the supplies of Gram bank 1 from nets that
+the global route had taken across the bank (the read mux and lane clock
+nets), and was stopped after 20 iterations in favour of run 09, whose RTL
+removes the read mux between the channels.

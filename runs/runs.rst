@@ -3,7 +3,8 @@ Runs
 =======================================
 
 Every figure is at the slow corner (1.08 V, 125 C) with placement
-parasitics, 5% derate and the specification's uncertainty. Run 02's WNS is
+parasitics, 5% derate and the specification's uncertainty, except at
+global route (global-route parasitics) and after detailed route (OpenRCX). Run 02's WNS is
 after timing repair in detailed placement. Run 03's is after legalization and
 before repair_timing, which had not finished. Overflow marked "est." is
 the estimate of the placement stage's own global route.
@@ -26,4 +27,12 @@ the estimate of the placement stage's own global route.
    07   735c8c4  global route        --        --        --      703         --   lower derating
    07   735c8c4  detailed route      -9.253    -281.3    -0.958  --          558  1.79 mm2, 119,338 inst.
    08   735c8c4  detailed placement  +0.013    0.0       --      929 est.    --   back gaps blocked
+   08   735c8c4  clock tree          -0.178    -7.0      0.044   --          --   SRAM branch by channel
+   08   735c8c4  global route        -6.136    -471.9    -0.496  687         --   detailed route stopped
+   09   c7b2d1b  detailed placement  +0.021    0.0       --      285 est.    --   98,203 cells
+   09   c7b2d1b  clock tree          -0.208    -5.9      -0.068  --          --   fast hold -0.272
+   09   c7b2d1b  global route        -1.900    -294.2    -0.517  146         --   fast hold -0.698
+   09   c7b2d1b  detailed route      --        --        --      --          3    7 antenna nets
+   10   c7b2d1b  detailed placement  -0.009    -0.012    --      370 est.    --   4 threads
+   10   c7b2d1b  global route        -1.224    -312.4    -0.847  0           --   north channel 170 um
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -1,0 +1,83 @@
+=======================================
+Run 09: Gram read data per channel
+=======================================
+
+Run 09 takes the RTL of commit c7b2d1b through the flow of commits c2879b3
+to fca9585, in ``build/flow-09`` with 8 threads. Against runs 07 and 08 it
+changes:
+
+- the APB Gram read data is registered in each channel at stage 3 and the
+  port selects between the two channel registers (review row D6), so that
+  no read-data mux joins the banks of both channels;
+- the clock tree aims the SRAM leads 0.30 ns above the 0.9 to 1.0 ns range
+  with placement parasitics, because run 07's extracted register trees
+  arrived 0.29 ns earlier than estimated;
+- the ECO stage trims routed SRAM leads in both directions and routes again
+  the nets on ports, macro pins and in detailed-route violations.
+
+The floorplan is run 08's (back gaps blocked, both Gram channels 130 um).
+
+Synthesis and placement
+=======================
+
+98,203 cells, of which 98,191 logic cells without buffers and ties, 11,496
+flops and 40 clock gates. The channel registers add 128 flops and remove
+the 64 of the old gram_rdata register.
+
+.. code-block:: text
+
+   worst slack max 0.021
+   tns max 0.000
+   Design area 2334256 um^2 50% utilization.
+   Total          2717325        836133           30.77%             3 /  2 / 285
+
+The placement stage's own global route estimates 285 overflows, against
+929 in run 08.
+
+Clock tree
+==========
+
+.. code-block:: text
+
+   Corner slow  setup WNS  -0.208 TNS    -5.928  hold WNS  -0.068 TNS    -0.218 ns
+   Corner fast  setup WNS   1.959 TNS     0.000  hold WNS  -0.272 TNS   -19.931 ns
+
+The stage took 1,342 s. With placement parasitics the SRAM leads are 1.069
+to 1.259 ns against an aim of 1.25 ns. Sample buffers 0 and 2, the
+furthest from the clock entry, reach only 1.089 ns as built, before any
+trim. Hold repair left 1,524 endpoints to 230 buffers and stopped at
+-0.272 ns on scan paths into ``u_regs.write_data`` (RSZ-0064), which the
+ECO stage repairs with routed parasitics.
+
+Global route
+============
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          403621        198146           49.09%             0 /  1 /  2
+   Metal3          756868        397030           52.46%             2 /  0 / 57
+   Metal4          933755        141212           15.12%             1 /  2 / 35
+   Metal5         1086309        175404           16.15%             3 /  0 / 52
+   Total          3180553        911792           28.67%             6 /  3 / 146
+   Corner slow  setup WNS  -1.900 TNS  -294.237  hold WNS  -0.517 TNS   -12.271 ns
+   Corner fast  setup WNS   2.006 TNS     0.000  hold WNS  -0.698 TNS   -48.432 ns
+
+Overflow fell from 687 to 146. The vertical overflow over Gram bank 1 is
+gone with the read mux, and 110 of the rest lie at the mouth of the north
+Gram channel and over the west end of bank 1. The worst setup path is now
+a bank read register into a lane's coefficient register (-1.900 ns, from
+-6.136 ns on the APB read path). The stage took 1,159 s.
+
+Detailed route
+==============
+
+.. code-block:: text
+
+   28452 8054 7077 184 45 30 30 24 24 24 24 21 21 12 12 12 12 17 17 9 9 3 ...
+   Detailed routing: 3 DRC violations, 7 nets over the antenna ratio, 1 antenna rounds
+
+The route converged to 3 Metal4 shorts between one lane clock net and VDD
+over the north edge of Gram bank 1, against 558 violations in run 07. The
+antenna round placed diodes on 309 nets, and 7 nets stayed over the ratio
+after it. The stage took 4,904 s on 8 threads, shared with other runs.
