@@ -23,17 +23,27 @@ foreach lib $sram_libs {
 read_slang --ignore-assertions --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# A flop without a reset is taken to start at zero, as the RTL check starts
+# it. Otherwise a flop whose next state is always one is replaced by the
+# constant, and the check finds no partner for the RTL register.
+setundef -zero -init {t:$dff} {t:$dffe}
+
 # ---------------------------------------------------------------
 # Generic synthesis
 # ---------------------------------------------------------------
 
 # Booth multipliers, carry-save adder trees and Kogge-Stone carries keep
 # the estimator lanes and branch metrics short at the slow corner.
-synth -top $top -flatten -booth -arith_tree -extra-map +/choices/kogge-stone.v
+# State machines keep their RTL coding and no flop is pulled into a ROM
+# read port, so that every flop pairs by name with an RTL register.
+synth -top $top -flatten -nofsm -nordff -booth -arith_tree -extra-map +/choices/kogge-stone.v
 
 chformal -remove
 
-opt -purge
+# Flops keep the names that they have without start values, and -keepdc
+# stops opt_dff from turning a constant flop into its constant again.
+setattr -unset init
+opt -purge -keepdc
 splitnets
 
 # Flops keep the name of the register they drive, for equivalence.
