@@ -255,7 +255,7 @@ proc add_delay {prefix cells load_pin location} {
         incr index
         insert_buffer -buffer_cell $cell -load_pins [list $load_pin] \
             -location [list [expr {[lindex $location 0] + 3.0 * ($index % 12)}] [lindex $location 1]] \
-            -buffer_name ${prefix} -net_name ${prefix}
+            -buffer_name ${prefix} -net_name ${prefix}_net
         set net [[sta::sta_to_db_pin [sta::find_pin $load_pin]] getNet]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {

@@ -225,7 +225,7 @@ foreach iterm [sram_clock_pins] {
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list "[$driver getName]/A"] \
                 -location [list [expr {double($x) / $::dbu + 3.0 * ($index + 1)}] [expr {double($y) / $::dbu}]] \
-                -buffer_name "[$driver getName]_trim_eco" -net_name "[$driver getName]_trim_eco"
+                -buffer_name "[$driver getName]_trim_eco" -net_name "[$driver getName]_trim_eco_net"
             incr added
         }
         puts [format "  %-40s lead expected near %.3f ns after %d buffers" $name [expr {$lead - 0.12 * $count}] $count]

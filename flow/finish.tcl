@@ -27,6 +27,19 @@ foreach slow_lib $sram_libs fast_lib $fast_sram_libs {
 read_db $out_dir/eco.odb
 set_thread_count $threads
 
+# Net names that equal a cell's name
+# insert_buffer numbers a cell and its output net alike when both are given
+# one name, which the netlist cannot hold (run 09's SRAM trims).
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "Nets renamed apart from cells: $renamed"
+
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
