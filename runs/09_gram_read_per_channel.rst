@@ -81,3 +81,67 @@ The route converged to 3 Metal4 shorts between one lane clock net and VDD
 over the north edge of Gram bank 1, against 558 violations in run 07. The
 antenna round placed diodes on 309 nets, and 7 nets stayed over the ratio
 after it. The stage took 4,904 s on 8 threads, shared with other runs.
+
+Timing ECO
+==========
+
+``flow/eco.tcl`` on the routed database, with parasitics extracted by
+OpenRCX:
+
+.. code-block:: text
+
+   Before the repair: setup -2.004 slow 2.051 fast, hold -0.478 slow -0.444 fast ns
+   SRAM clock leads with the routed wires, mean register arrival 2.822 ns:
+     u_back.u_surv_mem.u_macro                lead 0.938 ns
+     u_estimator.u_gram0.u_macro              lead 1.180 ns
+     u_estimator.u_gram1.u_macro              lead 1.000 ns
+     u_front.u_cand_mem.u_macro               lead 0.994 ns
+     u_front.u_smp_buf0.u_macro               lead 1.258 ns
+     u_front.u_smp_buf1.u_macro               lead 1.389 ns
+
+The register trees again arrived 0.32 ns earlier than placement had
+estimated (2.822 against 3.138 ns), but the SRAM branch, which now runs
+round the macros on wide detours, arrived 0.3 to 0.5 ns earlier as well.
+The 0.30 ns allowance of the clock-tree stage therefore left the leads
+0.93 to 1.39 ns instead of near 0.95 ns. The routed branch no longer loses
+lead, and every SRAM input meets hold.
+
+The stage added 18 buffers ahead of seven SRAM drivers, inserted 1,554 hold
+buffers, and took up the wires of 3,257 nets. Its first detailed route
+stopped on DRT-1010 at the output port net ``apb_prdata[16]``; with the
+port nets routed again, the second one ended its first iteration at 937,873
+violations (371,778 Metal3 shorts, 280,451 Metal2 minimum-area errors) and
+was stopped after 30 minutes. The incremental route of a database read back
+from disk is not yet understood. The final database is the detailed route
+without the ECO.
+
+Final database and GDS
+======================
+
+.. code-block:: text
+
+   Instances: 119779 placed without fill, 205744 fill cells
+   Corner slow  setup WNS  -2.004 TNS   -34.519  hold WNS  -0.478 TNS    -6.493 ns
+   Corner fast  setup WNS   2.051 TNS     0.000  hold WNS  -0.444 TNS   -29.220 ns
+   Design area 2506404 um^2 54% utilization.
+
+.. image:: routed_run09.png
+
+The first final netlist held a trim cell and a net of the same name
+(``insert_buffer`` had numbered both alike), and the sign-off's netlist
+checks could not read it. The finish stage now renames such nets, and the
+clock-tree and ECO stages name trim nets apart.
+
+The project's own checks on the final database:
+
+.. code-block:: text
+
+   PASS utilization: 54.1% (cells 1793059 um2, macros 713345 um2, core 4634422 um2)
+   PASS aspect_ratio: core 2636.64 x 1757.70 um, 1.500
+   PASS pin_sides: 208 signal pins, smp_* west, out_* east, the rest north, none south
+   PASS macro_orientation: 10 macros, R0 or MX only
+   PASS routing_layers: 118859 routed nets on Metal1, Metal2, Metal3, Metal4, Metal5, nothing on TopMetal2
+   FAIL instance_count: 119779 placed instances are 1.87 times the planned 64000
+   SRAM CLOCK FAIL (slow): 7 macros   (leads 0.933 to 1.389 ns, input hold 0.161 ns or more)
+   SRAM CLOCK PASS (fast)
+   ctrl_leaf  free 1259 um2, need 120: PASS;  sorter  free 41333 um2, need 1320: PASS

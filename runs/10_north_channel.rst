@@ -42,5 +42,7 @@ that review row D6 left to one register-to-register cycle.
    Global-route hold slow / fast   -0.517 / -0.698 ns      -0.847 / -0.566 ns
    ==============================  ======================  ======================
 
-The detailed route of run 10 had not finished when this record was
-written.
+Its detailed route (4 threads) stood at 27,668 and 8,163 violations after
+two iterations, against 28,452 and 8,054 in run 09, and was stopped to
+free the cores for run 09's sign-off run. Run 10 is the floorplan for the
+next full run, at the flow's default of 8 threads.
