@@ -46,17 +46,16 @@ set dbu [$block getDbUnitsPerMicron]
 # Parasitics of the routed wires
 # ---------------------------------------------------------------
 
+# Parasitics come from flow/extract.tcl, run in a session of its own on
+# the same database, because extraction drops the router's patches, and the
+# ECO route of run 09 read back such wires as 937,873 violations.
 # ECO_PARASITICS=placement estimates them instead, for a trial of the
 # script on a database that is not yet routed.
-proc extract {path} {
-    global platform_dir
+proc read_parasitics {path} {
     if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "placement"} {
         estimate_parasitics -placement
         return
     }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $path
     read_spef -corner slow $path
     read_spef -corner fast $path
 }
@@ -152,7 +151,7 @@ proc bypass {inst} {
     }
 }
 
-extract $out_dir/eco_before.spef
+read_parasitics $out_dir/eco_before.spef
 report_slacks "Before the repair"
 set sram_clock clk_core
 set mean [mean_clock_arrival $sram_clock slow]
@@ -347,10 +346,6 @@ set category [$block findMarkerCategory DRC]
 if {$category ne "NULL"} {
     set violations [$category getMarkerCount]
 }
-
-extract $out_dir/eco_after.spef
-report_slacks "After the repair"
-report_leads "SRAM clock leads after the repair" [mean_clock_arrival $sram_clock slow]
 
 puts "ECO: $violations DRC violations, $antenna_nets nets over the antenna ratio"
 if {$violations || $antenna_nets} {

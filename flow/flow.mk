@@ -174,7 +174,7 @@ $(FLOW_OUT)/grouted.stamp: $(FLOW_DIR)/global_route.tcl $(FLOW_COMMON) $(FUNC_SD
 $(FLOW_OUT)/routed.stamp: $(FLOW_DIR)/detail_route.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)
 
-$(FLOW_OUT)/eco.stamp: $(FLOW_DIR)/eco.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
+$(FLOW_OUT)/eco.stamp: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/final.stamp: $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
@@ -201,6 +201,8 @@ $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/grouted.odb $(FLOW_OUT)/routed.stamp
 	$(call run_timed_stage,detail_route,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/detail_route.tcl)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb $(FLOW_OUT)/eco.stamp
+	$(call run_timed_stage,eco_extract,EXTRACT_DB=$(FLOW_OUT)/routed.odb EXTRACT_SPEF=$(FLOW_OUT)/eco_before.spef \
+	    $(OPENROAD) -no_init -exit $(FLOW_DIR)/extract.tcl)
 	$(call run_timed_stage,eco,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco.tcl)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/final.stamp
