@@ -2,8 +2,10 @@
 Run 09: Gram read data per channel
 =======================================
 
-Run 09 takes the RTL of commit c7b2d1b through the flow of commits c2879b3
-to fca9585, in ``build/flow-09`` with 8 threads. Against runs 07 and 08 it
+Run 09 takes the RTL of commit c7b2d1b through the flow scripts of commit
+c2879b3 up to detailed route, the ECO stage of commit 4175bc1 and the finish
+stage of commit 25eb9b2, in ``build/flow-09`` with 8 threads. The sign-off
+run reads it from ``build/flow``. Against runs 07 and 08 it
 changes:
 
 - the APB Gram read data is registered in each channel at stage 3 and the
@@ -145,3 +147,40 @@ The project's own checks on the final database:
    SRAM CLOCK FAIL (slow): 7 macros   (leads 0.933 to 1.389 ns, input hold 0.161 ns or more)
    SRAM CLOCK PASS (fast)
    ctrl_leaf  free 1259 um2, need 120: PASS;  sorter  free 41333 um2, need 1320: PASS
+
+ECO with separate extraction
+============================
+
+Extraction drops the router's patches from the wires it reads, and the ECO
+stage had extracted in the session that then routed. With extraction moved
+to ``flow/extract.tcl`` in a session of its own (commit after 25eb9b2), the
+ECO stage was run again on run 09's routed database, with 4 threads, while
+the sign-off run below read the database without ECO. It made the same
+edits (18 SRAM trim buffers, 1,554 hold buffers, 3,257 nets taken up), and
+its detailed route went 11,032, 33, 8, 8, 3, 3, 0, then one antenna round
+(36 nets repaired) and 0 violations, with 1 net (``gram_wdata[0]``) still
+over the antenna ratio. The finish stage on that database:
+
+.. code-block:: text
+
+   Instances: 121437 placed without fill, 205287 fill cells
+   Corner slow  setup WNS  -0.115 TNS    -0.827  hold WNS   0.058 TNS     0.000 ns
+   Corner fast  setup WNS   1.997 TNS     0.000  hold WNS  -0.073 TNS    -0.517 ns
+   Design area 2518639 um^2 54% utilization.
+   SRAM CLOCK FAIL (slow): 2 macros   (leads 0.933 to 1.024 ns, input hold 0.164 ns or more)
+
+.. table:: Run 09 final database without and with the ECO (OpenRCX, flow's own report)
+
+   ==============================  ======================  ======================
+   Item                            Detailed route          After the ECO
+   ==============================  ======================  ======================
+   Setup WNS / TNS slow            -2.004 / -34.5 ns       -0.115 / -0.827 ns
+   Hold WNS slow / fast            -0.478 / -0.444 ns      +0.058 / -0.073 ns
+   SRAM leads, slow                0.933 to 1.389 ns       0.933 to 1.024 ns
+   Detailed-route violations       3                       0
+   Nets over the antenna ratio     7                       1
+   Placed instances                119,779                 121,437
+   ==============================  ======================  ======================
+
+The ECO database has not been through the sign-off. Its figures are the
+flow's own report.

@@ -9,52 +9,50 @@ sends six-bit soft bits with each user's delay and residual on a 32-bit
 valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros.
 
-![Routed layout of run 07](runs/routed_run07.png)
+![Routed layout of run 09](runs/routed_run09.png)
 
-Routed layout of run 07 (RTL of commit 735c8c4, GDS streamed by KLayout):
+Routed layout of run 09 (RTL of commit c7b2d1b, GDS streamed by KLayout):
 sample buffers on the west edge, Gram banks on the east edge with their read
 and write-data registers in the channels, u_cand_mem and u_surv_mem on the
-north edge. The placement is in runs/placed_run07.png.
+north edge. The placement is in runs/placed_run09.png.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size,
-bit-exact against the reference model, and frozen at commit 735c8c4 (see
-below). The function checks of the sign-off pass. Run 07 meets the trial
-timing target after placement (WNS -0.030 ns against -0.36 ns) and places
-every SRAM clock pin inside its lead window after the clock tree. Its
-global route leaves 703 overflows to detailed routing, and its detailed
-route stops with about 540 Metal4 shorts over one Gram bank, caused by
-cells placed in the gaps behind stacked macros; the floorplan now blocks
-those gaps (run 08, judged at global route). The size check fails by 2,014
-cells. Run 07 went through detailed routing (558 violations), GDS and one
-full `signoff run` in both modes, without a timing ECO: lock, design, bench,
-coverage, mutants, gatesim, equiv, structure, crossings, placement, grid,
-macros, parasitics, corners, sdc, constrained, exceptions, power and ir
-and goals pass; size, antenna, electrical, slack, clocks, lvs, routing, rtl,
-drc and record fail (SIGNOFF FAIL) and stand in signoff/pending with their
-figures (runs/07).
+The design is **not signed off**. The RTL is complete at full size and
+bit-exact against the reference model. It was frozen at commit 735c8c4 and
+changed once since, for a report: the APB Gram read data is now registered in
+each Gram channel (commit c7b2d1b, design review D6), which took the worst
+global-route setup path from -6.1 to -1.9 ns and the overflow from 687 to 146.
+
+Run 09 is the latest full pass: placement meets setup (+0.021 ns), the
+detailed route converges to 3 violations (558 in run 07), and every SRAM
+input meets hold on the routed database. Its timing ECO did not complete
+(the incremental detailed route of the read-back database exploded to
+937,873 violations), so the final database carries no ECO: setup -2.004 ns
+and hold -0.478 ns at the slow corner with OpenRCX parasitics. Run 10, with
+a wider north Gram channel, routes globally with no overflow and is the
+floorplan of the next pass. SIGNOFF_SUMMARY
 
 The table compares the targets with the latest measurement and names the run
 that made it (runs/runs.rst lists the runs).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at 7.299 ns after placement, slow corner, 5% derate | WNS >= -0.36 ns (trial), >= 0 at sign-off | -0.030 ns, TNS -0.057 ns | run 07 (735c8c4) | trial target met |
-| Setup after the clock tree | WNS >= 0 | -0.230 ns slow, +1.908 ns fast | run 07 clock-tree stage | open |
-| Hold after the clock tree | >= 0 | +0.051 ns slow, +0.020 ns fast | run 07 clock-tree stage | met in the flow |
-| SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.901 to 0.949 ns after the clock tree (placement parasitics); -0.118 to 0.686 ns on the routed database, hold -0.958 ns at the Gram data pins | run 07, `scripts/measure_clock.tcl` | open |
-| Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | run 07 full `signoff run` (RTL 735c8c4), bench `workload` | met |
-| Latency, last sample to out_last | <= 5,000 cycles | 4,390 cycles | same run, bench `latency` | met |
-| Bench, coverage, mutants | sign-off bars | bench 16/16, coverage 3/3, mutants 90% (27 of 30) and 95% in control logic | same run (line and branch figures 99.4% and 98.5% from `make signoff-function` on 83ce8fc) | met |
-| Synthesized logic cells | <= 96,000 (1.5 x 64,000) | 98,014 | `signoff --only size` bar, run 07 synthesis | open, in signoff/pending |
-| Instance count | about 32,000 | 112,588 placed (98,026 synthesized, 1,472 ties, 13,092 buffers) | run 07 | open |
-| Utilization on the final database | 56% | 51% after placement (core 2,631 x 1,754 um) | run 07 | outline for 56% below |
-| Aspect ratio, pin sides, macro orientation, halos, layers, scan chains | as specified | all pass | `make check-floorplan` on a global placement with run 08's floorplan, `make layout-checks` on run 07's final database | met |
-| Setup and hold on the routed database | >= 0 | setup -9.253 ns slow, hold -0.958 ns slow and -0.527 ns fast (no ECO) | run 07 finish stage, OpenRCX | open |
-| Global-route overflow on Metal2 to Metal5 | 0 | 703 (2,231 with the placer's derating) | run 07 global route | open |
-| Detailed-route DRC | 0 | 558 (516 shorts, 544 on Metal4 over Gram bank 1) | run 07 detailed route | open |
-| Full `signoff run` in both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 pass, 10 fail (size, antenna, electrical, slack, clocks, lvs, routing, rtl, drc with 20 spacing errors, record), each in signoff/pending | run 07 (RTL 735c8c4, flow of 0b5f9df) | open |
+| Setup at 7.299 ns after placement, slow corner, 5% derate | WNS >= -0.36 ns (trial), >= 0 at sign-off | +0.021 ns, TNS 0 | run 09 (c7b2d1b) | met |
+| Setup after the clock tree | WNS >= 0 | -0.208 ns slow, +1.959 ns fast | run 09 clock-tree stage | open |
+| Hold after the clock tree | >= 0 | -0.068 ns slow, -0.272 ns fast (scan paths) | run 09 clock-tree stage | open |
+| SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.933 to 1.389 ns on the routed database (3 of 10 inside); every SRAM input meets hold, 0.161 ns or more | run 09, `scripts/measure_clock.tcl` | open |
+| Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | bench `workload`, RTL c7b2d1b | met |
+| Latency, last sample to out_last | <= 5,000 cycles | 4,390 cycles | bench `latency`, RTL c7b2d1b | met |
+| Bench, coverage, mutants | sign-off bars | BENCH_FIGURES | MUTANT_SOURCE | met |
+| Synthesized logic cells | <= 96,000 (1.5 x 64,000) | 98,191 | run 09 synthesis | open, in signoff/pending |
+| Instance count | about 32,000 | 119,779 placed on the final database | run 09 | open |
+| Utilization on the final database | 56% | 54.1% (core 2,637 x 1,758 um) | run 09, `make layout-checks` | near |
+| Aspect ratio, pin sides, macro orientation, layers | as specified | all pass | run 09, `make layout-checks` | met |
+| Setup and hold on the routed database | >= 0 | setup -2.004 ns slow, hold -0.478 ns slow and -0.444 ns fast (no ECO) | run 09 finish stage, OpenRCX | open |
+| Global-route overflow on Metal2 to Metal5 | 0 | 0 | run 10 global route (4 threads) | met in run 10, not yet routed |
+| Detailed-route DRC | 0 | 3 (Metal4 shorts of one lane clock net over Gram bank 1), 7 antenna nets | run 09 detailed route | open |
+| Full `signoff run` in both modes | SIGNOFF PASS | SIGNOFF_ROW | run 09 (RTL c7b2d1b; synthesis to detailed route with the scripts of c2879b3, finish of 25eb9b2) | open |
 
 Four mutants survived the bench in run 07's sign-off run and are listed
 here as its known weaknesses: `u_front.u_correlator.e1_value` never reset
@@ -87,18 +85,30 @@ the operands. A probe in a copy of the RTL found no such wait in `workload`,
 `gram_contention`, `core_reset` or `backpressure`. With either mutation made
 in a copy of the RTL, all twelve runs pass.
 
-The own gate-level runs pass in CI on the netlists of commit ee2ca34: the
-scan flush shifts a marked pattern through all eight chains of the stitched
-netlist (1,579 flops on six chains, 1,578 and 96), and the four-state run
-finds no unknown control output after reset. The latency and
-throughput FIGURE lines are judged by the sign-off goals, so the project has
-no script of its own for them.
+The sign-off's rtl check failed on run 07's netlist with 4,564 of 11,754
+registers differing while equiv and gatesim passed. Synthesis had recoded
+five state machines to one-hot under their RTL names, pulled a flop into a
+ROM read port and replaced unreset flops whose next state is always 1 by
+their constant, so the check could not pair the registers. Synthesis now
+keeps the state coding and those flops (commit a839212), and the rtl check
+passes on the synthesized netlist of the 735c8c4 RTL with it. Run 09 was
+synthesized before that change, so its rtl check still fails.
+
+The own gate-level runs pass on run 09: the scan flush shifts a marked
+pattern through all eight chains of the final netlist (1,629 flops on six
+chains, 1,626 and 96), and the four-state run on the synthesized netlist
+finds no unknown control output after reset. CI runs both on the netlists
+of its own global placement. The latency and throughput FIGURE lines are
+judged by the sign-off goals, so the project has no script of its own for
+them.
 
 ### RTL freeze
 
-The RTL is frozen at commit 735c8c4, the RTL of run 07. After freeze, an
+The RTL was frozen at commit 735c8c4, the RTL of run 07. After freeze, an
 RTL change needs a reason from a report, a review finding or a failing test,
-written in its commit message. The size miss above is such a report: the
+written in its commit message. The one change since, commit c7b2d1b, takes
+its reason from the global-route timing of runs 07 and 08 (design review
+D6). The size miss above is such a report: the
 next reductions (the trellis feedback table, fewer estimator lanes) would be
 changes after freeze and carry that reason. Run 07's final database (before
 any timing ECO) measures 1,790,807 um2 of standard cells without fill and
@@ -166,5 +176,6 @@ CI runs three lanes side by side: the model's vector check and the unit
 benches; the sign-off function checks (lock, design, bench, coverage,
 mutants); and the flow through global placement with the constraint,
 floorplan and early sign-off checks, then the gate-level runs. From a clean
-clone with an empty HOME it passed in 1,609 s on commit 01e734e (5 of 5
-lanes).
+clone with an empty HOME it passed in 2,241 s on commit 8b6cc75 (5 of 5
+lanes, beside a sign-off run on the same machine). Later commits change the
+ECO stage and the documents, which CI does not run.
