@@ -184,3 +184,58 @@ over the antenna ratio. The finish stage on that database:
 
 The ECO database has not been through the sign-off. Its figures are the
 flow's own report.
+
+Sign-off run
+============
+
+``signoff run signoff/crabeater_mud.toml -j 8 --record`` on run 09's final
+database without ECO, both modes, started after the finish stage. Its own
+lines before it ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 25 s
+   PASS  placement    3 of 3 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 87 s
+   PASS  grid         7 of 7 items passed, 167 s
+   OPEN  antenna      0 of 1 items passed, 168 s
+   PASS  crossings    8 of 8 items passed, 204 s
+   PASS  design       14 of 14 items passed, 206 s
+   PASS  equiv        6 of 6 items passed, 215 s
+   OPEN  electrical   1 of 19 items passed, 555 s
+   PASS  parasitics   3 of 3 items passed, 555 s
+   OPEN  slack        32 of 39 items passed, 564 s
+   PASS  corners      12 of 12 items passed, 567 s
+   PASS  constrained  19 of 19 items passed, 1398 s
+   OPEN  clocks       11 of 16 items passed, 1398 s
+   PASS  exceptions   3 of 3 items passed, 1398 s
+   PASS  sdc          23 of 23 items passed, 1398 s
+   PASS  macros       11 of 11 items passed, 1464 s
+   PASS  bench        16 of 16 items passed, 1483 s
+   PASS  power        4 of 4 items passed, 1662 s
+
+The out-of-memory killer ended the run after more than two hours, while
+its DRC deck ran beside the ECO's detailed route and a CI run, so rtl,
+coverage, mutants, gatesim, ir, lvs, routing, drc, goals and record gave no
+verdict and no row was recorded. The figures of the open checks:
+
+.. code-block:: text
+
+   fail cells: 98191 cells (at most 96000), buffers and ties aside; 64000 planned
+   fail nets: 7 nets break an antenna rule: ... gram_wdata[0] on Metal4 at u_estimator.bank_write_data[64]_reg/D (ratio 459.37, at most 200.00) ...
+   fail slew/func/slow_1p08V_125C: 285 pins over; worst u_estimator.channel_read_data[45]_reg/D 6.193 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 146 pins over; worst place29415/X 638.5 fF (at most 300)
+   fail fanout/func/slow_1p08V_125C: 7 pins over; worst clkbuf_0_u_back.u_taps.loader_clk/X 32 (at most 8), clkbuf_0_clk_apb/X 16 (at most 8)
+   fail setup/func/slow_1p08V_125C: -2.8697 ns (at least 0), u_estimator.bank_read_data[48]_reg/Q to u_estimator.g_lane[7].u_lane.coefficients_q[16]_reg/D; 349 of 23583 endpoints miss
+   fail hold/func/slow_1p08V_125C: -0.50429 ns (at least 0), u_estimator.g_lane[5].u_lane.u_mult.sum_q[8]_reg/Q to u_back.record_sequence[0]_reg/SCD
+   fail hold/func/fast_1p32V_m40C: -0.38755 ns (at least 0), u_back.record_sequence[10]_reg/Q to u_back.record_sequence[7]_reg/SCD; 478 of 23578 endpoints miss
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.85727 ns (at most 0.5), out_data[23]_reg/CLK at 3.765, mean 2.908
+   fail slew/func/typ_1p20V_25C: 545.66 ps (at most 150), u_estimator.channel_read_data[42]_reg/CLK
+
+Against run 07, electrical misses fell from 486 to 438, setup from -10.994
+to -2.870 ns and hold from -1.008 to -0.504 ns, all without ECO. The clock
+fanout of 32 and 16 at two clock roots and the slew at the new channel read
+registers' gated clock are new, and the next clock tree must bound them.
+The scan flush of all eight chains passes on the final netlist, and the
+four-state run on the synthesized netlist passes.

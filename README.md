@@ -26,12 +26,23 @@ global-route setup path from -6.1 to -1.9 ns and the overflow from 687 to 146.
 
 Run 09 is the latest full pass: placement meets setup (+0.021 ns), the
 detailed route converges to 3 violations (558 in run 07), and every SRAM
-input meets hold on the routed database. Its timing ECO did not complete
-(the incremental detailed route of the read-back database exploded to
-937,873 violations), so the final database carries no ECO: setup -2.004 ns
-and hold -0.478 ns at the slow corner with OpenRCX parasitics. Run 10, with
+input meets hold on the routed database. The timing ECO did not complete in time for the
+sign-off run (extraction in the ECO's own session had stripped the router's
+patches, and its route exploded to 937,873 violations), so the database that
+went to sign-off carries no ECO: setup -2.004 ns and hold -0.478 ns at the
+slow corner with OpenRCX parasitics. With extraction in a session of its own,
+the ECO then routed clean on the same database (0 violations, 1 antenna
+net): setup -0.115 ns, hold +0.058 ns slow and -0.073 ns fast, and 8 of 10
+SRAM leads inside 0.9 to 1.0 ns, by the flow's own report, not yet through
+the sign-off. Run 10, with
 a wider north Gram channel, routes globally with no overflow and is the
-floorplan of the next pass. SIGNOFF_SUMMARY
+floorplan of the next pass. Run 09's full `signoff run --record` was ended by
+the out-of-memory killer during its DRC deck: of the 20 checks that reported,
+lock, placement, structure, grid, crossings, design, equiv, parasitics,
+corners, constrained, exceptions, sdc, macros, bench and power pass, and size,
+antenna, electrical, slack and clocks fail (runs/09). The last complete
+sign-off run is run 07's (SIGNOFF FAIL). Every miss stands in signoff/pending
+with its figure and reason.
 
 The table compares the targets with the latest measurement and names the run
 that made it (runs/runs.rst lists the runs).
@@ -41,18 +52,18 @@ that made it (runs/runs.rst lists the runs).
 | Setup at 7.299 ns after placement, slow corner, 5% derate | WNS >= -0.36 ns (trial), >= 0 at sign-off | +0.021 ns, TNS 0 | run 09 (c7b2d1b) | met |
 | Setup after the clock tree | WNS >= 0 | -0.208 ns slow, +1.959 ns fast | run 09 clock-tree stage | open |
 | Hold after the clock tree | >= 0 | -0.068 ns slow, -0.272 ns fast (scan paths) | run 09 clock-tree stage | open |
-| SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.933 to 1.389 ns on the routed database (3 of 10 inside); every SRAM input meets hold, 0.161 ns or more | run 09, `scripts/measure_clock.tcl` | open |
+| SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.933 to 1.389 ns on the routed database (3 of 10 inside), 0.933 to 1.024 ns after the ECO (8 of 10); every SRAM input meets hold, 0.161 ns or more | run 09, `scripts/measure_clock.tcl` | open |
 | Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | bench `workload`, RTL c7b2d1b | met |
 | Latency, last sample to out_last | <= 5,000 cycles | 4,390 cycles | bench `latency`, RTL c7b2d1b | met |
-| Bench, coverage, mutants | sign-off bars | BENCH_FIGURES | MUTANT_SOURCE | met |
+| Bench, coverage, mutants | sign-off bars | bench 16/16 (run 09 sign-off run, RTL c7b2d1b); coverage 3/3 and mutants 90% (27 of 30), 95% in control logic | coverage and mutants from run 07's sign-off run (RTL 735c8c4), not rerun since the bench grew | met on 735c8c4 |
 | Synthesized logic cells | <= 96,000 (1.5 x 64,000) | 98,191 | run 09 synthesis | open, in signoff/pending |
 | Instance count | about 32,000 | 119,779 placed on the final database | run 09 | open |
 | Utilization on the final database | 56% | 54.1% (core 2,637 x 1,758 um) | run 09, `make layout-checks` | near |
 | Aspect ratio, pin sides, macro orientation, layers | as specified | all pass | run 09, `make layout-checks` | met |
-| Setup and hold on the routed database | >= 0 | setup -2.004 ns slow, hold -0.478 ns slow and -0.444 ns fast (no ECO) | run 09 finish stage, OpenRCX | open |
+| Setup and hold on the routed database | >= 0 | setup -2.004 ns slow, hold -0.478 ns slow and -0.444 ns fast without ECO; -0.115 ns, +0.058 ns and -0.073 ns after the ECO | run 09 finish stage, OpenRCX (ECO database not signed off) | open |
 | Global-route overflow on Metal2 to Metal5 | 0 | 0 | run 10 global route (4 threads) | met in run 10, not yet routed |
-| Detailed-route DRC | 0 | 3 (Metal4 shorts of one lane clock net over Gram bank 1), 7 antenna nets | run 09 detailed route | open |
-| Full `signoff run` in both modes | SIGNOFF PASS | SIGNOFF_ROW | run 09 (RTL c7b2d1b; synthesis to detailed route with the scripts of c2879b3, finish of 25eb9b2) | open |
+| Detailed-route DRC | 0 | 3 (Metal4 shorts of one lane clock net over Gram bank 1), 7 antenna nets; 0 and 1 after the ECO | run 09 detailed route and ECO | open |
+| Full `signoff run` in both modes | SIGNOFF PASS | no verdict: ended by the out-of-memory killer; 15 pass and 5 fail (size, antenna, electrical, slack, clocks) of the 20 that reported | run 09 (RTL c7b2d1b; synthesis to detailed route with the scripts of c2879b3, finish of 25eb9b2) | open |
 
 Four mutants survived the bench in run 07's sign-off run and are listed
 here as its known weaknesses: `u_front.u_correlator.e1_value` never reset
