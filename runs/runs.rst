@@ -32,7 +32,8 @@ the estimate of the placement stage's own global route.
    09   c7b2d1b  detailed placement  +0.021    0.0       --      285 est.    --   98,203 cells
    09   c7b2d1b  clock tree          -0.208    -5.9      -0.068  --          --   fast hold -0.272
    09   c7b2d1b  global route        -1.900    -294.2    -0.517  146         --   fast hold -0.698
-   09   c7b2d1b  detailed route      --        --        --      --          3    7 antenna nets
+   09   c7b2d1b  detailed route      -2.004    -34.5     -0.478  --          3    7 antenna nets
+   09   c7b2d1b  timing ECO          -0.115    -0.827    +0.058  --          0    1 antenna net
    10   c7b2d1b  detailed placement  -0.009    -0.012    --      370 est.    --   4 threads
    10   c7b2d1b  global route        -1.224    -312.4    -0.847  0           --   north channel 170 um
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================
