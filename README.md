@@ -189,4 +189,5 @@ mutants); and the flow through global placement with the constraint,
 floorplan and early sign-off checks, then the gate-level runs. From a clean
 clone with an empty HOME it passed in 2,241 s on commit 8b6cc75 (5 of 5
 lanes, beside a sign-off run on the same machine). Later commits change the
-ECO stage and the documents, which CI does not run.
+ECO stage (flow/eco.tcl, flow/extract.tcl and the ECO rule of flow/flow.mk),
+signoff/pending and the documents; CI was not run again on them.
