@@ -87,7 +87,77 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# The tree builder leaves a root with fanout over the limit where a clock
+# has few sinks (run 09: 32 loads at the tap registers' gated clock root,
+# 16 at the APB clock root). Each such net's loads are split by position
+# into groups of at most 8, each behind a buffer at the group's centre;
+# timing repair below then sees the added stage.
+proc bisect_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach iterm $loads x $xs y $ys {
+        lappend keyed [list [expr {$span_x >= $span_y ? $x : $y}] $iterm]
+    }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [bisect_loads [lrange $sorted $half end] $limit]]
+}
+
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set split 0
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk_core clk_apb}} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] > $limit} {
+            lappend nets [list $net $loads]
+        }
+    }
+    foreach entry $nets {
+        lassign $entry net loads
+        set name [$net getName]
+        puts "Clock net $name drives [llength $loads] loads; splitting into groups of $limit at most"
+        foreach group [bisect_loads $loads $limit] {
+            set sum_x 0.0
+            set sum_y 0.0
+            set pins {}
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] ok x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            set n [llength $group]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+                -location [list [expr {$sum_x / $n / $dbu}] [expr {$sum_y / $n / $dbu}]] \
+                -buffer_name clksplit_$split -net_name clksplit_${split}_net
+            incr split
+        }
+    }
+    puts "Clock fanout split: $split buffers on [llength $nets] nets"
+}
+
 set_propagated_clock [all_clocks]
+split_clock_fanout 8
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------
@@ -107,11 +177,14 @@ estimate_parasitics -placement
 # The routed wires move the leads. In run 07 the register trees arrived
 # 0.29 ns earlier with extracted parasitics than placement had estimated,
 # while the SRAM branch moved by -0.04 to +0.07 ns, so every lead fell by
-# 0.25 to 0.36 ns. This stage therefore aims 0.30 ns above the range, with
-# placement parasitics, and the ECO stage measures the routed leads and
-# trims them into the range. scripts/measure_clock.tcl shifts its range
-# by the same allowance when it reads no extracted parasitics.
-set sram_route_allowance 0.30
+# 0.25 to 0.36 ns. Run 09 aimed 0.30 ns above the range; its SRAM branch,
+# now routed round the macros, arrived 0.3 to 0.5 ns earlier as well, and
+# the routed leads (0.938 to 1.389 ns) stayed within -0.13 to +0.13 ns of
+# the placement estimates (1.069 to 1.259 ns). This stage therefore aims at
+# the range itself, and the ECO stage measures the routed leads and trims
+# them into it. scripts/measure_clock.tcl shifts its range by the same
+# allowance when it reads no extracted parasitics.
+set sram_route_allowance 0.00
 set sram_lead_min  [expr {0.90 + $sram_route_allowance}]
 set sram_lead_max  [expr {1.00 + $sram_route_allowance}]
 set sram_lead_aim  [expr {0.95 + $sram_route_allowance}]

@@ -51,12 +51,12 @@ if {[info exists ::env(MEASURE_EDITS)] && $::env(MEASURE_EDITS) ne ""} {
 # meets hold, which is what the early branch is for.
 #
 # With placement parasitics, after the clock-tree stage, the range moves up
-# by the routing allowance of flow/cts.tcl (0.30 ns): run 07's routed
-# register trees arrived 0.29 ns earlier than placement had estimated, and
-# the ECO stage trims the routed leads into the range itself.
+# by the routing allowance of flow/cts.tcl (0.00 ns since run 09, whose
+# routed leads stayed within 0.13 ns of the placement estimates), and the
+# ECO stage trims the routed leads into the range itself.
 set lead_range [dict get {slow {0.90 1.00} fast {0.0 1.00}} $corner]
 lassign $lead_range lead_min lead_max
-set route_allowance 0.30
+set route_allowance 0.00
 if {![info exists ::env(MEASURE_SPEF)] || $::env(MEASURE_SPEF) eq ""} {
     if {$corner eq "slow"} {
         set lead_min [expr {$lead_min + $route_allowance}]
