@@ -234,9 +234,213 @@ puts "SRAM branch: $bypassed trim cells taken out, $added buffers added"
 if {$bypassed || $added} {
     report_leads "SRAM clock leads after the trims changed (wires of the changed nets not yet drawn)" $mean
 }
+# ---------------------------------------------------------------
+# Clock arrival at the port registers
+# ---------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 0.5 ns of its
+# clock's mean register arrival (run 09: out_data registers 0.857 ns late).
+# A late register is taken off its leaf and hung, in groups of at most 8
+# by position, on a buffer fed from the ancestor clock net whose arrival,
+# plus the buffer, lies nearest the mean. An early register gets buffers
+# ahead of its clock pin, about 0.12 ns each. Clock gates and the SRAM
+# branch's trim cells end the walk up the tree, so no register leaves its
+# gate. The aim is 0.30 ns, to leave room for the routes still to come.
+set port_skew_aim 0.30
+set ::eco_extra_nets {}
+
+# The registers that an input port reaches, or that reach an output port,
+# through combinational cells only: a walk over the netlist from each port.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$master findMTerm CLK] ne "NULL" && ![string match *lgcp* [$master getName]]}]
+}
+
+proc port_register_clock_pins {} {
+    set block [ord::get_db_block]
+    set inputs  {smp_* out_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot* scan_in*}
+    set outputs {out_valid out_first out_last out_data* apb_prdata* apb_pready apb_pslverr scan_out*}
+    set registers [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set forward 0
+        set backward 0
+        foreach pattern $inputs {
+            if {[string match $pattern $name]} { set forward 1 }
+        }
+        foreach pattern $outputs {
+            if {[string match $pattern $name]} { set backward 1 }
+        }
+        if {!$forward && !$backward} continue
+        set queue [list [$bterm getNet]]
+        set seen [dict create]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$forward && ![$iterm isInputSignal]} continue
+                if {$backward && ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock]} continue
+                if {[is_register $inst]} {
+                    dict set registers [$inst getName] $inst
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {($forward && [$other isOutputSignal]) || ($backward && [$other isInputSignal])} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    set pins {}
+    foreach inst [dict values $registers] {
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] ne "NULL"} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
+proc pin_clock {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set clocks [dict keys [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]]
+    return [lindex $clocks 0]
+}
+
+# The clock nets above a pin, through buffers only, each with the arrival
+# at the input of the buffer that it feeds.
+proc clock_ancestors {iterm} {
+    set result {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] || [string match *_trim* [$inst getName]]} break
+        set input [$inst findITerm A]
+        set up [$input getNet]
+        if {$up eq "NULL"} break
+        lappend result [list $up [pin_arrival $input]]
+        set net $up
+    }
+    return $result
+}
+
+proc bisect_pins {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set keyed {}
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set use_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    foreach iterm $pins x $xs y $ys {
+        lappend keyed [list [expr {$use_x ? $x : $y}] $iterm]
+    }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [bisect_pins [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [bisect_pins [lrange $sorted $half end] $limit]]
+}
+
+set port_pins [port_register_clock_pins]
+set port_means [dict create]
+foreach clock {clk_core clk_apb} {
+    dict set port_means $clock [mean_clock_arrival $clock slow]
+}
+set rehook [dict create]
+set early {}
+set port_worst 0.0
+foreach iterm $port_pins {
+    set clock [pin_clock $iterm]
+    if {![dict exists $port_means $clock]} continue
+    set mean [dict get $port_means $clock]
+    set offset [expr {[pin_arrival $iterm] - $mean}]
+    set port_worst [expr {max($port_worst, abs($offset))}]
+    if {$offset > $port_skew_aim} {
+        set best ""
+        foreach ancestor [lrange [clock_ancestors $iterm] 0 end] {
+            lassign $ancestor net arrival
+            set predicted [expr {$arrival + 0.12 - $mean}]
+            if {$best eq "" || abs($predicted) < abs([lindex $best 1])} {
+                set best [list $net $predicted]
+            }
+        }
+        if {$best eq "" || [lindex $best 1] >= $offset - 0.05} {
+            puts [format "  %-50s %+.3f ns from the mean, no earlier clock net above it" [[$iterm getInst] getName] $offset]
+            continue
+        }
+        dict lappend rehook [[lindex $best 0] getName] $iterm
+    } elseif {$offset < -$port_skew_aim} {
+        lappend early [list $iterm [expr {int(ceil((-$offset - 0.10) / 0.12))}]]
+    }
+}
+puts [format "Port registers: %d clock pins, worst %.3f ns from the mean; %d late, %d early" \
+    [llength $port_pins] $port_worst [llength [concat {*}[dict values $rehook]]] [llength $early]]
+
+set port_buffers 0
+dict for {net_name pins} $rehook {
+    set source [$block findNet $net_name]
+    foreach group [bisect_pins $pins 8] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] ok x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set n [llength $group]
+        set name port_clock_eco_$port_buffers
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        set net  [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $source
+        [$inst findITerm X] connect $net
+        $inst setLocation [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]
+        $inst setPlacementStatus PLACED
+        foreach iterm $group {
+            lappend ::eco_extra_nets [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend ::eco_extra_nets $source
+        incr port_buffers
+        puts "  $name on $net_name drives [join [lmap iterm $group {[$iterm getInst] getName}] {, }]"
+    }
+}
+foreach entry $early {
+    lassign $entry iterm count
+    set inst [$iterm getInst]
+    lappend ::eco_extra_nets [$iterm getNet]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "[$inst getName]/CLK"] \
+            -location [list [expr {double($x) / $::dbu + 3.0 * ($index + 1)}] [expr {double($y) / $::dbu}]] \
+            -buffer_name "[$inst getName]_clock_eco" -net_name "[$inst getName]_clock_eco_net"
+        incr port_buffers
+    }
+}
+puts "Port registers: $port_buffers clock buffers added"
+
+# ECO_CLOCK_TRIAL=1 stops here, writing nothing: a trial of the clock edits.
+if {[info exists ::env(ECO_CLOCK_TRIAL)] && $::env(ECO_CLOCK_TRIAL) == 1} {
+    exit 0
+}
+
 lassign [slacks] slow_setup slow_hold fast_setup fast_hold
 
-if {!$bypassed && !$added && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
+if {!$bypassed && !$added && !$port_buffers && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
     global_route -end_incremental
     write_db $out_dir/eco.odb
@@ -253,6 +457,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# Slew, capacitance and fanout with the routed wires: run 09's routed
+# database, repaired only at placement, had 285 slew and 146 capacitance
+# misses at the slow corner.
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.02 -max_utilization 80
 detailed_placement
@@ -304,6 +512,12 @@ if {[file exists $out_dir/routed_drc.rpt]} {
         }
     }
     close $handle
+}
+
+foreach net $::eco_extra_nets {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [$net getName] $net
+    }
 }
 
 set destroyed 0
