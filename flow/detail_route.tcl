@@ -86,11 +86,16 @@ if {[file exists $out_dir/routed_drc.rpt]} {
     set violations [expr {max($violations, $listed)}]
 }
 
-# A database that fails is kept under another name, so that make never
-# takes it for a finished stage.
+# A database with DRC violations is kept under another name, so that make
+# never takes it for a finished stage. Nets still over the antenna ratio
+# pass on to the ECO stage, whose own antenna round follows its route and
+# which fails on any net left (run 09 left 7 here, run 11 left 6).
 puts "Detailed routing: $violations DRC violations, $antenna_nets nets over the antenna ratio, $round antenna rounds"
-if {$violations || $antenna_nets} {
+if {$violations} {
     write_db $out_dir/routed_failed.odb
     exit 1
+}
+if {$antenna_nets} {
+    puts "Warning: $antenna_nets nets over the antenna ratio are left to the ECO stage's antenna round"
 }
 write_db $out_dir/routed.odb
