@@ -56,8 +56,9 @@ proc read_parasitics {path} {
         estimate_parasitics -placement
         return
     }
-    read_spef -corner slow $path
-    read_spef -corner fast $path
+    set base [file rootname $path]
+    read_spef -corner slow ${base}_max.spef
+    read_spef -corner fast ${base}_min.spef
 }
 
 proc slacks {} {
@@ -461,8 +462,8 @@ foreach inst [$block getInsts] {
 # database, repaired only at placement, had 285 slew and 146 capacitance
 # misses at the slow corner.
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin 0.02 -max_utilization 80
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+repair_timing -hold -hold_margin 0.05 -max_utilization 80
 detailed_placement
 check_placement -verbose
 

@@ -75,6 +75,36 @@ if {[catch {global_route {*}$route_args} message]} {
 }
 
 # ---------------------------------------------------------------
+# Repair with global-route parasitics
+# ---------------------------------------------------------------
+
+# Placement parasitics do not see the detours round the macros. In run 11 a
+# Gram channel read register stood 380 um from the o21ai_1 that feeds it,
+# in the next channel, and the route round the bank between them carried
+# 450 fF: after detailed routing 143 slew and 47 capacitance misses were
+# left and setup stood at -3.9 ns, and the ECO on the routed wires could
+# not buffer them (every buffering move ended in RSZ-0075). Here the
+# routes are known and the resizer can still buffer, so slew, capacitance
+# and fanout are repaired, then setup (bounded) and hold, each followed by
+# legalization and an incremental route of the nets it moved.
+# GLOBAL_ROUTE_REPAIR=0 leaves this out.
+if {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR) != 0} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20 -max_utilization 80 -verbose
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/grouted_congestion_design.rpt
+
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_iterations 1500 -max_utilization 80 \
+        -skip_last_gasp -verbose
+    repair_timing -hold -hold_margin 0.05 -max_utilization 80 -max_buffer_percent 30
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/grouted_congestion_timing.rpt
+}
+
+# ---------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------
 
