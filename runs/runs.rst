@@ -7,7 +7,9 @@ parasitics, 5% derate and the specification's uncertainty, except at
 global route (global-route parasitics) and after detailed route (OpenRCX). Run 02's WNS is
 after timing repair in detailed placement. Run 03's is after legalization and
 before repair_timing, which had not finished. Overflow marked "est." is
-the estimate of the placement stage's own global route.
+the estimate of the placement stage's own global route. A sign-off row
+gives the sign-off run's own timing, which scales the extracted
+capacitance by 1.12 at the slow corner.
 
 .. table:: Runs
 
@@ -36,4 +38,10 @@ the estimate of the placement stage's own global route.
    09   c7b2d1b  timing ECO          -0.115    -0.827    +0.058  --          0    1 antenna net
    10   c7b2d1b  detailed placement  -0.009    -0.012    --      370 est.    --   4 threads
    10   c7b2d1b  global route        -1.224    -312.4    -0.847  0           --   north channel 170 um
+   11   c7b2d1b  detailed placement  -0.676    -10.6     --      375 est.    --   98,223 cells
+   11   c7b2d1b  clock tree          -0.746    -18.3     0.054   --          --   fanout split, allowance 0
+   11   c7b2d1b  global route        -1.602    -314.3    -0.342  0           --   fast hold -0.373
+   11   c7b2d1b  detailed route      -3.922    --        -0.154  --          0    6 antenna nets
+   11   c7b2d1b  ECO and finish      -1.431    -48.8     +0.024  --          0    1 antenna net, nominal RC
+   11   c7b2d1b  sign-off            -1.947    -114.5    -0.142  --          0    full run, 121,844 inst.
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================
