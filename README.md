@@ -9,70 +9,72 @@ sends six-bit soft bits with each user's delay and residual on a 32-bit
 valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros.
 
-![Routed layout of run 09](runs/routed_run09.png)
+![Routed layout of run 11](runs/routed_run11.png)
 
-Routed layout of run 09 (RTL of commit c7b2d1b, GDS streamed by KLayout):
+Routed layout of run 11 (RTL of commit c7b2d1b, GDS streamed by KLayout):
 sample buffers on the west edge, Gram banks on the east edge with their read
 and write-data registers in the channels, u_cand_mem and u_surv_mem on the
-north edge. The placement is in runs/placed_run09.png.
+north edge. The placement is in runs/placed_run11.png.
 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and
 bit-exact against the reference model. It was frozen at commit 735c8c4 and
 changed once since, for a report: the APB Gram read data is now registered in
-each Gram channel (commit c7b2d1b, design review D6), which took the worst
-global-route setup path from -6.1 to -1.9 ns and the overflow from 687 to 146.
+each Gram channel (commit c7b2d1b, design review D6).
 
-Run 09 is the latest full pass: placement meets setup (+0.021 ns), the
-detailed route converges to 3 violations (558 in run 07), and every SRAM
-input meets hold on the routed database. The timing ECO did not complete in time for the
-sign-off run (extraction in the ECO's own session had stripped the router's
-patches, and its route exploded to 937,873 violations), so the database that
-went to sign-off carries no ECO: setup -2.004 ns and hold -0.478 ns at the
-slow corner with OpenRCX parasitics. With extraction in a session of its own,
-the ECO then routed clean on the same database (0 violations, 1 antenna
-net): setup -0.115 ns, hold +0.058 ns slow and -0.073 ns fast, and 8 of 10
-SRAM leads inside 0.9 to 1.0 ns, by the flow's own report, not yet through
-the sign-off. Run 10, with
-a wider north Gram channel, routes globally with no overflow and is the
-floorplan of the next pass. Run 09's full `signoff run --record` was ended by
-the out-of-memory killer during its DRC deck: of the 20 checks that reported,
-lock, placement, structure, grid, crossings, design, equiv, parasitics,
-corners, constrained, exceptions, sdc, macros, bench and power pass, and size,
-antenna, electrical, slack and clocks fail (runs/09). The last complete
-sign-off run is run 07's (SIGNOFF FAIL). Every miss stands in signoff/pending
-with its figure and reason.
+Run 11 is the latest full pass (runs/11_full_pass.rst): the new synthesis
+(commit a839212), run 10's floorplan, every stage to GDS at 8 threads, and a
+complete `signoff run --record` of 4,090 s on the finished database, the
+first complete one since run 07. Its verdict is SIGNOFF FAIL: 20 checks
+pass, among them routing (0 violations), DRC, LVS, rtl, equiv, gatesim
+(24/24), bench (16/16), coverage, mutants, power (82.6 mW) and IR drop
+(0.14%); size, antenna (1 net), electrical (143 slew and 47 capacitance
+misses), slack (setup -1.947 ns, hold -0.142 ns, func mode only; shift
+passes) and clocks (412 ps of clock slew at 14 registers) are open and stand
+in signoff/pending; rtl, routing, drc, lvs and record failed only on
+pending rows left from run 07, which are removed since. A run with the
+current pending list would therefore end SIGNOFF OPEN or FAIL on the five
+open checks alone; it has not been run.
+
+The routed misses come from long wires round the Gram banks that placement
+parasitics never showed and that the ECO on the routed database could not
+buffer, and from the flow timing the kit's nominal extraction where sign-off
+scales capacitance by 1.12 and 0.88. Commit 1a9e6f5 adds repair with
+global-route parasitics and a SPEF for each corner with sign-off's scaling;
+run 12 takes run 11's clock-tree database through it (see runs/runs.rst for
+how far it got).
 
 The table compares the targets with the latest measurement and names the run
 that made it (runs/runs.rst lists the runs).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at 7.299 ns after placement, slow corner, 5% derate | WNS >= -0.36 ns (trial), >= 0 at sign-off | +0.021 ns, TNS 0 | run 09 (c7b2d1b) | met |
-| Setup after the clock tree | WNS >= 0 | -0.208 ns slow, +1.959 ns fast | run 09 clock-tree stage | open |
-| Hold after the clock tree | >= 0 | -0.068 ns slow, -0.272 ns fast (scan paths) | run 09 clock-tree stage | open |
-| SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.933 to 1.389 ns on the routed database (3 of 10 inside), 0.933 to 1.024 ns after the ECO (8 of 10); every SRAM input meets hold, 0.161 ns or more | run 09, `scripts/measure_clock.tcl` | open |
-| Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | bench `workload`, RTL c7b2d1b | met |
-| Latency, last sample to out_last | <= 5,000 cycles | 4,390 cycles | bench `latency`, RTL c7b2d1b | met |
-| Bench, coverage, mutants | sign-off bars | bench 16/16 (run 09 sign-off run, RTL c7b2d1b); coverage 3/3 and mutants 90% (27 of 30), 95% in control logic | coverage and mutants from run 07's sign-off run (RTL 735c8c4), not rerun since the bench grew | met on 735c8c4 |
-| Synthesized logic cells | <= 96,000 (1.5 x 64,000) | 98,191 | run 09 synthesis | open, in signoff/pending |
-| Instance count | about 32,000 | 119,779 placed on the final database | run 09 | open |
-| Utilization on the final database | 56% | 54.1% (core 2,637 x 1,758 um) | run 09, `make layout-checks` | near |
-| Aspect ratio, pin sides, macro orientation, layers | as specified | all pass | run 09, `make layout-checks` | met |
-| Setup and hold on the routed database | >= 0 | setup -2.004 ns slow, hold -0.478 ns slow and -0.444 ns fast without ECO; -0.115 ns, +0.058 ns and -0.073 ns after the ECO | run 09 finish stage, OpenRCX (ECO database not signed off) | open |
-| Global-route overflow on Metal2 to Metal5 | 0 | 0 | run 10 global route (4 threads) | met in run 10, not yet routed |
-| Detailed-route DRC | 0 | 3 (Metal4 shorts of one lane clock net over Gram bank 1), 7 antenna nets; 0 and 1 after the ECO | run 09 detailed route and ECO | open |
-| Full `signoff run` in both modes | SIGNOFF PASS | no verdict: ended by the out-of-memory killer; 15 pass and 5 fail (size, antenna, electrical, slack, clocks) of the 20 that reported | run 09 (RTL c7b2d1b; synthesis to detailed route with the scripts of c2879b3, finish of 25eb9b2) | open |
+| Setup at 7.299 ns after placement, slow corner, 5% derate | WNS >= -0.36 ns (trial), >= 0 at sign-off | -0.676 ns, TNS -10.6 | run 11 (c7b2d1b) | open |
+| Setup and hold after the clock tree | >= 0 | setup -0.746 ns slow; hold +0.054 ns slow, +0.050 ns fast | run 11 clock-tree stage | open |
+| SRAM clock lead at the slow corner | 0.9 to 1.0 ns | 0.902 to 0.990 ns on the routed database, all 10; every SRAM input meets hold, 0.119 ns or more (0.076 ns fast) | run 11, `scripts/measure_clock.tcl` | met |
+| Burst period at out_ready high | <= 3,950 cycles | 3,038 cycles | sign-off goals, run 11 | met |
+| Latency, last sample to out_last | <= 5,000 cycles | 4,390 cycles | sign-off goals, run 11 | met |
+| Bench, coverage, mutants | sign-off bars | bench 16/16; lines 99.4%, branches 98.5%; mutants 90% (27 of 30), control logic 100% (20 of 20) | run 11 sign-off run | met |
+| Synthesized logic cells | <= 96,000 (1.5 x 64,000) | 98,211 | run 11 sign-off run | open, in signoff/pending |
+| Instance count | about 32,000 | 121,844 placed on the final database | run 11, `make layout-checks` | open |
+| Utilization on the final database | 56% | 54.5% (core 2,637 x 1,758 um) | run 11, `make layout-checks` | near |
+| Aspect ratio, pin sides, macro orientation, layers | as specified | all pass | run 11, `make layout-checks` | met |
+| Global-route overflow on Metal2 to Metal5 | 0 | 0 | run 11 global route | met |
+| Detailed-route DRC and antennas | 0 | 0 violations; 1 antenna net (sample-buffer data input, 305 against 200) | run 11 ECO and sign-off | open |
+| Setup and hold at sign-off | >= 0 | setup -1.947 ns slow (320 endpoints), hold -0.142 ns slow and -0.075 ns fast, func; shift met | run 11 sign-off run | open |
+| Electrical and clock checks | Liberty limits; clock slew <= 150 ps typical; port skew <= 0.5 ns | 143 slew and 47 capacitance misses; clock slew 412 ps at 14 pins; fanout and port skew pass | run 11 sign-off run | open |
+| DRC, LVS, rtl, routing, equiv | pass | pass (DRC decks without density; SRAMs black boxes in LVS) | run 11 sign-off run | met |
+| Full `signoff run` in both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 pass, 5 open, 5 failed only on stale pending rows | run 11 (RTL c7b2d1b, flow of commit 3ca9033) | open |
 
-Four mutants survived the bench in run 07's sign-off run and are listed
-here as its known weaknesses: `u_front.u_correlator.e1_value` never reset
-(rtl/correlator.sv:437), `u_front.u_operands.arrival[0]` stuck at 1 in a
-word-gate enable (rtl/operand_fetch.sv:100),
-`u_front.u_cand_port.recent_uses[2]` stuck at 0 in the candidate-use limit
-(rtl/cand_port.sv:42), and `!write` stuck at 1 in the read-data register of
-regs (rtl/regs.sv:356). The bench has since been extended for them, and the
-sign-off's mutant check has not been run again on it.
+Three mutants survive the bench in run 11's sign-off run (90%, 27 of 30;
+control logic 20 of 20) and are listed here as its known weaknesses:
+`u_front.u_correlator.e1_value` never reset (rtl/correlator.sv:437),
+`u_front.u_operands.arrival[0]` stuck at 1 in a word-gate enable
+(rtl/operand_fetch.sv:100) and `u_front.u_cand_port.recent_uses[2]` stuck at
+0 in the candidate-use limit (rtl/cand_port.sv:42). The fourth of run 07,
+`!write` stuck at 1 in the read-data register of regs (rtl/regs.sv:356), is
+caught since the bench was extended.
 
 Every run now checks that a write completes with the data of the last read
 still on apb_prdata (*Crabeater-MUD interface*, section 4), and `registers`
@@ -102,12 +104,12 @@ five state machines to one-hot under their RTL names, pulled a flop into a
 ROM read port and replaced unreset flops whose next state is always 1 by
 their constant, so the check could not pair the registers. Synthesis now
 keeps the state coding and those flops (commit a839212), and the rtl check
-passes on the synthesized netlist of the 735c8c4 RTL with it. Run 09 was
-synthesized before that change, so its rtl check still fails.
+passes on the synthesized netlist of the 735c8c4 RTL with it, and on run
+11's netlist in its full sign-off run.
 
-The own gate-level runs pass on run 09: the scan flush shifts a marked
-pattern through all eight chains of the final netlist (1,629 flops on six
-chains, 1,626 and 96), and the four-state run on the synthesized netlist
+The own gate-level runs pass on run 11: the scan flush shifts a marked
+pattern through all eight chains of the final netlist (1,628 flops on six
+chains, 1,626 and 94), and the four-state run on the synthesized netlist
 finds no unknown control output after reset. CI runs both on the netlists
 of its own global placement. The latency and throughput FIGURE lines are
 judged by the sign-off goals, so the project has no script of its own for
@@ -121,10 +123,11 @@ written in its commit message. The one change since, commit c7b2d1b, takes
 its reason from the global-route timing of runs 07 and 08 (design review
 D6). The size miss above is such a report: the
 next reductions (the trellis feedback table, fewer estimator lanes) would be
-changes after freeze and carry that reason. Run 07's final database (before
-any timing ECO) measures 1,790,807 um2 of standard cells without fill and
-decap; with the macros' 713,345 um2, 56% utilization on a 3:2 outline needs
-a core of about 2,590 x 1,727 um.
+changes after freeze and carry that reason. Run 11's routed database
+measures 1,813,752 um2 of standard cells without fill and decap (run 07's,
+before any timing ECO: 1,790,807 um2); with the macros' 713,345 um2, 56%
+utilization on a 3:2 outline needs a core of about 2,602 x 1,734 um
+(4.51 mm2), against the 2,637 x 1,758 um core of the floorplan (54.5%).
 
 One bench run was changed for a design change, not for a miss: since the
 estimator leaves every second cycle to the APB Gram port (design review D2),
@@ -187,7 +190,8 @@ CI runs three lanes side by side: the model's vector check and the unit
 benches; the sign-off function checks (lock, design, bench, coverage,
 mutants); and the flow through global placement with the constraint,
 floorplan and early sign-off checks, then the gate-level runs. From a clean
-clone with an empty HOME it passed in 2,241 s on commit 8b6cc75 (5 of 5
-lanes, beside a sign-off run on the same machine). Later commits change the
-ECO stage (flow/eco.tcl, flow/extract.tcl and the ECO rule of flow/flow.mk),
-signoff/pending and the documents; CI was not run again on them.
+clone with an empty HOME it passed in 907 s on commit 30fa95b (5 of 5
+lanes). Later commits change flow stages that CI does not run (clock tree
+onward), a fault case of the SRAM clock check, signoff/pending, the power
+feed points and the documents; the result of CI on the final commit is in
+the next line when it has been run.
