@@ -434,6 +434,106 @@ foreach entry $early {
 }
 puts "Port registers: $port_buffers clock buffers added"
 
+# ---------------------------------------------------------------
+# Clock leaves that reach across a macro
+# ---------------------------------------------------------------
+
+# Sign-off holds the clock-pin slew of every register to 150 ps at the
+# typical corner. In run 11 a leaf buffer of a Gram channel read register
+# tree drove a register 180 um away, across a Gram bank (412 ps). A leaf
+# with a register clock pin over 0.18 ns at the slow corner, whose
+# registers spread over more than 120 um, keeps the group nearest its
+# driver; each other group, split by position, gets a buffer of its own at
+# its centre, fed from the leaf. (A trial on run 11's routed database with
+# placement parasitics split 5 leaves with 12 buffers; without the slew
+# condition it split 145.)
+set leaf_span_limit [expr {120.0 * $dbu}]
+set leaf_slew_limit 0.18
+
+proc span_groups {pins limit} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $pins] < 2 || $span <= $limit} {
+        return [list $pins]
+    }
+    set halves [bisect_pins $pins [expr {([llength $pins] + 1) / 2}]]
+    return [concat [span_groups [lindex $halves 0] $limit] [span_groups [lindex $halves 1] $limit]]
+}
+
+set leaf_buffers 0
+set leaf_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    set worst_slew 0.0
+    foreach iterm $loads {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+    if {$worst_slew <= $leaf_slew_limit} continue
+    puts [format "  leaf %s: worst register clock slew %.3f ns" [$net getName] $worst_slew]
+    set groups [span_groups $loads $leaf_span_limit]
+    if {[llength $groups] < 2} continue
+    lappend leaf_nets [list $net $driver $groups]
+}
+foreach entry $leaf_nets {
+    lassign $entry net driver groups
+    lassign [$driver getAvgXY] ok drive_x drive_y
+    set centres {}
+    set nearest 0
+    set best ""
+    foreach group $groups index [lsearch -all $groups *] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] ok x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        lappend centres $centre
+        set distance [expr {abs([lindex $centre 0] - $drive_x) + abs([lindex $centre 1] - $drive_y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+    }
+    foreach group $groups centre $centres index [lsearch -all $groups *] {
+        if {$index == $nearest} continue
+        set name leaf_clock_eco_$leaf_buffers
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        set new_net [odb::dbNet_create $block ${name}_net]
+        $new_net setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $new_net
+        $inst setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
+        $inst setPlacementStatus PLACED
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        lappend ::eco_extra_nets $net
+        incr leaf_buffers
+        puts "  $name on [$net getName] drives [llength $group] registers"
+    }
+}
+puts "Clock leaves over [expr {$leaf_span_limit / $dbu}] um: [llength $leaf_nets] nets, $leaf_buffers buffers added"
+
 # ECO_CLOCK_TRIAL=1 stops here, writing nothing: a trial of the clock edits.
 if {[info exists ::env(ECO_CLOCK_TRIAL)] && $::env(ECO_CLOCK_TRIAL) == 1} {
     exit 0
@@ -441,7 +541,7 @@ if {[info exists ::env(ECO_CLOCK_TRIAL)] && $::env(ECO_CLOCK_TRIAL) == 1} {
 
 lassign [slacks] slow_setup slow_hold fast_setup fast_hold
 
-if {!$bypassed && !$added && !$port_buffers && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
+if {!$bypassed && !$added && !$port_buffers && !$leaf_buffers && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
     global_route -end_incremental
     write_db $out_dir/eco.odb
