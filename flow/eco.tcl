@@ -558,27 +558,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Weak buffers on failing paths. In run 12 a chain of five buf_1 fanout
-# buffers from det_half_reg, each on 60 to 140 fF of routed wire, took
-# 3 ns of the worst path (-1.655 ns), and the setup repair, which cannot
-# buffer here (RSZ-0075), left them. Every buf_1 or buf_2 whose output
-# slews over 0.4 ns at the slow corner and misses setup becomes a buf_8.
-set weak_resized 0
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ni {sg13g2_buf_1 sg13g2_buf_2}} continue
-    set pin [get_pins "[$inst getName]/X"]
-    if {[catch {list [get_property $pin slew_max] [get_property $pin slack_max]} values]} {
-        puts "Warning: no slew or slack at [$inst getName]/X: $values"
-        continue
-    }
-    lassign $values slew slack
-    if {$slew eq "" || $slack eq "" || $slew <= 0.4 || $slack >= 0.0} continue
-    replace_cell [$inst getName] sg13g2_buf_8
-    incr weak_resized
-}
-puts "Weak buffers on failing paths: $weak_resized made buf_8"
-
 # Slew, capacitance and fanout with the routed wires: run 09's routed
 # database, repaired only at placement, had 285 slew and 146 capacitance
 # misses at the slow corner.
