@@ -44,4 +44,8 @@ capacitance by 1.12 at the slow corner.
    11   c7b2d1b  detailed route      -3.922    --        -0.154  --          0    6 antenna nets
    11   c7b2d1b  ECO and finish      -1.431    -48.8     +0.024  --          0    1 antenna net, nominal RC
    11   c7b2d1b  sign-off            -1.947    -114.5    -0.142  --          0    full run, 121,844 inst.
+   12   c7b2d1b  global route        -1.180    -105.5    -0.056  0           --   repair at global route
+   12   c7b2d1b  ECO estimate        -1.069    -57.5     +0.050  --          0    capacitance x1.12 slow
+   12a  c7b2d1b  sign-off, partial   -1.655    -164.1    -0.065  --          0    clock leaves split
+   12b  c7b2d1b  finish              -2.078    -159.6    +0.054  --          0    buf_8 swap, reverted
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

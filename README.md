@@ -41,9 +41,18 @@ The routed misses come from long wires round the Gram banks that placement
 parasitics never showed and that the ECO on the routed database could not
 buffer, and from the flow timing the kit's nominal extraction where sign-off
 scales capacitance by 1.12 and 0.88. Commit 1a9e6f5 adds repair with
-global-route parasitics and a SPEF for each corner with sign-off's scaling;
-run 12 takes run 11's clock-tree database through it (see runs/runs.rst for
-how far it got).
+global-route parasitics and a SPEF for each corner with sign-off's scaling,
+and commit 05db275 splits slow clock leaves in the ECO. Run 12a took run
+11's clock-tree database through them (runs/12_global_route_repair.rst),
+and a partial `signoff run --only slack,electrical,clocks,antenna` on it
+read setup -1.655 ns (309 endpoints, summed miss 164.1 ns against 114.5),
+hold -0.065 ns, 14 slew and 17 capacitance misses (143 and 47 in run 11),
+418 ps of clock slew at 12 registers and 1 antenna net. The repository's
+flow is run 12a's; no full sign-off run was made on it. A further ECO
+change (run 12b, buf_8 for weak buffers on failing paths) made setup worse
+(-2.078 ns) and is reverted. The worst path spends 3 ns in five buf_1
+fanout buffers of det_half_reg on long wires; the next pass must rebuild
+that fanout tree before routing.
 
 The table compares the targets with the latest measurement and names the run
 that made it (runs/runs.rst lists the runs).
@@ -65,6 +74,7 @@ that made it (runs/runs.rst lists the runs).
 | Setup and hold at sign-off | >= 0 | setup -1.947 ns slow (320 endpoints), hold -0.142 ns slow and -0.075 ns fast, func; shift met | run 11 sign-off run | open |
 | Electrical and clock checks | Liberty limits; clock slew <= 150 ps typical; port skew <= 0.5 ns | 143 slew and 47 capacitance misses; clock slew 412 ps at 14 pins; fanout and port skew pass | run 11 sign-off run | open |
 | DRC, LVS, rtl, routing, equiv | pass | pass (DRC decks without density; SRAMs black boxes in LVS) | run 11 sign-off run | met |
+| Sign-off slack, electrical, clocks, antenna with repair at global route | pass | setup -1.655 ns, hold -0.065 ns; 14 slew, 17 capacitance; clock slew 418 ps at 12 pins; 1 antenna net | run 12a partial sign-off run (flow of commit 05db275) | open |
 | Full `signoff run` in both modes | SIGNOFF PASS | SIGNOFF FAIL: 20 pass, 5 open, 5 failed only on stale pending rows | run 11 (RTL c7b2d1b, flow of commit 3ca9033) | open |
 
 Three mutants survive the bench in run 11's sign-off run (90%, 27 of 30;
