@@ -33,9 +33,8 @@ pass, among them routing (0 violations), DRC, LVS, rtl, equiv, gatesim
 misses), slack (setup -1.947 ns, hold -0.142 ns, func mode only; shift
 passes) and clocks (412 ps of clock slew at 14 registers) are open and stand
 in signoff/pending; rtl, routing, drc, lvs and record failed only on
-pending rows left from run 07, which are removed since. A run with the
-current pending list would therefore end SIGNOFF OPEN or FAIL on the five
-open checks alone; it has not been run.
+pending rows left from run 07, which are removed since. With the current
+pending list the same misses would give SIGNOFF OPEN; no run has shown it.
 
 The routed misses come from long wires round the Gram banks that placement
 parasitics never showed and that the ECO on the routed database could not
