@@ -148,3 +148,16 @@ detailed route 2,319 s, extraction 31 to 39 s, ECO 936 s (the failed first
 session), 995 s (12a) and 1,082 s (12b), finish 79 and 81 s, GDS 14 s.
 The full sign-off run was not repeated on run 12: run 11's remains the
 last complete one.
+
+The det_half fanout tree
+========================
+
+Read from run 12b's final database: ``det_half_reg`` stands at (1164, 963)
+um, near the die's centre, and drives 99 loads, most of them in the west
+half (x 128 to 433 um) beside the sample buffers. Its tree is a buf_8 and
+then buf_1 cells whose hops run 620 um ((1177, 967) to (554, 858)) and
+400 um ((554, 858) to (334, 551)). Every such wire stays under the
+Liberty slew limit (0.8 ns against 2.5 ns), so no repair_design pass
+touches it, and the setup repair at global route and in the ECO left it.
+A copy of the register for the west loads, or a tree rebuilt for timing
+before routing, is the next step.
