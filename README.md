@@ -199,7 +199,6 @@ CI runs three lanes side by side: the model's vector check and the unit
 benches; the sign-off function checks (lock, design, bench, coverage,
 mutants); and the flow through global placement with the constraint,
 floorplan and early sign-off checks, then the gate-level runs. From a clean
-clone with an empty HOME it passed in 981 s on commit 38ec85d (5 of 5
-lanes; 907 s on commit 30fa95b). Later commits change only flow stages that
-CI does not run (global route onward), signoff/pending and the documents;
-CI was not run again on them.
+clone with an empty HOME it passed in 918 s on commit 9877c7b (5 of 5
+lanes; also on 38ec85d and 30fa95b). Later commits change only the
+documents, and CI was not run again on them.
