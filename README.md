@@ -54,7 +54,11 @@ fanout buffers of det_half_reg on long wires; the next pass must rebuild
 that fanout tree before routing.
 
 The table compares the targets with the latest measurement and names the run
-that made it (runs/runs.rst lists the runs).
+that made it (runs/runs.rst lists the runs). Run 11 is the RTL of commit
+c7b2d1b through the flow scripts of commit 3ca9033 (synthesis a839212, clock
+tree 30fa95b, ECO 248bab6); run 12a is the same RTL and clock-tree database
+through the global-route, extraction, ECO and finish scripts of commit
+05db275, which are the repository's flow at HEAD.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
