@@ -26,6 +26,9 @@ help:
 -include $(wildcard tests/unit/*.mk)
 -include flow/flow.mk
 -include tests/gate/gate.mk
+include eco/eco.mk
+include flow/eco_function.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------
 # Sign-off

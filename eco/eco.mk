@@ -1,0 +1,3 @@
+# ---------------------------------------------------------------
+# eco.mk  Peak-suppression ECO patches, model and bench
+# ---------------------------------------------------------------
