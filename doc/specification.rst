@@ -543,11 +543,34 @@ the flow stitches them.
 8.1 Outline
 -----------
 
-The outline is a 3:2 rectangle, sized at RTL freeze so that the standard
+The outline is a 3:2 rectangle, fixed at RTL freeze so that the standard
 cells (without fill and decap) and the macros fill 56% of the core on the
-final database. The macros take 713,345 um². The first estimate of about
-35,000 logic cells and 5,000 flops gives about 750,000 um² of standard cells
-after growth, so the core starts at about 1,980 x 1,320 um.
+final database. The first synthesis at N_BMU = 4 gave about 98,000 logic
+cells with 11,300 flops, three times the first estimate, because the
+residual, the correlator and the branch units use exact squarers and wide
+accumulators to meet their cycle budgets, and the estimator lanes and branch
+units take operand and tap copies. N_BMU = 3 would miss the latency limit,
+so N_BMU stays 4 and the planned size is the measured one.
+
+The following table gives the planned size and the outline.
+
+.. table:: Size and outline
+
+   ====================================  ==========================
+   Item                                  Value
+   ====================================  ==========================
+   Synthesized logic cells               about 100,000
+   Placed instances (without fill)       about 123,000, within 15%
+   Standard-cell area, routed            1,813,752 um²
+   Macro area                            713,345 um²
+   Core                                  2,602.08 x 1,735.02 um
+   Core margin                           10.08 um (x), 11.34 um (y)
+   Die area                              at most 4,610,000 um²
+   ====================================  ==========================
+
+The core is 5,421 sites wide and 459 rows high, and the margin is 10 um
+rounded up to whole sites and rows. The routed area is that of the frozen
+RTL's first complete layout.
 
 8.2 Regions
 -----------

@@ -34,30 +34,12 @@ scan_replace
 # Outline
 # ---------------------------------------------------------------
 
-# The core is a 3:2 rectangle in which the cells of the scan netlist, grown
-# by a quarter for ties, repair buffers and the clock tree, and the macros
-# fill 56%. Its size is written here as numbers at RTL freeze.
-set target_utilization 0.56
-set cell_growth        1.25
-set aspect_ratio       1.5
-set core_margin        10.0
-
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_area   [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width  [expr {$core_height * $aspect_ratio}]
-puts [format "Core sized %.0f x %.0f um for %.0f um2 of cells and %.0f um2 of macros" \
-    $core_width $core_height $cell_area $macro_area]
+# Core fixed at RTL freeze: 56% utilization on a 3:2 core for the routed
+# area of the frozen RTL (standard cells without fill and decap, plus
+# macros). 2,602.08 um is 5,421 sites and 1,735.02 um is 459 rows.
+set core_width  2602.08
+set core_height 1735.02
+set core_margin 10.0
 
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site_name]
@@ -70,8 +52,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 set margin_x    [expr {ceil($core_margin / $site_x) * $site_x}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $aspect_ratio / $site_x) * $site_x}]
+foreach {size step} [list $core_width $site_x $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "core size $size is not a multiple of $step"
+    }
+}
 
 initialize_floorplan \
     -die_area  [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
