@@ -58,25 +58,34 @@ $(FLOW_OUT)/place.stamp: $(FLOW_DIR)/place.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
 # ---------------------------------------------------------------
 
 # Each stage runs in its own log, and a failing stage prints the log's end.
+# A stage runs copies of the flow scripts taken as it starts, so that an
+# edit in flow/ during a long run cannot reach a stage that is reading them.
+STAGE_SCRIPTS = $(FLOW_OUT)/scripts/$(1)
+
+define copy_scripts
+	@rm -rf $(STAGE_SCRIPTS) && mkdir -p $(STAGE_SCRIPTS) && cp -p $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py $(STAGE_SCRIPTS)/
+endef
+
 define run_stage
+	$(call copy_scripts,$(1))
 	@echo "$(1): $(FLOW_OUT)/$(1).log"
 	@$(2) > $(FLOW_OUT)/$(1).log 2>&1 || { tail -n 40 $(FLOW_OUT)/$(1).log; exit 1; }
 endef
 
 $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.stamp
-	$(call run_stage,synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+	$(call run_stage,synth,$(YOSYS) -c $(FLOW_OUT)/scripts/synth/synth.tcl)
 
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/synth.v $(FLOW_OUT)/floorplan.stamp
-	$(call run_stage,floorplan,$(OPENROAD) -no_init -exit $(FLOW_DIR)/floorplan.tcl)
+	$(call run_stage,floorplan,$(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/floorplan/floorplan.tcl)
 
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/pdn.stamp
-	$(call run_stage,pdn,$(OPENROAD) -no_init -exit $(FLOW_DIR)/pdn.tcl)
+	$(call run_stage,pdn,$(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/pdn/pdn.tcl)
 
 $(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/global_place.stamp
-	$(call run_stage,global_place,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/global_place.tcl)
+	$(call run_stage,global_place,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/global_place/global_place.tcl)
 
 $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/global_place.odb $(FLOW_OUT)/place.stamp
-	$(call run_stage,place,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/place.tcl)
+	$(call run_stage,place,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/place/place.tcl)
 
 .PHONY: synth floorplan pdn global_place place
 synth:        $(FLOW_OUT)/synth.v
@@ -185,6 +194,7 @@ $(FLOW_OUT)/gds.stamp: $(FLOW_DIR)/stream_gds.py FORCE
 
 # Each stage's wall time is added to runtimes.txt.
 define run_timed_stage
+	$(call copy_scripts,$(1))
 	@start=$$(date +%s); \
 	echo "$(1): $(FLOW_OUT)/$(1).log"; \
 	$(2) > $(FLOW_OUT)/$(1).log 2>&1 || { tail -n 40 $(FLOW_OUT)/$(1).log; echo "$(1) failed after $$(( $$(date +%s) - start )) s" >> $(FLOW_OUT)/runtimes.txt; exit 1; }; \
@@ -192,21 +202,21 @@ define run_timed_stage
 endef
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/placed.odb $(FLOW_OUT)/cts.stamp
-	$(call run_timed_stage,cts,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/cts.tcl)
+	$(call run_timed_stage,cts,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/cts/cts.tcl)
 
 $(FLOW_OUT)/grouted.odb: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/grouted.stamp
-	$(call run_timed_stage,global_route,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/global_route.tcl)
+	$(call run_timed_stage,global_route,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/global_route/global_route.tcl)
 
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/grouted.odb $(FLOW_OUT)/routed.stamp
-	$(call run_timed_stage,detail_route,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/detail_route.tcl)
+	$(call run_timed_stage,detail_route,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/detail_route/detail_route.tcl)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb $(FLOW_OUT)/eco.stamp
 	$(call run_timed_stage,eco_extract,EXTRACT_DB=$(FLOW_OUT)/routed.odb EXTRACT_SPEF=$(FLOW_OUT)/eco_before.spef \
-	    $(OPENROAD) -no_init -exit $(FLOW_DIR)/extract.tcl)
-	$(call run_timed_stage,eco,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/eco.tcl)
+	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_extract/extract.tcl)
+	$(call run_timed_stage,eco,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco/eco.tcl)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/final.stamp
-	$(call run_timed_stage,finish,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/finish.tcl)
+	$(call run_timed_stage,finish,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/finish/finish.tcl)
 
 $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb ;
 
@@ -215,7 +225,7 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(FLOW_OUT)/gds.stamp
 	    -rd def_file=$(FLOW_OUT)/final.def -rd out_file=$@ -rd png_file=$(FLOW_OUT)/final.png \
 	    -rd top=$(DESIGN_TOP) -rd tech_file=$(KIT_FLOW)/sg13g2.lyt -rd map_file=$(KIT_FLOW)/sg13g2.map \
 	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	    -r $(FLOW_DIR)/stream_gds.py)
+	    -r $(FLOW_OUT)/scripts/gds/stream_gds.py)
 
 # Without the technology LEF the routed vias have no definition, and the
 # stream must stop rather than write a layout without them.

@@ -98,7 +98,15 @@ if {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR) != 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_iterations 1500 -max_utilization 80 \
         -skip_last_gasp -verbose
+
+    # The routed ECO moves port registers' clocks toward the mean arrival,
+    # which cost the sample inputs up to 0.14 ns of hold in run 11. Their
+    # hold is repaired here as if the inputs could change 0.2 ns early,
+    # and the constraint's own value is set again afterwards.
+    set sample_inputs [get_ports smp_*]
+    set_input_delay {*}[at_mean_arrival clk_core] -min -0.2 $sample_inputs
     repair_timing -hold -hold_margin 0.05 -max_utilization 80 -max_buffer_percent 30
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $sample_inputs
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $out_dir/grouted_congestion_timing.rpt

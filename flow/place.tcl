@@ -33,6 +33,148 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # ---------------------------------------------------------------
+# SRAM input drivers
+# ---------------------------------------------------------------
+
+# Every driven SRAM input (enables, address, write data) gets a buffer of
+# its own just outside the halo, facing the pin. Shared address and data
+# nets otherwise run hundreds of microns into the pins, breaking the pins'
+# slew and capacitance limits and the antenna ratio, which no diode can mend
+# from outside the halo. Tied inputs are left alone.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set buffer    [[ord::get_db] findMaster sg13g2_buf_2]
+set clearance [expr {round(12.0 * $dbu)}]
+set added 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set outline [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^A_(MEN|WEN|REN|ADDR|DIN)} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [string match *tie* [[$driver getMaster] getName]]} continue
+
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$buffer getWidth]) / 2}]
+        if {[$pin_box yMin] - [$outline yMin] < [$outline yMax] - [$pin_box yMax]} {
+            set y [expr {[$outline yMin] - $clearance - [$buffer getHeight]}]
+        } else {
+            set y [expr {[$outline yMax] + $clearance}]
+        }
+
+        set inst     [odb::dbInst_create $block $buffer sram_input_$added]
+        set pin_net  [odb::dbNet_create $block sram_input_net_$added]
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $pin_net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr added
+    }
+}
+global_connect
+puts "SRAM input buffers: $added"
+
+# ---------------------------------------------------------------
+# Gram channel read registers
+# ---------------------------------------------------------------
+
+# A channel register selects between the read registers of the two banks
+# across its channel. The placer can leave it, or the mux in front of it,
+# in the other channel, so that its data and its clock leaf are routed
+# round a bank. Each register and its single-load input cells go to the
+# middle of the flops that feed it, and each channel's clock gate to the
+# middle of its registers.
+# Scan inputs do not count as loads.
+proc load_count {iterm} {
+    set loads 0
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal] && [[$other getMTerm] getName] ne "SCD"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+proc input_cone {inst} {
+    set cells {}
+    set sources {}
+    set frontier [list $inst]
+    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+        set next_frontier {}
+        foreach cell $frontier {
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[[$iterm getMTerm] getName] in {CLK SCD SCE RESET_B}} continue
+                foreach other [[$iterm getNet] getITerms] {
+                    if {![$other isOutputSignal]} continue
+                    set driver [$other getInst]
+                    set loads [load_count $other]
+                    if {$loads > 4} continue
+                    if {[[$driver getMaster] findMTerm CLK] ne "NULL"} {
+                        lappend sources $driver
+                        continue
+                    }
+                    if {$loads == 1} {
+                        lappend cells $driver
+                    }
+                    lappend next_frontier $driver
+                }
+            }
+        }
+        set frontier $next_frontier
+    }
+    return [list $cells $sources]
+}
+
+set gate_sinks [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![regexp {u_estimator\.channel_read_data\\\[([0-9]+)\\\]_reg$} [$inst getName] -> bit]} continue
+    lassign [input_cone $inst] cells sources
+    if {[llength $sources] == 0} {
+        error "no flop feeds [$inst getName]"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach source $sources {
+        lassign [$source getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $sources]}]
+    set y [expr {$sum_y / [llength $sources]}]
+    foreach cell [concat [list $inst] $cells] {
+        $cell setLocation $x $y
+        incr moved
+    }
+    dict lappend gate_sinks [expr {$bit / 64}] [list $x $y]
+}
+dict for {channel points} $gate_sinks {
+    set gate [$block findInst "u_estimator.g_read_data\\\[$channel\\\].u_read_data_gate.u_cell"]
+    if {$gate eq "NULL"} {
+        error "no clock gate for Gram read channel $channel"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    $gate setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+if {$moved < 128} {
+    error "expected 128 Gram channel read registers, moved $moved cells"
+}
+puts "Gram channel read cells moved: $moved"
+
+# ---------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------
 
