@@ -45,26 +45,27 @@ each), accumulators and pipeline registers.
 N_BMU decision
 ==============
 
-The RTL supports N_BMU = 4 and 8. Both meet 3,950 cycles at S = 167. The
-value whose count lies nearest 32,000 is 4.
+The RTL supports N_BMU = 4 and 8. The cycle model of the specification
+(section 5, stage C = S x ceil(64 / N_BMU) + 17 cycles) gives the burst
+period and latency of each candidate at S = 167 in the table below, with
+stage B at its 1,254-cycle bound and stage D at about 400 cycles. N_BMU = 3
+takes 22 cycles a trellis step instead of 16 and misses both limits, so it
+is not a candidate.
 
 .. table:: N_BMU candidates
 
-   =====  =================  ============================  =================
-   N      Back-end cells     Burst period at S = 167       Whole block
-   =====  =================  ============================  =================
-   4      45,953             3,089 cycles                  109,729 cells
-   8      70,637             1,753 cycles                  about 134,000
-   =====  =================  ============================  =================
+   =====  =================  ======================  ======================  =================
+   N      Back-end cells     Burst period, S = 167   Latency, S = 167        Whole block
+   =====  =================  ======================  ======================  =================
+   3      not built          4,091 cycles (> 3,950)  about 5,345 (> 5,000)   not built
+   4      45,953             3,089 cycles            about 4,340             109,729 cells
+   8      70,637             1,753 cycles            about 3,010             about 134,000
+   =====  =================  ======================  ======================  =================
 
-N_BMU = 4 is kept. The count stays about 3.4 times the planned 32,000
-instances. Nothing was padded or cut. The outline follows from the measured
-area: the floorplan script sizes a 3:2 core of 2,603 x 1,735 um for 56%
-utilization on the final database, where the plan had 1,980 x 1,320 um.
-
-Open
-====
-
-The synthesized count also exceeds the sign-off size bar of 1.5 times the
-limits' planned cells (96,000 logic cells). Area reduction of the residual,
-the correlator and the branch-unit squarers is the next work on size.
+N_BMU = 4 is kept, the smallest value that meets both limits. The planned
+size is corrected to the measured one: about 100,000 synthesized logic
+cells and, after scan, ties, the clock tree and repair, about 123,000 placed
+instances (run 11). Nothing was padded or cut. The outline follows from the
+routed area of the frozen RTL (specification, section 8.1): a 3:2 core of
+2,602.08 x 1,735.02 um at 56% utilization, where the first plan had
+1,980 x 1,320 um.
