@@ -59,6 +59,19 @@ eco-room-faults: $(FLOW_OUT)/final.odb
 	    > $(FLOW_OUT)/eco_room_faults.log 2>&1; then echo "eco_room passed an impossible need"; exit 1; fi
 	@echo "eco_room failed the impossible need as expected"
 
+# Failing setup endpoints of a sign-off run, by start and end bank
+SIGNOFF_STA_SLOW := build/signoff/crabeater_mud/timing/func/slow_1p08V_125C/sta.tsv
+
+.PHONY: setup-classes setup-classes-faults
+setup-classes:
+	python3 scripts/setup_classes.py $(SIGNOFF_STA_SLOW)
+
+# A slack line with a field missing must stop the table.
+setup-classes-faults:
+	@if python3 scripts/setup_classes.py tests/cases/setup_classes_short_line.tsv > /dev/null 2>&1; then \
+	    echo "setup_classes passed a short slack line"; exit 1; fi
+	@echo "setup_classes failed the faulty case as expected"
+
 # Every stage to GDS, the project's own checks, then the full sign-off run.
 .PHONY: signoff
 signoff: gds $(POWER_SOURCES) eco-room layout-checks scan-flush xcheck
