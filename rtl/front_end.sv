@@ -62,6 +62,7 @@ module front_end
   logic        fill_pair;
   logic        fill_half;
   logic        fill_free;
+  logic        det_sample_half;
 
   // Sample halves
   logic [1:0]  buffer_enable;
@@ -210,6 +211,7 @@ module front_end
     .stage_b_pair     (stage_b_pair),
     .det_valid        (det_valid),
     .det_half         (det_half),
+    .det_sample_half  (det_sample_half),
     .det_record       (det_record),
     .det_take         (det_take),
     .det_release      (det_release),
@@ -230,7 +232,7 @@ module front_end
     .stage_b_half    (stage_b_half),
     .stage_b_read    (stage_b_read),
     .stage_b_address (stage_b_address),
-    .detect_half     (det_half),
+    .detect_half     (det_sample_half),
     .smp_rd          (smp_rd),
     .smp_addr        (smp_addr),
     .buffer_enable   (buffer_enable),

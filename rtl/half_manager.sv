@@ -34,6 +34,7 @@ module half_manager
   output logic                             stage_b_pair,
   output logic                             det_valid,
   output logic                             det_half,
+  output logic                             det_sample_half,
   output burst_record_t                    det_record,
   input  logic                             det_take,
   input  logic                             det_release,
@@ -50,7 +51,11 @@ module half_manager
   } half_state_t;
 
   half_state_t   half_state [2];
+  logic          detect_advance;
   logic          detect_half;
+  logic          detect_half_record;
+  logic          detect_half_samples;
+  logic          detect_half_taps;
   burst_record_t record [2];
 
   // Half states
@@ -84,7 +89,6 @@ module half_manager
     if (!reset_n) begin
       fill_half    <= 1'b0;
       stage_b_half <= 1'b0;
-      detect_half  <= 1'b0;
     end else begin
       if (fill_done) begin
         fill_half <= ~fill_half;
@@ -92,18 +96,59 @@ module half_manager
       if (stage_b_end) begin
         stage_b_half <= ~stage_b_half;
       end
-      if (det_release && half_state[detect_half] == HALF_DETECTING) begin
-        detect_half <= ~detect_half;
-      end
     end
   end
 
-  assign fill_free     = half_state[fill_half] == HALF_FREE;
-  assign stage_b_ready = half_state[stage_b_half] == HALF_READY;
-  assign stage_b_pair  = record[stage_b_half].pair;
-  assign det_valid     = half_state[detect_half] == HALF_ESTIMATED;
-  assign det_half      = detect_half;
-  assign det_record    = record[detect_half];
+  // Detection half and its copies
+  // The half select reaches the sample column, the record multiplexer and
+  // the tap register, which lie far apart. Each reader has its own copy,
+  // placed beside it. The keep attribute on every one of these blocks stops
+  // synthesis from merging the copies back into a single flop.
+  assign detect_advance = det_release && half_state[detect_half] == HALF_DETECTING;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      detect_half <= 1'b0;
+    end else if (detect_advance) begin
+      detect_half <= ~detect_half;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      detect_half_record <= 1'b0;
+    end else if (detect_advance) begin
+      detect_half_record <= ~detect_half_record;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      detect_half_samples <= 1'b0;
+    end else if (detect_advance) begin
+      detect_half_samples <= ~detect_half_samples;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      detect_half_taps <= 1'b0;
+    end else if (detect_advance) begin
+      detect_half_taps <= ~detect_half_taps;
+    end
+  end
+
+  assign fill_free       = half_state[fill_half] == HALF_FREE;
+  assign stage_b_ready   = half_state[stage_b_half] == HALF_READY;
+  assign stage_b_pair    = record[stage_b_half].pair;
+  assign det_valid       = half_state[detect_half] == HALF_ESTIMATED;
+  assign det_half        = detect_half_taps;
+  assign det_sample_half = detect_half_samples;
+  assign det_record      = record[detect_half_record];
 
   // Burst records
   // The sequence number is taken with the tags, because no other burst can
@@ -174,5 +219,10 @@ module half_manager
   assert property (@(posedge clk) disable iff (!reset_n)
                    !det_release || half_state[detect_half] == HALF_DETECTING);
   assert property (@(posedge clk) disable iff (!reset_n) !stage_b_begin || stage_b_ready);
+
+  // Copy checks
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   detect_half_record == detect_half && detect_half_samples == detect_half
+                   && detect_half_taps == detect_half);
 
 endmodule
