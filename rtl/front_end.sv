@@ -62,6 +62,7 @@ module front_end
   logic        fill_pair;
   logic        fill_half;
   logic        fill_free;
+  logic        stage_b_sample_half;
   logic        det_sample_half;
 
   // Sample halves
@@ -185,37 +186,38 @@ module front_end
   );
 
   half_manager u_halves (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .scan_en          (scan_en),
-    .fill_start       (fill_start),
-    .fill_done        (fill_done),
-    .fill_abort       (fill_abort),
-    .fill_carrier     (fill_carrier),
-    .fill_timeslot    (fill_timeslot),
-    .fill_pair        (fill_pair),
-    .count_bursts_in  (count_bursts_in),
-    .fill_half        (fill_half),
-    .fill_free        (fill_free),
-    .stage_b_begin    (stage_b_begin),
-    .stage_b_end      (stage_b_end),
-    .result_delay1    (winner_delay1),
-    .result_delay2    (winner_delay2),
-    .result_residual1 (winner_residual1),
-    .result_residual2 (winner_residual2),
-    .result_total     (winner_total),
-    .result_winner    (winner),
-    .result_fallback  (fallback),
-    .stage_b_ready    (stage_b_ready),
-    .stage_b_half     (stage_b_half),
-    .stage_b_pair     (stage_b_pair),
-    .det_valid        (det_valid),
-    .det_half         (det_half),
-    .det_sample_half  (det_sample_half),
-    .det_record       (det_record),
-    .det_take         (det_take),
-    .det_release      (det_release),
-    .status_half_busy (status_half_busy)
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .scan_en             (scan_en),
+    .fill_start          (fill_start),
+    .fill_done           (fill_done),
+    .fill_abort          (fill_abort),
+    .fill_carrier        (fill_carrier),
+    .fill_timeslot       (fill_timeslot),
+    .fill_pair           (fill_pair),
+    .count_bursts_in     (count_bursts_in),
+    .fill_half           (fill_half),
+    .fill_free           (fill_free),
+    .stage_b_begin       (stage_b_begin),
+    .stage_b_end         (stage_b_end),
+    .result_delay1       (winner_delay1),
+    .result_delay2       (winner_delay2),
+    .result_residual1    (winner_residual1),
+    .result_residual2    (winner_residual2),
+    .result_total        (winner_total),
+    .result_winner       (winner),
+    .result_fallback     (fallback),
+    .stage_b_ready       (stage_b_ready),
+    .stage_b_half        (stage_b_half),
+    .stage_b_sample_half (stage_b_sample_half),
+    .stage_b_pair        (stage_b_pair),
+    .det_valid           (det_valid),
+    .det_half            (det_half),
+    .det_sample_half     (det_sample_half),
+    .det_record          (det_record),
+    .det_take            (det_take),
+    .det_release         (det_release),
+    .status_half_busy    (status_half_busy)
   );
 
   assign stage_b_read    = correlator_read || residual_read;
@@ -229,7 +231,7 @@ module front_end
     .write_address   (write_address),
     .write_data0     (write_data0),
     .write_data1     (write_data1),
-    .stage_b_half    (stage_b_half),
+    .stage_b_half    (stage_b_sample_half),
     .stage_b_read    (stage_b_read),
     .stage_b_address (stage_b_address),
     .detect_half     (det_sample_half),

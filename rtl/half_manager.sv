@@ -31,6 +31,7 @@ module half_manager
   input  logic                             result_fallback,
   output logic                             stage_b_ready,
   output logic                             stage_b_half,
+  output logic                             stage_b_sample_half,
   output logic                             stage_b_pair,
   output logic                             det_valid,
   output logic                             det_half,
@@ -51,6 +52,7 @@ module half_manager
   } half_state_t;
 
   half_state_t   half_state [2];
+  logic          stage_b_half_samples;
   logic          detect_advance;
   logic          detect_half;
   logic          detect_half_record;
@@ -87,17 +89,32 @@ module half_manager
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      fill_half    <= 1'b0;
-      stage_b_half <= 1'b0;
-    end else begin
-      if (fill_done) begin
-        fill_half <= ~fill_half;
-      end
-      if (stage_b_end) begin
-        stage_b_half <= ~stage_b_half;
-      end
+      fill_half <= 1'b0;
+    end else if (fill_done) begin
+      fill_half <= ~fill_half;
     end
   end
+
+  // Stage B half and its copy for the sample column
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage_b_half <= 1'b0;
+    end else if (stage_b_end) begin
+      stage_b_half <= ~stage_b_half;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      stage_b_half_samples <= 1'b0;
+    end else if (stage_b_end) begin
+      stage_b_half_samples <= ~stage_b_half_samples;
+    end
+  end
+
+  assign stage_b_sample_half = stage_b_half_samples;
 
   // Detection half and its copies
   // The half select reaches the sample column, the record multiplexer and
@@ -221,6 +238,7 @@ module half_manager
   assert property (@(posedge clk) disable iff (!reset_n) !stage_b_begin || stage_b_ready);
 
   // Copy checks
+  assert property (@(posedge clk) disable iff (!reset_n) stage_b_half_samples == stage_b_half);
   assert property (@(posedge clk) disable iff (!reset_n)
                    detect_half_record == detect_half && detect_half_samples == detect_half
                    && detect_half_taps == detect_half);
