@@ -143,6 +143,8 @@ module trellis #(
   logic signed [8:0]        symbol1;
   logic signed [8:0]        symbol2;
   logic [1:0][4:0]          symbol_present;
+  logic                     symbol_load;
+  logic                     symbol_advance;
   logic                     issue_next;
   logic                     issue_next_first;
   logic                     last_issue;
@@ -185,7 +187,6 @@ module trellis #(
       issue_step     <= 8'd0;
       symbol1        <= 9'sd0;
       symbol2        <= 9'sd0;
-      symbol_present <= '0;
     end else begin
       smp_rd <= 1'b0;
       case (state)
@@ -199,7 +200,6 @@ module trellis #(
             sample_address <= 8'((delay1 < delay2) ? delay1 : delay2) + 8'd1;
             symbol1        <= 9'(((delay1 < delay2) ? delay1 : delay2)) - 9'(delay1);
             symbol2        <= 9'(((delay1 < delay2) ? delay1 : delay2)) - 9'(delay2);
-            symbol_present <= {{4'd0, delay2 <= delay1}, {4'd0, delay1 <= delay2}};
             state          <= PREPARE;
           end
         end
@@ -234,10 +234,6 @@ module trellis #(
             issue_step <= issue_step + 8'd1;
             symbol1    <= symbol1 + 9'sd1;
             symbol2    <= symbol2 + 9'sd1;
-            // The flags of symbols k to k-4 shift by one a step, which
-            // keeps the range compares off the shared prediction term.
-            symbol_present[0] <= {symbol_present[0][3:0], symbol_inside(symbol1 + 9'sd1)};
-            symbol_present[1] <= {symbol_present[1][3:0], symbol_inside(symbol2 + 9'sd1)};
           end else begin
             issue_step <= 8'd0;
           end
@@ -251,6 +247,25 @@ module trellis #(
           issue_slot <= issue_slot + 1'b1;
         end
       end
+    end
+  end
+
+  // Symbol flags
+  // The flags of symbols k to k-4 shift by one a step, which keeps the
+  // range compares off the shared prediction term. The lanes keep copies
+  // of the newest two flags, so keep is set on this block and on theirs.
+  assign symbol_load    = (state == IDLE) && start;
+  assign symbol_advance = issue_next && issue_next_first && issue_valid;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      symbol_present <= '0;
+    end else if (symbol_load) begin
+      symbol_present <= {{4'd0, delay2 <= delay1}, {4'd0, delay1 <= delay2}};
+    end else if (symbol_advance) begin
+      symbol_present[0] <= {symbol_present[0][3:0], symbol_inside(symbol1 + 9'sd1)};
+      symbol_present[1] <= {symbol_present[1][3:0], symbol_inside(symbol2 + 9'sd1)};
     end
   end
 
@@ -428,23 +443,59 @@ module trellis #(
     logic [3:0][19:0]       common_stage2;
     logic [3:0][29:0]       candidate;
     logic [3:0][1:0]        predecessor_newest;
+    logic [SLOT_WIDTH-1:0]  lane_slot;
+    logic [1:0][1:0]        lane_present;
+    logic [1:0]             lane_present_stage1;
+
+    // Lane copies of the issue slot and the newest symbol flags
+    // The lane's first stages are placed beside the sample registers, far
+    // from the issue control, so they read their own copies.
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        lane_slot <= '0;
+      end else if (issue_next) begin
+        lane_slot <= issue_next_first ? '0 : lane_slot + 1'b1;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        lane_present <= '0;
+      end else if (symbol_load) begin
+        lane_present <= {{1'b0, delay2 <= delay1}, {1'b0, delay1 <= delay2}};
+      end else if (symbol_advance) begin
+        lane_present[0] <= {lane_present[0][0], symbol_inside(symbol1 + 9'sd1)};
+        lane_present[1] <= {lane_present[1][0], symbol_inside(symbol2 + 9'sd1)};
+      end
+    end
+
+    always_ff @(posedge datapath_clk) begin
+      lane_present_stage1 <= lane_present[1];
+    end
 
     // Known symbols k and k-1 of the state, shared by its four branches,
     // user 1 in stage 0 and user 2 in stage 1
     always_ff @(posedge datapath_clk) begin
       logic [3:0] position;
       logic [3:0] position_stage1;
-      position        = issue_position[lane];
+      position        = slot_position(lane_slot, 1'(lane));
       position_stage1 = stage_position[1][lane];
       for (int c = 0; c < 4; c++) begin
         common[c]        <= 20'($signed(sample_current[c]))
-                          - tap_term(taps, c, 0, position[0], symbol_present[0][0])
-                          - tap_term(taps, c, 1, position[2], symbol_present[0][1]);
+                          - tap_term(taps, c, 0, position[0], lane_present[0][0])
+                          - tap_term(taps, c, 1, position[2], lane_present[0][1]);
         common_stage2[c] <= common[c]
-                          - tap_term(taps, c, 5, position_stage1[1], present_stage1[1][0])
-                          - tap_term(taps, c, 6, position_stage1[3], present_stage1[1][1]);
+                          - tap_term(taps, c, 5, position_stage1[1], lane_present_stage1[0])
+                          - tap_term(taps, c, 6, position_stage1[3], lane_present_stage1[1]);
       end
     end
+
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     lane_slot == issue_slot
+                     && lane_present[0] == symbol_present[0][1:0]
+                     && lane_present[1] == symbol_present[1][1:0]);
 
     for (genvar branch = 0; branch < 4; branch++) begin : g_branch
       logic [3:0]  history_position;
