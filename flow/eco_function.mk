@@ -1,3 +1,101 @@
 # ---------------------------------------------------------------
 # eco_function.mk  Functional ECO stage on the base routed database
 # ---------------------------------------------------------------
+
+ECO_OUT      ?= $(FLOW_OUT)/eco_rev
+ECO_RTL_FILES ?=
+
+# The design's file list with each patched file in place of its original
+ECO_SYNTH_FILES = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(ECO_RTL_FILES)),$(file)))
+
+# CTRL bit 4 is the one register that the ECO adds. Any other register of
+# the patched netlist that the base lacks must be a renamed base register.
+ECO_NEW_REGISTERS := ctrl_peak_suppress_reg
+
+ECO_LIBERTY := $(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(foreach name,$(SRAM_NAMES),$(KIT_LIBS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+
+.PHONY: eco-function eco-function-rtl-check
+eco-function: $(ECO_OUT)/final.gds $(ECO_OUT)/design.json
+
+eco-function-rtl-check:
+	@test -n "$(ECO_RTL_FILES)" || { echo "ECO_RTL_FILES is empty: the patched RTL is not defined"; exit 1; }
+
+# ---------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------
+
+$(ECO_OUT)/synth.stamp: $(FLOW_DIR)/synth.tcl $(FLOW_COMMON) $(DESIGN_JSON) $(ECO_SYNTH_FILES) FORCE | eco-function-rtl-check
+	$(content_stamp)
+
+$(ECO_OUT)/patch.stamp: scripts/eco_diff.py FORCE
+	$(content_stamp)
+
+$(ECO_OUT)/eco.stamp: $(FLOW_DIR)/eco_function.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
+	$(content_stamp)
+
+# ---------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------
+
+# The patched RTL goes through the base synthesis script unchanged.
+$(ECO_OUT)/synth.v: $(ECO_OUT)/synth.stamp
+	$(call run_timed_stage,eco_synth,RTL_FILES="$(ECO_SYNTH_FILES)" FLOW_OUT=$(ECO_OUT) $(YOSYS) -c $(FLOW_OUT)/scripts/eco_synth/synth.tcl)
+
+# New gates and registers, and the register inputs that change, from the
+# two synthesized netlists; the script proves the patch against the
+# patched netlist's cones.
+$(ECO_OUT)/eco_patch.tcl: $(FLOW_OUT)/synth.v $(ECO_OUT)/synth.v $(ECO_OUT)/patch.stamp
+	$(call run_timed_stage,eco_diff,$(PYTHON) scripts/eco_diff.py --base $(FLOW_OUT)/synth.v --patched $(ECO_OUT)/synth.v \
+	    --liberty $(ECO_LIBERTY) --new-registers $(ECO_NEW_REGISTERS) --out $@)
+
+$(ECO_OUT)/final.odb: $(FLOW_OUT)/final.odb $(ECO_OUT)/eco_patch.tcl $(ECO_OUT)/eco.stamp
+	$(call run_timed_stage,eco_function,ECO_OUT=$(ECO_OUT) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_function/eco_function.tcl)
+
+$(ECO_OUT)/final.v $(ECO_OUT)/final_pg.v $(ECO_OUT)/final.def $(ECO_OUT)/final.spef: $(ECO_OUT)/final.odb ;
+
+$(ECO_OUT)/final.gds: $(ECO_OUT)/final.def $(FLOW_OUT)/gds.stamp
+	$(call run_timed_stage,eco_gds,$(KLAYOUT) -zz \
+	    -rd def_file=$(ECO_OUT)/final.def -rd out_file=$@ -rd png_file=$(ECO_OUT)/final.png \
+	    -rd top=$(DESIGN_TOP) -rd tech_file=$(KIT_FLOW)/sg13g2.lyt -rd map_file=$(KIT_FLOW)/sg13g2.map \
+	    -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	    -r $(FLOW_OUT)/scripts/eco_gds/stream_gds.py)
+
+# The ECO revision's design file for sign-off: the patched RTL, bench and
+# model in place of the base ones, the rest as in the base.
+ECO_BENCH_FILES ?=
+$(ECO_OUT)/design.json: $(DESIGN_JSON) $(ECO_SYNTH_FILES) $(ECO_BENCH_FILES) | eco-function-rtl-check
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json, os, sys; \
+	    design = json.load(open("$(DESIGN_JSON)")); \
+	    swap = lambda files, patched: [next((new for new in patched if os.path.basename(new) == os.path.basename(old)), old) for old in files]; \
+	    design["files"] = "$(ECO_SYNTH_FILES)".split(); \
+	    design["bench"]["files"] = swap(design["bench"]["files"], "$(ECO_BENCH_FILES)".split()); \
+	    model = os.path.join(os.path.dirname("$(firstword $(ECO_BENCH_FILES))"), "..", "model", os.path.basename(design["model"])); \
+	    design["model"] = os.path.normpath(model) if "$(ECO_BENCH_FILES)" and os.path.exists(model) else design["model"]; \
+	    json.dump(design, open("$@", "w"), indent=2)'
+
+# ---------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------
+
+ECO_CHECK := $(OPENROAD) -no_init -exit scripts/eco_check.tcl
+BAD_ECO   := tests/cases/eco_function_faults.tcl
+
+.PHONY: eco-check eco-check-faults eco-checks
+
+eco-check: $(ECO_OUT)/final.odb
+	@ECO_DB=$< ECO_BASE_DB=$(FLOW_OUT)/final.odb $(ECO_CHECK) > $(ECO_OUT)/eco_check.log 2>&1; status=$$?; \
+	grep -E "^(ECO CHECK|  )" $(ECO_OUT)/eco_check.log; \
+	grep -q "^ECO CHECK PASS" $(ECO_OUT)/eco_check.log && exit $$status || exit 1
+
+# The faulty case must fail, and on each fault that it plants.
+eco-check-faults: $(ECO_OUT)/final.odb
+	@if ECO_DB=$< ECO_BASE_DB=$(FLOW_OUT)/final.odb ECO_EDITS=$(BAD_ECO) $(ECO_CHECK) > $(ECO_OUT)/eco_check_faults.log 2>&1; then \
+	    echo "eco_check passed the faulty case $(BAD_ECO)"; exit 1; fi
+	@for fault in $$(sed -n 's/^# expect: //p' $(BAD_ECO)); do \
+	    grep -q "FAIL $$fault" $(ECO_OUT)/eco_check_faults.log || { echo "fault $$fault was not found"; exit 1; }; \
+	done
+	@echo "eco_check failed the faulty case as expected"
+
+eco-checks: eco-check eco-check-faults

@@ -1,0 +1,583 @@
+# ---------------------------------------------------------------
+# eco_function.tcl  Peak-suppression ECO on the base routed database
+# ---------------------------------------------------------------
+
+source [file dirname [info script]]/platform.tcl
+
+set out_dir $::env(FLOW_OUT)
+set eco_dir $::env(ECO_OUT)
+set threads $::env(FLOW_THREADS)
+
+set fast_cell_lib  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_sram_libs [lmap lib $sram_libs {string map {slow_1p08V_125C fast_1p32V_m55C} $lib}]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+
+define_corners slow fast
+read_liberty -corner slow $cell_lib
+read_liberty -corner fast $fast_cell_lib
+foreach slow_lib $sram_libs fast_lib $fast_sram_libs {
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+}
+
+read_db $out_dir/final.odb
+set_thread_count $threads
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# The patch: new registers, new gates and rewired register inputs
+source $eco_dir/eco_patch.tcl
+
+# Every cell's master, place and orientation before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ---------------------------------------------------------------
+# Names
+# ---------------------------------------------------------------
+
+# The database escapes the brackets of a flat name (ctrl_soft_offset\[0\]),
+# except in the bits of a port bus. finish.tcl renames a net that shares a
+# cell's name to NAME_net.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list [db_name $name] $name "[db_name $name]_net"] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    error "net $name of the synthesized netlist is not in the routed database"
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        error "register $name of the synthesized netlist is not in the routed database"
+    }
+    return $inst
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# A net and the repair-buffer copies below it, which carry the same value
+proc net_copies {net} {
+    set copies [list $net]
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$net getSigType] ne "CLOCK"} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend copies {*}[net_copies $output]
+            }
+        }
+    }
+    return $copies
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# ---------------------------------------------------------------
+# CTRL leaf and neighbours
+# ---------------------------------------------------------------
+
+# The CTRL flops of the base revision are spread over several leaves. The
+# new bit takes the leaf that holds most of them, because a sorter leaf is
+# gated off between bursts and would miss a CTRL write.
+set new_registers [lmap {name master pins} $eco_registers {set name}]
+set ctrl_flops {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match ctrl_*_reg $name] && $name ni $new_registers && [$inst findITerm CLK] ne "NULL"} {
+        lappend ctrl_flops $inst
+    }
+}
+if {![llength $ctrl_flops]} {
+    error "no CTRL flops in the routed database"
+}
+set leaf_count [dict create]
+foreach inst $ctrl_flops {
+    dict incr leaf_count [[[$inst findITerm CLK] getNet] getName]
+}
+set ctrl_leaf ""
+foreach {name count} $leaf_count {
+    set net [$block findNet $name]
+    set key [list $count [expr {-[llength [$net getITerms]]}]]
+    if {$ctrl_leaf eq "" || [lindex $key 0] > [lindex $best 0] ||
+        ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] > [lindex $best 1])} {
+        set ctrl_leaf $net
+        set best $key
+    }
+}
+set leaf_flops [lmap inst $ctrl_flops {expr {[[$inst findITerm CLK] getNet] eq $ctrl_leaf ? $inst : [continue]}}]
+puts "CTRL leaf [$ctrl_leaf getName]: [llength $leaf_flops] of [llength $ctrl_flops] CTRL flops, [llength [loads_of $ctrl_leaf]] loads"
+
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $leaf_flops {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set ctrl_spot [list [expr {round($sum_x / [llength $leaf_flops])}] [expr {round($sum_y / [llength $leaf_flops])}]]
+
+# ---------------------------------------------------------------
+# New cells and nets
+# ---------------------------------------------------------------
+
+set touched_nets [dict create]
+proc touch {net} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set ::touched_nets [$net getName] $net
+    }
+}
+
+set new_nets [dict create]
+proc new_net {name} {
+    if {![dict exists $::new_nets $name]} {
+        set net_name [db_name $name]
+        if {[[ord::get_db_block] findNet $net_name] ne "NULL"} {
+            set net_name ${net_name}_eco
+        }
+        dict set ::new_nets $name [odb::dbNet_create [ord::get_db_block] $net_name]
+    }
+    return [dict get $::new_nets $name]
+}
+
+# Constants get a tie cell of their own beside the load.
+set tie_cells 0
+proc tie_net {value} {
+    set master [lindex [expr {$value ? $::tie_high : $::tie_low}] 0]
+    set pin    [lindex [expr {$value ? $::tie_high : $::tie_low}] 1]
+    set inst [odb::dbInst_create [ord::get_db_block] [$::db findMaster $master] eco_tie_$::tie_cells]
+    set net  [odb::dbNet_create [ord::get_db_block] eco_tie_$::tie_cells]
+    [$inst findITerm $pin] connect $net
+    lappend ::new_cells $inst
+    incr ::tie_cells
+    return $net
+}
+
+# A base net stands for all its copies until the cells are placed.
+proc net_of {token} {
+    lassign $token kind name
+    switch $kind {
+        base  {return [find_net $name]}
+        new   {return [new_net $name]}
+        const {return [tie_net $name]}
+    }
+    error "unknown net token $token"
+}
+
+# A renamed register that gives up its output net to new logic drives a
+# net of its own from here on.
+foreach {old name output} $eco_redriven {
+    set pin [[find_inst $old] findITerm Q]
+    touch [$pin getNet]
+    $pin disconnect
+    $pin connect [odb::dbNet_create $block [db_name $output]]
+}
+
+set new_cells {}
+set new_inputs {}
+foreach {name master pins} $eco_gates {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} {
+        error "cell $name ($master) could not be created"
+    }
+    lappend new_cells $inst
+    foreach {pin token} $pins {
+        set net [net_of $token]
+        set iterm [$inst findITerm $pin]
+        $iterm connect $net
+        if {[lindex $token 0] eq "base" && [$iterm isInputSignal]} {
+            lappend new_inputs $iterm
+        }
+        touch $net
+    }
+}
+
+# Registers: the scan twin of the synthesized flop, on the CTRL leaf
+set scan_links {}
+foreach {name master pins} $eco_registers {
+    if {$master ne $flop_cell} {
+        error "new register $name is a $master, which the ECO does not place"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster $scan_cell] [db_name $name]]
+    lappend new_cells $inst
+    foreach {pin token} $pins {
+        if {$pin eq "CLK"} continue
+        set net [net_of $token]
+        set iterm [$inst findITerm $pin]
+        $iterm connect $net
+        if {[lindex $token 0] eq "base" && [$iterm isInputSignal]} {
+            lappend new_inputs $iterm
+        }
+        touch $net
+    }
+    [$inst findITerm CLK] connect $ctrl_leaf
+    touch $ctrl_leaf
+    $inst setLocation {*}$ctrl_spot
+    $inst setPlacementStatus PLACED
+    lappend scan_links $inst
+}
+
+# Rewired inputs of existing registers
+set released {}
+foreach {name pin token} $eco_rewired {
+    set iterm [[find_inst $name] findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    set net [net_of $token]
+    $iterm connect $net
+    lappend released $old
+    touch $old
+    touch $net
+}
+# Registers that the patched RTL names differently keep their cells and
+# take the new names, so that every register pairs by name with the
+# patched netlist.
+foreach {old name} $eco_renamed {
+    set inst [find_inst $old]
+    if {![$inst rename [db_name $name]]} {
+        error "register $old could not be renamed $name"
+    }
+}
+puts "Patch: [llength $new_cells] cells and [dict size $new_nets] nets added, [expr {[llength $eco_rewired] / 3}] register inputs rewired, [expr {[llength $eco_renamed] / 2}] registers renamed"
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+
+# Each new gate starts at the mean of the pins it connects to, its own new
+# neighbours included, a few times over, and is then legalized with every
+# existing cell held in place.
+proc net_points {net skip} {
+    set points {}
+    foreach copy [net_copies $net] {
+        foreach iterm [$copy getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $skip || [$inst getPlacementStatus] eq "UNPLACED" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            lappend points [pin_xy $iterm]
+        }
+    }
+    return $points
+}
+
+foreach inst $new_cells {
+    if {[$inst getPlacementStatus] eq "UNPLACED"} {
+        $inst setLocation {*}$ctrl_spot
+    }
+}
+for {set round 0} {$round < 8} {incr round} {
+    foreach inst $new_cells {
+        if {[lsearch -exact $scan_links $inst] >= 0} continue
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            lappend points {*}[net_points $net $inst]
+        }
+        if {![llength $points]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $points {
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+        }
+        $inst setLocation [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set held {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0} continue
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+        lappend held $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Each base input now takes the copy of its net with the nearest pin, below
+# the kit's fanout limit of 8.
+set max_fanout 8
+foreach iterm $new_inputs {
+    set net [$iterm getNet]
+    lassign [pin_xy $iterm] x y
+    set copies [lmap copy [net_copies $net] {expr {[llength [loads_of $copy]] < $max_fanout ? $copy : [continue]}}]
+    if {![llength $copies]} {
+        set copies [net_copies $net]
+    }
+    set best ""
+    foreach copy $copies {
+        foreach other [$copy getITerms] {
+            if {$other eq $iterm || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
+            lassign [pin_xy $other] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $copy]
+            }
+        }
+    }
+    set copy [lindex $best 1]
+    if {$copy ne "" && $copy ne $net} {
+        $iterm disconnect
+        $iterm connect $copy
+        touch $copy
+    }
+}
+
+# ---------------------------------------------------------------
+# Scan chain
+# ---------------------------------------------------------------
+
+# One link of the registers' chain changes: a CTRL flop on the leaf that
+# drives the scan input of the next flop now drives the new flop, and the
+# new flop drives that scan input.
+foreach inst $scan_links {
+    lassign [$inst getLocation] x y
+    set link ""
+    foreach flop $ctrl_flops {
+        set output [[$flop findITerm Q] getNet]
+        foreach load [loads_of $output] {
+            if {[[$load getMTerm] getName] ne "SCD"} continue
+            lassign [pin_xy $load] load_x load_y
+            lassign [$flop getLocation] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y) + abs($load_x - $x) + abs($load_y - $y)}]
+            set on_leaf [expr {[[$flop findITerm CLK] getNet] eq $ctrl_leaf ? 0 : 1}]
+            if {$link eq "" || $on_leaf < [lindex $link 0] || ($on_leaf == [lindex $link 0] && $distance < [lindex $link 1])} {
+                set link [list $on_leaf $distance $flop $load]
+            }
+        }
+    }
+    if {$link eq ""} {
+        error "no CTRL flop drives a scan input directly"
+    }
+    lassign $link on_leaf distance flop load
+    set chain_net [$load getNet]
+    $load disconnect
+    $load connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] connect $chain_net
+    [$inst findITerm SCE] connect [[$flop findITerm SCE] getNet]
+    touch $chain_net
+    touch [[$flop findITerm SCE] getNet]
+    puts "Scan: [$flop getName] -> [$inst getName] -> [[$load getInst] getName]"
+}
+
+# ---------------------------------------------------------------
+# Dead logic
+# ---------------------------------------------------------------
+
+# Gates that fed only the old inputs of the rewired registers now drive
+# nothing, and are taken out back to the first gate with another load.
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$master findMTerm CLK] eq "NULL" && ![string match sg13g2_tie* [$master getName]]}]
+}
+
+set removed {}
+set queue $released
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_logic [$driver getInst]]} continue
+    set inst [$driver getInst]
+    foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {$input ne "NULL" && [$iterm isInputSignal] && [$input getSigType] ni {POWER GROUND}} {
+            lappend queue $input
+            touch $input
+        }
+    }
+    lappend removed [$inst getName]
+    dict unset ::touched_nets [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "Dead logic: [llength $removed] cells removed"
+
+# ---------------------------------------------------------------
+# Changes against the base
+# ---------------------------------------------------------------
+
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+    } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        incr moved
+    }
+    if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $before $name]} {
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+}
+puts "Existing cells: $moved moved, $resized resized"
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+
+# As in the base ECO stage, the nets on macro pins and ports are drawn
+# again too, because the route read back from the database holds off-grid
+# patches there that the router refuses (DRT-1010).
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+foreach bterm [$block getBTerms] {
+    touch [$bterm getNet]
+}
+
+set destroyed 0
+foreach net [dict values $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "Routed nets taken up: $destroyed"
+
+global_route -end_incremental
+global_connect
+
+set_routing_layers -signal Metal1-$signal_top_layer
+file delete -force $eco_dir/route_drc.rpt
+set route_args [list -output_drc $eco_dir/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 10 -verbose 1]
+detailed_route {*}$route_args
+
+if {[check_antennas]} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    detailed_route {*}$route_args
+}
+
+set antenna_nets [check_antennas -report_file $eco_dir/antennas.rpt]
+set violations 0
+set category [$block findMarkerCategory DRC]
+if {$category ne "NULL"} {
+    set violations [$category getMarkerCount]
+}
+puts "ECO route: $violations DRC violations, $antenna_nets nets over the antenna ratio"
+if {$violations} {
+    write_db $eco_dir/failed.odb
+    exit 1
+}
+
+# ---------------------------------------------------------------
+# Fill and views
+# ---------------------------------------------------------------
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# Database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $eco_dir/final.odb.part
+write_def $eco_dir/final.def
+write_verilog -remove_cells $fill_cells $eco_dir/final.v
+write_verilog -remove_cells $fill_cells -include_pwr_gnd $eco_dir/final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $eco_dir/final_max.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $eco_dir/final_min.spef
+read_spef -corner slow $eco_dir/final_max.spef
+read_spef -corner fast $eco_dir/final_min.spef
+
+# ---------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------
+
+set handle [open $eco_dir/eco.rpt w]
+puts $handle "# Generated by flow/eco_function.tcl, parasitics by OpenRCX, capacitance x1.12 slow and x0.88 fast"
+puts $handle [format "%-28s %s" ctrl_leaf [$ctrl_leaf getName]]
+puts $handle [format "%-28s %d" cells_added [llength $new_cells]]
+puts $handle [format "%-28s %d" cells_removed [llength $removed]]
+puts $handle [format "%-28s %d" cells_moved $moved]
+puts $handle [format "%-28s %d" cells_resized $resized]
+puts $handle [format "%-28s %d" nets_rerouted $destroyed]
+puts $handle [format "%-28s %d" drc_violations $violations]
+puts $handle [format "%-28s %d" antenna_nets $antenna_nets]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $handle [format "%-28s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f ns" "corner $corner" \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+puts $handle "new cells:"
+foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    puts $handle [format "  %-32s %-20s %10.2f %10.2f" [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $handle
+sta::redirect_file_begin $eco_dir/eco_timing.rpt
+foreach inst $new_cells {
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        report_checks -through [get_pins "[$inst getName]/D"] -path_delay max -digits 3
+        report_checks -from [get_pins "[$inst getName]/CLK"] -path_delay max -digits 3
+    }
+}
+report_checks -path_delay max -group_path_count 5 -digits 3
+report_checks -path_delay min -group_path_count 5 -digits 3
+sta::redirect_file_end
+puts [exec cat $eco_dir/eco.rpt]
+
+file rename -force $eco_dir/final.odb.part $eco_dir/final.odb
