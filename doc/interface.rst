@@ -118,9 +118,8 @@ selects the bytes written, and apb_pprot is ignored.
    Offset    Name             Access  Content
    ========  ===============  ======  ==============================================================
    0x000     ID               RO      0x4D55_0100
-   0x004     CTRL             RW      bit 0 ENABLE (reset 0), bit 4 PEAK_SUPPRESS (reads 0, writes
-                                      ignored in this revision), bits 12:8 SOFT_OFFSET (signed,
-                                      reset 0), other bits read 0
+   0x004     CTRL             RW      bit 0 ENABLE (reset 0), bit 4 PEAK_SUPPRESS (see below),
+                                      bits 12:8 SOFT_OFFSET (signed, reset 0), other bits read 0
    0x008     STATUS           RO      bits 1:0 half busy (not free), bit 2 stage B busy, bit 3
                                       trellis busy, bit 4 traceback busy
    0x00C     COUNT            RO      bits 15:0 BURSTS_IN, bits 31:16 PACKETS_OUT (count of
@@ -152,6 +151,21 @@ in *Crabeater-MUD specification*, section 2.2:
    TRAIN_P1_U1    set 1, TSC 1     0x3B4_7BB4
    TRAIN_P1_U2    set 2, TSC 1     0x21D_D97A
    =============  ===============  ==============
+
+CTRL.PEAK_SUPPRESS differs between the two revisions, as the table below
+gives.
+
+.. table:: CTRL.PEAK_SUPPRESS (bit 4)
+
+   ============  ======  =====  ===============================================================
+   Revision      Access  Reset  Function
+   ============  ======  =====  ===============================================================
+   Base          RO      0      Reads 0, writes have no effect, and the sorter ranks lags by
+                                energy alone.
+   ECO           RW      0      1 enables peak suppression in the sorter (*Crabeater-MUD
+                                specification*, section 9.1). Written between bursts, it takes
+                                effect from the next burst.
+   ============  ======  =====  ===============================================================
 
 Registers are written, and the counters and STATUS are sampled, in the core
 cycle after the core accepts the request.
@@ -229,4 +243,9 @@ affected.
    Register written by APB while a burst      CTRL.SOFT_OFFSET is sampled when a burst's trellis starts and
    is in flight                               the TRAIN registers when its stage B starts. A change
                                               applies from the next such point.
+   CTRL.PEAK_SUPPRESS written in the ECO      The sorter reads the bit at every lag. A write applies to every
+   revision while a burst is in flight        burst whose stage B starts after it. A write while STATUS bit 2
+                                              is set can fall inside that burst's lag search, whose kept lags
+                                              then follow neither setting throughout, though each is a lag
+                                              from 0 to 15 and the packet is complete.
    =========================================  ==============================================================

@@ -101,9 +101,9 @@ Each lag is ranked by its own energy, not by the energy of a window of lags.
 A window score lets a start several samples ahead of a single strong path win,
 which leaves that path in taps 3 and 4 where the trellis cannot detect it.
 
-CTRL.PEAK_SUPPRESS is 0 in this revision and reads 0. When it is set in a
-later revision, a lag within one sample of a lag already kept for that user is
-skipped and the next one in order is taken.
+CTRL.PEAK_SUPPRESS reads 0 in the base revision, and the sorter ranks as
+above. In the ECO revision the bit enables the peak suppression of section
+9.1.
 
 2.4 Window correlations (correlator pass 2)
 -------------------------------------------
@@ -634,3 +634,87 @@ macros, pins, power grid and clock tree frozen. The new flop is CTRL bit 4
 itself, in regs beside the other CTRL bits and on their clock leaf, because a
 sorter leaf is gated off between bursts and would miss a CTRL write. It joins
 the registers' scan chain, and one static net carries it to the sorter.
+
+The base revision's RTL, model and bench stay as they are, so that make
+rebuilds the base database from them. The ECO revision's changes to the
+sorter, regs, the model and the bench are patches in ``eco/``, which make
+applies to a copy of the sources.
+
+9.1 Peak suppression
+--------------------
+
+With CTRL.PEAK_SUPPRESS set, no user keeps two lags that lie within one
+symbol of each other, which are lags ``L`` and ``L + 1`` of the same user.
+Lag 0 has only lag 1 as a neighbour and lag 15 only lag 14. Lags 0 and 15
+are not neighbours, the lags 16 to 19 that only fill windows take no part,
+and the lags of one user never suppress those of the other.
+
+The sorter takes the lags in the order in which the correlator delivers
+them, lag 0 to 15 of user 1 and then of user 2, and ranks them as in section
+2.3 with one addition. When lag ``L`` arrives and lag ``L - 1`` of the same
+user is kept, the two compete. If ``E[u][L] > E[u][L - 1]``, lag ``L - 1``
+leaves the list and lag ``L`` is ranked among the rest. Otherwise lag ``L`` is
+not kept, so equal energies keep the lower lag, as the base ranking does. A
+lag that has left the list never returns.
+
+Because only lag ``L - 1`` can be a kept neighbour when lag ``L`` arrives, the
+rule needs no storage beyond the sorter's own list: three 4-bit comparisons
+with ``L - 1``, write enables that stop the shift of the list at the
+neighbour's rank, and the multiplexers of the unused ranks below, about 60
+gates in all. Note that this differs from a selection in falling energy
+order on a run of three or more lags of rising energy. For energies 5, 6 and
+7 at lags 2, 3 and 4 the rule keeps lag 4 alone, whereas a selection in
+falling energy order would keep lag 2 as well.
+
+When fewer than three lags of a user remain, the unused ranks repeat the lag
+of rank 0 (a user whose energy rises over the whole window keeps lag 15 in
+all three ranks). The rest of stage B runs unchanged over nine candidates. A
+candidate with a repeated rank has the same window correlations, Gram entry,
+taps, eligibility and residual as the candidate with rank 0 in its place.
+That candidate has the lower index and wins the tie of section 2.8, so the
+winner always pairs kept lags, and stage B takes as many cycles as in the
+base revision.
+
+The sorter reads CTRL.PEAK_SUPPRESS as a static level at every lag. A write
+applies to every burst whose stage B starts after the write. A write while
+STATUS bit 2 is set can fall inside a burst's lag search, whose kept lags then
+follow neither setting throughout. Each rank still holds a lag from 0 to 15,
+and the pipeline runs normally.
+
+9.2 ECO verification
+--------------------
+
+The ECO bench runs the twelve base runs on the patched RTL. With
+CTRL.PEAK_SUPPRESS clear every packet must match the base vectors bit for
+bit. The review run then adds the cases below, which the patched model
+writes into ``tests/cases/eco`` with CTRL.PEAK_SUPPRESS set. The generator
+stops if a burst's packet is the same with the bit clear, or if the
+neighbour lags named for a burst are not settled as intended.
+
+.. table:: ECO bench cases
+
+   ============  ===========================================================
+   Case          Content
+   ============  ===========================================================
+   neighbour     Two strong paths one symbol apart: the earlier one stronger
+                 (user 1), the later one stronger (user 1), and the pair
+                 in user 2
+   edges         Paths at lags 0 and 1 and at lags 14 and 15. User 2 keeps
+                 lags 0 and 15 together in the first burst. In the second,
+                 user 1 keeps lag 15 and user 2 still keeps lag 0
+   sparse        Crafted samples: user 1's energy rises over the whole
+                 window and only lag 15 remains. User 2's rises to lag 6,
+                 equals it at lag 7 and rises again to lag 15, so lags 6 and
+                 15 remain
+   switch        Bit 4 clear, set and clear again for three bursts. Each
+                 change is written while the trellis of the burst before
+                 runs with stage B idle, so the sorter's clock is off, and
+                 read back before the next burst (design review R4)
+   faulty_rule   Faulty case: bit 4 set, and the packets of a sorter without
+                 the rule, which the bench must fail
+   ============  ===========================================================
+
+The patched model with CTRL.PEAK_SUPPRESS clear must write the base vectors
+unchanged. The equivalence of the ECO netlist with the patched RTL, and the
+check that the new flop's clock pin is on the CTRL bits' leaf net, are made
+on the ECO database.
