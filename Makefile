@@ -29,6 +29,8 @@ help:
 include eco/eco.mk
 include flow/eco_function.mk
 include flow/handoff.mk
+include scripts/long_nets.mk
+include scripts/rc_correlation.mk
 
 # ---------------------------------------------------------------
 # Sign-off

@@ -31,6 +31,16 @@ set ::clock_tree_built 0
 read_sdc $::env(FUNC_SDC)
 
 source $platform_dir/setRC.tcl
+
+# Wire and via RC fitted to sign-off's extraction at the slow corner, with
+# its 1.12 capacitance scaling (runs/rc_correlation_run11.txt). The kit's
+# values carry about 1/1.12 of sign-off's capacitance and 2 ohm vias where
+# the extraction has 20.
+set_wire_rc -signal -resistance 2.07e-03 -capacitance 1.93e-04
+set_wire_rc -clock  -resistance 1.80e-03 -capacitance 1.66e-04
+foreach via {Via1 Via2 Via3 Via4} {
+    set_layer_rc -via $via -resistance 20.0e-03
+}
 set_dont_use $dont_use_cells
 
 set block    [ord::get_db_block]

@@ -90,7 +90,9 @@ if {[catch {global_route {*}$route_args} message]} {
 # GLOBAL_ROUTE_REPAIR=0 leaves this out.
 if {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR) != 0} {
     estimate_parasitics -global_routing
-    repair_design -slew_margin 20 -cap_margin 20 -max_utilization 80 -verbose
+    # Global-route slew at SRAM inputs reads at least 0.647 of sign-off's,
+    # and their wire capacitance 0.759, for 90% of pins in run 11.
+    repair_design -slew_margin 35 -cap_margin 25 -max_utilization 80 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $out_dir/grouted_congestion_design.rpt
