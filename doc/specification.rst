@@ -672,8 +672,8 @@ all three ranks). The rest of stage B runs unchanged over nine candidates. A
 candidate with a repeated rank has the same window correlations, Gram entry,
 taps, eligibility and residual as the candidate with rank 0 in its place.
 That candidate has the lower index and wins the tie of section 2.8, so the
-winner always pairs kept lags, and stage B takes as many cycles as in the
-base revision.
+winner always pairs kept lags. Stage B still handles nine candidates, within
+the cycle budget of section 5.
 
 The sorter reads CTRL.PEAK_SUPPRESS as a static level at every lag. A write
 applies to every burst whose stage B starts after the write. A write while
