@@ -446,6 +446,7 @@ module trellis #(
     logic [SLOT_WIDTH-1:0]  lane_slot;
     logic [1:0][1:0]        lane_present;
     logic [1:0]             lane_present_stage1;
+    logic [3:0]             lane_position_stage1;
 
     // Lane copies of the issue slot and the newest symbol flags
     // The lane's first stages are placed beside the sample registers, far
@@ -471,8 +472,10 @@ module trellis #(
       end
     end
 
+    // Stage 1 copies, which also give the branches their history position
     always_ff @(posedge datapath_clk) begin
-      lane_present_stage1 <= lane_present[1];
+      lane_present_stage1  <= lane_present[1];
+      lane_position_stage1 <= slot_position(lane_slot, 1'(lane));
     end
 
     // Known symbols k and k-1 of the state, shared by its four branches,
@@ -481,7 +484,7 @@ module trellis #(
       logic [3:0] position;
       logic [3:0] position_stage1;
       position        = slot_position(lane_slot, 1'(lane));
-      position_stage1 = stage_position[1][lane];
+      position_stage1 = lane_position_stage1;
       for (int c = 0; c < 4; c++) begin
         common[c]        <= 20'($signed(sample_current[c]))
                           - tap_term(taps, c, 0, position[0], lane_present[0][0])
@@ -496,6 +499,8 @@ module trellis #(
                      lane_slot == issue_slot
                      && lane_present[0] == symbol_present[0][1:0]
                      && lane_present[1] == symbol_present[1][1:0]);
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     !stage_valid[1] || lane_position_stage1 == stage_position[1][lane]);
 
     for (genvar branch = 0; branch < 4; branch++) begin : g_branch
       logic [3:0]  history_position;
@@ -506,7 +511,7 @@ module trellis #(
       logic [29:0] predecessor_metric;
 
       // The predecessor sits at position 4*decision + P.
-      assign history_position   = {2'(branch), stage_position[1][lane][3:2]};
+      assign history_position   = {2'(branch), lane_position_stage1[3:2]};
       assign metric_position    = {2'(branch), stage_position[3][lane][3:2]};
       assign history_copy       = SECOND_COPY[history_position] && !stage_parity[1];
       assign metric_copy        = SECOND_COPY[metric_position] && !stage_parity[3];
