@@ -624,6 +624,37 @@ ahead of the mean register arrival at the slow corner, because the macros'
 input hold (1.05 ns for data, 0.85 ns for address at the slow corner) exceeds
 a flop's clock-to-output.
 
+8.4 Long nets and register copies
+---------------------------------
+
+A signal whose driver and loads lie more than about 1 mm apart gets a
+register stage on the way, and a control register that serves several
+regions is copied once for each region. Each copy updates on the same
+condition as the original, from its own value, and carries the keep
+attribute so that synthesis does not merge it back. An assertion checks
+that every copy equals its original in the unit benches. The table below
+lists the copies that the long-net survey of run 11's placed database led to
+(runs/long_nets_run11.txt).
+
+.. table:: Register copies
+
+   ===================================  ======  ======================================
+   Register                             Copies  Readers
+   ===================================  ======  ======================================
+   detect_half (half manager)           4       sample port, record multiplexer, tap
+                                                register, half states
+   stage_b_half (half manager)          2       sample port, stage B control
+   issue slot (trellis)                 1 a     trellis lane (stage 0 and 1 position)
+                                        lane
+   newest symbol flags (trellis)        1 a     trellis lane stages 0 and 1
+                                        lane
+   ===================================  ======  ======================================
+
+The trellis sample read still spans the die (issue control in the north,
+sample registers in the sample column). A register stage on it would move
+the read data from three to four cycles after smp_rd and is not part of
+this revision.
+
 9 ECO provision
 ===============
 
