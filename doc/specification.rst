@@ -638,17 +638,15 @@ lists the copies that the long-net survey of run 11's placed database led to
 
 .. table:: Register copies
 
-   ===================================  ======  ======================================
-   Register                             Copies  Readers
-   ===================================  ======  ======================================
-   detect_half (half manager)           4       sample port, record multiplexer, tap
-                                                register, half states
-   stage_b_half (half manager)          2       sample port, stage B control
-   issue slot (trellis)                 1 a     trellis lane (stage 0 and 1 position)
-                                        lane
-   newest symbol flags (trellis)        1 a     trellis lane stages 0 and 1
-                                        lane
-   ===================================  ======  ======================================
+   ===================================  =============  ======================================
+   Register                             Flops          Readers
+   ===================================  =============  ======================================
+   detect_half (half manager)           4              sample port, record multiplexer, tap
+                                                       register, half states
+   stage_b_half (half manager)          2              sample port, stage B control
+   issue slot (trellis)                 1 + 1 a lane   each lane's stage 0 and 1 position
+   newest symbol flags (trellis)        1 + 1 a lane   each lane's stages 0 and 1
+   ===================================  =============  ======================================
 
 The trellis sample read still spans the die (issue control in the north,
 sample registers in the sample column). A register stage on it would move
