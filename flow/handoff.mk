@@ -28,7 +28,7 @@ HANDOFF_base_SPEF_typ  := $(FLOW_OUT)/final.spef
 HANDOFF_base_SPEF_fast := $(FLOW_OUT)/final_min.spef
 
 # The peak-suppression ECO writes the same set into a folder of its own.
-HANDOFF_ECO_OUT       ?= $(FLOW_OUT)/eco_function
+HANDOFF_ECO_OUT       ?= $(FLOW_OUT)/eco_rev
 HANDOFF_eco_DB        := $(HANDOFF_ECO_OUT)/final.odb
 HANDOFF_eco_NETLIST   := $(HANDOFF_ECO_OUT)/final.v
 HANDOFF_eco_GDS       := $(HANDOFF_ECO_OUT)/final.gds

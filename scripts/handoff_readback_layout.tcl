@@ -25,6 +25,9 @@ proc quiet_read {command} {
     set status [catch {uplevel 1 $command} message]
     set messages [sta::redirect_string_end]
     if {$status} {
+        if {[regexp -line {^.*ERROR.*$} $messages line]} {
+            return [list $line]
+        }
         return [list $message]
     }
     foreach line [split $messages "\n"] {

@@ -38,6 +38,9 @@ proc quiet_read {command} {
     set status [catch {uplevel 1 $command} message]
     set messages [sta::redirect_string_end]
     if {$status} {
+        if {[regexp -line {^.*ERROR.*$} $messages line]} {
+            return [list $line]
+        }
         return [list $message]
     }
     if {[regexp -line {^.*(WARNING|ERROR|Warning|Error).*$} $messages line]} {
