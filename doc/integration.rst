@@ -2,98 +2,530 @@
 Crabeater-MUD integration notes
 ===============================
 
-1 Block view
-============
+1 Block
+=======
 
-``crabeater_mud`` is delivered as one hard block with its own power grid. The
-chip sees a rectangle whose signal pins sit on Metal2 (north edge) and Metal3
-(west and east edges), and whose supply pins are the TopMetal1 straps of its
-grid. Signals use Metal1 to Metal5 only. TopMetal2 is free over the whole
-block for the chip grid.
+``crabeater_mud`` is delivered to the chip as one hard block with its own
+power grid. It holds about 122,000 standard-cell instances and ten SRAM
+macros, runs its core at 137 MHz (7.299 ns at the slow corner) and its APB4
+slave at 50 MHz, and takes scan shift at 25 MHz. Signals route on Metal1 to
+Metal5 inside the block, the supply pins are the block's TopMetal1 straps,
+and TopMetal2 is left to the chip grid over the whole block.
 
-.. table:: Pin sides
+Two revisions are delivered from one base routed database. The base
+revision is the block as specified. The ECO revision adds peak suppression to
+the lag sorter, enabled by CTRL bit 4, and is built from the base routed
+database with macros, pins, power grid and clock tree frozen (section 9).
+Both have the same outline, pins and grid.
 
-   ===========  =====================================================
-   Side         Pins
-   ===========  =====================================================
-   West         smp_*, facing the two sample-buffer channels
-   East         out_*, above the Gram column
-   North        clk_core (between u_cand_mem and u_surv_mem), clk_apb,
-                rst_core_n, rst_apb_n, apb_*, scan_*
-   South        none
-   ===========  =====================================================
+Every figure in these notes comes from run 11 (RTL of commit c7b2d1b, its
+full sign-off run and the hand-off views made from its final database)
+unless another source is named. The design is not signed off, and the misses
+that stand against it are listed in section 10. A later run will replace the
+figures.
 
-The outline and the pin coordinates are those of the final database of the
-run named in the README. They stay fixed once the outline is frozen.
+The outline of run 11 is given in the following table.
 
-2 Supplies
-==========
+.. table:: Outline (run 11)
 
-The block has one supply pair, VDD and VSS at 1.2 V nominal, shared by the
-standard cells and the SRAM periphery and array. The grid has Metal1
-followpins, Metal5 horizontal straps (1.6 um wide, each net every 37.8 um)
-and TopMetal1 vertical straps (5.0 um wide, each net every 75.6 um, VDD and
-VSS alternating) that form the block's supply pins. Over the SRAMs the
-Metal5 straps are 2.0 um wide, each net every 40 um, and join the macros'
-Metal4 supply pins.
+   ==========================  ===============================
+   Item                        Value
+   ==========================  ===============================
+   Die                         2,656.80 x 1,780.38 um, origin 0 0
+   Die area                    4,730,114 um²
+   Core                        2,636.64 x 1,757.70 um
+   Placed instances            121,844 without fill
+   SRAM macros                 10
+   Standard-cell utilization   54.5%
+   ==========================  ===============================
 
-The static IR-drop limit of 3% of the supply belongs wholly to this level.
-The sign-off analysis feeds the block only where the chip grid is assumed to
-cross it, not over whole straps:
+2 Views
+=======
+
+2.1 Contents
+------------
+
+``make handoff`` writes the views of both revisions, and ``make
+handoff-base`` or ``make handoff-eco`` those of one, into
+``$(FLOW_OUT)/handoff/<revision>/`` (``build/flow/handoff/base`` for the
+flow's own output). The table below lists the views of one revision.
+
+.. table:: Views of a revision
+
+   =================================  ===========================================  ===============================================
+   File                               Content                                      Made by
+   =================================  ===========================================  ===============================================
+   crabeater_mud.gds                  layout, one top cell                         copy of the streamed GDS
+   crabeater_mud.lef                  abstract: signal pins, supply pins,          OpenROAD write_abstract_lef, obstructions
+                                      obstructions                                 written anew (section 3)
+   crabeater_mud_func_<corner>.lib    timing model, functional mode                OpenROAD write_timing_model
+   crabeater_mud_shift_<corner>.lib   timing model, scan shift mode                OpenROAD write_timing_model
+   crabeater_mud.v                    final netlist without supply pins            copy of the flow's netlist
+   crabeater_mud.pg.v                 final netlist with supply pins               OpenROAD write_verilog -include_pwr_gnd
+   crabeater_mud_<corner>.spef        extracted parasitics                         copy of the flow's SPEF of that corner
+   crabeater_mud_func.sdc             functional mode constraints                  OpenSTA write_sdc
+   crabeater_mud_shift.sdc            scan shift mode constraints                  OpenSTA write_sdc
+   SHA256SUMS                         checksums of the views above                 written once the read-back passes
+   =================================  ===========================================  ===============================================
+
+The corners are those of the kit and of sign-off, as given in the next
+table. The slow and fast SPEFs are the nominal extraction with its
+capacitance scaled, as sign-off scales it.
+
+.. table:: Corners
+
+   ===============  ===========  ============  ====================  ===========
+   Corner           Supply       Temperature   SRAM views            Parasitics
+   ===============  ===========  ============  ====================  ===========
+   slow_1p08V_125C  1.08 V       125 C         slow_1p08V_125C       x1.12
+   typ_1p20V_25C    1.20 V       25 C          typ_1p20V_25C         nominal
+   fast_1p32V_m40C  1.32 V       -40 C         fast_1p32V_m55C       x0.88
+   ===============  ===========  ============  ====================  ===========
+
+The SDCs are the block's own mode constraints read on the routed block and
+written out as plain commands, so that they need no script of the project.
+The port delays refer to one register clock pin of their clock
+(``-reference_pin``), the register whose arrival lies nearest the mean
+arrival at all three corners. Comments and the reasons for the exceptions are
+not carried by write_sdc, and section 7 gives them.
+
+Each timing model is written in an OpenROAD session that loads only its own
+corner's Liberty and SPEF, because with several corners loaded the fast model
+takes the slow corner's clock-to-output. The mode's SDC is read with the
+clock ports undriven, since write_timing_model would otherwise count the
+driving cell of a clock port into every arc. write_timing_model removes the
+port delays, port loads and derates while it works, so the models carry no
+OCV derate and no budget. Each clock pin carries the block's insertion delay
+as a minimum and maximum clock tree path (section 5). The models hold no
+power data.
+
+2.2 Read-back
+-------------
+
+Every view is read once by the tool that consumes it before the checksums
+are written, as ``scripts/handoff_readback.sh`` does. A reader that crashes
+or ends without its verdict fails the read-back. The checks are listed in the
+following table.
+
+.. table:: Read-back checks
+
+   =================  =============================  ===============================================================
+   View               Reader                         Check
+   =================  =============================  ===============================================================
+   GDS                KLayout                        exactly one top cell ``crabeater_mud``, bounding box equal to
+                                                     the abstract's SIZE at origin 0 0
+   Abstract           OpenROAD read_lef              class BLOCK; every netlist port has a pin of the same direction
+                                                     on the layer and die edge of its side; VDD and VSS on TopMetal1
+                                                     only; Metal1 to Metal5 obstructed over the whole block and no
+                                                     other layer
+   Supply netlist     OpenROAD read_verilog and      links against the kit's LEF views, and every cell's supply pins
+                      link_design                    are on VDD or VSS
+   Netlist            OpenROAD read_verilog and      links with the corner's Liberty, without a warning
+                      link_design
+   SPEF               OpenROAD read_spef             reads without a warning, and every driver with a load is
+                                                     annotated
+   SDC                OpenROAD read_sdc              reads without a warning, defines clk_core and clk_apb, and
+                                                     check_setup finds no clock or loop fault
+   Timing models      OpenSTA read_liberty           one session per model, placed in a one-instance chip netlist
+                                                     with propagated clocks; every sample port has its arcs, and
+                                                     every sample output is slower at slow than at typical, and at
+                                                     typical than at fast
+   =================  =============================  ===============================================================
+
+The netlist, SPEF and SDC are read together, in the functional mode at every
+corner and in the shift mode at the slow and fast corners. ``make
+handoff-readback-faults`` plants eight faults in copies of the base views
+(``tests/cases/handoff_faults.sh``) and passes only when the read-back fails
+on each of them.
+
+Run 11's base views were written and read back with ``make -j2
+handoff-base``, and the faulty case run with ``make
+handoff-readback-faults``, on its final database in a folder of symlinks to
+it (``FLOW_OUT=build/handoff_run11``, with the flow's files held back from
+remaking by ``-o``). Run 11 wrote only the nominal SPEF, so the slow and fast
+SPEFs were extracted again from its final database by ``flow/extract.tcl``;
+the nominal one came out identical to the flow's apart from its date. Every
+check passed, and the faulty case failed on all eight faults. The views took
+about 5.5 minutes with two sessions at a time, the read-back 3.5 minutes.
+
+The read-back times the netlist, SPEF and SDC as a standalone block. Its worst
+slacks equal those of the sign-off run, as the table below shows, so the
+views hold what was signed off.
+
+.. table:: Worst slack of the read-back against the sign-off run (run 11, ns)
+
+   ===========  ===============  ===============  ===============  ===============
+   Mode         Corner           Read-back setup  Sign-off setup   Read-back hold
+                                                                   (sign-off)
+   ===========  ===============  ===============  ===============  ===============
+   func         slow_1p08V_125C  -1.947           -1.947           -0.142 (-0.142)
+   func         typ_1p20V_25C    1.466            1.463            -0.085 (-0.082)
+   func         fast_1p32V_m40C  2.242            2.242            -0.076 (-0.075)
+   shift        slow_1p08V_125C  4.340            4.340            0.037 (0.037)
+   shift        fast_1p32V_m40C  6.046            6.046            0.006 (0.006)
+   ===========  ===============  ===============  ===============  ===============
+
+The typical figures differ by 3 ps. Sign-off picks the reference register
+of the port delays at each corner on its own, while the hand-off SDC holds
+one register for all three corners, which is the likely cause. It was not
+traced further.
+
+3 Pins and layers
+=================
+
+Signal pins are 0.2 x 0.72 um rectangles on the die edge, on Metal3 at the
+west and east edges and on Metal2 at the north edge. The south edge has no
+pin. The pin groups of run 11 are placed as the next table gives, with
+coordinates from the die origin.
+
+.. table:: Pin sides (run 11)
+
+   ======  =====  =======  ==================================================  =============================
+   Side    Pins   Layer    Ports                                               Span (um)
+   ======  =====  =======  ==================================================  =============================
+   West    60     Metal3   smp_valid, smp_first, smp_last, smp_ant0_i,         y 207 to 230
+                           smp_ant0_q
+                           smp_ant1_i, smp_ant1_q, smp_carrier,                y 580 to 607
+                           smp_timeslot, smp_pair
+   East    36     Metal3   out_valid, out_ready, out_first, out_last,          y 970 to 1,000
+                           out_data
+   North   112    Metal2   apb_*, scan_*, clk_apb, rst_apb_n, rst_core_n       x 766 to 872
+                           clk_core                                            x 1,968
+   ======  =====  =======  ==================================================  =============================
+
+The supply pins are the grid's 70 TopMetal1 straps (section 4). The abstract
+obstructs Metal1 to Metal5 over the whole die and nothing above, so the chip
+may route over the block on TopMetal1 between the straps and on TopMetal2.
+The grid's TopMetal1 shapes all lie inside the supply pins, which the views
+session checks before it writes the abstract, and the block has no shape on
+TopMetal2.
+
+The abstract has no antenna data. Nets that the chip routes into the block's
+inputs, or out of its outputs, are not covered by the block's antenna check,
+and the chip's own check must count the gate area and diffusion behind the
+block's pins or add diodes beside them.
+
+4 Supplies and power
+====================
+
+4.1 Grid
+--------
+
+The block has one supply pair, VDD and VSS, at 1.2 V nominal, shared by the
+standard cells and the SRAM periphery and arrays. Its grid is listed in the
+following table.
+
+.. table:: Block grid
+
+   ===========  =========================  =========  ==========================  ========================
+   Layer        Use                        Width      Pitch of one net            Direction
+   ===========  =========================  =========  ==========================  ========================
+   Metal1       cell rails (followpins)    0.44 um    every row                   horizontal
+   Metal5       straps over the core       1.6 um     37.8 um                     horizontal
+   Metal5       straps over the SRAMs,     2.0 um     40 um                       horizontal
+                joined to their Metal4
+                supply pins
+   TopMetal1    straps, the supply pins    5.0 um     75.6 um, VDD and VSS        vertical
+                                                      alternating 37.8 um apart
+   ===========  =========================  =========  ==========================  ========================
+
+Each net has 35 TopMetal1 straps, which run from 11.1 um to about 1,769 um
+in y.
+
+4.2 Feed points
+---------------
+
+The static IR-drop limit of 3% of the supply on each rail belongs wholly to
+this level, because the block is flat. The drop inside the block is computed
+from feed points where the chip grid is assumed to cross it, not over whole
+straps:
 
 - the chip grid runs TopMetal2 straps east to west across the block,
 - each net has a strap every 200 um, VDD from 100 um above the core's south
-  edge and VSS 100 um above each VDD strap,
-- each crossing with a TopMetal1 strap of the same net is a via stack and a
-  feed point.
+  edge (y 111.34 um) and VSS 100 um above each VDD strap,
+- each crossing of a chip strap with a block TopMetal1 strap of the same net
+  is a via stack and a feed point.
 
-The feed points are generated from the final database by
-``scripts/power_sources.tcl``. A chip grid with a coarser pitch or fewer
-vias per crossing must be analysed again with its own feed points, since the
+This gives 315 VDD and 280 VSS feed points on run 11's grid, which
+``scripts/power_sources.tcl`` writes into ``signoff/crabeater_mud.power.toml``
+from the final database. A chip grid with a coarser pitch, or with fewer vias
+at a crossing, must be analysed again with its own feed points, since the
 drop inside the block grows with the distance between them.
 
-3 Clocks and resets
-===================
+4.3 Power and drop
+------------------
+
+The power below is that of the sign-off run of run 11, at the typical corner
+in the functional mode, with the activity of 140,003 ns of the bench's
+sustained workload, whose burst period was 3,038 clk_core cycles. The activity comes from a simulation without cell delays, so glitch
+power is left out. The table gives the figures.
+
+.. table:: Power on the sustained workload (run 11, typ_1p20V_25C)
+
+   =====================  ===========
+   Item                   Power (mW)
+   =====================  ===========
+   Total                  82.56
+   Internal               58.00
+   Switching              24.53
+   Leakage                0.03
+   Clock network          39.27
+   Registers              28.37
+   Combinational          14.07
+   SRAM macros            0.85
+   =====================  ===========
+
+With the feed points of section 4.2, the static drop was 0.139% (1.67 mV) on
+VDD and 0.083% (0.99 mV) on VSS, against 3%.
+
+5 Clocks
+========
+
+The block has the two clocks listed below, which have no phase relation.
+Both enter on the north edge.
 
 .. table:: Clocks
 
-   ========  ==========  ==========================================================
-   Clock     Period      Notes
-   ========  ==========  ==========================================================
-   clk_core  7.299 ns    137 MHz, all data paths, SRAMs, samples and results
-   clk_apb   20 ns       50 MHz, APB4 slave, asynchronous to clk_core
-   ========  ==========  ==========================================================
+   ========  ============  ==============  ==========================================================
+   Clock     Functional    Shift           Use
+   ========  ============  ==============  ==========================================================
+   clk_core  7.299 ns      40 ns           all data paths, SRAMs, samples and results
+   clk_apb   20 ns         40 ns           APB4 slave, asynchronous to clk_core
+   ========  ============  ==============  ==========================================================
 
-The two clocks have no phase relation. Every crossing inside the block passes
-a two-flop synchronizer or a held, handshake-qualified bus, bounded in the
-constraints by one clk_core period. Both resets are asserted asynchronously
-and released through a synchronizer of their own domain. Either may be
-asserted alone, with the outcomes that the interface document gives.
+Every crossing between the two clocks inside the block passes a two-flop
+synchronizer or a bus held stable by the four-phase handshake of the APB
+bridge. The chip needs no relation between the clocks.
 
-4 Port timing
+The insertion delay from the block's clock pin to its registers is given in
+the following table, measured on run 11 with an ideal edge at the clock pin,
+as the timing models give it (``flow/handoff_liberty.tcl``). The SRAM clock
+pins are clocked early on purpose by a branch of their own, so they are kept
+apart and given as their lead on the mean register arrival.
+
+.. table:: Insertion delay from the clock pin (run 11, ns)
+
+   ===============  ========================  ==================  ========================  ================
+   Corner           clk_core registers        clk_core SRAM lead  clk_apb registers         clk_core model
+                    mean (min to max)         on the mean         mean (min to max)         tree path
+   ===============  ========================  ==================  ========================  ================
+   slow_1p08V_125C  2.566 (2.315 to 3.148)    0.973 to 1.081      0.412 (0.399 to 0.423)    1.485 to 3.148
+   typ_1p20V_25C    1.676 (1.518 to 2.093)    0.630 to 0.735      0.270 (0.256 to 0.281)    0.941 to 2.093
+   fast_1p32V_m40C  1.175 (1.064 to 1.513)    0.436 to 0.526      0.190 (0.176 to 0.201)    0.649 to 1.513
+   ===============  ========================  ==================  ========================  ================
+
+The models' minimum clock tree path is that of the earliest SRAM clock pin,
+and the maximum that of the latest register. With sg13g2_buf_4 driving the
+clock pin, as sign-off assumes, the mean clk_core arrival was 2.922 ns slow,
+1.864 ns typical and 1.275 ns fast, and the mean clk_apb arrival 0.557,
+0.352 and 0.234 ns.
+
+The chip's clock tree must reach the block's clock pins early by about the
+mean insertion delay, relative to the chip registers that exchange data with
+the block. The models express this as clock-to-output and as a negative setup
+and a positive hold at the inputs (section 7.3), which the chip's timing
+meets only when its tree allows for them.
+
+6 Resets
+========
+
+rst_core_n and rst_apb_n are active low. Each is asserted asynchronously and
+released through a two-flop synchronizer of its own clock, so the chip may
+drive them from any source, and either may be asserted alone. Each must be
+held low for at least two clk_apb cycles. The path from each reset pin to its
+synchronizer is bounded at 7.299 ns and has no hold check. With scan_mode = 1
+the synchronizers are bypassed and the resets come straight from the pins.
+
+What a reset of one domain alone does, and what an access in the first cycle
+after either reset sees, is given in *Crabeater-MUD interface*, section 6. A
+core reset cuts a packet short without out_last, and the next packet starts
+with out_first, so the receiver can resynchronize.
+
+7 Port timing
 =============
 
-The block was closed against the following budgets at the slow corner
-(1.08 V, 125 C), measured from the clock at the block's pin. Inputs are
-driven by sg13g2_buf_4. Loads are 10 fF, 25 fF on out_*.
+7.1 Budgets
+-----------
+
+The block is closed against the budgets below, in the functional mode unless
+noted. Each budget is the input or output delay outside the block, counted
+from the mean arrival of its clock at the block's registers (not from the
+clock pin), with the clock uncertainty of section 7.2 on top. Every input is
+driven by sg13g2_buf_4, clock pins included, and every output is loaded with
+10 fF, the out_* outputs with 25 fF. The minimum delay outside is 0 for every
+port.
 
 .. table:: Port budgets
 
-   ============  ================  ===================================
-   Ports         Budget            Meaning
-   ============  ================  ===================================
-   smp_*         2.9 ns            input delay outside the block
-   out_*         3.3 ns            output delay outside the block
-   out_ready     3.3 ns            input delay outside the block
-   apb_*         10 ns             input and output delay
-   scan_*        16 ns             in shift mode, 40 ns clocks
-   ============  ================  ===================================
+   ============================  ========  ============  ===========  ============================================
+   Ports                         Clock     Budget        Mode         Meaning
+   ============================  ========  ============  ===========  ============================================
+   smp_*                         clk_core  2.9 ns        func         input delay, front end adjacent
+   out_valid, out_first,         clk_core  3.3 ns        func         output delay, channel decoder farther away
+   out_last, out_data
+   out_ready                     clk_core  3.3 ns        func         input delay
+   apb_* inputs                  clk_apb   10 ns         func         input delay
+   apb_prdata, apb_pready,       clk_apb   10 ns         func         output delay
+   apb_pslverr
+   scan_in, scan_out [6:0]       clk_core  16 ns         shift        input and output delay at 40 ns
+   scan_in, scan_out [7]         clk_apb   16 ns         shift        input and output delay at 40 ns
+   rst_core_n, rst_apb_n         none      7.299 ns      both         maximum delay to the synchronizer
+   ============================  ========  ============  ===========  ============================================
 
-5 Test
+7.2 Constraints and exceptions
+------------------------------
+
+The functional mode holds scan_en and scan_mode at 0 by case analysis, and
+the shift mode holds both at 1. Setup uncertainty is 0.22 ns on clk_core,
+0.6 ns on clk_apb and 0.22 ns on both clocks in shift mode. Hold uncertainty
+is 0.05 ns everywhere. The derate is 5% early and late on every cell and net.
+
+Each exception of the SDCs has the reason given in the next table.
+
+.. table:: Exceptions
+
+   ===============================================  ===========  ==================================================
+   Exception                                        Mode         Reason
+   ===============================================  ===========  ==================================================
+   maximum delay 7.299 ns, clock latency ignored,   both         The clocks are asynchronous. Every crossing is a
+   between clk_core and clk_apb, no hold check                   synchronized handshake or a bus that it holds
+                                                                 stable, and the bound keeps each crossing within
+                                                                 one core period.
+   maximum delay 7.299 ns from rst_core_n and       both         Asynchronous assertion, release through a
+   rst_apb_n, no hold check                                      synchronizer; the bound keeps the release within
+                                                                 one core period, and hold has no meaning for an
+                                                                 input without a clock.
+   false path from scan_in and to scan_out          func         The tester drives and reads them only while it
+                                                                 shifts, and the shift mode times them.
+   false path from smp_*, out_ready and the APB     shift        The tester holds the functional inputs steady and
+   inputs, and to out_* and the APB outputs                      ignores the functional outputs while it shifts,
+                                                                 and the functional mode times them.
+   ===============================================  ===========  ==================================================
+
+7.3 Port timing of the models
+-----------------------------
+
+The table below gives the timing of some ports as the functional models give
+it, read back in a one-instance chip netlist with propagated clocks and no
+delay outside the block. Setup and hold are at the block's pin, relative to
+the clock edge at its clock pin, so they include the insertion delay.
+
+.. table:: Model timing at sample ports, functional mode (run 11, ns)
+
+   ===============  ========  ================  ================  ================  ===============
+   Port             Clock     slow_1p08V_125C   typ_1p20V_25C     fast_1p32V_m40C   Figure
+   ===============  ========  ================  ================  ================  ===============
+   out_valid        clk_core  3.416             2.168             1.489             clock-to-output
+   out_data[0]      clk_core  3.365             2.136             1.467             clock-to-output
+   apb_prdata[0]    clk_apb   1.321             0.811             0.527             clock-to-output
+   smp_ant0_i[0]    clk_core  -2.090 / 2.212    -1.361 / 1.423    -0.964 / 1.011    setup / hold
+   out_ready        clk_core  0.690 / 1.741     0.377 / 1.151     0.179 / 0.838     setup / hold
+   apb_pwdata[0]    clk_apb   0.338 / -0.156    0.191 / -0.078    0.098 / -0.045    setup / hold
+   ===============  ========  ================  ================  ================  ===============
+
+In the shift models scan_out[0] has a clock-to-output of 3.442 ns slow and
+1.527 ns fast, and scan_in[0] a setup of -1.472 ns and a hold of 1.657 ns
+slow. The functional models have no arcs on the scan ports, and the shift
+models none on the functional ports, because each mode's constraints leave
+those paths to the other mode. The reset pins have setup arcs only.
+
+8 Test
 ======
 
-scan_mode selects test mode and scan_en shifts. In shift mode both clocks
-run at 40 ns. The eight chains (scan_in[7:0] to scan_out[7:0]) are stitched
-after placement, seven on clk_core and one on clk_apb. Their lengths are in
-the flow's scan-chain report. The SRAMs' BIST ports are tied off, so the
-memories are not tested through the block's pins in this revision.
+Every flop is a scan flop on one of eight chains. Chains 0 to 6 shift on
+clk_core and chain 7 on clk_apb, so no chain crosses a clock domain. The
+chains of run 11 are listed in the following table, from the flow's scan
+chain report.
+
+.. table:: Scan chains (run 11)
+
+   =====  ========  ======  ==================  ===================
+   Chain  Clock     Flops   Input               Output
+   =====  ========  ======  ==================  ===================
+   0      clk_core  1,628   scan_in[0]          scan_out[0]
+   1      clk_core  1,628   scan_in[1]          scan_out[1]
+   2      clk_core  1,628   scan_in[2]          scan_out[2]
+   3      clk_core  1,628   scan_in[3]          scan_out[3]
+   4      clk_core  1,628   scan_in[4]          scan_out[4]
+   5      clk_core  1,628   scan_in[5]          scan_out[5]
+   6      clk_core  1,626   scan_in[6]          scan_out[6]
+   7      clk_apb   94      scan_in[7]          scan_out[7]
+   =====  ========  ======  ==================  ===================
+
+To shift, the tester sets scan_mode = 1 and scan_en = 1, holds rst_core_n
+and rst_apb_n high and runs both clocks at 25 MHz or less. scan_in is taken
+on the rising edge of the chain's clock, and scan_out changes after it, so
+the tester drives scan_in on the falling edge and reads scan_out before the
+next rising edge. A chain is loaded or unloaded in as many cycles as it has
+flops. Clock gates are open in this mode (their test enable is scan_en), and
+the reset synchronizers are bypassed (*Crabeater-MUD specification*,
+section 7). The SRAMs' BIST ports are tied off, so the memories are not
+tested through the block's pins.
+
+Capture with scan_mode = 1 and scan_en = 0 is not a mode of the delivered
+constraints and is not timed, and no test patterns are delivered. The chains
+are checked by a flush simulation through every chain on the netlist
+(``make scan-flush``).
+
+9 ECO revision
+==============
+
+The ECO revision adds peak suppression to the lag sorter. Its function is
+given in *Crabeater-MUD specification*, section 9.1. At the block's pins it
+differs from the base revision in one register bit only, as the next table
+gives (*Crabeater-MUD interface*, section 4).
+
+.. table:: Differences of the ECO revision
+
+   ==============================  =====================================  =====================================
+   Item                            Base revision                          ECO revision
+   ==============================  =====================================  =====================================
+   CTRL bit 4 (PEAK_SUPPRESS)      reads 0, writes ignored                read and write, reset 0
+   Ports, pins, outline, grid      as in sections 3 and 4                 unchanged
+   Clock tree                      as in section 5                        unchanged; the new flop joins the
+                                                                          CTRL bits' clock leaf
+   Scan chains                     as in section 8                        the new flop joins the registers'
+                                                                          chain, one flop longer
+   Netlist, SPEF, models, SDC      from the base database                 from the ECO database, up to 300
+                                                                          instances moved or resized and about
+                                                                          60 gates added
+   ==============================  =====================================  =====================================
+
+With CTRL bit 4 at its reset value the ECO revision behaves as the base
+revision. Its views are written by the same rules as the base views, from the
+ECO stage's database, netlist, SPEFs and GDS in ``$(FLOW_OUT)/eco_rev``, into
+``$(FLOW_OUT)/handoff/eco``. The ECO revision has not been built yet, so none
+of its views has been written or read back, and its figures are not given
+here.
+
+10 What was not checked
+=======================
+
+The following items are left to the chip or stand open against the block:
+
+- Metal density and fill are left to the chip. The block holds standard-cell
+  filler only, and the DRC decks of the sign-off run do not check density.
+- LVS treats the SRAM arrays as black boxes, so only their pins and
+  connections are compared.
+- The abstract has no antenna data (section 3).
+- The timing models carry no OCV derate and no power, and the sign-off run
+  timed no capture mode.
+- The ECO revision's views have not been made or read back (section 9).
+- Run 11 misses these targets, each listed with its figure in
+  ``signoff/pending``: setup (-1.947 ns at the slow corner, 320 endpoints,
+  functional mode) and hold (-0.142 ns slow and -0.075 ns fast, from smp_*
+  into the sample port's write registers), 143 slew and 47 capacitance
+  misses at the slow corner, clock slew of 412 ps at 14 Gram channel read
+  registers at the typical corner (150 ps allowed), one antenna net into an
+  SRAM data input (ratio 305 against 200 on Metal4), 98,211 synthesized logic
+  cells against at most 96,000, and 121,844 placed instances against the
+  planned count.
+- The sample inputs miss hold in run 11 (above). Until a later run closes
+  it, the chip must give smp_* at least 0.142 ns (slow) and 0.075 ns (fast)
+  of delay outside the block beyond the mean clk_core arrival, instead of the
+  0 ns minimum of the budget.
+- The SRAM clock lead of section 5 is the block's own target (0.9 to 1.0 ns
+  at the slow corner). ``make sram-clock-final`` measures it with the nominal
+  SPEF (0.902 to 0.990 ns in run 11). Measured with the slow SPEF that
+  sign-off uses (capacitance x1.12), u_surv_mem leads by 1.028 ns, and every
+  SRAM input still meets hold (0.145 ns or more).
