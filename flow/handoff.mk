@@ -27,14 +27,18 @@ HANDOFF_base_SPEF_slow := $(FLOW_OUT)/final_max.spef
 HANDOFF_base_SPEF_typ  := $(FLOW_OUT)/final.spef
 HANDOFF_base_SPEF_fast := $(FLOW_OUT)/final_min.spef
 
-# The peak-suppression ECO writes the same set into a folder of its own.
-HANDOFF_ECO_OUT       ?= $(FLOW_OUT)/eco_rev
-HANDOFF_eco_DB        := $(HANDOFF_ECO_OUT)/final.odb
-HANDOFF_eco_NETLIST   := $(HANDOFF_ECO_OUT)/final.v
-HANDOFF_eco_GDS       := $(HANDOFF_ECO_OUT)/final.gds
-HANDOFF_eco_SPEF_slow := $(HANDOFF_ECO_OUT)/final_max.spef
-HANDOFF_eco_SPEF_typ  := $(HANDOFF_ECO_OUT)/final.spef
-HANDOFF_eco_SPEF_fast := $(HANDOFF_ECO_OUT)/final_min.spef
+# The peak-suppression ECO stage writes the same set into its own folder.
+HANDOFF_eco_DB        := $(ECO_OUT)/final.odb
+HANDOFF_eco_NETLIST   := $(ECO_OUT)/final.v
+HANDOFF_eco_GDS       := $(ECO_OUT)/final.gds
+HANDOFF_eco_SPEF_slow := $(ECO_OUT)/final_max.spef
+HANDOFF_eco_SPEF_typ  := $(ECO_OUT)/final.spef
+HANDOFF_eco_SPEF_fast := $(ECO_OUT)/final_min.spef
+
+# The netlist and the SPEFs are written with the database, so each waits
+# for it rather than failing for want of a rule of its own.
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(HANDOFF_$(revision)_NETLIST) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(revision)_SPEF_$(corner))): $(HANDOFF_$(revision)_DB)))
 
 # ---------------------------------------------------------------
 # Sessions
