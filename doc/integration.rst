@@ -36,7 +36,7 @@ The outline of run 11 is given in the following table.
    Core                        2,636.64 x 1,757.70 um
    Placed instances            121,844 without fill
    SRAM macros                 10
-   Standard-cell utilization   54.5%
+   Utilization                 54.5% (cells and macros)
    ==========================  ===============================
 
 2 Views
@@ -498,10 +498,10 @@ ECO stage's database, netlist, SPEFs and GDS in ``$(FLOW_OUT)/eco_rev``, into
 of its views has been written or read back, and its figures are not given
 here.
 
-10 What was not checked
-=======================
+10 Open items
+=============
 
-The following items are left to the chip or stand open against the block:
+The following items are left to the chip or were not checked:
 
 - Metal density and fill are left to the chip. The block holds standard-cell
   filler only, and the DRC decks of the sign-off run do not check density.
@@ -511,21 +511,35 @@ The following items are left to the chip or stand open against the block:
 - The timing models carry no OCV derate and no power, and the sign-off run
   timed no capture mode.
 - The ECO revision's views have not been made or read back (section 9).
-- Run 11 misses these targets, each listed with its figure in
-  ``signoff/pending``: setup (-1.947 ns at the slow corner, 320 endpoints,
-  functional mode) and hold (-0.142 ns slow and -0.075 ns fast, from smp_*
-  into the sample port's write registers), 143 slew and 47 capacitance
-  misses at the slow corner, clock slew of 412 ps at 14 Gram channel read
-  registers at the typical corner (150 ps allowed), one antenna net into an
-  SRAM data input (ratio 305 against 200 on Metal4), 98,211 synthesized logic
-  cells against at most 96,000, and 121,844 placed instances against the
-  planned count.
-- The sample inputs miss hold in run 11 (above). Until a later run closes
-  it, the chip must give smp_* at least 0.142 ns (slow) and 0.075 ns (fast)
-  of delay outside the block beyond the mean clk_core arrival, instead of the
-  0 ns minimum of the budget.
-- The SRAM clock lead of section 5 is the block's own target (0.9 to 1.0 ns
-  at the slow corner). ``make sram-clock-final`` measures it with the nominal
-  SPEF (0.902 to 0.990 ns in run 11). Measured with the slow SPEF that
-  sign-off uses (capacitance x1.12), u_surv_mem leads by 1.028 ns, and every
-  SRAM input still meets hold (0.145 ns or more).
+
+The misses of run 11 that stand in ``signoff/pending`` are given in the
+following table.
+
+.. table:: Open misses (run 11 sign-off run)
+
+   ===============================  ==============================================  ======================
+   Item                             Run 11                                          Limit
+   ===============================  ==============================================  ======================
+   Setup, functional mode           -1.947 ns at the slow corner, 320 endpoints     0
+   Hold, functional mode            -0.142 ns slow, -0.075 ns fast, from smp_*      0
+                                    into the sample port's write registers
+   Slew and capacitance             143 and 47 pins over at the slow corner         Liberty limits
+   Clock slew                       412 ps at 14 Gram channel read registers        150 ps at typical
+   Antenna                          1 net into an SRAM data input, ratio 305 on     200
+                                    Metal4
+   Synthesized logic cells          98,211                                          96,000 at run 11,
+                                                                                    200,000 since
+   Placed instances                 121,844                                         planned count, since
+                                                                                    corrected to 123,000
+   ===============================  ==============================================  ======================
+
+Until a later run closes the hold miss at the sample inputs, the chip must
+give smp_* at least 0.142 ns (slow) and 0.075 ns (fast) of delay outside the
+block beyond the mean clk_core arrival, instead of the 0 ns minimum of the
+budget.
+
+The SRAM clock lead of section 5 is the block's own target (0.9 to 1.0 ns at
+the slow corner). ``make sram-clock-final`` measures it with the nominal SPEF
+(0.902 to 0.990 ns in run 11). Measured with the slow SPEF that sign-off uses
+(capacitance x1.12), u_surv_mem leads by 1.028 ns, and every SRAM input still
+meets hold (0.145 ns or more).
