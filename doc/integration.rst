@@ -114,10 +114,10 @@ following table.
    =================  =============================  ===============================================================
    GDS                KLayout                        exactly one top cell ``crabeater_mud``, bounding box equal to
                                                      the abstract's SIZE at origin 0 0
-   Abstract           OpenROAD read_lef              class BLOCK; every netlist port has a pin of the same direction
-                                                     on the layer and die edge of its side; VDD and VSS on TopMetal1
-                                                     only; Metal1 to Metal5 obstructed over the whole block and no
-                                                     other layer
+   Abstract           OpenROAD read_lef              class BLOCK, every netlist port with a pin of the same direction
+                                                     on the layer and die edge of its side, VDD and VSS on TopMetal1
+                                                     only, and Metal1 to Metal5 obstructed over the whole block and
+                                                     no other layer
    Supply netlist     OpenROAD read_verilog and      links against the kit's LEF views, and every cell's supply pins
                       link_design                    are on VDD or VSS
    Netlist            OpenROAD read_verilog and      links with the corner's Liberty, without a warning
@@ -127,8 +127,8 @@ following table.
    SDC                OpenROAD read_sdc              reads without a warning, defines clk_core and clk_apb, and
                                                      check_setup finds no clock or loop fault
    Timing models      OpenSTA read_liberty           one session per model, placed in a one-instance chip netlist
-                                                     with propagated clocks; every sample port has its arcs, and
-                                                     every sample output is slower at slow than at typical, and at
+                                                     with propagated clocks, every sample port with its arcs, and
+                                                     every sample output slower at slow than at typical, and at
                                                      typical than at fast
    =================  =============================  ===============================================================
 
@@ -143,14 +143,15 @@ handoff-base``, and the faulty case run with ``make
 handoff-readback-faults``, on its final database in a folder of symlinks to
 it (``FLOW_OUT=build/handoff_run11``, with the flow's files held back from
 remaking by ``-o``). Run 11 wrote only the nominal SPEF, so the slow and fast
-SPEFs were extracted again from its final database by ``flow/extract.tcl``;
-the nominal one came out identical to the flow's apart from its date. Every
+SPEFs were extracted again from its final database by ``flow/extract.tcl``.
+The nominal SPEF of that extraction is identical to the flow's apart from its
+date. Every
 check passed, and the faulty case failed on all eight faults. The views took
 about 5.5 minutes with two sessions at a time, the read-back 3.5 minutes.
 
 The read-back times the netlist, SPEF and SDC as a standalone block. Its worst
-slacks equal those of the sign-off run, as the table below shows, so the
-views hold what was signed off.
+slacks equal those of the sign-off run, as the table below shows, so these
+views reproduce the sign-off timing.
 
 .. table:: Worst slack of the read-back against the sign-off run (run 11, ns)
 
@@ -257,8 +258,9 @@ drop inside the block grows with the distance between them.
 
 The power below is that of the sign-off run of run 11, at the typical corner
 in the functional mode, with the activity of 140,003 ns of the bench's
-sustained workload, whose burst period was 3,038 clk_core cycles. The activity comes from a simulation without cell delays, so glitch
-power is left out. The table gives the figures.
+sustained workload, whose burst period was 3,038 clk_core cycles. The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The table gives the figures.
 
 .. table:: Power on the sustained workload (run 11, typ_1p20V_25C)
 
@@ -317,8 +319,9 @@ apart and given as their lead on the mean register arrival.
 The models' minimum clock tree path is that of the earliest SRAM clock pin,
 and the maximum that of the latest register. With sg13g2_buf_4 driving the
 clock pin, as sign-off assumes, the mean clk_core arrival was 2.922 ns slow,
-1.864 ns typical and 1.275 ns fast, and the mean clk_apb arrival 0.557,
-0.352 and 0.234 ns.
+1.864 ns typical and 1.275 ns fast, the mean clk_apb arrival 0.557, 0.352 and
+0.234 ns, and the SRAM leads 0.920 to 1.028 ns at the slow corner
+(section 10).
 
 The chip's clock tree must reach the block's clock pins early by about the
 mean insertion delay, relative to the chip registers that exchange data with
@@ -391,8 +394,8 @@ Each exception of the SDCs has the reason given in the next table.
    between clk_core and clk_apb, no hold check                   synchronized handshake or a bus that it holds
                                                                  stable, and the bound keeps each crossing within
                                                                  one core period.
-   maximum delay 7.299 ns from rst_core_n and       both         Asynchronous assertion, release through a
-   rst_apb_n, no hold check                                      synchronizer; the bound keeps the release within
+   maximum delay 7.299 ns from rst_core_n and       both         Asynchronous assertion and release through a
+   rst_apb_n, no hold check                                      synchronizer. The bound keeps the release within
                                                                  one core period, and hold has no meaning for an
                                                                  input without a clock.
    false path from scan_in and to scan_out          func         The tester drives and reads them only while it
