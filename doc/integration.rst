@@ -146,7 +146,9 @@ remaking by ``-o``). Run 11 wrote only the nominal SPEF, so the slow and fast
 SPEFs were extracted again from its final database by ``flow/extract.tcl``.
 The nominal SPEF of that extraction is identical to the flow's apart from its
 date. Every
-check passed, and the faulty case failed on all eight faults. The views took
+check passed, and the faulty case failed on all eight faults. The database
+and the GDS have the SHA-256 checksums that run 11's sign-off run recorded
+for its inputs. The views took
 about 5.5 minutes with two sessions at a time, the read-back 3.5 minutes.
 
 The read-back times the netlist, SPEF and SDC as a standalone block. Its worst
