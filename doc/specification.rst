@@ -731,10 +731,11 @@ neighbour lags named for a burst are not settled as intended.
    edges         Paths at lags 0 and 1 and at lags 14 and 15. User 2 keeps
                  lags 0 and 15 together in the first burst. In the second,
                  user 1 keeps lag 15 and user 2 still keeps lag 0
-   sparse        Crafted samples: user 1's energy rises over the whole
-                 window and only lag 15 remains. User 2's rises to lag 6,
-                 equals it at lag 7 and rises again to lag 15, so lags 6 and
-                 15 remain
+   sparse        A first burst leaves lags in the sorter that would win the
+                 second if an unused rank kept them. Then crafted samples:
+                 user 1's energy rises over the whole window and only lag 15
+                 remains. User 2's rises to lag 6, equals it at lag 7 and
+                 rises again to lag 15, so lags 6 and 15 remain
    switch        Bit 4 clear, set and clear again for three bursts. Each
                  change is written while the trellis of the burst before
                  runs with stage B idle, so the sorter's clock is off, and
