@@ -116,7 +116,7 @@ proc input_cone {inst} {
     set cells {}
     set sources {}
     set frontier [list $inst]
-    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 5 && [llength $frontier]} {incr depth} {
         set next_frontier {}
         foreach cell $frontier {
             foreach iterm [$cell getITerms] {
