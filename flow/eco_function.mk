@@ -49,10 +49,10 @@ $(ECO_OUT)/eco_patch.tcl: $(FLOW_OUT)/synth.v $(ECO_OUT)/synth.v $(ECO_OUT)/patc
 	$(call run_timed_stage,eco_diff,$(PYTHON) scripts/eco_diff.py --base $(FLOW_OUT)/synth.v --patched $(ECO_OUT)/synth.v \
 	    --liberty $(ECO_LIBERTY) --new-registers $(ECO_NEW_REGISTERS) --out $@)
 
-$(ECO_OUT)/final.odb: $(FLOW_OUT)/final.odb $(ECO_OUT)/eco_patch.tcl $(ECO_OUT)/eco.stamp
+$(ECO_OUT)/final.odb: $(FLOW_OUT)/final.odb $(FLOW_OUT)/scan_chains.rpt $(ECO_OUT)/eco_patch.tcl $(ECO_OUT)/eco.stamp
 	$(call run_timed_stage,eco_function,ECO_OUT=$(ECO_OUT) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_function/eco_function.tcl)
 
-$(ECO_OUT)/final.v $(ECO_OUT)/final_pg.v $(ECO_OUT)/final.def $(ECO_OUT)/final.spef: $(ECO_OUT)/final.odb ;
+$(ECO_OUT)/final.v $(ECO_OUT)/final_pg.v $(ECO_OUT)/final.def $(ECO_OUT)/final.spef $(ECO_OUT)/scan_chains.rpt: $(ECO_OUT)/final.odb ;
 
 $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def $(FLOW_OUT)/gds.stamp
 	$(call run_timed_stage,eco_gds,$(KLAYOUT) -zz \
