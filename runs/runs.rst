@@ -48,4 +48,7 @@ capacitance by 1.12 at the slow corner.
    12   c7b2d1b  ECO estimate        -1.069    -57.5     +0.050  --          0    capacitance x1.12 slow
    12a  c7b2d1b  sign-off, partial   -1.655    -164.1    -0.065  --          0    clock leaves split
    12b  c7b2d1b  finish              -2.078    -159.6    +0.054  --          0    buf_8 swap, reverted
+   13   bd07a5c  detailed placement  -0.529    -5.6      --      552 est.    --   outline 56%, old RTL
+   13   bd07a5c  clock tree          -0.641    -14.7     0.052   --          --   channel registers moved
+   13   bd07a5c  global route        -0.732    -111.1    -0.478  0           --   SRAM input buffers
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================
