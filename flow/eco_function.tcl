@@ -502,6 +502,138 @@ while {[llength $queue]} {
 puts "Dead logic: [llength $removed] cells removed"
 
 # ---------------------------------------------------------------
+# Repair of the new logic
+# ---------------------------------------------------------------
+
+# The patch comes from synthesis without buffers, and its high-fanout nets
+# are slow (trial on run 11: setup -5.747 ns at the slow corner, 2.3 ns on
+# one unbuffered net). Each new net over the kit's fanout limit of 8 gets a
+# tree of buffers, one for each group of at most 8 loads by position.
+# Then only the new cells are sized: every existing cell is held, and the
+# resizer neither buffers nor clones, because it stops on a held load pin
+# (RSZ-3006).
+proc split_loads {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set keyed {}
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [pin_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set use_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    foreach iterm $loads x $xs y $ys {
+        lappend keyed [list [expr {$use_x ? $x : $y}] $iterm]
+    }
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_loads [lrange $sorted $half end] $limit]]
+}
+
+set tree_buffers 0
+proc buffer_net {net movable} {
+    set loads [loads_of $net]
+    if {[llength $loads] <= $::max_fanout || [llength $movable] < 2} return
+    foreach group [split_loads $movable $::max_fanout] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [pin_xy $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set name eco_fanout_$::tree_buffers
+        set inst [odb::dbInst_create [ord::get_db_block] [$::db findMaster sg13g2_buf_4] $name]
+        set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        $inst setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+        $inst setPlacementStatus PLACED
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend ::new_cells $inst
+        touch $output
+        incr ::tree_buffers
+    }
+    buffer_net $net [loads_of $net]
+}
+
+# A net that a new cell drives may have all its loads moved. An existing
+# net that new cells joined moves only those, since the cells that hung on
+# it before keep their pins (the comparator net of the sorter had 48 loads
+# after the dead logic went, 40 of them new).
+set patch_cells [dict create]
+foreach inst $new_cells {
+    dict set patch_cells $inst 1
+}
+set driven [dict create]
+set joined [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$iterm isOutputSignal]} {
+            dict set driven $net 1
+        } else {
+            dict set joined $net 1
+        }
+    }
+}
+foreach net [dict keys $driven] {
+    buffer_net $net [loads_of $net]
+}
+foreach net [dict keys $joined] {
+    if {[dict exists $driven $net]} continue
+    buffer_net $net [lmap iterm [loads_of $net] {expr {[dict exists $patch_cells [$iterm getInst]] ? $iterm : [continue]}}]
+}
+puts "Fanout: $tree_buffers buffers added"
+
+set new_set [dict create]
+foreach inst $new_cells {
+    dict set new_set $inst 1
+}
+set held_cells {}
+set existing [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $new_set $inst]} continue
+    dict set existing $inst 1
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $existing $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+        lappend held $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+
+# ---------------------------------------------------------------
 # Changes against the base
 # ---------------------------------------------------------------
 
