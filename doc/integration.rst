@@ -499,9 +499,12 @@ gives (*Crabeater-MUD interface*, section 4).
 With CTRL bit 4 at its reset value the ECO revision behaves as the base
 revision. Its views are written by the same rules as the base views, from the
 ECO stage's database, netlist, SPEFs and GDS in ``$(FLOW_OUT)/eco_rev``, into
-``$(FLOW_OUT)/handoff/eco``. The ECO revision has not been built yet, so none
-of its views has been written or read back, and its figures are not given
-here.
+``$(FLOW_OUT)/handoff/eco``. The rules were tried on a trial database of the
+ECO stage on run 11 (``make -j2 handoff-eco`` in the same folder of run 11,
+on copies of the trial's files, with its GDS streamed there). All fifteen
+views were written and every read-back check passed, with the same outline,
+pins and supply straps as the base and 122,100 instances. The ECO revision
+has no recorded run yet, so the trial's timing is not given here.
 
 10 Open items
 =============
@@ -515,7 +518,8 @@ The following items are left to the chip or were not checked:
 - The abstract has no antenna data (section 3).
 - The timing models carry no OCV derate and no power, and the sign-off run
   timed no capture mode.
-- The ECO revision's views have not been made or read back (section 9).
+- The ECO revision's views have been made and read back only from a trial
+  database, not from a recorded run (section 9).
 
 The misses of run 11 that stand in ``signoff/pending`` are given in the
 following table.
