@@ -363,7 +363,7 @@ def redrive(base, patched, renamed):
     return redriven
 
 
-def difference(base, patched, refused, renamed):
+def difference(base, patched, refused, renamed, forced):
     new_leaves = {net for net, key in patched.leaves.items()
                   if key.split("/")[0] not in base.cells and key.split("/")[0] not in renamed and not key.startswith("port/")}
 
@@ -377,6 +377,19 @@ def difference(base, patched, refused, renamed):
         if any(source in tainted for other, nets in cell["pins"].items() for source in nets
                if patched.direction(cell["master"], other) != "output"):
             tainted.add(net)
+
+    # Nets that read a renamed register: a sink that reads one and keeps its
+    # signature can still differ on few inputs, so it is proved as well.
+    renamed_leaves = {net for net, key in patched.leaves.items() if key.split("/")[0] in renamed}
+    reading = set(renamed_leaves)
+    for net in patched.values:
+        if net in reading or net in patched.leaves or net not in patched.driver:
+            continue
+        name, pin = patched.driver[net]
+        cell = patched.cells[name]
+        if any(source in reading for other, nets in cell["pins"].items() for source in nets
+               if patched.direction(cell["master"], other) != "output"):
+            reading.add(net)
 
     by_value = {}
     for net, value in base.values.items():
@@ -404,6 +417,7 @@ def difference(base, patched, refused, renamed):
 
     base_sinks = sinks(base)
     changed = {}
+    suspects = {}
     for key, net in sinks(patched).items():
         if key[0] != "port" and key[0] not in base.cells and key[0] not in renamed:
             changed[key] = net
@@ -411,8 +425,10 @@ def difference(base, patched, refused, renamed):
         old = base_sinks.get((renamed.get(key[0], key[0]), key[1]))
         if old is None:
             raise SystemExit(f"eco_diff: {key} has no counterpart in the base netlist")
-        if net in tainted or patched.values.get(net) != base.values.get(old):
+        if net in tainted or key in forced or patched.values.get(net) != base.values.get(old):
             changed[key] = net
+        elif net in reading and key[0] != "port":
+            suspects[key] = (net, old)
 
     # New cells: the new registers, and the drivers of the changed sinks and
     # of the redriven nets back to nets that the base netlist already carries
@@ -436,7 +452,7 @@ def difference(base, patched, refused, renamed):
         for other, nets in cell["pins"].items():
             if patched.direction(cell["master"], other) != "output":
                 stack.extend(nets)
-    return changed, new_cells, matches, new_leaves
+    return changed, new_cells, matches, new_leaves, suspects
 
 
 # ---------------------------------------------------------------
@@ -493,7 +509,7 @@ def write_module(handle, module, cells, leaves, outputs, net_text):
     handle.write("endmodule\n")
 
 
-def prove(base, patched, changed, new_cells, matches, new_leaves, liberty, folder):
+def prove(base, patched, changed, new_cells, matches, new_leaves, suspects, liberty, folder):
     # Gold: the patched netlist's cones of the changed inputs. Gate: the new
     # gates over the base cones of the nets that they reuse. Both read the
     # same leaves, each register output by its cell's name.
@@ -504,6 +520,8 @@ def prove(base, patched, changed, new_cells, matches, new_leaves, liberty, folde
     outputs = {leaf(f"{key[0]}/{key[1]}"): net for key, net in sorted(changed.items())}
     reused = sorted(net for net, match in matches.items() if match is not None and not match.startswith("CONST"))
     outputs.update({f"match_{index}": net for index, net in enumerate(reused)})
+    kept = sorted(suspects)
+    outputs.update({f"keep_{index}": suspects[key][0] for index, key in enumerate(kept)})
 
     def constant(net):
         return "1'b0" if net == "CONST0" else "1'b1"
@@ -535,6 +553,7 @@ def prove(base, patched, changed, new_cells, matches, new_leaves, liberty, folde
 
     gold_cells = cone(patched, list(outputs.values()))
     used = {match for match in matches.values() if match is not None}
+    used |= {old for net, old in suspects.values()}
     base_cells = cone(base, used)
     gates = {name: cell for name, cell in new_cells.items() if not is_boundary(patched.library[cell["master"]])}
 
@@ -551,6 +570,7 @@ def prove(base, patched, changed, new_cells, matches, new_leaves, liberty, folde
             merged["p_" + name] = {"master": cell["master"], "pins": {pin: [("P", net) for net in nets] for pin, nets in cell["pins"].items()}}
         gate_outputs = {name: ("P", net) for name, net in outputs.items()}
         gate_outputs.update({f"match_{index}": ("B", matches[net]) for index, net in enumerate(reused)})
+        gate_outputs.update({f"keep_{index}": ("B", suspects[key][1]) for index, key in enumerate(kept)})
         write_module(handle, "gate", merged, leaves, gate_outputs,
                      lambda item: base_text(item[1]) if item[0] == "B" else gate_text(item[1]))
     script = Path(folder) / "eco_proof.ys"
@@ -566,8 +586,9 @@ def prove(base, patched, changed, new_cells, matches, new_leaves, liberty, folde
         sys.stdout.write(result.stdout[-3000:] + result.stderr[-3000:])
         raise SystemExit("eco_diff: the proof did not run")
     refused = {outputs[name] for name in unproven if name.startswith("match_")}
-    failed = [name for name in unproven if not name.startswith("match_")]
-    return refused, failed, len(gold_cells), len(base_cells) + len(gates)
+    differ = {kept[int(name.split("_")[1])] for name in unproven if name.startswith("keep_")}
+    failed = [name for name in unproven if not name.startswith(("match_", "keep_"))]
+    return refused, differ, failed, len(gold_cells), len(base_cells) + len(gates)
 
 
 # ---------------------------------------------------------------
@@ -605,20 +626,25 @@ def main():
     base.simulate(fixed={net: patched.values[source] for net, source in redriven.items()})
 
     # A net that matched by signature but is not proved equal to its base
-    # net is refused, and the patch is found again without it.
+    # net is refused, and a register input that reads a renamed register and
+    # is not proved unchanged is taken as changed; the patch is then found
+    # again.
     folder = Path(arguments.out).parent
     refused = set()
+    forced = set()
     for attempt in range(10):
-        changed, new_cells, matches, new_leaves = difference(base, patched, refused, renamed)
+        changed, new_cells, matches, new_leaves, suspects = difference(base, patched, refused, renamed, forced)
         if not changed:
             raise SystemExit("eco_diff: the netlists do not differ")
-        wrong, failed, gold_size, gate_size = prove(base, patched, changed, new_cells, matches, new_leaves, arguments.liberty, folder)
-        print(f"eco_diff: attempt {attempt + 1}, {len(new_cells)} new cells, {len(wrong)} matches refused, {len(failed)} inputs unproved")
-        if not wrong and not failed:
+        wrong, differ, failed, gold_size, gate_size = prove(base, patched, changed, new_cells, matches, new_leaves, suspects, arguments.liberty, folder)
+        print(f"eco_diff: attempt {attempt + 1}, {len(new_cells)} new cells, {len(wrong)} matches refused, "
+              f"{len(suspects) - len(differ)} of {len(suspects)} inputs that read renamed registers proved unchanged, {len(failed)} inputs unproved")
+        if not wrong and not differ and not failed:
             break
-        if not wrong:
+        if not wrong and not differ:
             raise SystemExit(f"eco_diff: the patch is not proved at {', '.join(failed[:5])}")
         refused |= wrong
+        forced |= differ
     else:
         raise SystemExit("eco_diff: no proved patch after 10 attempts")
 
