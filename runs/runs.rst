@@ -51,4 +51,8 @@ capacitance by 1.12 at the slow corner.
    13   bd07a5c  detailed placement  -0.529    -5.6      --      552 est.    --   outline 56%, old RTL
    13   bd07a5c  clock tree          -0.641    -14.7     0.052   --          --   channel registers moved
    13   bd07a5c  global route        -0.732    -111.1    -0.478  0           --   SRAM input buffers
+   14   86b4e94  synthesis           --        --        --      --          --   98,229 cells, 11,503 flops
+   14   d57185a  detailed placement  -0.646    -9.6      --      757 est.    --   copies, fitted wire RC
+   14   d57185a  clock tree          -0.693    -20.2     0.088   --          --   fast hold 0.049
+   14   d57185a  global route        -0.571    -70.2     -0.218  0           --   fast hold -0.369 (scan)
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================
