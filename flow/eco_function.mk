@@ -2,7 +2,7 @@
 # eco_function.mk  Functional ECO stage on the base routed database
 # ---------------------------------------------------------------
 
-ECO_OUT      ?= $(FLOW_OUT)/eco_rev
+ECO_OUT       ?= $(FLOW_OUT)/eco_rev
 ECO_RTL_FILES ?=
 
 # The design's file list with each patched file in place of its original
