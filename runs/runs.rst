@@ -55,4 +55,7 @@ capacitance by 1.12 at the slow corner.
    14   d57185a  detailed placement  -0.646    -9.6      --      757 est.    --   copies, fitted wire RC
    14   d57185a  clock tree          -0.693    -20.2     0.088   --          --   fast hold 0.049
    14   d57185a  global route        -0.571    -70.2     -0.218  0           --   fast hold -0.369 (scan)
+   14   d57185a  detailed route      --        --        --      --          0    6 antenna nets
+   14   d57185a  ECO and finish      -0.640    -8.0      +0.134  --          0    4 antenna nets, x1.12 SPEF
+   14   ae7e3ed  sign-off, partial   -0.640    -8.0      -0.045  --          0    22 endpoints, 123,204 inst.
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -1,0 +1,108 @@
+=============================================
+Run 14: closure pass from a clean checkout
+=============================================
+
+Run 14 is the release pass. The RTL of commit 86b4e94 (the frozen RTL with
+the register copies of specification section 8.4) went through the flow of
+commit d57185a, from a clean clone of the repository with an empty build
+folder, every stage at 8 threads, by ``make gds``. It adds to run 13 the
+register copies for the cross-die nets and the wire and via RC fitted to
+sign-off's slow extraction (runs/rc_correlation_run11.txt). The sign-off
+configuration, pending list and own checks are those of commit ae7e3ed,
+which changes only documents and the pending list against d57185a.
+
+1 Setup classes
+===============
+
+Run 11's 320 failing setup endpoints fall into 32 classes by start and end
+register bank (``make setup-classes``). The table below gives the leading
+classes of run 11's full sign-off run and what run 14's partial sign-off run
+on its final database found for each.
+
+.. table:: Setup classes, func mode, slow corner
+
+   ====================================================  ==================  ==================  ======================================
+   Class (start bank to end bank)                        Run 11              Run 14              Fix
+   ====================================================  ==================  ==================  ======================================
+   det_half to trellis sample_next                       36, -1.947 ns       none                register copies per reader (8.4)
+   gram_bank_q to channel_read_data                      7, -1.849 ns        none                channel registers placed in channel
+   taps to trellis feedback                              18, -1.492 ns       none                copies, fitted RC, repair at route
+   gram_bank_q to regs gram_read_high                    1, -1.219 ns        none                as above
+   residual c5_sum or c5_carry to residual_square_value  46, -0.793 ns       18, -0.640 ns       open, logic depth
+   trellis candidate to metric_bank (ACS loop)           50, -0.749 ns       none                fitted RC, repair at route
+   bank_read_data to channel_read_data                   4, -0.668 ns        none                channel registers placed in channel
+   estimator multiply_high to sum_q and carry_q          23, -0.423 ns       1, -0.042 ns        open, merged lane flop
+   estimator carry_q to product                          2, -0.152 ns        1, -0.094 ns        open, logic depth
+   branch metric_stage3 to candidate                     5, -0.176 ns        1, -0.195 ns        open
+   taps staging to square                                6, -0.221 ns        1, -0.021 ns        open
+   all classes                                           320, -1.947 ns      22, -0.640 ns
+   ====================================================  ==================  ==================  ======================================
+
+The residual class is a 20-bit add of a carry-save pair, the clip and the
+fold into the square value in one cycle, mapped as a ripple of about 40
+gates. Synthesis maps it for area because ABC reads the kit's 200k wire-load
+model and reports a delay of 1.9 us against the 7.3 ns target, so no adder
+gets a faster structure. A pipelined residual, squarer and multiplier add
+(one register stage each, bit-exact, latency 4,402 cycles) is prepared on
+the branch next-logic-depth and has not been placed or routed.
+
+2 Stages
+========
+
+The stage figures are given in the following table, with run 11 beside them.
+
+.. table:: Run 14 against run 11, slow corner
+
+   ==========================  ==================  ==================
+   Stage                       Run 11              Run 14
+   ==========================  ==================  ==================
+   Placement WNS               -0.676 ns           -0.646 ns
+   Clock tree WNS              -0.746 ns           -0.693 ns
+   Global route WNS, TNS       -1.602, -314.3 ns   -0.571, -70.2 ns
+   Global-route overflow       0                   0
+   Detailed route              0 violations        0 violations
+   Finish, x1.12 SPEF          -1.431 ns           -0.640 ns, TNS -8.0
+   Sign-off setup              -1.947 ns, 320      -0.640 ns, 22
+   Sign-off hold, func         -0.142 ns           -0.045 ns (fast)
+   ==========================  ==================  ==================
+
+Global route repaired setup from -0.884 to -0.555 ns and hold of the scan
+links from -0.469 to -0.336 ns. The routed ECO read the scaled SPEF, took
+setup from -0.805 to -0.394 ns by sizing (every buffering move still ended
+in RSZ-0075) and hold from 144 endpoints to +0.050 ns with 301 buffers. It
+left 4 antenna nets. Stage times were 14 minutes for the clock tree, 53 for
+global route (the hold repair alone 35), 38 for detailed route and 17 for
+the ECO.
+
+3 Sign-off and own checks
+=========================
+
+A partial sign-off run (``--only antenna,electrical,clocks,slack,size``) on
+the final database gave the figures now in signoff/pending. The lines below
+are from its output::
+
+   fail setup/func/slow_1p08V_125C: -0.64 ns (at least 0), u_front.u_residual.c5_carry[43]_reg/Q to u_front.residual_square_value[43]_reg/D; 22 of 23594 endpoints miss, by 8.005 ns in all
+   fail hold/shift/fast_1p32V_m40C: -0.3883 ns (at least 0), scan_in[6] to u_estimator.bank_read_data[255]_reg/SCD; 6 of 23537 endpoints miss
+   fail slew/func/typ_1p20V_25C: 884.27 ps (at most 150), u_estimator.bank_read_data[255]_reg/CLK; 8 of 11503 pins over
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.53683 ns (at most 0.5), u_front.fill_carrier[3]_reg/CLK at 3.351, mean 2.814; 2 of 183 port registers over
+   fail nets: 4 nets break an antenna rule: ... net39725 on Metal3 at fanout39677/A (ratio 340.82, at most 200.00) ...
+
+The SRAM pins no longer appear among the slew, capacitance or antenna misses.
+The clock slew at the Gram channel registers is gone. What is left is one
+Gram bank read register (bank_read_data[255]) whose clock leaf still reaches
+it round a bank, and the scan-in path into it.
+
+The own checks ran by make in the same clone: layout checks pass (56.4%
+utilization, core 2,602.08 x 1,735.02 um, aspect 1.500, pin sides, macro
+orientation, routing layers, 123,204 placed instances against the planned
+123,000), the scan flush passes on all eight chains, the four-state run
+passes, and the ECO room passes. The SRAM clock lead fails on three macros
+at the slow corner (u_surv_mem 0.891 ns, u_cand_mem 0.882 ns, u_smp_buf1
+1.002 ns, against 0.90 to 1.00 ns), with hold met at every SRAM input.
+
+The full sign-off run on this database is recorded in section 4.
+
+4 Full sign-off run
+===================
+
+Not yet recorded.
