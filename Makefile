@@ -15,7 +15,9 @@ help:
 	@echo "make vectors        regenerate tests/cases from the reference model"
 	@echo "make sim TEST=name  run one bench test in Verilator"
 	@echo "make flow-ci        synthesis, floorplan, grid and global placement with checks"
-	@echo "make signoff        every stage to GDS, then the full sign-off run"
+	@echo "make signoff        every stage to GDS, the own checks, the sign-off run of both revisions"
+	@echo "make eco-function   the ECO revision from the base routed database"
+	@echo "make handoff        hand-off views of both revisions, read back"
 
 # ---------------------------------------------------------------
 # Fragments
@@ -74,10 +76,18 @@ setup-classes-faults:
 	    echo "setup_classes passed a short slack line"; exit 1; fi
 	@echo "setup_classes failed the faulty case as expected"
 
-# Every stage to GDS, the project's own checks, then the full sign-off run.
-.PHONY: signoff
+# Every stage to GDS, the project's own checks and the full sign-off run of
+# the base revision, then the ECO revision built from the base database, its
+# checks, the hand-off views of both and the ECO revision's sign-off run.
+ECO_SIGNOFF_CFG := signoff/crabeater_mud_eco.toml
+
+.PHONY: signoff signoff-eco
 signoff: gds $(POWER_SOURCES) eco-room layout-checks scan-flush xcheck
 	signoff run $(SIGNOFF_CFG)
+	$(MAKE) signoff-eco
+
+signoff-eco: eco-function eco-rtl-checks eco-checks handoff handoff-readback-faults
+	signoff run $(ECO_SIGNOFF_CFG)
 
 # ---------------------------------------------------------------
 # Continuous integration
