@@ -1,0 +1,127 @@
+# ---------------------------------------------------------------
+# crabeater_mud_eco.toml  Sign-off configuration of the ECO revision
+# ---------------------------------------------------------------
+
+include  = ["signoff/crabeater_mud.limits.toml", "signoff/crabeater_mud.power.toml"]
+design   = "$flow_out/eco_rev/design.json"
+patience = 4
+
+# The ECO revision lies under the base flow's output. A trial on another
+# base database passes its folder with -D flow_out=FOLDER.
+[vars]
+flow_out = "build/flow"
+
+# The synthesized netlist is that of the patched RTL, so equivalence is
+# proved against the ECO's own RTL.
+[files]
+synth = "$flow_out/eco_rev/synth.v"
+odb   = "$flow_out/eco_rev/final.odb"
+gds   = "$flow_out/eco_rev/final.gds"
+
+# ---------------------------------------------------------------
+# Frozen base
+# ---------------------------------------------------------------
+
+# TopMetal1 holds only the block grid. The new CTRL bit 4 flop joins a CTRL
+# clock leaf, and the sorter registers that the patched RTL names
+# differently keep their cells under the new names, so they are new sinks
+# of the clock tree by name.
+[frozen]
+start  = "$flow_out/final.odb"
+keep   = ["pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopMetal1"]
+except = ["ctrl_peak_suppress_reg", "u_front.u_sorter.kept_energy*", "u_front.u_sorter.kept_lags*", "u_front.lags*"]
+reason = "CTRL bit 4 is the one added flop, on an existing CTRL leaf; the renamed sorter registers are the base cells in their base places"
+
+[[goal]]
+figure = "cells_moved"
+max    = 300
+
+[[goal]]
+figure = "cells_resized"
+max    = 300
+
+[[goal]]
+figure = "cells_changed"
+value  = "cells_moved + cells_resized"
+max    = 300
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/crabeater_mud_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/crabeater_mud_shift.sdc"]
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement, and the ECO links CTRL bit 4 into the registers' chain"
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_pprot"]
+reason = "the bridge starts a transfer on apb_psel and ignores protection, as the interface table states"
+
+# ---------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["access_request_reg", "access_acknowledge_reg"]
+reason = "four-phase handshake of the APB bridge, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_write_reg", "access_write_data", "access_strobe", "access_address"]
+reason = "held in clk_apb from before the request rises until the acknowledge returns, and taken in clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_read_data"]
+reason = "held in clk_core while the acknowledge is high, and taken into apb_prdata only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.first_stage_reg", "u_core_reset_sync.second_stage_reg"]
+modes  = ["func"]
+reason = "asynchronous assertion and synchronous release of the core reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_apb_n"]
+to     = ["u_apb_reset_sync.first_stage_reg", "u_apb_reset_sync.second_stage_reg"]
+modes  = ["func"]
+reason = "asynchronous assertion and synchronous release of the APB reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.second_stage_reg"]
+modes  = ["func"]
+reason = "the released core reset reaches clk_apb only through the core_up synchronizer of the bridge"
