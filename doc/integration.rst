@@ -6,7 +6,7 @@ Crabeater-MUD integration notes
 =======
 
 ``crabeater_mud`` is delivered to the chip as one hard block with its own
-power grid. It holds about 122,000 standard-cell instances and ten SRAM
+power grid. It holds about 123,000 standard-cell instances and ten SRAM
 macros, runs its core at 137 MHz (7.299 ns at the slow corner) and its APB4
 slave at 50 MHz, and takes scan shift at 25 MHz. Signals route on Metal1 to
 Metal5 inside the block, the supply pins are the block's TopMetal1 straps,
@@ -18,26 +18,31 @@ the lag sorter, enabled by CTRL bit 4, and is built from the base routed
 database with macros, pins, power grid and clock tree frozen (section 9).
 Both have the same outline, pins and grid.
 
-Every figure in these notes comes from run 11 (RTL of commit c7b2d1b, its
-full sign-off run and the hand-off views made from its final database)
-unless another source is named. The design is not signed off, and the misses
-that stand against it are listed in section 10. A later run will replace the
-figures.
+The figures in these notes come from run 14, the release pass, unless
+another run is named. Run 14 built the RTL of commit 86b4e94 with the flow
+of commit d57185a and the configuration of commit ae7e3ed. Its figures were
+taken from its final database, the flow's own checks, a partial sign-off
+run on the final database and the hand-off views written from it. The full
+sign-off run of run 14 had not finished when these notes were written, so
+power and static drop (section 4.3) are still those of run 11's full
+sign-off run (RTL of commit c7b2d1b, on a larger outline). The design is not
+signed off, and the misses that stand against it are listed in section 10.
 
-The outline of run 11 is given in the following table.
+The outline of run 14 is given in the following table.
 
-.. table:: Outline (run 11)
+.. table:: Outline (run 14)
 
-   ==========================  ===============================
+   ==========================  ==============================================
    Item                        Value
-   ==========================  ===============================
-   Die                         2,656.80 x 1,780.38 um, origin 0 0
-   Die area                    4,730,114 um²
-   Core                        2,636.64 x 1,757.70 um
-   Placed instances            121,844 without fill
+   ==========================  ==============================================
+   Die                         2,622.24 x 1,757.70 um, origin 0 0
+   Die area                    4,609,111 um²
+   Core                        2,602.08 x 1,735.02 um
+   Core margins                10.08 um in x, 11.34 um in y
+   Placed instances            123,204 without fill
    SRAM macros                 10
-   Utilization                 54.5% (cells and macros)
-   ==========================  ===============================
+   Utilization                 56.4% (cells and macros)
+   ==========================  ==============================================
 
 2 Views
 =======
@@ -138,50 +143,47 @@ handoff-readback-faults`` plants eight faults in copies of the base views
 (``tests/cases/handoff_faults.sh``) and passes only when the read-back fails
 on each of them.
 
-Run 11's base views were written and read back with ``make -j2
-handoff-base``, and the faulty case run with ``make
-handoff-readback-faults``, on its final database in a folder of symlinks to
-it (``FLOW_OUT=build/handoff_run11``, with the flow's files held back from
-remaking by ``-o``). Run 11 wrote only the nominal SPEF, so the slow and fast
-SPEFs were extracted again from its final database by ``flow/extract.tcl``.
-The nominal SPEF of that extraction is identical to the flow's apart from its
-date. Every
-check passed, and the faulty case failed on all eight faults. The database
-and the GDS have the SHA-256 checksums that run 11's sign-off run recorded
-for its inputs. The views took
-about 5.5 minutes with two sessions at a time, the read-back 3.5 minutes.
+Run 14's base views were written and read back with ``make handoff-base``
+in run 14's own build folder, on its final database, netlist, SPEFs and GDS.
+The flow of run 14 writes the slow and fast SPEFs itself, so none was
+extracted again. Every check passed. The database has the SHA-256 checksum
+that the partial sign-off run of run 14 recorded for its input. The views
+took about 5 minutes and the read-back about 2 minutes. The faulty case
+(``make handoff-readback-faults``) was not run on run 14. On run 11's views
+it failed on all eight faults.
 
 The read-back times the netlist, SPEF and SDC as a standalone block. Its worst
-slacks equal those of the sign-off run, as the table below shows, so these
-views reproduce the sign-off timing.
+slacks agree with those of the partial sign-off run of run 14 within 1 ps,
+as the table below shows, so these views reproduce the sign-off timing.
 
-.. table:: Worst slack of the read-back against the sign-off run (run 11, ns)
+.. table:: Worst slack of the read-back against the sign-off run (run 14, ns)
 
    ===========  ===============  ===============  ===============  ===============
    Mode         Corner           Read-back setup  Sign-off setup   Read-back hold
                                                                    (sign-off)
    ===========  ===============  ===============  ===============  ===============
-   func         slow_1p08V_125C  -1.947           -1.947           -0.142 (-0.142)
-   func         typ_1p20V_25C    1.466            1.463            -0.085 (-0.082)
-   func         fast_1p32V_m40C  2.242            2.242            -0.076 (-0.075)
-   shift        slow_1p08V_125C  4.340            4.340            0.037 (0.037)
-   shift        fast_1p32V_m40C  6.046            6.046            0.006 (0.006)
+   func         slow_1p08V_125C  -0.640           -0.640           0.134 (0.134)
+   func         typ_1p20V_25C    1.562            1.561            0.062 (0.062)
+   func         fast_1p32V_m40C  2.369            2.370            -0.045 (-0.045)
+   shift        slow_1p08V_125C  4.220            4.220            -0.272 (-0.273)
+   shift        fast_1p32V_m40C  6.078            6.078            -0.387 (-0.388)
    ===========  ===============  ===============  ===============  ===============
 
-The typical figures differ by 3 ps. Sign-off picks the reference register
-of the port delays at each corner on its own, while the hand-off SDC holds
-one register for all three corners, which is the likely cause. It was not
-traced further.
+The differences of 1 ps lie within the rounding of the two reports and the
+choice of the reference register of the port delays, which sign-off makes
+at each corner on its own while the hand-off SDC holds one register for all
+three corners. In run 11 the typical setup figures differed by 3 ps. Neither
+difference was traced further.
 
 3 Pins and layers
 =================
 
 Signal pins are 0.2 x 0.72 um rectangles on the die edge, on Metal3 at the
 west and east edges and on Metal2 at the north edge. The south edge has no
-pin. The pin groups of run 11 are placed as the next table gives, with
+pin. The pin groups of run 14 are placed as the next table gives, with
 coordinates from the die origin.
 
-.. table:: Pin sides (run 11)
+.. table:: Pin sides (run 14)
 
    ======  =====  =======  ==================================================  =============================
    Side    Pins   Layer    Ports                                               Span (um)
@@ -190,13 +192,17 @@ coordinates from the die origin.
                            smp_ant0_q
                            smp_ant1_i, smp_ant1_q, smp_carrier,                y 580 to 607
                            smp_timeslot, smp_pair
-   East    36     Metal3   out_valid, out_ready, out_first, out_last,          y 970 to 1,000
+   East    36     Metal3   out_valid, out_ready, out_first, out_last,          y 958 to 987
                            out_data
-   North   112    Metal2   apb_*, scan_*, clk_apb, rst_apb_n, rst_core_n       x 766 to 872
-                           clk_core                                            x 1,968
+   North   112    Metal2   apb_*, scan_*, clk_apb, rst_apb_n, rst_core_n       x 749 to 855
+                           clk_core                                            x 1,941
    ======  =====  =======  ==================================================  =============================
 
-The supply pins are the grid's 70 TopMetal1 straps (section 4). The abstract
+The west pins sit where they sat in run 11. With the narrower outline the
+east group lies 12.6 um lower, the north group 17.28 um further west and
+clk_core 26.88 um further west than in run 11.
+
+The supply pins are the grid's 69 TopMetal1 straps (section 4). The abstract
 obstructs Metal1 to Metal5 over the whole die and nothing above, so the chip
 may route over the block on TopMetal1 between the straps and on TopMetal2.
 The grid's TopMetal1 shapes all lie inside the supply pins, which the views
@@ -232,8 +238,8 @@ following table.
                                                       alternating 37.8 um apart
    ===========  =========================  =========  ==========================  ========================
 
-Each net has 35 TopMetal1 straps, which run from 11.1 um to about 1,769 um
-in y.
+In run 14, VSS has 35 TopMetal1 straps and VDD 34, and they run from
+10.7 um to about 1,747 um in y.
 
 4.2 Feed points
 ---------------
@@ -249,16 +255,19 @@ straps:
 - each crossing of a chip strap with a block TopMetal1 strap of the same net
   is a via stack and a feed point.
 
-This gives 315 VDD and 280 VSS feed points on run 11's grid, which
+This gives 306 VDD and 280 VSS feed points on run 14's grid, which
 ``scripts/power_sources.tcl`` writes into ``signoff/crabeater_mud.power.toml``
-from the final database. A chip grid with a coarser pitch, or with fewer vias
-at a crossing, must be analysed again with its own feed points, since the
-drop inside the block grows with the distance between them.
+from the final database. Run 11's wider grid had one VDD strap more and
+315 VDD feed points, and the same 280 VSS feed points. A chip grid with a
+coarser pitch, or with fewer vias at a crossing, must be analysed again with
+its own feed points, since the drop inside the block grows with the distance
+between them.
 
 4.3 Power and drop
 ------------------
 
-The power below is that of the sign-off run of run 11, at the typical corner
+The power below is that of the full sign-off run of run 11, because run 14's
+full sign-off run had not finished. It was taken at the typical corner
 in the functional mode, with the activity of 140,003 ns of the bench's
 sustained workload, whose burst period was 3,038 clk_core cycles. The
 activity comes from a simulation without cell delays, so glitch power is left
@@ -279,8 +288,9 @@ out. The table gives the figures.
    SRAM macros            0.85
    =====================  ===========
 
-With the feed points of section 4.2, the static drop was 0.139% (1.67 mV) on
-VDD and 0.083% (0.99 mV) on VSS, against 3%.
+With run 11's feed points (315 on VDD and 280 on VSS), the static drop of
+run 11 was 0.139% (1.67 mV) on VDD and 0.083% (0.99 mV) on VSS, against 3%.
+The drop of run 14 has not been computed.
 
 5 Clocks
 ========
@@ -302,28 +312,29 @@ synchronizer or a bus held stable by the four-phase handshake of the APB
 bridge. The chip needs no relation between the clocks.
 
 The insertion delay from the block's clock pin to its registers is given in
-the following table, measured on run 11 with an ideal edge at the clock pin,
+the following table, measured on run 14 with an ideal edge at the clock pin,
 as the timing models give it (``flow/handoff_liberty.tcl``). The SRAM clock
 pins are clocked early on purpose by a branch of their own, so they are kept
 apart and given as their lead on the mean register arrival.
 
-.. table:: Insertion delay from the clock pin (run 11, ns)
+.. table:: Insertion delay from the clock pin (run 14, ns)
 
    ===============  ========================  ==================  ========================  ================
    Corner           clk_core registers        clk_core SRAM lead  clk_apb registers         clk_core model
                     mean (min to max)         on the mean         mean (min to max)         tree path
    ===============  ========================  ==================  ========================  ================
-   slow_1p08V_125C  2.566 (2.315 to 3.148)    0.973 to 1.081      0.412 (0.399 to 0.423)    1.485 to 3.148
-   typ_1p20V_25C    1.676 (1.518 to 2.093)    0.630 to 0.735      0.270 (0.256 to 0.281)    0.941 to 2.093
-   fast_1p32V_m40C  1.175 (1.064 to 1.513)    0.436 to 0.526      0.190 (0.176 to 0.201)    0.649 to 1.513
+   slow_1p08V_125C  2.570 (2.264 to 3.745)    0.924 to 1.024      0.469 (0.457 to 0.477)    1.546 to 3.745
+   typ_1p20V_25C    1.664 (1.466 to 2.510)    0.583 to 0.645      0.301 (0.291 to 0.307)    1.019 to 2.510
+   fast_1p32V_m40C  1.158 (1.019 to 1.805)    0.392 to 0.457      0.203 (0.193 to 0.208)    0.701 to 1.805
    ===============  ========================  ==================  ========================  ================
 
 The models' minimum clock tree path is that of the earliest SRAM clock pin,
-and the maximum that of the latest register. With sg13g2_buf_4 driving the
-clock pin, as sign-off assumes, the mean clk_core arrival was 2.922 ns slow,
-1.864 ns typical and 1.275 ns fast, the mean clk_apb arrival 0.557, 0.352 and
-0.234 ns, and the SRAM leads 0.920 to 1.028 ns at the slow corner
-(section 10).
+and the maximum that of the latest register. The clk_core tree holds
+11,409 registers and the clk_apb tree 94. With sg13g2_buf_4 driving the
+clock pin, as sign-off assumes, the partial sign-off run of run 14 found a
+mean clk_core arrival of 2.814 ns slow, 1.799 ns typical and 1.230 ns fast,
+and a mean clk_apb arrival of 0.551, 0.348 and 0.230 ns. The SRAM leads
+measured that way are given in section 10.
 
 The chip's clock tree must reach the block's clock pins early by about the
 mean insertion delay, relative to the chip registers that exchange data with
@@ -410,28 +421,28 @@ Each exception of the SDCs has the reason given in the next table.
 7.3 Port timing of the models
 -----------------------------
 
-The table below gives the timing of some ports as the functional models give
-it, read back in a one-instance chip netlist with propagated clocks and no
-delay outside the block. Setup and hold are at the block's pin, relative to
+The table below gives the timing of some ports as the functional models of
+run 14 give it, read back with OpenSTA in a one-instance chip netlist with
+propagated clocks and no delay outside the block. Setup and hold are at the block's pin, relative to
 the clock edge at its clock pin, so they include the insertion delay.
 
-.. table:: Model timing at sample ports, functional mode (run 11, ns)
+.. table:: Model timing at sample ports, functional mode (run 14, ns)
 
    ===============  ========  ================  ================  ================  ===============
    Port             Clock     slow_1p08V_125C   typ_1p20V_25C     fast_1p32V_m40C   Figure
    ===============  ========  ================  ================  ================  ===============
-   out_valid        clk_core  3.416             2.168             1.489             clock-to-output
-   out_data[0]      clk_core  3.365             2.136             1.467             clock-to-output
-   apb_prdata[0]    clk_apb   1.321             0.811             0.527             clock-to-output
-   smp_ant0_i[0]    clk_core  -2.090 / 2.212    -1.361 / 1.423    -0.964 / 1.011    setup / hold
-   out_ready        clk_core  0.690 / 1.741     0.377 / 1.151     0.179 / 0.838     setup / hold
-   apb_pwdata[0]    clk_apb   0.338 / -0.156    0.191 / -0.078    0.098 / -0.045    setup / hold
+   out_valid        clk_core  3.582             2.371             1.681             clock-to-output
+   out_data[0]      clk_core  3.840             2.512             1.758             clock-to-output
+   apb_prdata[0]    clk_apb   1.044             0.657             0.436             clock-to-output
+   smp_ant0_i[0]    clk_core  -0.824 / 1.014    -0.611 / 0.711    -0.491 / 0.553    setup / hold
+   out_ready        clk_core  0.690 / 1.827     0.299 / 1.215     0.080 / 0.893     setup / hold
+   apb_pwdata[0]    clk_apb   0.226 / -0.067    0.123 / -0.029    0.068 / -0.013    setup / hold
    ===============  ========  ================  ================  ================  ===============
 
-In the shift models scan_out[0] has a clock-to-output of 3.442 ns slow and
-1.527 ns fast, and scan_in[0] a setup of -1.472 ns and a hold of 1.657 ns
-slow. The functional models have no arcs on the scan ports, and the shift
-models none on the functional ports, because each mode's constraints leave
+In the shift models of run 14 scan_out[0] has a clock-to-output of 3.504 ns
+slow and 1.497 ns fast, and scan_in[0] a setup of -1.375 ns and a hold of
+1.560 ns slow. The functional models have no arcs on the scan ports, and the
+shift models none on the functional ports, because each mode's constraints leave
 those paths to the other mode. The reset pins have setup arcs only.
 
 8 Test
@@ -439,21 +450,21 @@ those paths to the other mode. The reset pins have setup arcs only.
 
 Every flop is a scan flop on one of eight chains. Chains 0 to 6 shift on
 clk_core and chain 7 on clk_apb, so no chain crosses a clock domain. The
-chains of run 11 are listed in the following table, from the flow's scan
+chains of run 14 are listed in the following table, from the flow's scan
 chain report.
 
-.. table:: Scan chains (run 11)
+.. table:: Scan chains (run 14)
 
    =====  ========  ======  ==================  ===================
    Chain  Clock     Flops   Input               Output
    =====  ========  ======  ==================  ===================
-   0      clk_core  1,628   scan_in[0]          scan_out[0]
-   1      clk_core  1,628   scan_in[1]          scan_out[1]
-   2      clk_core  1,628   scan_in[2]          scan_out[2]
-   3      clk_core  1,628   scan_in[3]          scan_out[3]
-   4      clk_core  1,628   scan_in[4]          scan_out[4]
-   5      clk_core  1,628   scan_in[5]          scan_out[5]
-   6      clk_core  1,626   scan_in[6]          scan_out[6]
+   0      clk_core  1,630   scan_in[0]          scan_out[0]
+   1      clk_core  1,630   scan_in[1]          scan_out[1]
+   2      clk_core  1,630   scan_in[2]          scan_out[2]
+   3      clk_core  1,630   scan_in[3]          scan_out[3]
+   4      clk_core  1,630   scan_in[4]          scan_out[4]
+   5      clk_core  1,630   scan_in[5]          scan_out[5]
+   6      clk_core  1,629   scan_in[6]          scan_out[6]
    7      clk_apb   94      scan_in[7]          scan_out[7]
    =====  ========  ======  ==================  ===================
 
@@ -470,7 +481,8 @@ tested through the block's pins.
 Capture with scan_mode = 1 and scan_en = 0 is not a mode of the delivered
 constraints and is not timed, and no test patterns are delivered. The chains
 are checked by a flush simulation through every chain on the netlist
-(``make scan-flush``).
+(``make scan-flush``). On run 14's final netlist every chain flushed with
+the length of the table and no mismatch.
 
 9 ECO revision
 ==============
@@ -500,11 +512,13 @@ With CTRL bit 4 at its reset value the ECO revision behaves as the base
 revision. Its views are written by the same rules as the base views, from the
 ECO stage's database, netlist, SPEFs and GDS in ``$(FLOW_OUT)/eco_rev``, into
 ``$(FLOW_OUT)/handoff/eco``. The rules were tried on a trial database of the
-ECO stage on run 11 (``make -j2 handoff-eco`` in the same folder of run 11,
-on copies of the trial's files, with its GDS streamed there). All fifteen
-views were written and every read-back check passed, with the same outline,
-pins and supply straps as the base and 122,100 instances. The ECO revision
-has no recorded run yet, so the trial's timing is not given here.
+ECO stage on run 11 (``make -j2 handoff-eco`` in a folder of symlinks to
+run 11's final database, on copies of the trial's files, with its GDS
+streamed there). All fifteen views were written and every read-back check
+passed, with the same outline, pins and supply straps as run 11's base and
+122,100 instances. The ECO revision of run 14 had no database when these
+notes were written, so neither its views nor the trial's timing are given
+here.
 
 10 Open items
 =============
@@ -521,34 +535,74 @@ The following items are left to the chip or were not checked:
 - The ECO revision's views have been made and read back only from a trial
   database, not from a recorded run (section 9).
 
-The misses of run 11 that stand in ``signoff/pending`` are given in the
-following table.
+The misses of run 14 that stand in ``signoff/pending`` are given in the
+following table. They come from the partial sign-off run on run 14's final
+database and from the flow's own checks.
 
-.. table:: Open misses (run 11 sign-off run)
+.. table:: Open misses (run 14)
 
-   ===============================  ==============================================  ======================
-   Item                             Run 11                                          Limit
-   ===============================  ==============================================  ======================
-   Setup, functional mode           -1.947 ns at the slow corner, 320 endpoints     0
-   Hold, functional mode            -0.142 ns slow, -0.075 ns fast, from smp_*      0
-                                    into the sample port's write registers
-   Slew and capacitance             143 and 47 pins over at the slow corner         Liberty limits
-   Clock slew                       412 ps at 14 Gram channel read registers        150 ps at typical
-   Antenna                          1 net into an SRAM data input, ratio 305 on     200
-                                    Metal4
-   Synthesized logic cells          98,211                                          96,000 at run 11,
-                                                                                    200,000 since
-   Placed instances                 121,844                                         planned count, since
-                                                                                    corrected to 123,000
-   ===============================  ==============================================  ======================
+   ======================  ======================================================  ====================
+   Item                    Run 14                                                  Limit
+   ======================  ======================================================  ====================
+   Setup, functional mode  -0.640 ns at the slow corner, 22 endpoints, 8.0 ns in   0
+                           all, in the residual's 20-bit add and clip
+   Hold, functional mode   -0.045 ns at the fast corner, 4 endpoints, three of     0
+                           them scan data inputs (worst out_data[6])
+   Hold, shift mode        -0.388 ns at the fast corner (-0.273 ns slow,           0
+                           -0.363 ns typical), from scan_in[6] into
+                           bank_read_data[255], and -0.113 ns slow from
+                           scan_in[2]
+   Slew                    13 pins over at the slow corner, led by the Gram        Liberty limits
+                           write-data clock gates' SCE pins (3.10 ns against
+                           2.51 ns), and 3 at the fast corner on tied SRAM
+                           BIST inputs
+   Capacitance             30 pins over at the slow corner, worst                  Liberty limits
+                           gram_wdata[34]_reg/Q with 391.7 fF against 300 fF
+   Clock slew              884 ps at 8 pins, bank_read_data[255] and its leaf      150 ps at typical
+   Port skew               0.537 ns at 2 of 183 port registers                     0.5 ns
+                           (fill_carrier[3] at 3.351 ns, mean 2.814 ns)
+   Antenna                 4 nets, worst ratio 340.8 on Metal3 at a fanout         200
+                           buffer input
+   SRAM clock lead         3 macros outside the target at the slow corner          0.90 to 1.00 ns
+   ======================  ======================================================  ====================
 
-Until a later run closes the hold miss at the sample inputs, the chip must
-give smp_* at least 0.142 ns (slow) and 0.075 ns (fast) of delay outside the
-block beyond the mean clk_core arrival, instead of the 0 ns minimum of the
-budget.
+The synthesized cell count (98,229 against a plan of 200,000) and the placed
+instance count (123,204 against 123,000) pass in run 14 and are no longer
+open.
 
-The SRAM clock lead of section 5 is the block's own target (0.9 to 1.0 ns at
-the slow corner). ``make sram-clock-final`` measures it with the nominal SPEF
-(0.902 to 0.990 ns in run 11). Measured with the slow SPEF that sign-off uses
-(capacitance x1.12), u_surv_mem leads by 1.028 ns, and every SRAM input still
-meets hold (0.145 ns or more).
+The sample inputs meet hold in run 14 with no delay outside the block, so
+the 0 ns minimum of the budget holds for smp_*. Until a later run closes the
+shift mode hold misses, the tester must give scan_in[6] at least 0.388 ns
+and scan_in[2] at least 0.113 ns of delay outside the block beyond the mean
+clk_core arrival, the worst over the three corners.
+
+The SRAM clock lead of section 5 is the block's own target (0.90 to 1.00 ns
+at the slow corner, and at most 1.00 ns at the fast corner). ``make
+sram-clock-final`` measures it with the nominal SPEF. The leads of run 14
+are given in the next table, together with the slow corner measured with
+the slow SPEF that sign-off uses (capacitance x1.12).
+
+.. table:: SRAM clock lead on the mean register arrival (run 14, ns)
+
+   ============  ===========  ===========  ===========  ==============
+   Macro         Slow,        Slow,        Fast,        Worst input
+                 nominal      slow SPEF    nominal      hold, slow
+                 SPEF                      SPEF         nominal SPEF
+   ============  ===========  ===========  ===========  ==============
+   u_surv_mem    0.891        0.927        0.474        0.224
+   u_gram0       0.950        0.957        0.400        0.244
+   u_gram1       0.970        0.988        0.433        0.123
+   u_gram2       0.955        0.962        0.402        0.248
+   u_gram3       0.970        0.988        0.433        0.125
+   u_cand_mem    0.882        0.918        0.446        0.107
+   u_smp_buf0    0.937        0.942        0.388        0.569
+   u_smp_buf1    1.002        1.014        0.436        0.804
+   u_smp_buf2    0.936        0.940        0.388        0.604
+   u_smp_buf3    0.904        0.914        0.394        0.478
+   ============  ===========  ===========  ===========  ==============
+
+With the nominal SPEF, u_surv_mem (0.891 ns), u_cand_mem (0.882 ns) and
+u_smp_buf1 (1.002 ns) lie outside the slow target. With the slow SPEF only
+u_smp_buf1 (1.014 ns) does. Every SRAM input meets hold at both corners,
+with 0.107 ns or more at the slow corner and 0.061 ns or more at the fast
+corner.
