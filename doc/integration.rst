@@ -423,8 +423,9 @@ Each exception of the SDCs has the reason given in the next table.
 
 The table below gives the timing of some ports as the functional models of
 run 14 give it, read back with OpenSTA in a one-instance chip netlist with
-propagated clocks and no delay outside the block. Setup and hold are at the block's pin, relative to
-the clock edge at its clock pin, so they include the insertion delay.
+propagated clocks and no delay outside the block. Setup and hold are at the
+block's pin, relative to the clock edge at its clock pin, so they include the
+insertion delay.
 
 .. table:: Model timing at sample ports, functional mode (run 14, ns)
 
@@ -579,8 +580,9 @@ clk_core arrival, the worst over the three corners.
 The SRAM clock lead of section 5 is the block's own target (0.90 to 1.00 ns
 at the slow corner, and at most 1.00 ns at the fast corner). ``make
 sram-clock-final`` measures it with the nominal SPEF. The leads of run 14
-are given in the next table, together with the slow corner measured with
-the slow SPEF that sign-off uses (capacitance x1.12).
+are given in the next table, together with the slow corner measured by the
+same script (``scripts/measure_clock.tcl``) on the slow SPEF that sign-off
+uses (capacitance x1.12).
 
 .. table:: SRAM clock lead on the mean register arrival (run 14, ns)
 
