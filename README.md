@@ -19,8 +19,12 @@ north edge.
 
 ## Status
 
-Release 1.0 is marked at commit ae7e3ed, the commit of run 14, and neither
-revision is signed off. Run 14 built the base revision from a clean clone of
+Release 1.0 is the tag v1.0, and neither revision is signed off. Run 14
+made its figures from the RTL of commit 86b4e94, the flow of commit d57185a
+and the sign-off configuration of commit ae7e3ed. The commits between
+d57185a and the tag change only documents, run records, the pending list,
+the ECO stage and its configuration, and the Makefile's `signoff` target, so
+make rebuilds run 14's base database from the tag. Run 14 built the base revision from a clean clone of
 the repository with an empty build folder (`make gds`, every stage at 8
 threads), then ran the project's own checks by make and `signoff run
 signoff/crabeater_mud.toml --record` in full on the result
