@@ -105,4 +105,56 @@ The full sign-off run on this database is recorded in section 4.
 4 Full sign-off run
 ===================
 
-Not yet recorded.
+The first full sign-off run of run 14 stopped after 11 checks, when every
+process of the session ended. It was started again on the same database
+with the configuration of commit 1a0138b (documents only against ae7e3ed)
+while the ECO revision's partial sign-off run and hand-off views ran beside
+it, so it was not alone on the machine.
+
+FULL_SIGNOFF_RESULT
+
+5 ECO revision
+==============
+
+``make eco-function`` built the ECO revision from run 14's final database
+in the same clone, at 4 threads (31 minutes for the stage). Its report
+(``build/flow/eco_rev/eco.rpt``) reads::
+
+   cells_added                  671
+   cells_removed                433
+   cells_moved                  0
+   cells_resized                0
+   nets_rerouted                1839
+   drc_violations               0
+   antenna_nets                 2
+   corner slow                  setup WNS  -2.150 TNS  -126.264  hold WNS   0.128 TNS     0.000 ns
+   corner fast                  setup WNS   2.408 TNS     0.000  hold WNS  -0.043 TNS    -0.075 ns
+
+``make eco-checks`` passes: 0 moved and 0 resized cells, 68,823 supply shapes
+on Metal1 to Metal5 equal to the base, and CTRL bit 4 on the CTRL bits'
+leaf net (clknet_leaf_8_u_regs.bank_clk), with the faulty case failing as
+expected.
+
+The patch is 602 logic cells and 69 fanout buffers, ten times the planned
+60 gates, because the RTL patch rewrites every sorter update as write
+enables and renames 66 sorter registers, so that the patched netlist shares
+little logic with the base around the lags. Only part of it lies in the
+room beside the sorter, and the new logic joins the base's comparator paths,
+which costs 1.5 ns of setup at the slow corner against the base. A patch
+that keeps the base's update chain and register names and adds suppression
+as extra terms is the next step.
+
+A partial sign-off run of the ECO revision (``--only
+frozen,equiv,routing,antenna,slack,size``) passed frozen (6 of 6), equiv
+(6 of 6), routing and size, and failed on antenna (2 nets, 612.2 and 505.6)
+and slack (setup -2.150 ns at 214 endpoints, from the renamed sorter lag
+registers into est_entry, and the base's hold misses). Those misses stand in
+signoff/pending. No full sign-off run was made on the ECO revision.
+
+6 Hand-off views
+================
+
+``make handoff-base`` and ``make handoff-eco`` wrote the views of both
+revisions from run 14 into ``build/flow/handoff/base`` and
+``build/flow/handoff/eco`` in the clone, and the read-back of each ended
+with READBACK PASS.

@@ -136,7 +136,8 @@ is signoff/crabeater_mud_eco.toml.
 abstract, Liberty per mode and corner, netlists with and without supply
 pins, SPEF per corner, SDC per mode) into `build/flow/handoff/base` and
 `build/flow/handoff/eco`, and reads each back with the tool that consumes
-it. doc/integration.rst describes them.
+it. Both revisions' views of run 14 were written and read back clean.
+doc/integration.rst describes them.
 
 ## Documents
 
