@@ -111,7 +111,11 @@ with the configuration of commit 1a0138b (documents only against ae7e3ed)
 while the ECO revision's partial sign-off run and hand-off views ran beside
 it, so it was not alone on the machine.
 
-FULL_SIGNOFF_RESULT
+When this record was written the second run had passed size, placement,
+structure, grid, crossings, design, equiv, macros, sdc, power, routing,
+coverage, mutants and IR drop, with antenna open, and DRC, LVS, gatesim, rtl
+and the timing checks were still running. Its verdict is added below once
+it ends.
 
 5 ECO revision
 ==============
