@@ -512,14 +512,12 @@ gives (*Crabeater-MUD interface*, section 4).
 With CTRL bit 4 at its reset value the ECO revision behaves as the base
 revision. Its views are written by the same rules as the base views, from the
 ECO stage's database, netlist, SPEFs and GDS in ``$(FLOW_OUT)/eco_rev``, into
-``$(FLOW_OUT)/handoff/eco``. The rules were tried on a trial database of the
-ECO stage on run 11 (``make -j2 handoff-eco`` in a folder of symlinks to
-run 11's final database, on copies of the trial's files, with its GDS
-streamed there). All fifteen views were written and every read-back check
-passed, with the same outline, pins and supply straps as run 11's base and
-122,100 instances. The ECO revision of run 14 had no database when these
-notes were written, so neither its views nor the trial's timing are given
-here.
+``$(FLOW_OUT)/handoff/eco``. The ECO revision of run 14 was built from run
+14's final database with 671 cells added, 433 removed and no existing cell
+moved or resized, and all fifteen of its views were written and read back
+clean, with the same outline, pins and supply straps as the base. Its
+setup misses by 2.150 ns at the slow corner (214 endpoints) in a partial
+sign-off run, so its timing models carry that miss.
 
 10 Open items
 =============
@@ -533,8 +531,8 @@ The following items are left to the chip or were not checked:
 - The abstract has no antenna data (section 3).
 - The timing models carry no OCV derate and no power, and the sign-off run
   timed no capture mode.
-- The ECO revision's views have been made and read back only from a trial
-  database, not from a recorded run (section 9).
+- The ECO revision had only a partial sign-off run (section 9), whose
+  antenna and setup misses stand in ``signoff/pending``.
 
 The misses of run 14 that stand in ``signoff/pending`` are given in the
 following table. They come from the partial sign-off run on run 14's final
