@@ -111,11 +111,17 @@ with the configuration of commit 1a0138b (documents only against ae7e3ed)
 while the ECO revision's partial sign-off run and hand-off views ran beside
 it, so it was not alone on the machine.
 
-When this record was written the second run had passed size, placement,
-structure, grid, crossings, design, equiv, macros, sdc, power, routing,
-coverage, mutants and IR drop, with antenna open, and DRC, LVS, gatesim, rtl
-and the timing checks were still running. Its verdict is added below once
-it ends.
+The second run took 3,375 s (DRC the longest) and ended::
+
+   SIGNOFF OPEN crabeater_mud (not signed off): 24 passed; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every open check is on the pending list with run 14's figures. Among the 24
+that pass are DRC, LVS, routing, rtl, equiv, gatesim (24 of 24), bench (16
+of 16), coverage, mutants, size (98,231 cells), goals (burst period 3,038
+and latency 4,390 cycles, die area 4,609,100 um2), power (83.5 mW) and IR
+drop (0.118%). The lock check is not applicable in a clone outside the
+workspace that holds the lock. runs/signoff.csv and the feed points in
+signoff/crabeater_mud.power.toml come from this run and its clone.
 
 5 ECO revision
 ==============

@@ -58,4 +58,5 @@ capacitance by 1.12 at the slow corner.
    14   d57185a  detailed route      --        --        --      --          0    6 antenna nets
    14   d57185a  ECO and finish      -0.640    -8.0      +0.134  --          0    4 antenna nets, x1.12 SPEF
    14   ae7e3ed  sign-off, partial   -0.640    -8.0      -0.045  --          0    22 endpoints, 123,204 inst.
+   14   1a0138b  sign-off            -0.640    -8.0      -0.388  --          0    SIGNOFF OPEN, 24 pass
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -30,14 +30,10 @@ threads), then ran the project's own checks by make and `signoff run
 signoff/crabeater_mud.toml --record` in full on the result
 (runs/14_closure_pass.rst).
 
-Run 14's partial sign-off run (`--only antenna,electrical,clocks,slack,size`)
-found the misses listed below, which stand in signoff/pending. The first full
-run on the same database stopped after 11 checks when the session's
-processes ended (antenna open, the other ten passed: size, placement,
-structure, grid, crossings, design, equiv and macros among them). A second
-full run was started at 09:10 UTC and had passed sdc, power, routing,
-coverage, mutants and IR drop when this status was written; its verdict is
-in runs/14_closure_pass.rst once it ends.
+The full sign-off run of run 14 gave SIGNOFF OPEN: 24 checks pass (DRC,
+LVS, routing, rtl, equiv, gatesim 24/24, bench 16/16, coverage, mutants,
+size, goals, power 83.5 mW, IR drop 0.118% among them) and antenna, slack,
+clocks and electrical are open, each on the pending list.
 
 Against run 11, the last full pass before it, failing setup endpoints fell
 from 320 (-1.947 ns) to 22 (-0.640 ns). Four of run 11's five leading setup
@@ -95,7 +91,7 @@ are run 14's unless named otherwise.
 | Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,390 cycles | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized | met |
-| Full `signoff run` | SIGNOFF PASS | partial run: antenna, electrical, clocks, slack open, size passes; full run below | partial run: frozen, equiv, routing, size pass; antenna and slack fail | open |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN (run 14): 24 pass, 4 open | partial run: frozen, equiv, routing, size pass; antenna and slack fail | open |
 
 Runs 13 and 14 are recorded in runs/; runs/runs.rst lists every run and
 runs/signoff.csv holds run 14's sign-off figures. A faster residual, squarer
