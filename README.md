@@ -100,7 +100,7 @@ cycles) is prepared on the branch next-logic-depth and has not been placed or
 routed. The root cause found there is that ABC reads the kit's 200k
 wire-load model and maps every adder for area.
 
-Three mutants survive the bench in run 11's sign-off run (90%, 27 of 30;
+Three mutants survive the bench in the sign-off runs of runs 11 and 14 (90%, 27 of 30;
 control logic 20 of 20) and are its known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
@@ -192,6 +192,5 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 939 s on
-commit ae7e3ed (10 of 10 steps). Later commits change the documents, the
-run records and the `signoff` target of the Makefile.
+gate-level runs. From a clean clone with an empty HOME it passed in 1,185 s
+on commit 65f9f0b, the tag v1.0 (10 of 10 steps), and in 939 s on ae7e3ed.
