@@ -101,7 +101,7 @@ routed. The root cause found there is that ABC reads the kit's 200k
 wire-load model and maps every adder for area.
 
 Three mutants survive the bench in the sign-off runs of runs 11 and 14 (90%, 27 of 30;
-control logic 20 of 20) and are its known weaknesses:
+control logic 20 of 20) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
