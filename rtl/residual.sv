@@ -87,6 +87,7 @@ module residual
   logic c3_valid;
   logic c4_valid;
   logic c5_valid;
+  logic c6_valid;
   logic x_valid;
   logic s_valid;
   logic t_valid;
@@ -131,7 +132,7 @@ module residual
           end
         end
         DRAIN: begin
-          if (!(c1_valid || c2_valid || c3_valid || c4_valid)) begin
+          if (!(c1_valid || c2_valid || c3_valid || c4_valid || c5_valid)) begin
             step <= TAPS;
           end
         end
@@ -199,6 +200,7 @@ module residual
   logic [1:0]             c3_target;
   logic [1:0]             c4_target;
   logic [1:0]             c5_target;
+  logic [1:0]             c6_target;
   logic [1:0]             c4_phase;
   logic                   c4_plus [2][TAP_COUNT];
   logic                   c4_minus [2][TAP_COUNT];
@@ -214,12 +216,14 @@ module residual
       c3_valid <= 1'b0;
       c4_valid <= 1'b0;
       c5_valid <= 1'b0;
+      c6_valid <= 1'b0;
     end else begin
       c1_valid <= read_valid;
       c2_valid <= c1_valid;
       c3_valid <= c2_valid;
       c4_valid <= c3_valid;
       c5_valid <= c4_valid;
+      c6_valid <= c5_valid;
     end
   end
 
@@ -241,6 +245,7 @@ module residual
     c3_target <= c2_target;
     c4_target <= c3_target;
     c5_target <= c4_target;
+    c6_target <= c5_target;
     c4_phase  <= c3_phase;
   end
 
@@ -370,12 +375,24 @@ module residual
   logic [3:0]                store_count;
   logic                      store_span;
 
-  // Error e = clip18(4y - P), which lies within 20 bits before the clip
+  // Error e = clip18(4y - P), which lies within 20 bits before the clip.
+  // The add is split in two registered halves, and the low half's carry
+  // joins the high half in the cycle after, together with the clip.
+  localparam int LOW_WIDTH = SUM / 2;
+
   for (genvar antenna = 0; antenna < 2; antenna++) begin : g_error
     for (genvar part = 0; part < 2; part++) begin : g_part
-      logic [SUM-1:0] difference;
+      logic [LOW_WIDTH:0]       c6_low;
+      logic [SUM-LOW_WIDTH-1:0] c6_high;
+      logic [SUM-1:0]           difference;
 
-      assign difference = c5_sum[antenna][part] + c5_carry[antenna][part];
+      always_ff @(posedge datapath_clk) begin
+        c6_low  <= (LOW_WIDTH+1)'(c5_sum[antenna][part][LOW_WIDTH-1:0])
+                 + (LOW_WIDTH+1)'(c5_carry[antenna][part][LOW_WIDTH-1:0]);
+        c6_high <= c5_sum[antenna][part][SUM-1:LOW_WIDTH] + c5_carry[antenna][part][SUM-1:LOW_WIDTH];
+      end
+
+      assign difference = {c6_high + (SUM-LOW_WIDTH)'(c6_low[LOW_WIDTH]), c6_low[LOW_WIDTH-1:0]};
       assign error[antenna][part] = difference[SUM-1:ERROR-1] == {(SUM-ERROR+1){difference[SUM-1]}}
                                   ? ERROR'(difference)
                                   : {difference[SUM-1], {(ERROR-1){~difference[SUM-1]}}};
@@ -402,7 +419,7 @@ module residual
       t_valid <= 1'b0;
       m_valid <= 1'b0;
     end else begin
-      x_valid <= c5_valid || advance;
+      x_valid <= c6_valid || advance;
       s_valid <= x_valid;
       t_valid <= s_valid;
       m_valid <= t_valid;
@@ -424,7 +441,7 @@ module residual
       x_value[1] <= fold(ERROR'($signed(tap_reg[0][0][31:16])));
       x_value[2] <= fold(ERROR'($signed(tap_reg[1][0][15:0])));
       x_value[3] <= fold(ERROR'($signed(tap_reg[1][0][31:16])));
-    end else if (c5_valid) begin
+    end else if (c6_valid) begin
       x_value[0] <= fold(error[0][0]);
       x_value[1] <= fold(error[0][1]);
       x_value[2] <= fold(error[1][0]);
@@ -440,7 +457,7 @@ module residual
       x_subtract <= 1'b1;
       x_count    <= store_count;
     end else begin
-      x_target   <= c5_target;
+      x_target   <= c6_target;
       x_subtract <= 1'b0;
       x_count    <= 4'd1;
     end
