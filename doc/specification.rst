@@ -473,17 +473,17 @@ The budgets at N_BMU = 4 are given below. ``S`` is 152 for aligned users and
    =============================================  ==================  ===========
    Item                                           Cycles              Limit
    =============================================  ==================  ===========
-   Stage B                                        1,027 to 1,255      1,400
+   Stage B                                        1,038 to 1,257      1,400
    Stage C (trellis), S x 16 + 17                 2,449 to 2,689
    Stage D (traceback and packet), to last word   about 400
    Burst period, C + D, out_ready high            3,089 at S = 167    3,950
-   Latency, last sample to out_last, B + C + D    4,391 measured      5,000
+   Latency, last sample to out_last, B + C + D    4,393 measured      5,000
    =============================================  ==================  ===========
 
 At 20 carriers the chip delivers one burst every 3,950 cycles on average.
 The testbench measures the burst period in a sustained run with bursts offered
 back to back (``FIGURE burst_cycles``) and the latency of isolated bursts
-(``FIGURE latency_cycles``). The measured figures (3,038 and 4,391 cycles)
+(``FIGURE latency_cycles``). The measured figures (3,038 and 4,393 cycles)
 come from the bench runs ``workload`` and ``latency``. The stage figures come
 from the unit benches, stage B with the estimator answering after 36 to 73
 cycles. Stage B overlaps the previous burst's stage C, so its limit stays well

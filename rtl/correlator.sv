@@ -388,7 +388,11 @@ module correlator
   logic                 e2_last;
   logic                 e2_user;
   logic [3:0]           e2_lag;
+  logic                 e3_valid;
   logic                 e3_last;
+  logic                 e3_user;
+  logic [3:0]           e3_lag;
+  logic                 energy_last;
   logic                 pass1_done;
   logic                 energy_clk;
 
@@ -398,23 +402,27 @@ module correlator
       e1_last      <= 1'b0;
       e2_valid     <= 1'b0;
       e2_last      <= 1'b0;
-      energy_valid <= 1'b0;
+      e3_valid     <= 1'b0;
       e3_last      <= 1'b0;
+      energy_valid <= 1'b0;
+      energy_last  <= 1'b0;
       pass1_done   <= 1'b0;
     end else begin
       e1_valid     <= capture;
       e1_last      <= capture_last;
       e2_valid     <= e1_valid;
       e2_last      <= e1_last;
-      energy_valid <= e2_valid;
+      e3_valid     <= e2_valid;
       e3_last      <= e2_last;
-      pass1_done   <= energy_valid && e3_last;
+      energy_valid <= e3_valid;
+      energy_last  <= e3_last;
+      pass1_done   <= energy_valid && energy_last;
     end
   end
 
   clock_gate u_energy_gate (
     .clk         (clk),
-    .enable      (capture || e1_valid || e2_valid),
+    .enable      (capture || e1_valid || e2_valid || e3_valid),
     .test_enable (scan_en),
     .gated_clk   (energy_clk)
   );
@@ -450,6 +458,8 @@ module correlator
   always_ff @(posedge energy_clk) begin
     e2_user <= e1_user;
     e2_lag  <= e1_lag;
+    e3_user <= e2_user;
+    e3_lag  <= e2_lag;
   end
 
   // Each component is at most 2^11 after the scaling, so four squares fit
@@ -460,8 +470,8 @@ module correlator
                     + ENERGY_BITS'(square[2]) + ENERGY_BITS'(square[3]);
 
   always_ff @(posedge energy_clk) begin
-    energy_user <= e2_user;
-    energy_lag  <= e2_lag;
+    energy_user <= e3_user;
+    energy_lag  <= e3_lag;
     energy      <= ENERGY_WIDTH'(energy_sum);
   end
 

@@ -89,6 +89,7 @@ module residual
   logic c5_valid;
   logic c6_valid;
   logic x_valid;
+  logic pair_valid;
   logic s_valid;
   logic t_valid;
   logic m_valid;
@@ -145,7 +146,7 @@ module residual
           end
         end
         FINISH: begin
-          if (!(x_valid || s_valid || t_valid)) begin
+          if (!(x_valid || pair_valid || s_valid || t_valid)) begin
             step <= IDLE;
             done <= 1'b1;
           end
@@ -363,6 +364,9 @@ module residual
   logic [1:0]                x_target;
   logic                      x_subtract;
   logic [3:0]                x_count;
+  logic [1:0]                pair_target;
+  logic                      pair_subtract;
+  logic [3:0]                pair_count;
   logic [1:0]                s_target;
   logic                      s_subtract;
   logic [3:0]                s_count;
@@ -414,15 +418,17 @@ module residual
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      x_valid <= 1'b0;
-      s_valid <= 1'b0;
-      t_valid <= 1'b0;
-      m_valid <= 1'b0;
+      x_valid    <= 1'b0;
+      pair_valid <= 1'b0;
+      s_valid    <= 1'b0;
+      t_valid    <= 1'b0;
+      m_valid    <= 1'b0;
     end else begin
-      x_valid <= c6_valid || advance;
-      s_valid <= x_valid;
-      t_valid <= s_valid;
-      m_valid <= t_valid;
+      x_valid    <= c6_valid || advance;
+      pair_valid <= x_valid;
+      s_valid    <= pair_valid;
+      t_valid    <= s_valid;
+      m_valid    <= t_valid;
     end
   end
 
@@ -466,10 +472,14 @@ module residual
   assign square_valid = x_valid;
   assign square_value = x_value;
 
+  // Stage fields beside the square bank
   always_ff @(posedge datapath_clk) begin
-    s_target   <= x_target;
-    s_subtract <= x_subtract;
-    s_count    <= x_count;
+    pair_target   <= x_target;
+    pair_subtract <= x_subtract;
+    pair_count    <= x_count;
+    s_target      <= pair_target;
+    s_subtract    <= pair_subtract;
+    s_count       <= pair_count;
   end
 
   // Each antenna's energy is scaled by 2^-10 before the antennas are added

@@ -12,7 +12,7 @@ UNIT_CELL_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g
 
 FRONT_END_RTL := rtl/crabeater_pkg.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_256x64.sv \
                  rtl/smp_writer.sv rtl/half_manager.sv rtl/sample_port.sv rtl/cand_port.sv \
-                 rtl/correlator.sv rtl/sorter.sv rtl/operand_fetch.sv rtl/square_bank.sv \
+                 rtl/correlator.sv rtl/sorter.sv rtl/operand_fetch.sv rtl/carry_save_tree.sv rtl/square_bank.sv \
                  rtl/residual.sv rtl/selector.sv rtl/burst_control.sv rtl/front_end.sv
 
 # The estimator answers after 73 cycles, its limit, in the first run and
