@@ -318,7 +318,7 @@ The per-case error counts of the test vectors are in each case's
    correlator           Pass 1: 16 lags per user and antenna.               about 90 and 180
                         Pass 2: 60 window correlations into u_cand_mem
    sorter               Three strongest lags per user                       about 20
-   estimator            Nine candidates, 8 truncated multiplier lanes,      9 x 72, 32 Gram reads
+   estimator            Nine candidates, 8 truncated multiplier lanes,      9 x 73, 32 Gram reads
                         one 256-bit Gram word every second cycle            each
    residual             Residuals ``R_1`` and ``R_2`` of each candidate,    9 x 22 to 37, overlapped
                         tap eligibility                                     with the estimator
@@ -391,7 +391,7 @@ every strobe is high for one cycle.
    est_start            in     1         start one candidate, operands and entry valid
    est_entry            in     6         Gram entry ``e``, 0 to 61
    est_operands         in     640       ``X_a[j]`` at index ``10*a + j``, ``{Q, I}``
-   est_done             out    1         taps valid, at most 73 cycles after est_start
+   est_done             out    1         taps valid, at most 74 cycles after est_start
    est_taps             out    640       ``h[a][i]`` at index ``10*a + i``, ``{Q, I}``,
                                          held until the next est_start
    ===================  =====  ========  =================================================
@@ -400,7 +400,7 @@ The Gram access port from regs to the estimator carries a request (held until
 its acknowledge), write flag, bank, address and 64-bit data, and returns a
 one-cycle acknowledge with 64-bit read data. The estimator serves it whenever
 its banks are idle, which is between candidates, in every second cycle while
-it reads a candidate's Gram words, and in the last eight cycles of each. The
+it reads a candidate's Gram words, and in the last nine cycles of each. The
 front end holds est_operands from est_start until est_done, and
 the estimator does not copy them. det_valid stays low while a half is under
 detection, so the next det_take follows the previous det_release. smp_rd
@@ -473,19 +473,19 @@ The budgets at N_BMU = 4 are given below. ``S`` is 152 for aligned users and
    =============================================  ==================  ===========
    Item                                           Cycles              Limit
    =============================================  ==================  ===========
-   Stage B                                        1,038 to 1,257      1,400
+   Stage B                                        1,043 to 1,266      1,400
    Stage C (trellis), S x 16 + 17                 2,449 to 2,689
    Stage D (traceback and packet), to last word   about 400
    Burst period, C + D, out_ready high            3,089 at S = 167    3,950
-   Latency, last sample to out_last, B + C + D    4,393 measured      5,000
+   Latency, last sample to out_last, B + C + D    4,402 measured      5,000
    =============================================  ==================  ===========
 
 At 20 carriers the chip delivers one burst every 3,950 cycles on average.
 The testbench measures the burst period in a sustained run with bursts offered
 back to back (``FIGURE burst_cycles``) and the latency of isolated bursts
-(``FIGURE latency_cycles``). The measured figures (3,038 and 4,393 cycles)
+(``FIGURE latency_cycles``). The measured figures (3,038 and 4,402 cycles)
 come from the bench runs ``workload`` and ``latency``. The stage figures come
-from the unit benches, stage B with the estimator answering after 36 to 73
+from the unit benches, stage B with the estimator answering after 36 to 74
 cycles. Stage B overlaps the previous burst's stage C, so its limit stays well
 below the shortest stage C. The correlator's accumulators serve one user at a
 time, so each correlator pass reads the samples once for each user.
@@ -633,8 +633,8 @@ regions is copied once for each region. Each copy updates on the same
 condition as the original, from its own value, and carries the keep
 attribute so that synthesis does not merge it back. An assertion checks
 that every copy equals its original in the unit benches. The table below
-lists the copies that the long-net survey of run 11's placed database led to
-(runs/long_nets_run11.txt).
+lists the copies. All but the last come from the long-net survey of run 11's
+placed database (runs/long_nets_run11.txt).
 
 .. table:: Register copies
 
@@ -646,7 +646,15 @@ lists the copies that the long-net survey of run 11's placed database led to
    stage_b_half (half manager)          2              sample port, stage B control
    issue slot (trellis)                 1 + 1 a lane   each lane's stage 0 and 1 position
    newest symbol flags (trellis)        1 + 1 a lane   each lane's stages 0 and 1
+   half select (estimator lanes)        2 a lane       the lane's coefficient register and
+                                                       multiplexer
    ===================================  =============  ======================================
+
+The estimator lanes' half select has no original. All eight lanes hold
+the same value, and without the keep attribute synthesis merged them into
+one flop that drove the coefficient multiplexers of every lane, a setup
+miss at global route. An assertion in the estimator checks that the lanes
+agree.
 
 The trellis sample read still spans the die (issue control in the north,
 sample registers in the sample column). A register stage on it would move

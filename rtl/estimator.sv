@@ -341,4 +341,11 @@ module estimator
     end
   end
 
+  // Lane copies of the half select
+  for (genvar lane = 1; lane < LANES; lane++) begin : g_copy_check
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     g_lane[lane].u_lane.high_half == g_lane[0].u_lane.high_half
+                     && g_lane[lane].u_lane.multiply_high == g_lane[0].u_lane.multiply_high);
+  end
+
 endmodule

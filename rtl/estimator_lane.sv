@@ -36,7 +36,14 @@ module estimator_lane
 
   always_ff @(posedge lane_clk) begin
     operand_select <= operand_select_next;
-    high_half      <= next_read[0];
+  end
+
+  // Every lane keeps its own half select. The selects of all lanes are
+  // equal, and synthesis would otherwise merge them into one flop whose
+  // net reaches the coefficient multiplexers of every lane.
+  (* keep *)
+  always_ff @(posedge lane_clk) begin
+    high_half <= next_read[0];
   end
 
   always_comb begin
@@ -56,7 +63,11 @@ module estimator_lane
 
   // Lane registers
   always_ff @(posedge lane_clk) begin
-    operand_q     <= operand_next;
+    operand_q <= operand_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge lane_clk) begin
     multiply_high <= high_half;
   end
 

@@ -23,8 +23,8 @@ package estimator_pkg;
 
   // Pipeline steps after est_start
   localparam int LANE_DELAY     = 3;
-  localparam int SUM_DELAY      = 6;
-  localparam int OUTPUT_DELAY   = 9;
+  localparam int SUM_DELAY      = 7;
+  localparam int OUTPUT_DELAY   = 10;
   localparam int LAST_STEP      = READS - 1 + OUTPUT_DELAY;
 
   // Every pass visits each word twice. A slot is multiplied by the column

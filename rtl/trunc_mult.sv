@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------
-// trunc_mult.sv  Truncated 16x16 coefficient multiplier, two stages
+// trunc_mult.sv  Truncated 16x16 coefficient multiplier, three stages
 // ---------------------------------------------------------------
 
 module trunc_mult (
@@ -176,11 +176,23 @@ module trunc_mult (
   end
 
   // ---------------------------------------------------------------
-  // Stage 2: carry-propagate add
+  // Stages 2 and 3: carry-propagate add
   // ---------------------------------------------------------------
 
+  // The low and high halves of sum and carry are added apart, and the low
+  // half's carry goes into the high half in the cycle after.
+  localparam int LOW_WIDTH = WIDTH / 2;
+
+  logic [LOW_WIDTH:0]         low_q;
+  logic [WIDTH-LOW_WIDTH-1:0] high_q;
+
   always_ff @(posedge clk) begin
-    product <= sum_q + carry_q;
+    low_q  <= (LOW_WIDTH+1)'(sum_q[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(carry_q[LOW_WIDTH-1:0]);
+    high_q <= sum_q[WIDTH-1:LOW_WIDTH] + carry_q[WIDTH-1:LOW_WIDTH];
+  end
+
+  always_ff @(posedge clk) begin
+    product <= {high_q + (WIDTH-LOW_WIDTH)'(low_q[LOW_WIDTH]), low_q[LOW_WIDTH-1:0]};
   end
 
 endmodule

@@ -9,8 +9,8 @@ module estimator_tb;
   localparam int GRAM_WORDS       = 1024;
   localparam int MAX_CANDIDATES   = 1024;
   localparam int MAX_PRODUCTS     = 131072;
-  localparam int DONE_LIMIT       = 73;
-  localparam int DONE_EXPECTED    = 73;
+  localparam int DONE_LIMIT       = 74;
+  localparam int DONE_EXPECTED    = 74;
   localparam int READ_CYCLES      = 64;
   localparam int ACK_AFTER_ACCEPT = 4;
   localparam int GRAM_WAIT_LIMIT  = 60;
@@ -307,13 +307,13 @@ module estimator_tb;
   // Tests
   // ---------------------------------------------------------------
 
-  // One product a cycle, each checked two cycles after its operands
+  // One product a cycle, each checked three cycles after its operands
   task automatic test_multiplier();
-    for (int index = 0; index < product_count + 2; index++) begin
+    for (int index = 0; index < product_count + 3; index++) begin
       tick();
-      if (index >= 2 && check_product !== products[index-2][23:0]) begin
-        fail($sformatf("T(%04h, %04h) / 256 is %06h, expected %06h", products[index-2][55:40],
-                       products[index-2][39:24], check_product, products[index-2][23:0]));
+      if (index >= 3 && check_product !== products[index-3][23:0]) begin
+        fail($sformatf("T(%04h, %04h) / 256 is %06h, expected %06h", products[index-3][55:40],
+                       products[index-3][39:24], check_product, products[index-3][23:0]));
       end
       if (index < product_count) begin
         check_coefficient = products[index][55:40];

@@ -15,9 +15,9 @@ FRONT_END_RTL := rtl/crabeater_pkg.sv rtl/clock_gate.sv rtl/sram_256x32.sv rtl/s
                  rtl/correlator.sv rtl/sorter.sv rtl/operand_fetch.sv rtl/carry_save_tree.sv rtl/square_bank.sv \
                  rtl/residual.sv rtl/selector.sv rtl/burst_control.sv rtl/front_end.sv
 
-# The estimator answers after 73 cycles, its limit, in the first run and
-# after 36 to 73 cycles in the second.
-FRONT_END_RUNS := 73 0
+# The estimator answers after 74 cycles, its limit, in the first run and
+# after 36 to 74 cycles in the second.
+FRONT_END_RUNS := 74 0
 
 .PHONY: unit-front_end unit-front_end-vectors
 

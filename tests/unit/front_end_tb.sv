@@ -316,7 +316,7 @@ module front_end_tb;
         end
         held     = est_operands;
         est_taps = {20{$urandom}};
-        latency  = est_latency != 0 ? est_latency : 36 + $urandom % 38;
+        latency  = est_latency != 0 ? est_latency : 36 + $urandom % 39;
         for (int wait_cycle = 1; wait_cycle < latency && reset_n; wait_cycle++) begin
           tick();
           if (est_operands !== held) begin
