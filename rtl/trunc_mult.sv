@@ -88,14 +88,12 @@ module trunc_mult (
   endfunction
 
   // ---------------------------------------------------------------
-  // Stage 1: bit products and Dadda reduction
+  // Stages 1 and 2: bit products and Dadda reduction
   // ---------------------------------------------------------------
 
   logic [HEIGHT-1:0] product_bits [WIDTH];
   logic [WIDTH-1:0]  row_sum;
   logic [WIDTH-1:0]  row_carry;
-  logic [WIDTH-1:0]  sum_q;
-  logic [WIDTH-1:0]  carry_q;
 
   for (genvar column = 0; column < WIDTH; column++) begin : g_constant
     if (CORRECTION[column]) begin : g_one
@@ -118,8 +116,22 @@ module trunc_mult (
     logic [HEIGHT-1:0] column_bits [WIDTH];
     logic [HEIGHT-1:0] next_bits [WIDTH];
 
+    // The last Dadda stage starts from registers, at most three bits a
+    // column, so that stage 1 ends one full-adder level earlier
     if (stage == 0) begin : g_first
       assign column_bits = product_bits;
+    end else if (stage == STAGES - 1) begin : g_registered
+      localparam int HELD = TARGETS[STAGES-2];
+
+      logic [HELD-1:0] column_q [WIDTH];
+
+      for (genvar column = 0; column < WIDTH; column++) begin : g_held
+        always_ff @(posedge clk) begin
+          column_q[column] <= g_stage[stage-1].next_bits[column][HELD-1:0];
+        end
+
+        assign column_bits[column] = HEIGHT'(column_q[column]);
+      end
     end else begin : g_later
       assign column_bits = g_stage[stage-1].next_bits;
     end
@@ -170,25 +182,20 @@ module trunc_mult (
     assign row_carry[column] = g_stage[STAGES-1].next_bits[column][1];
   end
 
-  always_ff @(posedge clk) begin
-    sum_q   <= row_sum;
-    carry_q <= row_carry;
-  end
-
   // ---------------------------------------------------------------
   // Stages 2 and 3: carry-propagate add
   // ---------------------------------------------------------------
 
-  // The low and high halves of sum and carry are added apart, and the low
-  // half's carry goes into the high half in the cycle after.
+  // The low and high halves of sum and carry are added apart in stage 2,
+  // and the low half's carry goes into the high half in stage 3.
   localparam int LOW_WIDTH = WIDTH / 2;
 
   logic [LOW_WIDTH:0]         low_q;
   logic [WIDTH-LOW_WIDTH-1:0] high_q;
 
   always_ff @(posedge clk) begin
-    low_q  <= (LOW_WIDTH+1)'(sum_q[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(carry_q[LOW_WIDTH-1:0]);
-    high_q <= sum_q[WIDTH-1:LOW_WIDTH] + carry_q[WIDTH-1:LOW_WIDTH];
+    low_q  <= (LOW_WIDTH+1)'(row_sum[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(row_carry[LOW_WIDTH-1:0]);
+    high_q <= row_sum[WIDTH-1:LOW_WIDTH] + row_carry[WIDTH-1:LOW_WIDTH];
   end
 
   always_ff @(posedge clk) begin
