@@ -82,12 +82,28 @@ setup-classes-faults:
 ECO_SIGNOFF_CFG := signoff/crabeater_mud_eco.toml
 
 .PHONY: signoff signoff-eco
-signoff: gds $(POWER_SOURCES) eco-room layout-checks scan-flush xcheck
-	signoff run $(SIGNOFF_CFG)
-	$(MAKE) signoff-eco
+# A failing own check or an open base verdict does not stop the rest: each
+# step's status is kept, every step runs, and the target fails at its end if
+# any step failed. The ECO revision is built from the base final database.
+SIGNOFF_OWN_CHECKS     := eco-room layout-checks scan-flush xcheck
+SIGNOFF_ECO_OWN_CHECKS := eco-rtl-checks eco-checks handoff handoff-readback-faults
 
-signoff-eco: eco-function eco-rtl-checks eco-checks handoff handoff-readback-faults
-	signoff run $(ECO_SIGNOFF_CFG)
+signoff: gds $(POWER_SOURCES)
+	@status=0; \
+	for step in $(SIGNOFF_OWN_CHECKS); do \
+	    $(MAKE) $$step || { echo "make signoff: $$step FAILED"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CFG) --record || { echo "make signoff: base signoff run not passed"; status=1; }; \
+	$(MAKE) signoff-eco || status=1; \
+	echo "make signoff: exit status $$status"; exit $$status
+
+signoff-eco: eco-function
+	@status=0; \
+	for step in $(SIGNOFF_ECO_OWN_CHECKS); do \
+	    $(MAKE) $$step || { echo "make signoff-eco: $$step FAILED"; status=1; }; \
+	done; \
+	signoff run $(ECO_SIGNOFF_CFG) --record || { echo "make signoff-eco: ECO signoff run not passed"; status=1; }; \
+	echo "make signoff-eco: exit status $$status"; exit $$status
 
 # ---------------------------------------------------------------
 # Continuous integration
