@@ -21,12 +21,9 @@ Both have the same outline, pins and grid.
 The figures in these notes come from run 14, the release pass, unless
 another run is named. Run 14 built the RTL of commit 86b4e94 with the flow
 of commit d57185a and the configuration of commit ae7e3ed. Its figures were
-taken from its final database, the flow's own checks, a partial sign-off
-run on the final database and the hand-off views written from it. The full
-sign-off run of run 14 had not finished when these notes were written, so
-power and static drop (section 4.3) are still those of run 11's full
-sign-off run (RTL of commit c7b2d1b, on a larger outline). The design is not
-signed off, and the misses that stand against it are listed in section 10.
+taken from its final database, the flow's own checks, its full sign-off run
+(power and static drop in section 4.3) and the hand-off views written from
+it. The design is not signed off, and the misses that stand against it are listed in section 10.
 
 The outline of run 14 is given in the following table.
 
@@ -266,31 +263,30 @@ between them.
 4.3 Power and drop
 ------------------
 
-The power below is that of the full sign-off run of run 11, because run 14's
-full sign-off run had not finished. It was taken at the typical corner
-in the functional mode, with the activity of 140,003 ns of the bench's
-sustained workload, whose burst period was 3,038 clk_core cycles. The
+The power below is that of run 14's full sign-off run. It was taken at the
+typical corner in the functional mode, with the activity of 140,003 ns of the
+bench's sustained workload, whose burst period was 3,038 clk_core cycles. The
 activity comes from a simulation without cell delays, so glitch power is left
 out. The table gives the figures.
 
-.. table:: Power on the sustained workload (run 11, typ_1p20V_25C)
+.. table:: Power on the sustained workload (run 14, typ_1p20V_25C)
 
    =====================  ===========
    Item                   Power (mW)
    =====================  ===========
-   Total                  82.56
-   Internal               58.00
-   Switching              24.53
+   Total                  83.54
+   Internal               58.73
+   Switching              24.79
    Leakage                0.03
-   Clock network          39.27
-   Registers              28.37
-   Combinational          14.07
+   Clock network          39.79
+   Registers              28.45
+   Combinational          14.46
    SRAM macros            0.85
    =====================  ===========
 
-With run 11's feed points (315 on VDD and 280 on VSS), the static drop of
-run 11 was 0.139% (1.67 mV) on VDD and 0.083% (0.99 mV) on VSS, against 3%.
-The drop of run 14 has not been computed.
+With run 14's feed points (306 on VDD and 280 on VSS), the static drop of
+run 14 was 0.098% (1.17 mV) on VDD and 0.118% (1.42 mV) on VSS, against 3%.
+The SRAM figures rest on the kit's Liberty power tables only.
 
 5 Clocks
 ========
