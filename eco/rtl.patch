@@ -40,111 +40,134 @@
    input  logic                    clear,
    input  logic                    energy_valid,
    input  logic                    energy_user,
-@@ -39,23 +36,44 @@
-   // comparison ranks the smaller lag first on equal energy.
-   logic                    kept [2][3];
-   logic [ENERGY_WIDTH-1:0] kept_energy [3];
-+  logic [3:0]              kept_lags [2][3];
-   logic                    above [3];
-+  logic                    write [3];
- 
-   for (genvar rank = 0; rank < 3; rank++) begin : g_compare
+@@ -45,26 +42,63 @@
      assign above[rank] = !kept[energy_user][rank] || energy > kept_energy[rank];
    end
  
 +  // Peak suppression
-+  // Only lag - 1 can be a kept neighbour, because lags arrive in rising
-+  // order. The stronger of the two stays. The shift towards rank 2 stops at
-+  // the neighbour's rank, so a stronger new lag overwrites it and a weaker
-+  // one writes nothing. Lag 0 finds its user's list empty, so lag 15 never
-+  // matches it.
++  // Lag - 1 is the only kept lag that can neighbour a new one, since lags
++  // arrive in rising order. The ranks below the neighbour hold, so a
++  // stronger new lag takes its place and a weaker one writes nothing. A
++  // neighbour in rank 2 is left to the base shift, which already drops it
++  // or leaves it alone.
 +  logic [3:0] lower_lag;
-+  logic       neighbour [3];
++  logic       neighbour [2];
++  logic       hold [1:2];
 +
 +  assign lower_lag = energy_lag - 4'd1;
 +
-+  for (genvar rank = 0; rank < 3; rank++) begin : g_neighbour
++  for (genvar rank = 0; rank < 2; rank++) begin : g_neighbour
 +    assign neighbour[rank] = ctrl_peak_suppress && kept[energy_user][rank]
-+                          && kept_lags[energy_user][rank] == lower_lag;
++                          && lags[energy_user][rank] == lower_lag;
 +  end
 +
-+  assign write[0] = above[0];
-+  assign write[1] = above[1] && !neighbour[0];
-+  assign write[2] = above[2] && !neighbour[0] && !neighbour[1];
++  assign hold[1] = neighbour[0];
++  assign hold[2] = neighbour[0] || neighbour[1];
 +
    always_ff @(posedge sorter_clk) begin
      if (energy_valid) begin
--      if (above[0]) begin
-+      if (write[0]) begin
+       if (above[0]) begin
          kept_energy[0] <= energy;
 -        kept_energy[1] <= kept_energy[0];
 -        kept_energy[2] <= kept_energy[1];
--      end else if (above[1]) begin
++        if (!hold[1]) begin
++          kept_energy[1] <= kept_energy[0];
++        end
++        if (!hold[2]) begin
++          kept_energy[2] <= kept_energy[1];
++        end
+       end else if (above[1]) begin
 -        kept_energy[1] <= energy;
 -        kept_energy[2] <= kept_energy[1];
--      end else if (above[2]) begin
++        if (!hold[1]) begin
++          kept_energy[1] <= energy;
++        end
++        if (!hold[2]) begin
++          kept_energy[2] <= kept_energy[1];
++        end
+       end else if (above[2]) begin
 -        kept_energy[2] <= energy;
-+      end
-+      if (write[1]) begin
-+        kept_energy[1] <= above[0] ? kept_energy[0] : energy;
-+      end
-+      if (write[2]) begin
-+        kept_energy[2] <= above[1] ? kept_energy[1] : energy;
++        if (!hold[2]) begin
++          kept_energy[2] <= energy;
++        end
        end
      end
    end
-@@ -71,33 +89,37 @@
-       end else if (clear) begin
+ 
+   for (genvar user = 0; user < 2; user++) begin : g_user
+     logic insert;
++    logic empty [1:2];
+ 
+     assign insert = energy_valid && energy_user == 1'(user);
+ 
++    // Empty ranks repeat rank 0
++    // A rank that the rule leaves empty takes every new rank-0 lag, so
++    // that its candidates equal those of rank 0 and lose the selection.
++    assign empty[1] = !kept[user][1] && (hold[1] || ctrl_peak_suppress && !kept[user][0]);
++    assign empty[2] = !kept[user][2] && (hold[2] || ctrl_peak_suppress && !kept[user][1]);
++
+     always_ff @(posedge sorter_clk or negedge reset_n) begin
+       if (!reset_n) begin
          kept[user] <= '{1'b0, 1'b0, 1'b0};
+@@ -73,13 +107,23 @@
        end else if (insert) begin
--        if (above[0]) begin
-+        if (write[0]) begin
+         if (above[0]) begin
            kept[user][0] <= 1'b1;
 -          kept[user][1] <= kept[user][0];
 -          kept[user][2] <= kept[user][1];
--        end else if (above[1]) begin
++          if (!hold[1]) begin
++            kept[user][1] <= kept[user][0];
++          end
++          if (!hold[2]) begin
++            kept[user][2] <= kept[user][1];
++          end
+         end else if (above[1]) begin
 -          kept[user][1] <= 1'b1;
 -          kept[user][2] <= kept[user][1];
--        end else if (above[2]) begin
++          if (!hold[1]) begin
++            kept[user][1] <= 1'b1;
++          end
++          if (!hold[2]) begin
++            kept[user][2] <= kept[user][1];
++          end
+         end else if (above[2]) begin
 -          kept[user][2] <= 1'b1;
-+        end
-+        if (write[1]) begin
-+          kept[user][1] <= above[0] ? kept[user][0] : 1'b1;
-+        end
-+        if (write[2]) begin
-+          kept[user][2] <= above[1] ? kept[user][1] : 1'b1;
++          if (!hold[2]) begin
++            kept[user][2] <= 1'b1;
++          end
          end
        end
      end
- 
-     always_ff @(posedge sorter_clk) begin
+@@ -88,13 +132,27 @@
        if (insert) begin
--        if (above[0]) begin
--          lags[user][0] <= energy_lag;
+         if (above[0]) begin
+           lags[user][0] <= energy_lag;
 -          lags[user][1] <= lags[user][0];
 -          lags[user][2] <= lags[user][1];
--        end else if (above[1]) begin
++          if (empty[1]) begin
++            lags[user][1] <= energy_lag;
++          end else if (!hold[1]) begin
++            lags[user][1] <= lags[user][0];
++          end
++          if (empty[2]) begin
++            lags[user][2] <= energy_lag;
++          end else if (!hold[2]) begin
++            lags[user][2] <= lags[user][1];
++          end
+         end else if (above[1]) begin
 -          lags[user][1] <= energy_lag;
 -          lags[user][2] <= lags[user][1];
--        end else if (above[2]) begin
++          if (!hold[1]) begin
++            lags[user][1] <= energy_lag;
++          end
++          if (!hold[2]) begin
++            lags[user][2] <= lags[user][1];
++          end
+         end else if (above[2]) begin
 -          lags[user][2] <= energy_lag;
-+        if (write[0]) begin
-+          kept_lags[user][0] <= energy_lag;
-+        end
-+        if (write[1]) begin
-+          kept_lags[user][1] <= above[0] ? kept_lags[user][0] : energy_lag;
-+        end
-+        if (write[2]) begin
-+          kept_lags[user][2] <= above[1] ? kept_lags[user][1] : energy_lag;
++          if (!hold[2]) begin
++            lags[user][2] <= energy_lag;
++          end
          end
        end
      end
-+
-+    // A rank that the rule left empty repeats rank 0. Its candidates then
-+    // match those of rank 0 bit for bit and lose the selection to them.
-+    for (genvar rank = 0; rank < 3; rank++) begin : g_output
-+      assign lags[user][rank] = kept[user][rank] ? kept_lags[user][rank] : kept_lags[user][0];
-+    end
-   end
- 
-   // User order of the energies
