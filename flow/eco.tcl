@@ -248,6 +248,7 @@ if {$bypassed || $added} {
 # branch's trim cells end the walk up the tree, so no register leaves its
 # gate. The aim is 0.30 ns, to leave room for the routes still to come.
 set port_skew_aim 0.30
+set port_span_limit [expr {60.0 * $dbu}]
 set ::eco_extra_nets {}
 
 # The registers that an input port reaches, or that reach an output port,
@@ -355,6 +356,22 @@ proc bisect_pins {pins limit} {
                    [bisect_pins [lrange $sorted $half end] $limit]]
 }
 
+proc span_groups {pins limit} {
+    set xs {}
+    set ys {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $pins] < 2 || $span <= $limit} {
+        return [list $pins]
+    }
+    set halves [bisect_pins $pins [expr {([llength $pins] + 1) / 2}]]
+    return [concat [span_groups [lindex $halves 0] $limit] [span_groups [lindex $halves 1] $limit]]
+}
+
 set port_pins [port_register_clock_pins]
 set port_means [dict create]
 foreach clock {clk_core clk_apb} {
@@ -393,7 +410,13 @@ puts [format "Port registers: %d clock pins, worst %.3f ns from the mean; %d lat
 set port_buffers 0
 dict for {net_name pins} $rehook {
     set source [$block findNet $net_name]
+    # Run 14 hung a scan-out register 800 um from seven port registers on
+    # one buffer (884 ps of clock slew), so the groups are split by span too.
+    set groups {}
     foreach group [bisect_pins $pins 8] {
+        lappend groups {*}[span_groups $group $port_span_limit]
+    }
+    foreach group $groups {
         set sum_x 0.0
         set sum_y 0.0
         foreach iterm $group {
@@ -450,21 +473,6 @@ puts "Port registers: $port_buffers clock buffers added"
 set leaf_span_limit [expr {120.0 * $dbu}]
 set leaf_slew_limit 0.18
 
-proc span_groups {pins limit} {
-    set xs {}
-    set ys {}
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] ok x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    if {[llength $pins] < 2 || $span <= $limit} {
-        return [list $pins]
-    }
-    set halves [bisect_pins $pins [expr {([llength $pins] + 1) / 2}]]
-    return [concat [span_groups [lindex $halves 0] $limit] [span_groups [lindex $halves 1] $limit]]
-}
 
 set leaf_buffers 0
 set leaf_nets {}
@@ -564,6 +572,19 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
+
+# Shift-mode hold at the scan inputs
+# The func constraints hold scan_en and scan_mode at 0 and leave scan_in
+# untimed, so no earlier repair sees the path from scan_in to the first
+# register of each chain (run 14, shift mode, fast corner: -0.075 ns at
+# scan_in[2]). For this one repair they take their shift values.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+unset_path_exceptions -from [get_ports scan_in*]
+report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path_count 8
+repair_timing -hold -hold_margin 0.10 -max_utilization 80
+report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path_count 8
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_false_path -from [get_ports scan_in*]
 detailed_placement
 check_placement -verbose
 
