@@ -577,12 +577,16 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 80
 # The func constraints hold scan_en and scan_mode at 0 and leave scan_in
 # untimed, so no earlier repair sees the path from scan_in to the first
 # register of each chain (run 14, shift mode, fast corner: -0.075 ns at
-# scan_in[2]). For this one repair they take their shift values.
+# scan_in[2]). For this one repair they take their shift values, and the
+# paths from registers are set aside: with the whole shift mode in view,
+# run 15's repair added 1,291 buffers and global route overflowed.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
 unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -hold -from [all_registers]
 report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path_count 8
 repair_timing -hold -hold_margin 0.10 -max_utilization 80
 report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path_count 8
+unset_path_exceptions -hold -from [all_registers]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports scan_in*]
 detailed_placement
