@@ -656,7 +656,10 @@ foreach net [dict values $touched_nets] {
 }
 puts "Repair touched $touched_cells cells; $destroyed routed nets taken up"
 
-global_route -end_incremental
+# Run 15's incremental route stopped with GRT-0232 after 1,353 touched
+# cells. Overflow left here goes to the detailed route, whose violations
+# still stop the stage below.
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/eco_congestion.rpt
 global_connect
 
 set_routing_layers -signal Metal1-$signal_top_layer
