@@ -501,8 +501,8 @@ gives (*Crabeater-MUD interface*, section 4).
    Scan chains                     as in section 8                        the new flop joins the registers'
                                                                           chain, one flop longer
    Netlist, SPEF, models, SDC      from the base database                 from the ECO database, up to 300
-                                                                          instances moved or resized and about
-                                                                          60 gates added
+                                                                          instances moved or resized and the
+                                                                          patch's cells added
    ==============================  =====================================  =====================================
 
 With CTRL bit 4 at its reset value the ECO revision behaves as the base

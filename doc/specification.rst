@@ -695,10 +695,14 @@ not kept, so equal energies keep the lower lag, as the base ranking does. A
 lag that has left the list never returns.
 
 Because only lag ``L - 1`` can be a kept neighbour when lag ``L`` arrives, the
-rule needs no storage beyond the sorter's own list: three 4-bit comparisons
-with ``L - 1``, write enables that stop the shift of the list at the
-neighbour's rank, and the multiplexers of the unused ranks below, about 60
-gates in all. Note that this differs from a selection in falling energy
+rule needs no storage beyond the sorter's own list: two 4-bit comparisons
+with ``L - 1`` (ranks 0 and 1, since the base shift already settles a
+neighbour in rank 2), holds that stop the shift of the list at the
+neighbour's rank, and the repeat of rank 0 into the unused ranks. The plan
+put this at about 60 gates. Synthesized against the same base netlist, the
+patch adds 416 cells, because the ECO takes each changed register's new
+input cone, and 70 register bits of ranks 1 and 2 change their next state.
+Note that this differs from a selection in falling energy
 order on a run of three or more lags of rising energy. For energies 5, 6 and
 7 at lags 2, 3 and 4 the rule keeps lag 4 alone, whereas a selection in
 falling energy order would keep lag 2 as well.
