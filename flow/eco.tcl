@@ -673,24 +673,10 @@ if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
 set route_args [list -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter $end_iter -verbose 1]
 detailed_route {*}$route_args
 
-# One antenna round, as in the detailed-route stage. The router refuses
-# guides that the incremental global route left congested (DRT-0352, run 15),
-# and no command clears that mark, so the round is left out then and the
-# antenna nets go to sign-off.
-set congested_guides 0
-foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-        if {[$guide isCongested]} {
-            incr congested_guides
-        }
-    }
-}
-if {$congested_guides} {
-    puts "Antenna round left out: $congested_guides congested global-route guides"
-} elseif {[check_antennas]} {
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-    detailed_route {*}$route_args
-}
+# No antenna round here. repair_antennas routes its diodes with the
+# congestion that the incremental global route was allowed, and the router
+# then refuses those guides (DRT-0352, run 15, twice). The antenna nets go to
+# sign-off, whose antenna check judges them.
 
 # ---------------------------------------------------------------
 # Checks
