@@ -58,5 +58,10 @@ capacitance by 1.12 at the slow corner.
    14   d57185a  detailed route      --        --        --      --          0    6 antenna nets
    14   d57185a  ECO and finish      -0.640    -8.0      +0.134  --          0    4 antenna nets, x1.12 SPEF
    14   ae7e3ed  sign-off, partial   -0.640    -8.0      -0.045  --          0    22 endpoints, 123,204 inst.
+   15   b58b4c1  synthesis           --        --        --      --          --   98,988 cells, 12,239 flops
+   15   c34a07f  detailed placement  -0.436    -2.0      --      756 est.    --   logic-depth stages merged
+   15   c34a07f  clock tree          -0.569    -27.5     0.050   --          --   12 threads
+   15   c34a07f  global route        -0.973    -87.3     0.050   0           --   fast hold -0.279
+   15   c34a07f  detailed route      -1.610    --        --      --          0    8 antenna nets, x1.12 SPEF
    14   1a0138b  sign-off            -0.640    -8.0      -0.388  --          0    SIGNOFF OPEN, 24 pass
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

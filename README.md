@@ -10,98 +10,87 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run14.png" alt="Routed layout of run 14" width="480">
+<img src="runs/routed_run15.png" alt="Routed layout of run 15" width="480">
 
-Routed layout of run 14 (RTL of commit 86b4e94, flow of commit d57185a):
+Routed layout of run 15 (RTL of merge b58b4c1, flow of commit 37a3917):
 sample buffers on the west edge, Gram banks on the east edge with their read
 and write-data registers in the channels, u_cand_mem and u_surv_mem on the
 north edge.
 
 ## Status
 
-Release 1.0 is the tag v1.0, and neither revision is signed off. Run 14
-made its figures from the RTL of commit 86b4e94, the flow of commit d57185a
-and the sign-off configuration of commit ae7e3ed. The commits between
-d57185a and the tag change only documents, run records, the pending list,
-the ECO stage and its configuration, and the Makefile's `signoff` target, so
-make rebuilds run 14's base database from the tag. Run 14 built the base revision from a clean clone of
-the repository with an empty build folder (`make gds`, every stage at 8
-threads), then ran the project's own checks by make and `signoff run
-signoff/crabeater_mud.toml --record` in full on the result
-(runs/14_closure_pass.rst).
+Neither revision is signed off. Release 1.0 is the tag v1.0 (run 14). Run 15
+is the first run of `make signoff` from a clean clone with an empty build
+folder, at 12 threads: the clone was taken at commit c34a07f and advanced to
+37a3917 before its ECO stage, and the commits between change only the ECO
+stage's script, the ECO patch and documents, so make rebuilds run 15's base
+database from 37a3917 (runs/15_logic_depth_pass.rst). Its base sign-off run
+is the full `signoff run signoff/crabeater_mud.toml --record` that make
+starts.
 
-The full sign-off run of run 14 gave SIGNOFF OPEN: 24 checks pass (DRC,
-LVS, routing, rtl, equiv, gatesim 24/24, bench 16/16, coverage, mutants,
-size, goals, power 83.5 mW, IR drop 0.118% among them) and antenna, slack,
-clocks and electrical are open, each on the pending list.
+The base sign-off run of run 15 passes size, placement, structure, grid,
+crossings, equiv, design, macros, parasitics, corners, bench (16 of 16),
+gatesim (24 of 24), constrained, exceptions, sdc, power, routing, coverage,
+mutants (47 of 50), IR drop and LVS, and leaves antenna, electrical, slack
+and clocks open. Against run 14 (full run, SIGNOFF OPEN with the same four
+open), setup moved from -0.640 ns at 22 endpoints to -0.437 ns at 47, and
+hold, port skew and the scan-in paths are now met:
 
-Against run 11, the last full pass before it, failing setup endpoints fell
-from 320 (-1.947 ns) to 22 (-0.640 ns). Four of run 11's five leading setup
-classes are gone, through register copies of the cross-die control
-registers (specification, section 8.4), Gram channel registers placed in
-their channel, placement and clock-tree wire RC fitted to sign-off's
-extraction, and repair at global route. The SRAM input pins' slew,
-capacitance and antenna misses are gone, since every SRAM input has a buffer
-of its own beside the pin. The outline is fixed at 2,602.08 x 1,735.02 um of
-core (56.4% utilization on the final database).
+- the residual add, the square bank and the estimator multiplier's final
+  add have a register stage each (bit-exact, latency 4,402 cycles), and
+  their setup classes are gone;
+- the ECO stage splits port-register clock groups by span, so no scan-out
+  register shares a clock buffer with registers 800 um away, and it repairs
+  the scan-input paths with the shift values of scan_en and scan_mode.
 
 Open, each in signoff/pending with its figure and cause:
 
-- setup -0.640 ns at the slow corner, 22 endpoints, 18 of them in the
-  residual's 20-bit add, clip and fold (logic depth, mapped as a ripple);
-- hold -0.045 ns (func, fast, 4 scan links) and -0.388 ns (shift, fast,
-  scan_in[6] into one Gram bank read register with 884 ps of clock slew);
-- clock slew at 8 registers and port skew 0.537 ns at 2 of 183 port
-  registers;
-- 13 slew and 30 capacitance misses at the slow corner (Gram write-data
-  clock gates' scan enable, the Gram write-data registers that drive both
-  banks of a channel);
-- 4 antenna nets;
-- the SRAM clock lead of three macros (0.882 to 1.002 ns against 0.90 to
-  1.00 ns), an own check.
+- setup -0.437 ns at the slow corner, 47 endpoints, 43 of them from
+  u_back.taps into the trellis feedback registers (a 12-stage ripple add,
+  launched about 0.7 ns late behind the taps clock gate's branch);
+- clock slew 384.5 ps at 5 registers of one Gram read leaf;
+- 28 capacitance misses on long routed nets and one slew miss at a tied
+  SRAM BIST input (three at the fast corner);
+- 20 antenna nets, since the ECO stage no longer has an antenna round;
+- the SRAM clock lead of u_cand_mem (0.873 ns against 0.90 to 1.00 ns), an
+  own check.
 
-The ECO revision was built by `make eco-function` from run 14's final
-database in the same clone (671 cells added, 433 removed, 0 existing cells
-moved or resized, 0 DRC violations) and passes its own checks (moved and
-resized count, supply wiring on Metal1 to Metal5, CTRL bit 4 on the CTRL
-bits' clock leaf). A partial sign-off run (`--only
-frozen,equiv,routing,antenna,slack,size`) passes frozen, equiv and size and
-finds setup -2.150 ns at 214 endpoints and 2 antenna nets: the patch is 602
-logic cells against the planned 60 gates, because the RTL patch rewrites
-every sorter update and renames 66 sorter registers. No full sign-off run
-was made on the ECO revision, so it is not signed off either
-(runs/14_closure_pass.rst, section 5).
+The ECO revision of run 15 is built by the same `make signoff` after the
+base sign-off run; its figures in the table are run 14's until that part
+is recorded. The ECO patch now keeps the sorter's registers and update
+chain (416 synthesized cells against the base netlist, was 578; the plan
+said about 60, see the specification, section 9.1).
 
 The table compares the targets with the latest measurement. Base figures
-are run 14's unless named otherwise.
+are run 15's full sign-off run unless named otherwise.
 
 | Target | Limit | Base revision | ECO revision | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | -0.640 ns func slow, 22 endpoints; shift met | -2.150 ns func slow, 214 endpoints (partial run) | open |
-| Hold, func and shift | >= 0 | -0.045 ns func fast; -0.388 ns shift fast | -0.043 ns func fast; -0.361 ns shift fast (partial run) | open |
-| Slew, capacitance, fanout | Liberty limits | 13 slew, 30 capacitance misses slow; fanout met | not run | open |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | 884 ps at 8 pins; 0.537 ns at 2 port registers | not run | open |
-| Antenna | ratio <= 200 | 4 nets | not run | open |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations | 0 violations in its detailed route | met |
-| Synthesized logic cells | <= 200,000 | 98,229 | 98,345 | met |
+| Setup, func and shift, slow and fast | >= 0 | -0.437 ns func slow, 47 endpoints; shift met | run 14: -2.150 ns func slow, 214 endpoints (partial run) | open |
+| Hold, func and shift | >= 0 | met in both modes at every corner | run 14: -0.043 ns func fast; -0.361 ns shift fast (partial run) | open |
+| Slew, capacitance, fanout | Liberty limits | 28 capacitance, 1 slew miss slow; 3 slew fast; fanout met | not run | open |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | 384.5 ps at 5 pins; port skew met | not run | open |
+| Antenna | ratio <= 200 | 20 nets | run 14: 2 nets | open |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations | run 14: 0 violations | see below |
+| Synthesized logic cells | <= 200,000 | 98,976 | run 14: 98,345 | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
-| Utilization, aspect ratio, pin sides, orientation, layers | 56%, 3:2, as specified | 56.4%, 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 123,204 | 123,442 (671 added, 433 removed) | met |
-| SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | 0.882 to 1.002 ns, 3 of 10 outside; hold met at every SRAM input | clock tree frozen | open |
-| Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
-| Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,390 cycles | same bench figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized | met |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN (run 14): 24 pass, 4 open | partial run: frozen, equiv, routing, size pass; antenna and slack fail | open |
+| Utilization, aspect ratio, pin sides, orientation, layers | 56%, 3:2, as specified | 57.6%, 1.500, all pass | frozen | met |
+| Placed instances (own check) | about 123,000, within 15% | 124,357 | run 14: 123,442 | met |
+| SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | u_cand_mem 0.873 ns, 1 of 10 outside; hold met at every SRAM input | clock tree frozen | open |
+| Scan flush, four-state run (own checks) | pass | pass, 8 chains | run 14: not run | met |
+| Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
+| Moved plus resized cells (ECO) | <= 300 | -- | run 14: 0 moved, 0 resized | met |
+| Full `signoff run` | SIGNOFF PASS | run 15: antenna, electrical, slack, clocks open | run 14: partial run only | open |
 
-Runs 13 and 14 are recorded in runs/; runs/runs.rst lists every run and
-runs/signoff.csv holds run 14's sign-off figures. A faster residual, squarer
-and multiplier final add (one register stage each, bit-exact, latency 4,402
-cycles) is prepared on the branch next-logic-depth and has not been placed or
-routed. The root cause found there is that ABC reads the kit's 200k
-wire-load model and maps every adder for area.
+runs/runs.rst lists every run and runs/signoff.csv holds the figures of
+the last recorded sign-off run. Synthesis maps short adders as ripples:
+the kit's wire-load model is not the cause (the mapping is the same
+without it), and ABC's own critical path of 12.9 ns, set by unbuffered
+high-fanout nets, leaves its area recovery free to slow every shorter path
+(runs/15_logic_depth_pass.rst, section 2).
 
-Three mutants survive the bench in the sign-off runs of runs 11 and 14 (90%, 27 of 30;
-control logic 20 of 20) and are the known weaknesses:
+Three mutants survive the bench in the sign-off runs of runs 11, 14 and 15
+(run 15: 47 of 50 caught) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -115,7 +104,9 @@ commit message. The changes since are commit c7b2d1b (Gram read data
 registered in each channel, design review D6) and the register copies of
 commits 4448bfb, 126146e, 57d74fa and 86b4e94, whose reason is run 11's
 sign-off timing and the long-net list of its placed database
-(runs/long_nets_run11.txt).
+(runs/long_nets_run11.txt), and the register stages of merge b58b4c1
+(residual add, square bank, multiplier final add), whose reason is run 14's
+sign-off setup classes.
 
 ## Revisions and hand-off
 
@@ -192,5 +183,6 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,185 s
-on commit 65f9f0b, the tag v1.0 (10 of 10 steps), and in 939 s on ae7e3ed.
+gate-level runs. From a clean clone with an empty HOME it passed in 1,250 s
+on commit 3f7a9ea (10 of 10 steps, beside run 15's ECO stage), and in
+1,185 s on commit 65f9f0b, the tag v1.0.
