@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 15: logic-depth stages and make signoff
-==========================================
+===========================================
 
 Run 15 is the first run of ``make signoff`` from a clean clone. The clone
 was taken at commit c34a07f, whose RTL (merge b58b4c1) splits the residual
@@ -150,3 +150,13 @@ passes on all eight chains, the four-state run passes and the ECO room
 passes. The SRAM clock lead fails on one macro at the slow corner
 (u_front.u_cand_mem, 0.873 ns against 0.90 to 1.00 ns; run 14: three
 macros), with hold met at every SRAM input.
+
+The full sign-off run fails its rtl check. Eight of 12,696 registers'
+next states differ from the RTL: high_q[11] of the multiplier in each
+estimator lane. The RTL register g_stage[5].g_registered.column_q[23][0],
+in the stage that commit f663187 added ahead of the last Dadda stage, has no
+partner in the synthesized netlist, so the top product bit's register is
+compared against a free input. The bench (16 of 16) and the gate-level runs
+(24 of 24) pass on the same netlist. The rtl check had not been run on the
+new stages before their merge; the CI lanes run only lock, design, bench,
+coverage and mutants.

@@ -31,8 +31,11 @@ starts.
 The base sign-off run of run 15 passes size, placement, structure, grid,
 crossings, equiv, design, macros, parasitics, corners, bench (16 of 16),
 gatesim (24 of 24), constrained, exceptions, sdc, power, routing, coverage,
-mutants (47 of 50), IR drop and LVS, and leaves antenna, electrical, slack
-and clocks open. Against run 14 (full run, SIGNOFF OPEN with the same four
+mutants (47 of 50), IR drop and LVS, leaves antenna, electrical, slack
+and clocks open, and fails rtl: the RTL-to-netlist register comparison
+finds no netlist partner for the top column register of the multiplier
+stage added after freeze, so the eight lanes' high_q[11] registers do not
+compare (the bench and the gate-level runs pass on the same netlist). Against run 14 (full run, SIGNOFF OPEN with the same four
 open), setup moved from -0.640 ns at 22 endpoints to -0.437 ns at 47, and
 hold, port skew and the scan-in paths are now met:
 
@@ -52,6 +55,8 @@ Open, each in signoff/pending with its figure and cause:
 - 28 capacitance misses on long routed nets and one slew miss at a tied
   SRAM BIST input (three at the fast corner);
 - 20 antenna nets, since the ECO stage no longer has an antenna round;
+- the rtl check (8 multiplier registers, see above), which the merged
+  register stages were not run against before their merge;
 - the SRAM clock lead of u_cand_mem (0.873 ns against 0.90 to 1.00 ns), an
   own check.
 
@@ -80,7 +85,7 @@ are run 15's full sign-off run unless named otherwise.
 | Scan flush, four-state run (own checks) | pass | pass, 8 chains | run 14: not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | run 14: 0 moved, 0 resized | met |
-| Full `signoff run` | SIGNOFF PASS | run 15: antenna, electrical, slack, clocks open | run 14: partial run only | open |
+| Full `signoff run` | SIGNOFF PASS | run 15: rtl fails; antenna, electrical, slack, clocks open | run 14: partial run only | open |
 
 runs/runs.rst lists every run and runs/signoff.csv holds the figures of
 the last recorded sign-off run. Synthesis maps short adders as ripples:
