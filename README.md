@@ -28,11 +28,17 @@ database from 37a3917 (runs/15_logic_depth_pass.rst). Its base sign-off run
 is the full `signoff run signoff/crabeater_mud.toml --record` that make
 starts.
 
-The base sign-off run of run 15 passes size, placement, structure, grid,
-crossings, equiv, design, macros, parasitics, corners, bench (16 of 16),
-gatesim (24 of 24), constrained, exceptions, sdc, power, routing, coverage,
-mutants (47 of 50), IR drop and LVS, leaves antenna, electrical, slack
-and clocks open, and fails rtl: the RTL-to-netlist register comparison
+The base sign-off run of run 15 (3,863 s, DRC the longest) ended:
+
+```
+SIGNOFF FAIL crabeater_mud (not signed off): 23 passed; failed: rtl; open: antenna, slack, clocks, electrical
+```
+
+It passes DRC, LVS, goals, size, placement, structure, grid, crossings,
+equiv, design, macros, parasitics, corners, bench (16 of 16), gatesim (24 of
+24), constrained, exceptions, sdc, power (86.8 mW), routing, coverage,
+mutants (47 of 50) and IR drop (0.16%). Antenna, electrical, slack and
+clocks are open. The rtl check fails: the RTL-to-netlist register comparison
 finds no netlist partner for the top column register of the multiplier
 stage added after freeze, so the eight lanes' high_q[11] registers do not
 compare (the bench and the gate-level runs pass on the same netlist). Against run 14 (full run, SIGNOFF OPEN with the same four
@@ -76,7 +82,7 @@ are run 15's full sign-off run unless named otherwise.
 | Slew, capacitance, fanout | Liberty limits | 28 capacitance, 1 slew miss slow; 3 slew fast; fanout met | not run | open |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | 384.5 ps at 5 pins; port skew met | not run | open |
 | Antenna | ratio <= 200 | 20 nets | run 14: 2 nets | open |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations | run 14: 0 violations | see below |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations, DRC and LVS pass | run 14: 0 violations | met |
 | Synthesized logic cells | <= 200,000 | 98,976 | run 14: 98,345 | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
 | Utilization, aspect ratio, pin sides, orientation, layers | 56%, 3:2, as specified | 57.6%, 1.500, all pass | frozen | met |
