@@ -41,8 +41,9 @@ mutants (47 of 50) and IR drop (0.16%). Antenna, electrical, slack and
 clocks are open. The rtl check fails: the RTL-to-netlist register comparison
 finds no netlist partner for the top column register of the multiplier
 stage added after freeze, so the eight lanes' high_q[11] registers do not
-compare (the bench and the gate-level runs pass on the same netlist). Against run 14 (full run, SIGNOFF OPEN with the same four
-open), setup moved from -0.640 ns at 22 endpoints to -0.437 ns at 47, and
+compare (the bench and the gate-level runs pass on the same netlist).
+
+Against run 14 (full run, SIGNOFF OPEN with the same four open), setup moved from -0.640 ns at 22 endpoints to -0.437 ns at 47, and
 hold, port skew and the scan-in paths are now met:
 
 - the residual add, the square bank and the estimator multiplier's final
