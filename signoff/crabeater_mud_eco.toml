@@ -30,8 +30,8 @@ gds   = "$flow_out/eco_rev/final.gds"
 start  = "$flow_out/final.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
-except = ["ctrl_peak_suppress_reg", "u_front.u_sorter.kept_energy*", "u_front.u_sorter.kept_lags*", "u_front.lags*"]
-reason = "CTRL bit 4 is the one added flop, on an existing CTRL leaf; the renamed sorter registers are the base cells in their base places"
+except = ["ctrl_peak_suppress_reg"]
+reason = "CTRL bit 4 is the one added flop, on an existing CTRL leaf"
 
 [[goal]]
 figure = "cells_moved"
