@@ -160,3 +160,53 @@ compared against a free input. The bench (16 of 16) and the gate-level runs
 (24 of 24) pass on the same netlist. The rtl check had not been run on the
 new stages before their merge; the CI lanes run only lock, design, bench,
 coverage and mutants.
+
+The full sign-off run ended::
+
+   SIGNOFF FAIL crabeater_mud (not signed off): 23 passed; failed: rtl; open: antenna, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+It took 3,863 s, DRC the longest. Among the 23 that pass are DRC, LVS,
+goals, bench (16 of 16), gatesim (24 of 24), mutants (47 of 50, the same
+three survivors), power (86.8 mW) and IR drop (0.09% on VDD, 0.16% on
+VSS). The lock check is not applicable in a clone outside the workspace
+that holds the lock. runs/signoff.csv comes from this run.
+
+5 ECO revision
+==============
+
+make went on into ``make signoff-eco``. The ECO stage built the revision
+from run 15's final database; its report reads::
+
+   cells_added                  466
+   cells_removed                306
+   cells_moved                  0
+   cells_resized                0
+   nets_rerouted                1756
+   drc_violations               0
+   antenna_nets                 0
+   corner slow                  setup WNS  -5.716 TNS  -367.267  hold WNS   0.106 TNS     0.000 ns
+
+The patch found by netlist comparison is 416 gates and one register, with
+71 register inputs rewired and no register renamed (run 14: 602 gates, 66
+registers renamed). The setup loss is larger than run 14's: the worst path
+runs from u_front.energy_user through the patch cells into u_front.lags,
+and another from ctrl_peak_suppress_reg, whose place is beside the other
+CTRL flops on the north side, into the sorter by the sample column. The
+patch gates drive those wires with 1 to 1.8 ns of delay each, and the stage
+sizes no new cell.
+
+A partial sign-off run (``--only frozen,equiv,routing,antenna,slack,clocks,electrical,size``,
+with its own output folder, beside make's ECO checks) passed size and equiv,
+found no antenna net, found setup -5.716 ns at 312 endpoints (hold met),
+the base revision's clock slew and electrical misses plus 6 slew misses at
+patch cell inputs, and failed frozen only because its exception list still
+named the sorter registers that the earlier patch renamed. The list now
+names only the CTRL bit 4 flop.
+
+A second partial run (``--only frozen``) with the corrected list passed
+frozen (6 of 6). make's ECO checks passed: the ECO bench 12 of 12 with its
+fault case failing as expected, and the ECO database's own checks (0 moved
+and 0 resized cells, 68,823 supply shapes on Metal1 to Metal5 equal to the
+base, ctrl_peak_suppress_reg on the CTRL bits' leaf). The hand-off views and
+the ECO revision's full sign-off run were still running when this record was
+written, and are not recorded.

@@ -67,32 +67,38 @@ Open, each in signoff/pending with its figure and cause:
 - the SRAM clock lead of u_cand_mem (0.873 ns against 0.90 to 1.00 ns), an
   own check.
 
-The ECO revision of run 15 is built by the same `make signoff` after the
-base sign-off run; its figures in the table are run 14's until that part
-is recorded. The ECO patch now keeps the sorter's registers and update
-chain (416 synthesized cells against the base netlist, was 578; the plan
-said about 60, see the specification, section 9.1).
+The ECO revision of run 15 was built by the same `make signoff` after the
+base sign-off run: the patch now keeps the sorter's registers and update
+chain (416 gates and one register, no register renamed; run 14: 602 gates,
+66 renamed; the plan said about 60, see the specification, section 9.1),
+466 cells added, 306 removed, 0 existing cells moved or resized, 0 DRC
+violations, 0 antenna nets. Its ECO bench (12 of 12) and own checks pass.
+Partial sign-off runs pass frozen, equiv and size and find setup -5.716 ns
+at 312 endpoints: the patch cells between the CTRL flop on the north side
+and the sorter by the sample column drive long wires unsized. Its full
+sign-off run had not finished when this was written
+(runs/15_logic_depth_pass.rst, section 5).
 
 The table compares the targets with the latest measurement. Base figures
 are run 15's full sign-off run unless named otherwise.
 
 | Target | Limit | Base revision | ECO revision | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | -0.437 ns func slow, 47 endpoints; shift met | run 14: -2.150 ns func slow, 214 endpoints (partial run) | open |
-| Hold, func and shift | >= 0 | met in both modes at every corner | run 14: -0.043 ns func fast; -0.361 ns shift fast (partial run) | open |
-| Slew, capacitance, fanout | Liberty limits | 28 capacitance, 1 slew miss slow; 3 slew fast; fanout met | not run | open |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | 384.5 ps at 5 pins; port skew met | not run | open |
-| Antenna | ratio <= 200 | 20 nets | run 14: 2 nets | open |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations, DRC and LVS pass | run 14: 0 violations | met |
-| Synthesized logic cells | <= 200,000 | 98,976 | run 14: 98,345 | met |
+| Setup, func and shift, slow and fast | >= 0 | -0.437 ns func slow, 47 endpoints; shift met | -5.716 ns func slow, 312 endpoints (partial run) | open |
+| Hold, func and shift | >= 0 | met in both modes at every corner | met (partial run) | met |
+| Slew, capacitance, fanout | Liberty limits | 28 capacitance, 1 slew miss slow; 3 slew fast; fanout met | as the base, and 6 slew misses at patch cells (partial run) | open |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | 384.5 ps at 5 pins; port skew met | 384.4 ps at 5 pins; port skew met (partial run) | open |
+| Antenna | ratio <= 200 | 20 nets | none (partial run) | open |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations, DRC and LVS pass | 0 violations in its detailed route; DRC and LVS not run | met |
+| Synthesized logic cells | <= 200,000 | 98,976 | size passes (partial run) | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
 | Utilization, aspect ratio, pin sides, orientation, layers | 56%, 3:2, as specified | 57.6%, 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 124,357 | run 14: 123,442 | met |
+| Placed instances (own check) | about 123,000, within 15% | 124,357 | 124,517 (466 added, 306 removed) | met |
 | SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | u_cand_mem 0.873 ns, 1 of 10 outside; hold met at every SRAM input | clock tree frozen | open |
-| Scan flush, four-state run (own checks) | pass | pass, 8 chains | run 14: not run | met |
+| Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | run 14: 0 moved, 0 resized | met |
-| Full `signoff run` | SIGNOFF PASS | run 15: rtl fails; antenna, electrical, slack, clocks open | run 14: partial run only | open |
+| Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized; frozen passes | met |
+| Full `signoff run` | SIGNOFF PASS | run 15: rtl fails; antenna, electrical, slack, clocks open | partial runs only | open |
 
 runs/runs.rst lists every run and runs/signoff.csv holds the figures of
 the last recorded sign-off run. Synthesis maps short adders as ripples:
