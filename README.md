@@ -201,6 +201,6 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,250 s
-on commit 3f7a9ea (10 of 10 steps, beside run 15's ECO stage), and in
-1,185 s on commit 65f9f0b, the tag v1.0.
+gate-level runs. From a clean clone with an empty HOME it passed in 891 s
+on commit 593f7c5 (10 of 10 steps, beside run 15's hand-off views), in
+1,250 s on 3f7a9ea and in 1,185 s on commit 65f9f0b, the tag v1.0.
