@@ -141,7 +141,8 @@ is signoff/crabeater_mud_eco.toml.
 abstract, Liberty per mode and corner, netlists with and without supply
 pins, SPEF per corner, SDC per mode) into `build/flow/handoff/base` and
 `build/flow/handoff/eco`, and reads each back with the tool that consumes
-it. Both revisions' views of run 14 were written and read back clean.
+it. Both revisions' views of run 14 were written and read back clean, and
+run 15's `make signoff` wrote and read back its base views clean.
 doc/integration.rst describes them.
 
 ## Documents
