@@ -207,6 +207,9 @@ A second partial run (``--only frozen``) with the corrected list passed
 frozen (6 of 6). make's ECO checks passed: the ECO bench 12 of 12 with its
 fault case failing as expected, and the ECO database's own checks (0 moved
 and 0 resized cells, 68,823 supply shapes on Metal1 to Metal5 equal to the
-base, ctrl_peak_suppress_reg on the CTRL bits' leaf). The hand-off views and
-the ECO revision's full sign-off run were still running when this record was
-written, and are not recorded.
+base, ctrl_peak_suppress_reg on the CTRL bits' leaf).
+
+make then wrote the hand-off views of both revisions and read each back
+(``READBACK PASS`` for build/flow/handoff/base and build/flow/handoff/eco),
+and the read-back's fault case failed as expected. The ECO revision's full
+sign-off run started after them.
