@@ -213,3 +213,11 @@ make then wrote the hand-off views of both revisions and read each back
 (``READBACK PASS`` for build/flow/handoff/base and build/flow/handoff/eco),
 and the read-back's fault case failed as expected. The ECO revision's full
 sign-off run started after them.
+
+When this record was last written, the ECO revision's full sign-off run had
+reported 23 checks: size, placement, structure, antenna, crossings, equiv,
+design, grid, parasitics, corners, frozen, macros, constrained, exceptions,
+sdc, bench (16 of 16), gatesim (24 of 24), routing, power, coverage,
+mutants, IR drop and LVS pass; electrical, slack and clocks are open with
+the figures of the partial runs. Its rtl and DRC checks and its verdict had
+not been reported, and are not recorded.
