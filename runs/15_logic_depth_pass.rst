@@ -219,5 +219,6 @@ reported 23 checks: size, placement, structure, antenna, crossings, equiv,
 design, grid, parasitics, corners, frozen, macros, constrained, exceptions,
 sdc, bench (16 of 16), gatesim (24 of 24), routing, power, coverage,
 mutants, IR drop and LVS pass; electrical, slack and clocks are open with
-the figures of the partial runs. Its rtl and DRC checks and its verdict had
-not been reported, and are not recorded.
+the figures of the partial runs. Its rtl check then failed on the same
+eight multiplier registers as the base revision's (8 of 12,697). Its DRC
+check and its verdict had not been reported, and are not recorded.

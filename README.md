@@ -78,8 +78,9 @@ at 312 endpoints: the patch cells between the CTRL flop on the north side
 and the sorter by the sample column drive long wires unsized. Its full
 sign-off run, started by make, had passed 23 checks (LVS, antenna, frozen,
 equiv, bench, gatesim, mutants and IR drop among them) and left electrical,
-slack and clocks open when this was written; its rtl and DRC checks and its
-verdict are not recorded (runs/15_logic_depth_pass.rst, section 5).
+slack and clocks open, and failed rtl on the base revision's eight
+multiplier registers, when this was written; its DRC check and its verdict
+are not recorded (runs/15_logic_depth_pass.rst, section 5).
 
 The table compares the targets with the latest measurement. Base figures
 are run 15's full sign-off run unless named otherwise.
@@ -100,7 +101,7 @@ are run 15's full sign-off run unless named otherwise.
 | Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized; frozen passes | met |
-| Full `signoff run` | SIGNOFF PASS | run 15: rtl fails; antenna, electrical, slack, clocks open | run 15, unfinished: 23 pass; electrical, slack, clocks open; rtl and DRC not reported | open |
+| Full `signoff run` | SIGNOFF PASS | run 15: rtl fails; antenna, electrical, slack, clocks open | run 15, unfinished: 23 pass; rtl fails; electrical, slack, clocks open; DRC not reported | open |
 
 runs/runs.rst lists every run and runs/signoff.csv holds the figures of
 the last recorded sign-off run. Synthesis maps short adders as ripples:
