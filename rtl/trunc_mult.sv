@@ -15,6 +15,12 @@ module trunc_mult (
   // for the dropped digit products, all divided by 2^8.
   localparam logic [23:0] CORRECTION = 24'h80_0108;
 
+  // The top column holds no bit product, so the 2^31 correction would pass
+  // the Dadda stages alone and its register would hold a constant 1, which
+  // synthesis removes. It is added in the final high-half sum instead.
+  localparam logic [23:0] FINAL_CORRECTION = 24'h80_0000;
+  localparam logic [23:0] TREE_CORRECTION  = CORRECTION - FINAL_CORRECTION;
+
   localparam int WIDTH  = 24;
   localparam int HEIGHT = 16;
   localparam int STAGES = 6;
@@ -33,7 +39,7 @@ module trunc_mult (
 
   function automatic int initial_height(input int column);
     int count;
-    count = int'(CORRECTION[column]);
+    count = int'(TREE_CORRECTION[column]);
     for (int j = 0; j < 16; j++) begin
       for (int i = 0; i < 16; i++) begin
         if (kept(i, j) && i + j - 8 == column) begin
@@ -47,7 +53,7 @@ module trunc_mult (
   // Position of a bit product in its column, after the constant bit
   function automatic int initial_position(input int i, input int j);
     int count;
-    count = int'(CORRECTION[i + j - 8]);
+    count = int'(TREE_CORRECTION[i + j - 8]);
     for (int jj = 0; jj < 16; jj++) begin
       for (int ii = 0; ii < 16; ii++) begin
         if (kept(ii, jj) && ii + jj == i + j && (jj < j || (jj == j && ii < i))) begin
@@ -96,7 +102,7 @@ module trunc_mult (
   logic [WIDTH-1:0]  row_carry;
 
   for (genvar column = 0; column < WIDTH; column++) begin : g_constant
-    if (CORRECTION[column]) begin : g_one
+    if (TREE_CORRECTION[column]) begin : g_one
       assign product_bits[column][0] = 1'b1;
     end
     for (genvar unused = initial_height(column); unused < HEIGHT; unused++) begin : g_unused
@@ -195,7 +201,7 @@ module trunc_mult (
 
   always_ff @(posedge clk) begin
     low_q  <= (LOW_WIDTH+1)'(row_sum[LOW_WIDTH-1:0]) + (LOW_WIDTH+1)'(row_carry[LOW_WIDTH-1:0]);
-    high_q <= row_sum[WIDTH-1:LOW_WIDTH] + row_carry[WIDTH-1:LOW_WIDTH];
+    high_q <= row_sum[WIDTH-1:LOW_WIDTH] + row_carry[WIDTH-1:LOW_WIDTH] + FINAL_CORRECTION[WIDTH-1:LOW_WIDTH];
   end
 
   always_ff @(posedge clk) begin
