@@ -334,7 +334,6 @@ module trellis #(
   logic [5:1]                 stage_first_slot;
   logic [5:1]                 stage_last_slot;
   logic [5:1]                 stage_last_step;
-  logic [1:0][4:0]            present_stage1;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_position
     assign issue_position[lane] = slot_position(issue_slot, 1'(lane));
@@ -363,7 +362,6 @@ module trellis #(
       stage_last_slot[s]  <= stage_last_slot[s-1];
       stage_last_step[s]  <= stage_last_step[s-1];
     end
-    present_stage1 <= symbol_present;
   end
 
   // ---------------------------------------------------------------
@@ -402,6 +400,14 @@ module trellis #(
   // dropped bit 0, indexed by the history bit pair {hu_1, hu_0} (bit 1 is
   // the symbol -1). They are formed once a slot for every branch unit, so
   // the branch units only select.
+  //
+  // The masked tap sums are registered a cycle ahead of the values, so that
+  // the gated tap clock, which arrives late, launches one add and not two.
+  // The taps hold still from the cycle before an issue (see the tap
+  // assertion below), so the sums equal those of the current taps.
+  logic [1:0][3:0][17:0]      older_minus;
+  logic [1:0][3:0][17:0]      older_plus;
+  logic [1:0][3:0][17:0]      oldest;
   logic [1:0][3:0][3:0][17:0] feedback;
 
   always_ff @(posedge datapath_clk) begin
@@ -410,26 +416,32 @@ module trellis #(
         logic signed [17:0] tap2;
         logic signed [17:0] tap3;
         logic signed [17:0] tap4;
-        logic signed [17:0] older_minus;
-        logic signed [17:0] older_plus;
         tap2 = 18'($signed(taps[32*(10*(c/2) + 5*u + 2) + 16*(c%2) +: 16]));
         tap3 = 18'($signed(taps[32*(10*(c/2) + 5*u + 3) + 16*(c%2) +: 16]));
         tap4 = 18'($signed(taps[32*(10*(c/2) + 5*u + 4) + 16*(c%2) +: 16]));
-        if (!present_stage1[u][2]) begin
+        if (!symbol_present[u][2]) begin
           tap2 = 18'sd0;
         end
-        if (!present_stage1[u][3]) begin
+        if (!symbol_present[u][3]) begin
           tap3 = 18'sd0;
         end
-        if (!present_stage1[u][4]) begin
+        if (!symbol_present[u][4]) begin
           tap4 = 18'sd0;
         end
-        older_minus       = -tap2 - tap3;
-        older_plus        = -tap2 + tap3;
-        feedback[u][c][0] <= older_minus - tap4;
-        feedback[u][c][1] <= older_plus - tap4;
-        feedback[u][c][2] <= older_minus + tap4;
-        feedback[u][c][3] <= older_plus + tap4;
+        older_minus[u][c] <= -tap2 - tap3;
+        older_plus[u][c]  <= -tap2 + tap3;
+        oldest[u][c]      <= tap4;
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    for (int u = 0; u < 2; u++) begin
+      for (int c = 0; c < 4; c++) begin
+        feedback[u][c][0] <= older_minus[u][c] - oldest[u][c];
+        feedback[u][c][1] <= older_plus[u][c] - oldest[u][c];
+        feedback[u][c][2] <= older_minus[u][c] + oldest[u][c];
+        feedback[u][c][3] <= older_plus[u][c] + oldest[u][c];
       end
     end
   end
