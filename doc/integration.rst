@@ -573,10 +573,11 @@ clk_core arrival, the worst over the three corners.
 
 The SRAM clock lead of section 5 is the block's own target (0.90 to 1.00 ns
 at the slow corner, and at most 1.00 ns at the fast corner). ``make
-sram-clock-final`` measures it with the nominal SPEF. The leads of run 14
-are given in the next table, together with the slow corner measured by the
-same script (``scripts/measure_clock.tcl``) on the slow SPEF that sign-off
-uses (capacitance x1.12).
+sram-clock-final`` measures each corner on the SPEF that sign-off gives it
+(capacitance x1.12 at the slow corner, x0.88 at the fast corner); up to
+run 15 it read the nominal SPEF at both. The leads of run 14 are given in
+the next table, together with the slow corner measured by the same script
+(``scripts/measure_clock.tcl``) on the slow SPEF.
 
 .. table:: SRAM clock lead on the mean register arrival (run 14, ns)
 

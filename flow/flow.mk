@@ -218,7 +218,7 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb $(FLOW_OUT)/eco.stamp
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/final.stamp
 	$(call run_timed_stage,finish,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/finish/finish.tcl)
 
-$(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef: $(FLOW_OUT)/final.odb ;
+$(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef $(FLOW_OUT)/final_max.spef $(FLOW_OUT)/final_min.spef: $(FLOW_OUT)/final.odb ;
 
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(FLOW_OUT)/gds.stamp
 	$(call run_timed_stage,gds,$(KLAYOUT) -zz \
@@ -252,14 +252,21 @@ gds:   $(FLOW_OUT)/final.gds
 # ---------------------------------------------------------------
 
 # Both corners are measured, each in a session of its own, and both must
-# pass. A corner that leaves no report fails.
+# pass. A corner that leaves no report fails. On a routed database each
+# corner reads the SPEF that sign-off gives it, the slow corner's
+# capacitance x1.12 and the fast corner's x0.88.
 MEASURE_CLOCK := $(OPENROAD) -no_init -exit scripts/measure_clock.tcl
 
 define measure_sram_clock
 	@rm -f $(FLOW_OUT)/sram_clock_$(1)_slow.rpt $(FLOW_OUT)/sram_clock_$(1)_fast.rpt
 	@status=0; \
 	for corner in slow fast; do \
-	    MEASURE_DB=$(2) MEASURE_SPEF=$(3) MEASURE_CORNER=$$corner MEASURE_REPORT=$(FLOW_OUT)/sram_clock_$(1)_$$corner.rpt \
+	    spef=$(3); \
+	    if [ -n "$$spef" ]; then \
+	        if [ $$corner = slow ]; then spef=$${spef%.spef}_max.spef; else spef=$${spef%.spef}_min.spef; fi; \
+	        test -s $$spef || { echo "$$spef is missing"; exit 1; }; \
+	    fi; \
+	    MEASURE_DB=$(2) MEASURE_SPEF=$$spef MEASURE_CORNER=$$corner MEASURE_REPORT=$(FLOW_OUT)/sram_clock_$(1)_$$corner.rpt \
 	        $(MEASURE_CLOCK) > $(FLOW_OUT)/sram_clock_$(1)_$$corner.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -272,7 +279,7 @@ endef
 sram-clock-cts: $(FLOW_OUT)/cts.odb
 	$(call measure_sram_clock,cts,$<,)
 
-sram-clock-final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef
+sram-clock-final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final_max.spef $(FLOW_OUT)/final_min.spef
 	$(call measure_sram_clock,final,$<,$(FLOW_OUT)/final.spef)
 
 # One SRAM clock pin moved onto a register leaf must fail both rules on
