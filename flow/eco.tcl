@@ -476,18 +476,23 @@ set leaf_slew_limit 0.18
 
 set leaf_buffers 0
 set leaf_nets {}
+set leaf_moves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set loads {}
+    set sinks {}
     set driver ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
-            lappend loads $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+            if {[is_register [$iterm getInst]]} {
+                lappend loads $iterm
+            }
         }
     }
-    if {$driver eq "" || [llength $loads] < 2} continue
+    if {$driver eq "" || [llength $loads] == 0} continue
     set worst_slew 0.0
     foreach iterm $loads {
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -495,9 +500,14 @@ foreach net [$block getNets] {
     }
     if {$worst_slew <= $leaf_slew_limit} continue
     puts [format "  leaf %s: worst register clock slew %.3f ns" [$net getName] $worst_slew]
-    set groups [span_groups $loads $leaf_span_limit]
-    if {[llength $groups] < 2} continue
-    lappend leaf_nets [list $net $driver $groups]
+    if {[llength $loads] >= 2} {
+        set groups [span_groups $loads $leaf_span_limit]
+        if {[llength $groups] >= 2} {
+            lappend leaf_nets [list $net $driver $groups]
+            continue
+        }
+    }
+    lappend leaf_moves [list $net $driver $sinks]
 }
 foreach entry $leaf_nets {
     lassign $entry net driver groups
@@ -542,14 +552,125 @@ foreach entry $leaf_nets {
 }
 puts "Clock leaves over [expr {$leaf_span_limit / $dbu}] um: [llength $leaf_nets] nets, $leaf_buffers buffers added"
 
+# A slow leaf whose driver lies farther from its sinks' centre than the
+# sinks' own spread, and over 60 um, gets its buffer moved to that centre.
+# The long wire then lies ahead of the buffer and loads no register. In
+# run 15, clknet_6_46__leaf_clk_core_regs fed one register and four leaf
+# buffers between two Gram banks over 1,920 um of wire around the banks
+# (435 ps at the slow corner), and the split above looks only at leaves
+# with two registers or more.
+set leaf_reach_limit [expr {60.0 * $dbu}]
+set leaf_moved 0
+foreach entry $leaf_moves {
+    lassign $entry net driver sinks
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match *_trim* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set centre_x [expr {[tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0}]
+    set centre_y [expr {[tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    lassign [$driver getAvgXY] ok drive_x drive_y
+    set distance [expr {abs($centre_x - $drive_x) + abs($centre_y - $drive_y)}]
+    if {$distance <= $leaf_reach_limit || $distance <= $span} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($centre_x - [$master getWidth] / 2)}] [expr {round($centre_y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    lappend ::eco_extra_nets $net [[$inst findITerm A] getNet]
+    incr leaf_moved
+    puts [format "  %s moved %.0f um to the %d sinks of %s" [$inst getName] [expr {$distance / $dbu}] [llength $sinks] [$net getName]]
+}
+puts "Clock leaves far from their driver: $leaf_moved buffers moved"
+
 # ECO_CLOCK_TRIAL=1 stops here, writing nothing: a trial of the clock edits.
 if {[info exists ::env(ECO_CLOCK_TRIAL)] && $::env(ECO_CLOCK_TRIAL) == 1} {
     exit 0
 }
 
+# ---------------------------------------------------------------
+# Tie cells of the SRAM BIST inputs
+# ---------------------------------------------------------------
+
+# Synthesis shares one tie cell among up to eight BIST inputs, and a few
+# of these nets run across the die (run 15: u_gram2 A_BIST_DIN[63] tied
+# over 2,250 um, 0.653 ns of slew against 0.595). The pins of such a net
+# are grouped by position within 150 um, and every group but the one
+# nearest the tie cell gets a tie cell of its own at its centre.
+set tie_span_limit [expr {150.0 * $dbu}]
+set tie_cells 0
+foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} continue
+    set on_macro 0
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set on_macro 1
+        }
+    }
+    if {!$on_macro} continue
+    set groups [span_groups $loads $tie_span_limit]
+    if {[llength $groups] < 2} continue
+    lassign [$driver getAvgXY] ok tie_x tie_y
+    set centres {}
+    set nearest 0
+    set best ""
+    foreach group $groups index [lsearch -all $groups *] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] ok x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        lappend centres $centre
+        set distance [expr {abs([lindex $centre 0] - $tie_x) + abs([lindex $centre 1] - $tie_y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+    }
+    foreach group $groups centre $centres index [lsearch -all $groups *] {
+        if {$index == $nearest} continue
+        set name tie_eco_$tie_cells
+        set inst [odb::dbInst_create $block $master $name]
+        set new_net [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $new_net
+            }
+        }
+        $inst setLocation [expr {round([lindex $centre 0])}] [expr {round([lindex $centre 1])}]
+        $inst setPlacementStatus PLACED
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        incr tie_cells
+    }
+    lappend ::eco_extra_nets $net
+    puts "  [$net getName]: [llength $loads] pins over [llength $groups] groups"
+}
+puts "BIST tie nets: $tie_cells tie cells added"
+
 lassign [slacks] slow_setup slow_hold fast_setup fast_hold
 
-if {!$bypassed && !$added && !$port_buffers && !$leaf_buffers && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
+if {!$bypassed && !$added && !$port_buffers && !$leaf_buffers && !$leaf_moved && !$tie_cells && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
     global_route -end_incremental
     write_db $out_dir/eco.odb
@@ -570,6 +691,73 @@ foreach inst [$block getInsts] {
 # database, repaired only at placement, had 285 slew and 146 capacitance
 # misses at the slow corner.
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
+
+# Drivers of detoured nets
+# repair_design buffers from its own wire estimate, which takes the routes
+# detoured around the Gram banks for a fraction of their length (_166301_:
+# 177 um between its pins, 1,480 um routed), so it leaves them over the
+# limit (run 15 at sign-off: _166301_/Y 359 fF against 300).
+# A driver still over 85% of its limit with the routed wires takes the
+# next drive strength. One that has none, or is still over, gets a buffer
+# beside it.
+proc capacitance_pins {ratio} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -max_count 1000 -digits 4 -scenes slow
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s} $line -> inst_name pin_name limit cap]} continue
+        if {$limit <= 0 || $cap <= $ratio * $limit} continue
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        lappend pins [list $inst $pin_name]
+    }
+    return $pins
+}
+
+proc usable {name} {
+    foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set cap_ratio 0.85
+set resized 0
+foreach entry [capacitance_pins $cap_ratio] {
+    lassign $entry inst pin_name
+    if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family drive]} continue
+    foreach size {2 4 8 16} {
+        set bigger [[ord::get_db] findMaster ${family}_$size]
+        if {$size <= $drive || $bigger eq "NULL" || ![usable ${family}_$size]} continue
+        $inst swapMaster $bigger
+        incr resized
+        break
+    }
+}
+set cap_buffers 0
+foreach entry [capacitance_pins $cap_ratio] {
+    lassign $entry inst pin_name
+    set net [[$inst findITerm $pin_name] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name cap_eco_$cap_buffers -net_name cap_eco_${cap_buffers}_net
+    incr cap_buffers
+}
+puts "Drivers over [expr {round($cap_ratio * 100)}]% of their capacitance limit: $resized resized, $cap_buffers buffers added"
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 
@@ -673,10 +861,27 @@ if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
 set route_args [list -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter $end_iter -verbose 1]
 detailed_route {*}$route_args
 
-# No antenna round here. repair_antennas routes its diodes with the
-# congestion that the incremental global route was allowed, and the router
-# then refuses those guides (DRT-0352, run 15, twice). The antenna nets go to
-# sign-off, whose antenna check judges them.
+# Antenna rounds
+# repair_antennas sets the global router's congestion switch from its own
+# -allow_congestion flag. Without it, the diodes' incremental route on the
+# congested ECO grid marks the repaired nets' guides congested, and the
+# router refuses them (DRT-0352, run 15). One iteration is all it takes
+# when the source is the detailed route. Each round reruns the router's
+# pin access, about 6 minutes at 4 threads. Diodes only, so that jumpers
+# break up no routed net. In the trial of these rounds on run 15 the clock
+# net ahead of the write-data gate came out slower and cost 0.09 ns of
+# fast-corner hold at bank_write_data; its cause was not found.
+set antenna_rounds 2
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+    set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+set round 0
+while {$round < $antenna_rounds && [check_antennas]} {
+    incr round
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion -diode_only
+    detailed_route {*}$route_args
+}
+global_connect
 
 # ---------------------------------------------------------------
 # Checks
@@ -690,10 +895,10 @@ if {$category ne "NULL"} {
 }
 
 # DRC violations stop the flow. A net still over the antenna ratio after
-# the antenna round goes on to sign-off, whose antenna check judges it (run
+# the antenna rounds goes on to sign-off, whose antenna check judges it (run
 # 11: one net into the data inputs of two sample buffers, ratio 305 on
 # Metal4 against 200, that the round's diodes did not cure).
-puts "ECO: $violations DRC violations, $antenna_nets nets over the antenna ratio"
+puts "ECO: $violations DRC violations, $antenna_nets nets over the antenna ratio, $round antenna rounds"
 if {$violations} {
     write_db $out_dir/eco_failed.odb
     exit 1
