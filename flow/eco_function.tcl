@@ -286,35 +286,48 @@ puts "Patch: [llength $new_cells] cells and [dict size $new_nets] nets added, [e
 # Placement
 # ---------------------------------------------------------------
 
-# Each new gate starts at the mean of the pins it connects to, its own new
-# neighbours included, a few times over, and is then legalized with every
-# existing cell held in place.
-proc net_points {net skip} {
+# Each new gate goes to the mean of the pins that pull it, over enough
+# rounds for the chains of new gates to settle, and is then legalized with
+# every existing cell held in place. On a base net that it loads, a gate is
+# pulled only by the drivers of the net and its copies, because the other
+# loads may sit anywhere and the new gate should hang close to its source.
+# The new CTRL flop pulls nothing: it stays by the CTRL leaf, and its one
+# long output net is buffered in the repair below.
+set is_new [dict create]
+foreach inst $new_cells {
+    dict set is_new $inst 1
+}
+
+proc pull_points {inst} {
     set points {}
-    foreach copy [net_copies $net] {
-        foreach iterm [$copy getITerms] {
-            set inst [$iterm getInst]
-            if {$inst eq $skip || [$inst getPlacementStatus] eq "UNPLACED" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-            lappend points [pin_xy $iterm]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver [driver_of $net]
+        if {[$iterm isInputSignal] && $driver ne "" && [lsearch -exact $::scan_links [$driver getInst]] >= 0} continue
+        if {[$iterm isInputSignal] && ($driver eq "" || ![dict exists $::is_new [$driver getInst]])} {
+            foreach copy [net_copies $net] {
+                set source [driver_of $copy]
+                if {$source ne ""} {
+                    lappend points [pin_xy $source]
+                }
+            }
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "UNPLACED" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
+            lappend points [pin_xy $other]
         }
     }
     return $points
 }
 
-foreach inst $new_cells {
-    if {[$inst getPlacementStatus] eq "UNPLACED"} {
-        $inst setLocation {*}$ctrl_spot
-    }
-}
-for {set round 0} {$round < 8} {incr round} {
-    foreach inst $new_cells {
-        if {[lsearch -exact $scan_links $inst] >= 0} continue
-        set points {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            lappend points {*}[net_points $net $inst]
-        }
+set gates [lmap inst $new_cells {expr {[lsearch -exact $scan_links $inst] < 0 ? $inst : [continue]}}]
+for {set round 0} {$round < 40} {incr round} {
+    set shift 0
+    foreach inst $gates {
+        set points [pull_points $inst]
         if {![llength $points]} continue
         set sum_x 0.0
         set sum_y 0.0
@@ -322,10 +335,22 @@ for {set round 0} {$round < 8} {incr round} {
             set sum_x [expr {$sum_x + [lindex $point 0]}]
             set sum_y [expr {$sum_y + [lindex $point 1]}]
         }
-        $inst setLocation [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]
+        set x [expr {round($sum_x / [llength $points])}]
+        set y [expr {round($sum_y / [llength $points])}]
+        if {[$inst getPlacementStatus] ne "UNPLACED"} {
+            lassign [$inst getLocation] old_x old_y
+            set shift [expr {max($shift, abs($x - $old_x) + abs($y - $old_y))}]
+        }
+        $inst setLocation $x $y
         $inst setPlacementStatus PLACED
     }
+    if {$round > 0 && $shift < $dbu} break
 }
+set unplaced [lmap inst $gates {expr {[$inst getPlacementStatus] eq "UNPLACED" ? [$inst getName] : [continue]}}]
+if {[llength $unplaced]} {
+    error "new cells without a placed neighbour: [join [lrange $unplaced 0 4] {, }]"
+}
+puts "Placement settled after [expr {$round + 1}] rounds"
 
 set held {}
 foreach inst [$block getInsts] {
@@ -509,9 +534,6 @@ puts "Dead logic: [llength $removed] cells removed"
 # are slow (trial on run 11: setup -5.747 ns at the slow corner, 2.3 ns on
 # one unbuffered net). Each new net over the kit's fanout limit of 8 gets a
 # tree of buffers, one for each group of at most 8 loads by position.
-# Then only the new cells are sized: every existing cell is held, and the
-# resizer neither buffers nor clones, because it stops on a held load pin
-# (RSZ-3006).
 proc split_loads {loads limit} {
     if {[llength $loads] <= $limit} {
         return [list $loads]
@@ -584,33 +606,100 @@ foreach inst $new_cells {
         }
     }
 }
+# A new gate over the fanout limit drives one sg13g2_buf_8 beside it, and
+# that buffer drives the tree. The patch's gates come mostly in size 1 only
+# (sg13g2_nand3_1, sg13g2_o21ai_1), and a trial with the gate driving the
+# tree directly lost 1 ns on the kept_energy write enable (51 loads).
+set root_buffers 0
+proc root_buffer {net} {
+    set driver [driver_of $net]
+    set name eco_root_$::root_buffers
+    set inst [odb::dbInst_create [ord::get_db_block] [$::db findMaster sg13g2_buf_8] $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    foreach iterm [loads_of $net] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation {*}[[$driver getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    lappend ::new_cells $inst
+    touch $output
+    incr ::root_buffers
+    return $output
+}
+
 foreach net [dict keys $driven] {
+    set driver [driver_of $net]
+    if {[llength [loads_of $net]] > $max_fanout && $driver ne "" && ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set net [root_buffer $net]
+    }
     buffer_net $net [loads_of $net]
 }
 foreach net [dict keys $joined] {
     if {[dict exists $driven $net]} continue
     buffer_net $net [lmap iterm [loads_of $net] {expr {[dict exists $patch_cells [$iterm getInst]] ? $iterm : [continue]}}]
 }
-puts "Fanout: $tree_buffers buffers added"
+puts "Fanout: $root_buffers root and $tree_buffers tree buffers added"
 
+# Only the patch may change in the repair. Every net that no new gate
+# drives or loads is held, the clock and scan nets of the new flop among
+# them, and any buffer that the resizer adds counts as a new cell.
 set new_set [dict create]
 foreach inst $new_cells {
     dict set new_set $inst 1
 }
+set open_nets [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+        dict set open_nets $net 1
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $open_nets $net] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+puts "Repair: [dict size $open_nets] nets open, [llength $held_nets] held"
+
+# repair_design runs with the existing cells free, because it stops on a
+# held load pin (RSZ-3006) of an open net. An existing cell that it resizes
+# takes its base master back before sizing.
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20 -max_utilization 80
+
 set held_cells {}
 set existing [dict create]
+set restored 0
 foreach inst [$block getInsts] {
-    if {[dict exists $new_set $inst]} continue
+    if {[dict exists $new_set $inst] || ![dict exists $before [$inst getName]]} continue
     dict set existing $inst 1
+    set master [lindex [dict get $before [$inst getName]] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [$db findMaster $master]
+        incr restored
+    }
     if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held_cells $inst
     }
 }
-set_dont_use $dont_use_cells
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+puts "Repair: $restored existing cells given their base master back"
+
+# Sizing and load splitting only: with its rebuffering move, repair_timing
+# strung chains of a dozen buffers on patch paths.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -sequence sizeup,split
+
+foreach inst [$block getInsts] {
+    if {![dict exists $existing $inst] && ![dict exists $new_set $inst]} {
+        lappend new_cells $inst
+    }
+}
 
 set held {}
 foreach inst [$block getInsts] {
@@ -626,6 +715,9 @@ foreach inst $held {
 check_placement -verbose
 foreach inst $held_cells {
     $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
