@@ -298,18 +298,24 @@ foreach inst $new_cells {
     dict set is_new $inst 1
 }
 
+set net_weight [dict create]
+proc weight_of {net} {
+    return [expr {[dict exists $::net_weight $net] ? [dict get $::net_weight $net] : 1.0}]
+}
+
 proc pull_points {inst} {
     set points {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         set driver [driver_of $net]
+        set weight [weight_of $net]
         if {[$iterm isInputSignal] && $driver ne "" && [lsearch -exact $::scan_links [$driver getInst]] >= 0} continue
         if {[$iterm isInputSignal] && ($driver eq "" || ![dict exists $::is_new [$driver getInst]])} {
             foreach copy [net_copies $net] {
                 set source [driver_of $copy]
                 if {$source ne ""} {
-                    lappend points [pin_xy $source]
+                    lappend points [list {*}[pin_xy $source] $weight]
                 }
             }
             continue
@@ -317,40 +323,71 @@ proc pull_points {inst} {
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "UNPLACED" || [[$other getMTerm] getSigType] in {POWER GROUND}} continue
-            lappend points [pin_xy $other]
+            lappend points [list {*}[pin_xy $other] $weight]
         }
     }
     return $points
 }
 
-set gates [lmap inst $new_cells {expr {[lsearch -exact $scan_links $inst] < 0 ? $inst : [continue]}}]
-for {set round 0} {$round < 40} {incr round} {
-    set shift 0
-    foreach inst $gates {
-        set points [pull_points $inst]
-        if {![llength $points]} continue
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach point $points {
-            set sum_x [expr {$sum_x + [lindex $point 0]}]
-            set sum_y [expr {$sum_y + [lindex $point 1]}]
+proc settle {gates} {
+    for {set round 0} {$round < 40} {incr round} {
+        set shift 0
+        foreach inst $gates {
+            set points [pull_points $inst]
+            if {![llength $points]} continue
+            set sum_x 0.0
+            set sum_y 0.0
+            set sum_weight 0.0
+            foreach point $points {
+                lassign $point x y weight
+                set sum_x [expr {$sum_x + $weight * $x}]
+                set sum_y [expr {$sum_y + $weight * $y}]
+                set sum_weight [expr {$sum_weight + $weight}]
+            }
+            set x [expr {round($sum_x / $sum_weight)}]
+            set y [expr {round($sum_y / $sum_weight)}]
+            if {[$inst getPlacementStatus] ne "UNPLACED"} {
+                lassign [$inst getLocation] old_x old_y
+                set shift [expr {max($shift, abs($x - $old_x) + abs($y - $old_y))}]
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
         }
-        set x [expr {round($sum_x / [llength $points])}]
-        set y [expr {round($sum_y / [llength $points])}]
-        if {[$inst getPlacementStatus] ne "UNPLACED"} {
-            lassign [$inst getLocation] old_x old_y
-            set shift [expr {max($shift, abs($x - $old_x) + abs($y - $old_y))}]
-        }
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
+        if {$round > 0 && $shift < $::dbu} break
     }
-    if {$round > 0 && $shift < $dbu} break
+    set unplaced [lmap inst $gates {expr {[$inst getPlacementStatus] eq "UNPLACED" ? [$inst getName] : [continue]}}]
+    if {[llength $unplaced]} {
+        error "new cells without a placed neighbour: [join [lrange $unplaced 0 4] {, }]"
+    }
+    puts "Placement settled after [expr {$round + 1}] rounds"
 }
-set unplaced [lmap inst $gates {expr {[$inst getPlacementStatus] eq "UNPLACED" ? [$inst getName] : [continue]}}]
-if {[llength $unplaced]} {
-    error "new cells without a placed neighbour: [join [lrange $unplaced 0 4] {, }]"
+
+set gates [lmap inst $new_cells {expr {[lsearch -exact $scan_links $inst] < 0 ? $inst : [continue]}}]
+settle $gates
+
+# A second pass pulls harder along failing paths: each net weighs 1 plus up
+# to 10 by its driver's setup slack against the worst, so that a critical
+# chain of new gates runs straight from its source register to its end
+# instead of following every side input.
+estimate_parasitics -placement
+set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+if {$worst < 0} {
+    foreach inst $gates {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $net_weight $net]} continue
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack >= 0} continue
+            dict set net_weight $net [expr {1.0 + 10.0 * min(1.0, $slack / $worst)}]
+        }
+    }
+    puts "Placement: [dict size $net_weight] failing nets weighted, worst slack $worst ns"
+    settle $gates
 }
-puts "Placement settled after [expr {$round + 1}] rounds"
 
 set held {}
 foreach inst [$block getInsts] {

@@ -134,11 +134,12 @@ sign-off setup classes.
 The ECO revision is built from the base revision's routed database by
 `make eco-function` (flow/eco_function.tcl): the patches in eco/ are applied
 to a copy of the sources under build/eco, the patched RTL is synthesized,
-its difference from the base netlist is placed beside the sorter, and the
-changed nets are routed again, with macros, pins, power grid and clock tree
-frozen. `make eco-rtl-checks` runs the ECO bench and its fault cases, and
-`make eco-checks` the ECO database's own checks. Its sign-off configuration
-is signoff/crabeater_mud_eco.toml.
+its difference from the base netlist is placed beside the sorter and
+buffered and sized with every existing cell held, and the changed nets are
+routed again, with macros, pins, power grid and clock tree frozen.
+`make eco-rtl-checks` runs the ECO bench and its fault cases, and
+`make eco-checks` the ECO database's own checks. Its sign-off
+configuration is signoff/crabeater_mud_eco.toml.
 
 `make handoff` writes the hand-off views of both revisions (GDS, LEF
 abstract, Liberty per mode and corner, netlists with and without supply
