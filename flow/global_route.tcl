@@ -105,9 +105,16 @@ if {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR) != 
     # which cost the sample inputs up to 0.14 ns of hold in run 11. Their
     # hold is repaired here as if the inputs could change 0.2 ns early,
     # and the constraint's own value is set again afterwards.
+    # Only paths from inputs are repaired here. In run 16 the global-route
+    # estimate gave 817 hold misses down to -0.896 ns at scan inputs, the
+    # worst of which the placement estimate after the tree read at +0.149
+    # ns, and the single-threaded repair added 340 buffers in 50 minutes
+    # without ending. The ECO stage repairs hold on extracted parasitics.
     set sample_inputs [get_ports smp_*]
     set_input_delay {*}[at_mean_arrival clk_core] -min -0.2 $sample_inputs
+    set_false_path -hold -from [all_registers]
     repair_timing -hold -hold_margin 0.05 -max_utilization 80 -max_buffer_percent 30
+    unset_path_exceptions -hold -from [all_registers]
     set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $sample_inputs
     global_route -start_incremental
     detailed_placement
