@@ -64,4 +64,11 @@ capacitance by 1.12 at the slow corner.
    15   c34a07f  global route        -0.973    -87.3     0.050   0           --   fast hold -0.279
    15   c34a07f  detailed route      -1.610    --        --      --          0    8 antenna nets, x1.12 SPEF
    14   1a0138b  sign-off            -0.640    -8.0      -0.388  --          0    SIGNOFF OPEN, 24 pass
+   16   c75bf3e  detailed placement  -0.291    -2.2      --      --          --   99,909 cells, 10 threads
+   16   c75bf3e  clock tree          -0.480    -12.8     0.049   --          --   first clone
+   16   c75bf3e  global route        --        --        --      --          --   stopped in hold repair
+   16   f15c602  global route        -0.311    -12.2     -0.765  0           --   inputs-only hold repair
+   16   f15c602  detailed route      -1.231    --        -0.389  --          0    x1.12 SPEF, before ECO
+   16   bbfad48  timing ECO          -3.378    -95.4     -0.312  --          0    2,292 hold buffers
+   16   bbfad48  sign-off            -3.378    -92.2     -0.313  --          0    rtl, antenna pass
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

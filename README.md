@@ -10,108 +10,104 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run15.png" alt="Routed layout of run 15" width="480">
+<img src="runs/routed_run16.png" alt="Routed layout of run 16" width="480">
 
-Routed layout of run 15 (RTL of merge b58b4c1, flow of commit 37a3917):
-sample buffers on the west edge, Gram banks on the east edge with their read
-and write-data registers in the channels, u_cand_mem and u_surv_mem on the
+Routed layout of run 16 (commit f15c602, ECO stage of bbfad48): sample
+buffers on the west edge, Gram banks on the east edge with their read and
+write-data registers in the channels, u_cand_mem and u_surv_mem on the
 north edge.
 
 ## Status
 
-Neither revision is signed off. Release 1.0 is the tag v1.0 (run 14). Run 15
-is the first run of `make signoff` from a clean clone with an empty build
-folder, at 12 threads: the clone was taken at commit c34a07f and advanced to
-37a3917 before its ECO stage, and the commits between change only the ECO
-stage's script, the ECO patch and documents, so make rebuilds run 15's base
-database from 37a3917 (runs/15_logic_depth_pass.rst). Its base sign-off run
-is the full `signoff run signoff/crabeater_mud.toml --record` that make
-starts.
+Neither revision is signed off. Release 1.0 is the tag v1.0 (run 14).
+Run 16 is the latest `make signoff` from a clean clone, at 10 threads
+(runs/16_closure_pass.rst). Its global route and later stages ran from
+commit f15c602, and its ECO stage from bbfad48, which changes only later
+stages' scripts and documents; its synthesis, placement and clock tree
+came from a first clone at c75bf3e, whose inputs to those stages are the
+same.
 
-The base sign-off run of run 15 (3,863 s, DRC the longest) ended:
+Against run 15:
+
+- rtl passes. The multiplier's top column held the 2^31 correction alone
+  in a register with a constant input, which synthesis removed; the bit now
+  enters the final add (commit db0d864).
+- antenna passes. The ECO stage has antenna rounds again (repair_antennas
+  needs its own `-allow_congestion` flag on the ECO's congested grid, which
+  was the cause of DRT-0352 in run 15).
+- the SRAM clock lead passes at both corners (0.938 to 0.992 ns slow),
+  measured on the SPEF that sign-off gives each corner.
+- the taps class of run 15 is gone (commit c75bf3e registers the masked tap
+  sums a cycle ahead), and global route ended at -0.311 ns (run 15:
+  -0.973 ns) with 0 overflow.
+- but the finished database misses setup by 3.378 ns (u_estimator.gram_bank_q
+  into the Gram channel registers, buf_1 stages of 1.6 to 1.8 ns on long
+  routed nets), hold by 0.313 ns at the fast corner, has 83 slew and 32
+  capacitance misses, 631 ps of clock slew at one lane leaf and 0.557 ns of
+  port skew, and 58.5% utilization against 56% within 2 points. Global
+  route no longer repairs register-launched hold (its single-threaded
+  repair had not ended after 90 minutes in run 16's first clone), so the
+  ECO stage inserted 2,292 hold buffers and its incremental route ended
+  congested. The worst setup path met (+0.012 ns) on the routed database
+  before the ECO stage: the stage's repair_design split the 364 fF net of
+  gram_bank_q[1] with buf_1 fanout buffers, which take 1.6 to 1.8 ns each
+  on the routed wires. A trial with delay cells for hold (762 cells) gave
+  the same worst path.
+
+Run 15's finished database (setup -0.437 ns, hold met, 20 antenna nets, rtl
+failing) remains the better base database; its figures are in
+runs/15_logic_depth_pass.rst.
+
+The base sign-off run of run 16 printed (DRC and the verdict in
+runs/16_closure_pass.rst):
 
 ```
-SIGNOFF FAIL crabeater_mud (not signed off): 23 passed; failed: rtl; open: antenna, slack, clocks, electrical
+PASS  rtl          7 of 8 items passed  (fails only on its pending row, since removed)
+FAIL  antenna      1 of 2 items passed  (fails only on its pending row, since removed)
+OPEN  slack        setup -3.3778 ns func slow, 125 of 25856 endpoints
+OPEN  electrical   83 slew and 32 capacitance pins over at the slow corner
+OPEN  clocks       631.38 ps clock slew typical, port skew 0.557 ns
 ```
 
-It passes DRC, LVS, goals, size, placement, structure, grid, crossings,
-equiv, design, macros, parasitics, corners, bench (16 of 16), gatesim (24 of
-24), constrained, exceptions, sdc, power (86.8 mW), routing, coverage,
-mutants (47 of 50) and IR drop (0.16%). Antenna, electrical, slack and
-clocks are open. The rtl check fails: the RTL-to-netlist register comparison
-finds no netlist partner for the top column register of the multiplier
-stage added after freeze, so the eight lanes' high_q[11] registers do not
-compare (the bench and the gate-level runs pass on the same netlist).
-
-Against run 14 (full run, SIGNOFF OPEN with the same four open), setup moved from -0.640 ns at 22 endpoints to -0.437 ns at 47, and
-hold, port skew and the scan-in paths are now met:
-
-- the residual add, the square bank and the estimator multiplier's final
-  add have a register stage each (bit-exact, latency 4,402 cycles), and
-  their setup classes are gone;
-- the ECO stage splits port-register clock groups by span, so no scan-out
-  register shares a clock buffer with registers 800 um away, and it repairs
-  the scan-input paths with the shift values of scan_en and scan_mode.
-
-Open, each in signoff/pending with its figure and cause:
-
-- setup -0.437 ns at the slow corner, 47 endpoints, 43 of them from
-  u_back.taps into the trellis feedback registers (a 12-stage ripple add,
-  launched about 0.7 ns late behind the taps clock gate's branch);
-- clock slew 384.5 ps at 5 registers of one Gram read leaf;
-- 28 capacitance misses on long routed nets and one slew miss at a tied
-  SRAM BIST input (three at the fast corner);
-- 20 antenna nets, since the ECO stage no longer has an antenna round;
-- the rtl check (8 multiplier registers, see above), which the merged
-  register stages were not run against before their merge;
-- the SRAM clock lead of u_cand_mem (0.873 ns against 0.90 to 1.00 ns), an
-  own check.
-
-The ECO revision of run 15 was built by the same `make signoff` after the
-base sign-off run: the patch now keeps the sorter's registers and update
-chain (416 gates and one register, no register renamed; run 14: 602 gates,
-66 renamed; the plan said about 60, see the specification, section 9.1),
-466 cells added, 306 removed, 0 existing cells moved or resized, 0 DRC
-violations, 0 antenna nets. Its ECO bench (12 of 12) and own checks pass.
-Partial sign-off runs pass frozen, equiv and size and find setup -5.716 ns
-at 312 endpoints: the patch cells between the CTRL flop on the north side
-and the sorter by the sample column drive long wires unsized. Its full
-sign-off run, started by make, had passed 23 checks (LVS, antenna, frozen,
-equiv, bench, gatesim, mutants and IR drop among them) and left electrical,
-slack and clocks open, and failed rtl on the base revision's eight
-multiplier registers, when this was written; its DRC check and its verdict
-are not recorded (runs/15_logic_depth_pass.rst, section 5).
+Every other check that reported passes: size, placement, structure, grid,
+crossings, design, equiv, parasitics, corners, macros, bench (16 of 16),
+gatesim (24 of 24), constrained, exceptions, sdc, power, coverage, routing,
+mutants (47 of 50), IR drop and LVS.
 
 The table compares the targets with the latest measurement. Base figures
-are run 15's full sign-off run unless named otherwise.
+are run 16's full sign-off run unless named otherwise; the ECO revision's
+are run 15's, since run 16's ECO revision had not been signed off when this
+was written.
 
-| Target | Limit | Base revision | ECO revision | State |
+| Target | Limit | Base revision (run 16) | ECO revision (run 15) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | -0.437 ns func slow, 47 endpoints; shift met | -5.716 ns func slow, 312 endpoints (partial run) | open |
-| Hold, func and shift | >= 0 | met in both modes at every corner | met (partial run) | met |
-| Slew, capacitance, fanout | Liberty limits | 28 capacitance, 1 slew miss slow; 3 slew fast; fanout met | as the base, and 6 slew misses at patch cells (partial run) | open |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | 384.5 ps at 5 pins; port skew met | 384.4 ps at 5 pins; port skew met (partial run) | open |
-| Antenna | ratio <= 200 | 20 nets | none (partial run) | open |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations, DRC and LVS pass | 0 violations in its detailed route; DRC and LVS not run | met |
-| Synthesized logic cells | <= 200,000 | 98,976 | size passes (partial run) | met |
+| Setup, func and shift, slow and fast | >= 0 | -3.378 ns func slow, 125 endpoints (run 15: -0.437 ns) | -5.716 ns func slow (partial run) | open |
+| Hold, func and shift | >= 0 | -0.313 ns fast, 38 endpoints (run 15: met) | met (partial run) | open |
+| Slew, capacitance, fanout | Liberty limits | 83 slew, 32 capacitance misses slow; fanout met | base misses and 6 slew misses at patch cells (partial run) | open |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | 631.4 ps at 6 pins; port skew 0.557 ns | 384.4 ps at 5 pins; port skew met (partial run) | open |
+| Antenna | ratio <= 200 | pass | none (partial run) | met in run 16 |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; LVS passes | 0 violations in its detailed route | met |
+| RTL against netlist (rtl) | pass | pass | run 15: failed on the base's multiplier registers | met in run 16 |
+| Synthesized logic cells | <= 200,000 | 99,909 synthesized cells; size passes | size passes (partial run) | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
-| Utilization, aspect ratio, pin sides, orientation, layers | 56%, 3:2, as specified | 57.6%, 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 124,357 | 124,517 (466 added, 306 removed) | met |
-| SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | u_cand_mem 0.873 ns, 1 of 10 outside; hold met at every SRAM input | clock tree frozen | open |
+| Utilization (own check) | 56% within 2 points | 58.5% | frozen | open |
+| Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
+| Placed instances (own check) | about 123,000, within 15% | 126,040 | 124,517 (466 added, 306 removed) | met |
+| SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | 0.938 to 0.992 ns; hold met at every SRAM input | clock tree frozen | met in run 16 |
 | Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized; frozen passes | met |
-| Full `signoff run` | SIGNOFF PASS | run 15: rtl fails; antenna, electrical, slack, clocks open | run 15, unfinished: 23 pass; rtl fails; electrical, slack, clocks open; DRC not reported | open |
+| Full `signoff run` | SIGNOFF PASS | run 16: slack, electrical, clocks open | run 15, unfinished: rtl fails; electrical, slack, clocks open | open |
 
-runs/runs.rst lists every run and runs/signoff.csv holds the figures of
-the last recorded sign-off run. Synthesis maps short adders as ripples:
-the kit's wire-load model is not the cause (the mapping is the same
-without it), and ABC's own critical path of 12.9 ns, set by unbuffered
-high-fanout nets, leaves its area recovery free to slow every shorter path
-(runs/15_logic_depth_pass.rst, section 2).
+Each open item stands in signoff/pending with its figure and cause.
+runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
+the last recorded sign-off run. The ECO stage of the functional revision
+now places the patch by its drivers and sizes and buffers only the patch;
+on run 15's database that took its setup from -5.716 to -1.305 ns with 0
+existing cells moved or resized (runs/16_closure_pass.rst, section 3).
 
-Three mutants survive the bench in the sign-off runs of runs 11, 14 and 15
-(run 15: 47 of 50 caught) and are the known weaknesses:
+Three mutants survive the bench in the sign-off runs of runs 11, 14, 15 and
+16 (run 16: 47 of 50 caught) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -127,7 +123,10 @@ commits 4448bfb, 126146e, 57d74fa and 86b4e94, whose reason is run 11's
 sign-off timing and the long-net list of its placed database
 (runs/long_nets_run11.txt), and the register stages of merge b58b4c1
 (residual add, square bank, multiplier final add), whose reason is run 14's
-sign-off setup classes.
+sign-off setup classes, and commits db0d864 (the multiplier's 2^31
+correction in the final add) and c75bf3e (masked tap sums registered a
+cycle ahead of the trellis feedback), whose reasons are run 15's rtl check
+and its setup classes.
 
 ## Revisions and hand-off
 
@@ -207,6 +206,7 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 891 s
+gate-level runs. From a clean clone with an empty HOME it passed in 1,296 s
+on commit f15c602 (10 of 10 steps, beside run 16's sign-off run), in 891 s
 on commit 593f7c5 (10 of 10 steps, beside run 15's hand-off views), in
 1,250 s on 3f7a9ea and in 1,185 s on commit 65f9f0b, the tag v1.0.
