@@ -247,11 +247,19 @@ The full sign-off run's checks, as make printed them:
    gatesim       24 of 24                           24 of 24
    mutants       47 of 50                           47 of 50, the same three survivors
    equiv, LVS    pass                               pass
-   IR drop       0.09% VDD, 0.16% VSS               pass
+   IR drop       0.09% VDD, 0.16% VSS               0.084% VDD, 0.099% VSS
+   DRC           pass                               pass
+   power         86.8 mW                            90.2 mW
    ============  =================================  =====================================
 
 The rtl and antenna checks fail only on their pending rows, which the
 check asks to remove since nothing fails under them; they are removed.
+DRC passed (3,764 s), power is 90.2 mW on the workload and the IR drop
+0.084% on VDD and 0.099% on VSS. The run ended::
+
+   SIGNOFF FAIL crabeater_mud (not signed off): 23 passed; failed: rtl, antenna; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+runs/signoff.csv comes from this run.
 
 8 Delay cells for hold, trial on run 16's routed database
 ==========================================================

@@ -58,10 +58,10 @@ Run 15's finished database (setup -0.437 ns, hold met, 20 antenna nets, rtl
 failing) remains the better base database; its figures are in
 runs/15_logic_depth_pass.rst.
 
-The base sign-off run of run 16 printed (DRC and the verdict in
-runs/16_closure_pass.rst):
+The base sign-off run of run 16 ended:
 
 ```
+SIGNOFF FAIL crabeater_mud (not signed off): 23 passed; failed: rtl, antenna; open: slack, clocks, electrical
 PASS  rtl          7 of 8 items passed  (fails only on its pending row, since removed)
 FAIL  antenna      1 of 2 items passed  (fails only on its pending row, since removed)
 OPEN  slack        setup -3.3778 ns func slow, 125 of 25856 endpoints
@@ -69,10 +69,11 @@ OPEN  electrical   83 slew and 32 capacitance pins over at the slow corner
 OPEN  clocks       631.38 ps clock slew typical, port skew 0.557 ns
 ```
 
-Every other check that reported passes: size, placement, structure, grid,
+The 23 that pass are DRC, LVS, goals, size, placement, structure, grid,
 crossings, design, equiv, parasitics, corners, macros, bench (16 of 16),
-gatesim (24 of 24), constrained, exceptions, sdc, power, coverage, routing,
-mutants (47 of 50), IR drop and LVS.
+gatesim (24 of 24), constrained, exceptions, sdc, power (90.2 mW), coverage,
+routing, mutants (47 of 50) and IR drop (0.099%). The lock check is not
+applicable in a clone outside the workspace that holds the lock.
 
 The table compares the targets with the latest measurement. Base figures
 are run 16's full sign-off run unless named otherwise; the ECO revision's
@@ -86,7 +87,7 @@ was written.
 | Slew, capacitance, fanout | Liberty limits | 83 slew, 32 capacitance misses slow; fanout met | base misses and 6 slew misses at patch cells (partial run) | open |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | 631.4 ps at 6 pins; port skew 0.557 ns | 384.4 ps at 5 pins; port skew met (partial run) | open |
 | Antenna | ratio <= 200 | pass | none (partial run) | met in run 16 |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; LVS passes | 0 violations in its detailed route | met |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route | met |
 | RTL against netlist (rtl) | pass | pass | run 15: failed on the base's multiplier registers | met in run 16 |
 | Synthesized logic cells | <= 200,000 | 99,909 synthesized cells; size passes | size passes (partial run) | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
