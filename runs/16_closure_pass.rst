@@ -299,3 +299,34 @@ of the new nets, and on the routed wires each takes 1.6 to 1.8 ns. The
 next step is to give the ECO stage's repair_design a larger buffer, or to
 size its new buffers on extracted wires before the route. The delay cells
 were not taken into the flow.
+
+9 ECO revision of run 16
+========================
+
+make went on into ``make signoff-eco`` on run 16's final database, with the
+functional ECO stage of section 3. Its report reads::
+
+   cells_added                  545
+   cells_removed                315
+   cells_moved                  0
+   cells_resized                0
+   nets_rerouted                1781
+   drc_violations               0
+   antenna_nets                 0
+   corner slow                  setup WNS  -3.378 TNS  -103.831  hold WNS  -0.280 TNS    -1.327 ns
+
+The worst setup path is the base revision's (gram_bank_q[1] into
+channel_read_data). The ECO bench (12 of 12) and the ECO database's own
+checks pass (0 moved and 0 resized, 68,823 supply shapes equal to the base,
+ctrl_peak_suppress_reg on the CTRL bits' leaf). A partial sign-off run
+(``--only slack,frozen,equiv``, its own output folder) passed equiv and
+frozen, and found setup -3.378 ns at 167 endpoints (base: 125) and the
+base's hold misses. The paths through the patch cells, timed by a short
+STA session on the ECO database with its x1.12 SPEF, end at::
+
+   u_front.u_sorter.kept_energy[2][8]_reg/D (sg13g2_sdfrbpq_1)    9.89   10.37   -0.48 (VIOLATED)
+   u_front.lags[18]_reg/D (sg13g2_sdfrbpq_1)    9.98   10.39   -0.41 (VIOLATED)
+
+so the patch's own worst path is -0.480 ns (run 15: -5.716 ns). The
+revision's full sign-off run had not reported when this record was last
+written.

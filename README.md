@@ -77,12 +77,15 @@ applicable in a clone outside the workspace that holds the lock.
 
 The table compares the targets with the latest measurement. Base figures
 are run 16's full sign-off run unless named otherwise; the ECO revision's
-are run 15's, since run 16's ECO revision had not been signed off when this
-was written.
+are run 15's unless named run 16: run 16's ECO revision was built by the
+same make (545 cells added, 315 removed, 0 moved or resized, 0 DRC, 0
+antenna nets; ECO bench and own checks pass; equiv and frozen pass), and
+its patch's own worst setup path is -0.480 ns (run 15: -5.716 ns), but its
+full sign-off run had not reported when this was written.
 
 | Target | Limit | Base revision (run 16) | ECO revision (run 15) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | -3.378 ns func slow, 125 endpoints (run 15: -0.437 ns) | -5.716 ns func slow (partial run) | open |
+| Setup, func and shift, slow and fast | >= 0 | -3.378 ns func slow, 125 endpoints (run 15: -0.437 ns) | run 16: -3.378 ns (the base's path), patch paths -0.480 ns (partial run) | open |
 | Hold, func and shift | >= 0 | -0.313 ns fast, 38 endpoints (run 15: met) | met (partial run) | open |
 | Slew, capacitance, fanout | Liberty limits | 83 slew, 32 capacitance misses slow; fanout met | base misses and 6 slew misses at patch cells (partial run) | open |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | 631.4 ps at 6 pins; port skew 0.557 ns | 384.4 ps at 5 pins; port skew met (partial run) | open |
