@@ -689,8 +689,13 @@ foreach inst [$block getInsts] {
 
 # Slew, capacitance and fanout with the routed wires: run 09's routed
 # database, repaired only at placement, had 285 slew and 146 capacitance
-# misses at the slow corner.
+# misses at the slow corner. The two smallest buffers are barred here:
+# the repair sizes its new buffers from a wire estimate, and in run 16 two
+# buf_1 on gram_bank_q[1]'s routed nets took 1.6 to 1.8 ns each.
+set small_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
+unset_dont_use $small_buffers
 
 # Drivers of detoured nets
 # repair_design buffers from its own wire estimate, which takes the routes
