@@ -330,3 +330,25 @@ STA session on the ECO database with its x1.12 SPEF, end at::
 so the patch's own worst path is -0.480 ns (run 15: -5.716 ns). The
 revision's full sign-off run had not reported when this record was last
 written.
+
+10 Small buffers barred in the ECO stage's repair_design
+=========================================================
+
+With the diagnosis of section 8, the ECO stage was run once more on run
+16's routed database (5 threads, buffers for hold as in make) with
+sg13g2_buf_1 and sg13g2_buf_2 barred for its repair_design only, followed
+by finish::
+
+   Instances: 126080 placed without fill, 189653 fill cells
+   Corner slow  setup WNS  -0.812 TNS    -9.208  hold WNS  -0.297 TNS    -1.486 ns
+   Corner fast  setup WNS   2.158 TNS     0.000  hold WNS  -0.300 TNS    -6.195 ns
+
+The two fanout buffers on gram_bank_q[1] are now buf_4, and those paths
+stand at -0.529 ns. The worst path is now smp_ant0_i[7] into
+u_sample_port.write_data0[7] (-0.812 ns) through eleven buf_1 hold buffers
+placed by the global-route stage's early-change repair of the sample
+inputs and by the ECO stage. Hold is unchanged: count_packets_out[1]/SCD,
+behind a port-register clock buffer on a high clock net, misses by 0.300 ns
+at the fast corner. The change went into flow/eco.tcl (commit after
+40dcd0f). It has not been through make signoff; the sample-input hold
+margin and the port-register clock buffers are the next items.
