@@ -52,7 +52,10 @@ Against run 15:
   before the ECO stage: the stage's repair_design split the 364 fF net of
   gram_bank_q[1] with buf_1 fanout buffers, which take 1.6 to 1.8 ns each
   on the routed wires. A trial with delay cells for hold (762 cells) gave
-  the same worst path.
+  the same worst path. With buf_1 and buf_2 barred from that repair
+  (commit 13764bd), the stage on run 16's routed database gave -0.812 ns
+  setup and TNS -9.2 at finish (runs/16_closure_pass.rst, section 10); it
+  has not yet been through `make signoff`.
 
 Run 15's finished database (setup -0.437 ns, hold met, 20 antenna nets, rtl
 failing) remains the better base database; its figures are in
