@@ -327,9 +327,14 @@ STA session on the ECO database with its x1.12 SPEF, end at::
    u_front.u_sorter.kept_energy[2][8]_reg/D (sg13g2_sdfrbpq_1)    9.89   10.37   -0.48 (VIOLATED)
    u_front.lags[18]_reg/D (sg13g2_sdfrbpq_1)    9.98   10.39   -0.41 (VIOLATED)
 
-so the patch's own worst path is -0.480 ns (run 15: -5.716 ns). The
-revision's full sign-off run had not reported when this record was last
-written.
+so the patch's own worst path is -0.480 ns (run 15: -5.716 ns). make then
+wrote the hand-off views of both revisions and read each back::
+
+   READBACK PASS build/flow/handoff/base
+   READBACK PASS build/flow/handoff/eco
+
+The revision's full sign-off run had not reported when this record was
+last written.
 
 10 Small buffers barred in the ECO stage's repair_design
 =========================================================

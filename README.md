@@ -152,8 +152,8 @@ abstract, Liberty per mode and corner, netlists with and without supply
 pins, SPEF per corner, SDC per mode) into `build/flow/handoff/base` and
 `build/flow/handoff/eco`, and reads each back with the tool that consumes
 it. Both revisions' views of run 14 were written and read back clean, and
-run 15's `make signoff` wrote and read back the views of both revisions
-clean (its fault case failing as expected).
+run 15's and run 16's `make signoff` wrote and read back the views of both
+revisions clean (run 15's fault case failing as expected).
 doc/integration.rst describes them.
 
 ## Documents
