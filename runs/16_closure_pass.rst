@@ -333,8 +333,8 @@ wrote the hand-off views of both revisions and read each back::
    READBACK PASS build/flow/handoff/base
    READBACK PASS build/flow/handoff/eco
 
-The revision's full sign-off run had not reported when this record was
-last written.
+The read-back's fault case failed as expected. The revision's full
+sign-off run had not reported when this record was last written.
 
 10 Small buffers barred in the ECO stage's repair_design
 =========================================================
