@@ -333,8 +333,18 @@ wrote the hand-off views of both revisions and read each back::
    READBACK PASS build/flow/handoff/base
    READBACK PASS build/flow/handoff/eco
 
-The read-back's fault case failed as expected. The revision's full
-sign-off run had not reported when this record was last written.
+The read-back's fault case failed as expected.
+
+When this record was last written, the revision's full sign-off run had
+reported 26 checks. rtl passes (failing only on its pending row, which is
+removed), and so do size, structure, antenna, placement, design, grid,
+crossings, equiv, parasitics, corners, frozen, macros, bench (16 of 16),
+constrained, sdc, exceptions, gatesim (24 of 24), power, routing, coverage,
+mutants, IR drop and LVS. Electrical, slack and clocks are open with the
+base revision's misses, and electrical adds one of the revision's own: the
+CTRL bits' clock leaf buffer drives 9 pins against a fanout limit of 8,
+since the new flop joins that leaf as review finding R4 asks. Its DRC check
+and its verdict had not been reported, and are not recorded.
 
 10 Small buffers barred in the ECO stage's repair_design
 =========================================================

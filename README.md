@@ -83,8 +83,11 @@ are run 16's full sign-off run unless named otherwise; the ECO revision's
 are run 15's unless named run 16: run 16's ECO revision was built by the
 same make (545 cells added, 315 removed, 0 moved or resized, 0 DRC, 0
 antenna nets; ECO bench and own checks pass; equiv and frozen pass), and
-its patch's own worst setup path is -0.480 ns (run 15: -5.716 ns), but its
-full sign-off run had not reported when this was written.
+its patch's own worst setup path is -0.480 ns (run 15: -5.716 ns). Its full
+sign-off run had passed 23 checks, rtl among them, and left electrical,
+slack and clocks open when this was written (one miss of its own: the CTRL
+leaf buffer drives 9 pins against a fanout limit of 8); its DRC check and
+verdict are not recorded.
 
 | Target | Limit | Base revision (run 16) | ECO revision (run 15) | State |
 |---|---|---|---|---|
@@ -94,7 +97,7 @@ full sign-off run had not reported when this was written.
 | Clock slew, port skew | 150 ps typical, 0.5 ns | 631.4 ps at 6 pins; port skew 0.557 ns | 384.4 ps at 5 pins; port skew met (partial run) | open |
 | Antenna | ratio <= 200 | pass | none (partial run) | met in run 16 |
 | Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route | met |
-| RTL against netlist (rtl) | pass | pass | run 15: failed on the base's multiplier registers | met in run 16 |
+| RTL against netlist (rtl) | pass | pass | run 16: pass | met in run 16 |
 | Synthesized logic cells | <= 200,000 | 99,909 synthesized cells; size passes | size passes (partial run) | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
 | Utilization (own check) | 56% within 2 points | 58.5% | frozen | open |
@@ -104,7 +107,7 @@ full sign-off run had not reported when this was written.
 | Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized; frozen passes | met |
-| Full `signoff run` | SIGNOFF PASS | run 16: slack, electrical, clocks open | run 15, unfinished: rtl fails; electrical, slack, clocks open | open |
+| Full `signoff run` | SIGNOFF PASS | run 16: slack, electrical, clocks open | run 16, unfinished: rtl passes; electrical, slack, clocks open; DRC not reported | open |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
