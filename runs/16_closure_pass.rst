@@ -336,7 +336,7 @@ wrote the hand-off views of both revisions and read each back::
 The read-back's fault case failed as expected.
 
 When this record was last written, the revision's full sign-off run had
-reported 26 checks. rtl passes (failing only on its pending row, which is
+reported 27 checks. rtl passes (failing only on its pending row, which is
 removed), and so do size, structure, antenna, placement, design, grid,
 crossings, equiv, parasitics, corners, frozen, macros, bench (16 of 16),
 constrained, sdc, exceptions, gatesim (24 of 24), power, routing, coverage,

@@ -84,8 +84,8 @@ are run 15's unless named run 16: run 16's ECO revision was built by the
 same make (545 cells added, 315 removed, 0 moved or resized, 0 DRC, 0
 antenna nets; ECO bench and own checks pass; equiv and frozen pass), and
 its patch's own worst setup path is -0.480 ns (run 15: -5.716 ns). Its full
-sign-off run had passed 23 checks, rtl among them, and left electrical,
-slack and clocks open when this was written (one miss of its own: the CTRL
+sign-off run had passed 23 checks, failed rtl only on its pending row (since
+removed) and left electrical, slack and clocks open when this was written (one miss of its own: the CTRL
 leaf buffer drives 9 pins against a fanout limit of 8); its DRC check and
 verdict are not recorded.
 
