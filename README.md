@@ -98,7 +98,7 @@ verdict are not recorded.
 | Antenna | ratio <= 200 | pass | none (partial run) | met in run 16 |
 | Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route | met |
 | RTL against netlist (rtl) | pass | pass | run 16: pass | met in run 16 |
-| Synthesized logic cells | <= 200,000 | 99,909 synthesized cells; size passes | size passes (partial run) | met |
+| Synthesized logic cells | <= 200,000 | 99,899 (sign-off's synth_cells; 99,909 in synthesis's own report); size passes | run 16: size passes | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
 | Utilization (own check) | 56% within 2 points | 58.5% | frozen | open |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
