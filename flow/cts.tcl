@@ -168,6 +168,101 @@ proc split_clock_fanout {limit} {
 
 set_propagated_clock [all_clocks]
 split_clock_fanout 8
+
+# Room on the CTRL leaf for the functional ECO. The ECO's new CTRL bit
+# joins the leaf that holds most of the CTRL register's flops (review
+# finding R4), and Liberty's fanout limit of 8 binds clock nets too: in
+# run 16 that leaf already drove 8 flops, 3 of them outside CTRL, and the
+# ECO revision left it at 9. A full leaf hands its other flops, farthest
+# from the CTRL flops first, to the nearest leaf of the same clock root
+# with room, until it drives 7 pins.
+proc ctrl_leaf_room {limit} {
+    set block [ord::get_db_block]
+    set leaf_count [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match ctrl_*_reg $name]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        dict incr leaf_count [[$clock_pin getNet] getName]
+    }
+    if {![dict size $leaf_count]} {
+        error "CTRL leaf room: no ctrl_*_reg flop with a clock net"
+    }
+    # As the ECO stage chooses: most CTRL flops, then fewest pins.
+    set best ""
+    dict for {name count} $leaf_count {
+        set key [list $count [expr {-[llength [[$block findNet $name] getITerms]]}]]
+        if {$best eq "" || [lindex $key 0] > [lindex $best 0] ||
+            ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] > [lindex $best 1])} {
+            set leaf_name $name
+            set best $key
+        }
+    }
+    set leaf [$block findNet $leaf_name]
+    set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    puts "CTRL leaf $leaf_name: [dict get $leaf_count $leaf_name] CTRL flops, [llength $loads] loads"
+    if {[llength $loads] <= $limit} return
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $leaf_name -> root]} {
+        error "CTRL leaf room: $leaf_name is no leaf of the tree builder, so there is no sibling leaf to take a load"
+    }
+    set ctrl_x 0.0
+    set ctrl_y 0.0
+    set ctrl_n 0
+    set others {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        if {[string match ctrl_*_reg [[$iterm getInst] getName]]} {
+            set ctrl_x [expr {$ctrl_x + $x}]
+            set ctrl_y [expr {$ctrl_y + $y}]
+            incr ctrl_n
+        } else {
+            lappend others [list $iterm $x $y]
+        }
+    }
+    set ctrl_x [expr {$ctrl_x / $ctrl_n}]
+    set ctrl_y [expr {$ctrl_y / $ctrl_n}]
+    set others [lsort -real -decreasing -index 0 [lmap entry $others {
+        lassign $entry iterm x y
+        list [expr {abs($x - $ctrl_x) + abs($y - $ctrl_y)}] $iterm $x $y
+    }]]
+    set siblings {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {$name eq $leaf_name || ![string match clknet_leaf_*_$root $name]} continue
+        lappend siblings $net
+    }
+    while {[llength $loads] > $limit && [llength $others]} {
+        lassign [lindex $others 0] distance iterm x y
+        set others [lrange $others 1 end]
+        set best ""
+        foreach net $siblings {
+            set count 0
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isInputSignal]} { incr count } elseif {[$pin isOutputSignal]} { set driver $pin }
+            }
+            if {$count >= $limit || $driver eq ""} continue
+            lassign [$driver getAvgXY] ok dx dy
+            set gap [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $gap < [lindex $best 1]} {
+                set best [list $net $gap]
+            }
+        }
+        if {$best eq ""} {
+            error "CTRL leaf room: no leaf of $root has room for [[$iterm getInst] getName]"
+        }
+        lassign $best net gap
+        $iterm disconnect
+        $iterm connect $net
+        set loads [lmap pin [$leaf getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+        puts [format "  %s moves to %s, whose driver is %.0f um away" [[$iterm getInst] getName] [$net getName] [expr {$gap / double([$block getDbUnitsPerMicron])}]]
+    }
+    if {[llength $loads] > $limit} {
+        error "CTRL leaf room: $leaf_name still drives [llength $loads] loads"
+    }
+}
+ctrl_leaf_room 7
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------
@@ -539,7 +634,11 @@ dict for {port iterms} $macro_clock_pins {
 # The constraints are read again with the tree built, so that the port
 # budgets count from the mean register arrival. The shift enable is left
 # free, so that hold repair also covers the scan paths of the shift mode.
+# They follow a fresh estimate of the wires, as sign-off reads them after
+# the parasitics: the port budgets count from the register nearest the
+# mean clock arrival at the moment they are read.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]

@@ -33,8 +33,6 @@ read_db $out_dir/routed.odb
 set_thread_count $threads
 
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -153,6 +151,15 @@ proc bypass {inst} {
 }
 
 read_parasitics $out_dir/eco_before.spef
+
+# The constraints are read once the routed parasitics are in, as sign-off
+# reads them: the port budgets count from the register whose clock
+# arrival lies nearest the mean when the constraints are read. Read before
+# the parasitics (runs 09 to 16), that register was chosen on wireless
+# clock nets, and on run 16's final database it then stood 0.51 ns (slow)
+# and 0.31 ns (fast) after the mean that sign-off counts from.
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 report_slacks "Before the repair"
 set sram_clock clk_core
 set mean [mean_clock_arrival $sram_clock slow]

@@ -41,8 +41,6 @@ foreach net [$block getNets] {
 puts "Nets renamed apart from cells: $renamed"
 
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------
 # Fill
@@ -81,6 +79,11 @@ adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $out_dir/final_min.spef
 read_spef -corner slow $out_dir/final_max.spef
 read_spef -corner fast $out_dir/final_min.spef
+
+# The constraints follow the parasitics, as in sign-off, so that the port
+# budgets count from a register near the extracted mean arrival.
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------
 # Reports

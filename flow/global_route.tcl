@@ -28,8 +28,6 @@ read_db $out_dir/cts.odb
 set_thread_count $threads
 
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -73,6 +71,15 @@ if {[catch {global_route {*}$route_args} message]} {
     catch {congestion_picture $out_dir/grouted_congestion.png}
     exit 1
 }
+
+# The constraints are read on the global-route wires, as sign-off reads
+# them after the parasitics: the port budgets count from the register
+# nearest the mean clock arrival at the moment they are read. Read before
+# routing (runs 09 to 16), that register was chosen on wireless clock
+# nets, which put it hundreds of ps off the mean once the wires came in.
+estimate_parasitics -global_routing
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------
 # Repair with global-route parasitics
