@@ -254,7 +254,24 @@ if {$bypassed || $added} {
 # ahead of its clock pin, about 0.12 ns each. Clock gates and the SRAM
 # branch's trim cells end the walk up the tree, so no register leaves its
 # gate. The aim is 0.30 ns, to leave room for the routes still to come.
+# A new branch on a trunk net costs more than the buffer: in run 16
+# count_packets_out[11] was hung on clknet_4_11_0_clk_core_regs by a
+# buffer at its registers, and the new wire (0.54 pF on the trunk net,
+# 0.63 ns of slew at the buffer) put the register 0.56 ns after the mean;
+# in a trial on the same database the trunk nets that gained such branches
+# slowed every register below them, and the count registers ended 0.83 ns
+# late and missed hold by 0.53 ns. So a late register first moves to a
+# leaf of the same gated tree whose driver lies within 100 um and which has
+# room under the fanout limit, if that brings it within the aim; otherwise
+# it hangs on the ancestor whose pin lies within 400 um, the buffer beside
+# that pin so that the trunk gains only a stub, charged 0.3 ns a millimetre
+# for the buffer's way to its registers. The better of the two serves if
+# it lands within 0.40 ns of the mean.
 set port_skew_aim 0.30
+set port_wire_ns_per_um 0.0003
+set port_reach_limit 400.0
+set port_leaf_reach 100.0
+set port_skew_accept 0.40
 set port_span_limit [expr {60.0 * $dbu}]
 set ::eco_extra_nets {}
 
@@ -323,6 +340,19 @@ proc pin_clock {iterm} {
 
 # The clock nets above a pin, through buffers only, each with the arrival
 # at the input of the buffer that it feeds.
+proc nearest_pin_um {net iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] ok px py
+        set gap [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $gap < $best} {
+            set best $gap
+        }
+    }
+    return [expr {$best eq "" ? 1e9 : double($best) / $::dbu}]
+}
+
 proc clock_ancestors {iterm} {
     set result {}
     set net [$iterm getNet]
@@ -384,6 +414,72 @@ set port_means [dict create]
 foreach clock {clk_core clk_apb} {
     dict set port_means $clock [mean_clock_arrival $clock slow]
 }
+
+# The net under the clock gate or port that a register pin's tree hangs
+# from, through buffers only.
+proc tree_top {iterm} {
+    set chain [clock_ancestors $iterm]
+    if {![llength $chain]} {
+        return [[$iterm getNet] getName]
+    }
+    return [[lindex $chain end 0] getName]
+}
+
+# Leaves with room: clock nets driven by a buffer, at least one register
+# among their loads and fewer loads than the fanout limit, each with its
+# tree, its first register's arrival and its driver's place.
+set room_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set register ""
+    set count 0
+    set ctrl 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            incr count
+            if {[string match ctrl_*_reg [[$iterm getInst] getName]]} {
+                set ctrl 1
+            }
+            if {$register eq "" && [is_register [$iterm getInst]]} {
+                set register $iterm
+            }
+        }
+    }
+    # The CTRL flops' leaves keep their room for the functional ECO's bit.
+    if {$driver eq "" || $register eq "" || $count >= 8 || $ctrl} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || [string match *_trim* [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] ok x y
+    lappend room_leaves [list $net [tree_top $register] [pin_arrival $register] $x $y $count]
+}
+set leaf_room [dict create]
+foreach leaf $room_leaves {
+    dict set leaf_room [[lindex $leaf 0] getName] [lindex $leaf 5]
+}
+
+proc sibling_leaf {iterm mean offset} {
+    set top [tree_top $iterm]
+    set own [$iterm getNet]
+    lassign [$iterm getAvgXY] ok x y
+    set best ""
+    foreach leaf $::room_leaves {
+        lassign $leaf net leaf_top arrival dx dy count
+        if {$net eq $own || $leaf_top ne $top} continue
+        if {[dict get $::leaf_room [$net getName]] >= 8} continue
+        set reach [expr {double(abs($dx - $x) + abs($dy - $y)) / $::dbu}]
+        if {$reach > $::port_leaf_reach} continue
+        set predicted [expr {$arrival + $::port_wire_ns_per_um * $reach - $mean}]
+        if {$best eq "" || abs($predicted) < abs([lindex $best 1])} {
+            set best [list $net $predicted $reach]
+        }
+    }
+    return $best
+}
+
+set leaf_moves_port 0
 set rehook [dict create]
 set early {}
 set port_worst 0.0
@@ -394,25 +490,59 @@ foreach iterm $port_pins {
     set offset [expr {[pin_arrival $iterm] - $mean}]
     set port_worst [expr {max($port_worst, abs($offset))}]
     if {$offset > $port_skew_aim} {
+        set sibling [sibling_leaf $iterm $mean $offset]
+        if {$sibling ne "" && abs([lindex $sibling 1]) <= $port_skew_aim} {
+            lassign $sibling net predicted reach
+            lappend ::eco_extra_nets [$iterm getNet] $net
+            $iterm disconnect
+            $iterm connect $net
+            dict incr leaf_room [$net getName]
+            incr leaf_moves_port
+            puts [format "  %-50s %+.3f ns from the mean, moves to %s (%.0f um, expected %+.3f ns)" \
+                [[$iterm getInst] getName] $offset [$net getName] $reach $predicted]
+            continue
+        }
         set best ""
         foreach ancestor [lrange [clock_ancestors $iterm] 0 end] {
             lassign $ancestor net arrival
-            set predicted [expr {$arrival + 0.12 - $mean}]
+            set reach [nearest_pin_um $net $iterm]
+            if {$reach > $port_reach_limit} continue
+            set predicted [expr {$arrival + 0.12 + $port_wire_ns_per_um * $reach - $mean}]
             if {$best eq "" || abs($predicted) < abs([lindex $best 1])} {
                 set best [list $net $predicted]
             }
         }
-        if {$best eq "" || [lindex $best 1] >= $offset - 0.05} {
-            puts [format "  %-50s %+.3f ns from the mean, no earlier clock net above it" [[$iterm getInst] getName] $offset]
+        # A leaf or an ancestor that misses the aim still serves if it
+        # lands within 0.40 ns of the mean (sign-off's limit is 0.5), the
+        # nearer to the mean the better; an overshoot past it does not (in
+        # a trial, clknet_2_2_1 would have put four count registers 0.69 ns
+        # early).
+        set sibling_off [expr {$sibling eq "" ? 1e9 : abs([lindex $sibling 1])}]
+        set ancestor_off [expr {$best eq "" ? 1e9 : abs([lindex $best 1])}]
+        if {min($sibling_off, $ancestor_off) > $port_skew_accept} {
+            puts [format "  %-50s %+.3f ns from the mean, no leaf or clock net above it within %.2f ns of the mean" [[$iterm getInst] getName] $offset $port_skew_accept]
             continue
         }
+        if {$sibling_off <= $ancestor_off} {
+            lassign $sibling net predicted reach
+            lappend ::eco_extra_nets [$iterm getNet] $net
+            $iterm disconnect
+            $iterm connect $net
+            dict incr leaf_room [$net getName]
+            incr leaf_moves_port
+            puts [format "  %-50s %+.3f ns from the mean, moves to %s (%.0f um, expected %+.3f ns)" \
+                [[$iterm getInst] getName] $offset [$net getName] $reach $predicted]
+            continue
+        }
+        puts [format "  %-50s %+.3f ns from the mean, hangs on %s (expected %+.3f ns)" \
+            [[$iterm getInst] getName] $offset [[lindex $best 0] getName] [lindex $best 1]]
         dict lappend rehook [[lindex $best 0] getName] $iterm
     } elseif {$offset < -$port_skew_aim} {
         lappend early [list $iterm [expr {int(ceil((-$offset - 0.10) / 0.12))}]]
     }
 }
-puts [format "Port registers: %d clock pins, worst %.3f ns from the mean; %d late, %d early" \
-    [llength $port_pins] $port_worst [llength [concat {*}[dict values $rehook]]] [llength $early]]
+puts [format "Port registers: %d clock pins, worst %.3f ns from the mean; %d moved to a sibling leaf, %d to hang on an ancestor, %d early" \
+    [llength $port_pins] $port_worst $leaf_moves_port [llength [concat {*}[dict values $rehook]]] [llength $early]]
 
 set port_buffers 0
 dict for {net_name pins} $rehook {
@@ -432,13 +562,30 @@ dict for {net_name pins} $rehook {
             set sum_y [expr {$sum_y + $y}]
         }
         set n [llength $group]
+        # The buffer stands beside the source net's pin nearest the group,
+        # so that the trunk gains a short stub and no long branch; the
+        # buffer drives the way to its registers.
+        set centre_x [expr {$sum_x / $n}]
+        set centre_y [expr {$sum_y / $n}]
+        set spot ""
+        foreach pin [$source getITerms] {
+            lassign [$pin getAvgXY] ok px py
+            set gap [expr {abs($px - $centre_x) + abs($py - $centre_y)}]
+            if {$spot eq "" || $gap < [lindex $spot 0]} {
+                set spot [list $gap $px $py]
+            }
+        }
+        lassign $spot gap px py
+        set step [expr {min(1.0, 5.0 * $dbu / max($gap, 1.0))}]
+        set place_x [expr {round($px + ($centre_x - $px) * $step)}]
+        set place_y [expr {round($py + ($centre_y - $py) * $step)}]
         set name port_clock_eco_$port_buffers
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         set net  [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [$inst findITerm A] connect $source
         [$inst findITerm X] connect $net
-        $inst setLocation [expr {round($sum_x / $n)}] [expr {round($sum_y / $n)}]
+        $inst setLocation $place_x $place_y
         $inst setPlacementStatus PLACED
         foreach iterm $group {
             lappend ::eco_extra_nets [$iterm getNet]
@@ -507,17 +654,32 @@ foreach net [$block getNets] {
     }
     if {$worst_slew <= $leaf_slew_limit} continue
     puts [format "  leaf %s: worst register clock slew %.3f ns" [$net getName] $worst_slew]
-    if {[llength $loads] >= 2} {
-        set groups [span_groups $loads $leaf_span_limit]
-        if {[llength $groups] >= 2} {
-            lappend leaf_nets [list $net $driver $groups]
-            continue
+    set groups [span_groups $loads $leaf_span_limit]
+    if {[llength $groups] >= 2} {
+        lappend leaf_nets [list $net $driver $groups 1]
+        continue
+    }
+    # One group of registers far from a driver that also feeds buffers
+    # near it gets a buffer of its own: in run 16 clknet_6_58_0 of lane 0's
+    # clock drove five buffers beside it and one register of lane 3 over
+    # 0.73 pF of wire (0.63 ns of clock slew at the typical corner), and a
+    # move of the driver would have taken the long wire to the buffers.
+    lassign [$driver getAvgXY] ok drive_x drive_y
+    set far 1
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        if {abs($x - $drive_x) + abs($y - $drive_y) <= $leaf_span_limit} {
+            set far 0
         }
+    }
+    if {$far && [llength $sinks] > [llength $loads]} {
+        lappend leaf_nets [list $net $driver $groups 0]
+        continue
     }
     lappend leaf_moves [list $net $driver $sinks]
 }
 foreach entry $leaf_nets {
-    lassign $entry net driver groups
+    lassign $entry net driver groups keep_nearest
     lassign [$driver getAvgXY] ok drive_x drive_y
     set centres {}
     set nearest 0
@@ -539,7 +701,7 @@ foreach entry $leaf_nets {
         }
     }
     foreach group $groups centre $centres index [lsearch -all $groups *] {
-        if {$index == $nearest} continue
+        if {$keep_nearest && $index == $nearest} continue
         set name leaf_clock_eco_$leaf_buffers
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         set new_net [odb::dbNet_create $block ${name}_net]
@@ -596,6 +758,22 @@ puts "Clock leaves far from their driver: $leaf_moved buffers moved"
 
 # ECO_CLOCK_TRIAL=1 stops here, writing nothing: a trial of the clock edits.
 if {[info exists ::env(ECO_CLOCK_TRIAL)] && $::env(ECO_CLOCK_TRIAL) == 1} {
+    # The port registers against the mean, with every wire estimated from
+    # placement, since the new connections have no extracted parasitics.
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk_core slow]
+    set worst 0.0
+    set over 0
+    foreach iterm $port_pins {
+        if {[pin_clock $iterm] ne "clk_core"} continue
+        set offset [expr {[pin_arrival $iterm] - $mean}]
+        set worst [expr {max($worst, abs($offset))}]
+        if {abs($offset) > 0.5} {
+            incr over
+            puts [format "  %-50s %+.3f ns from the mean (placement estimate)" [[$iterm getInst] getName] $offset]
+        }
+    }
+    puts [format "Clock trial: clk_core mean %.3f ns, port registers worst %.3f ns, %d over 0.5 ns (placement estimate)" $mean $worst $over]
     exit 0
 }
 
@@ -757,12 +935,24 @@ foreach entry [capacitance_pins $cap_ratio] {
     lassign $entry inst pin_name
     set net [[$inst findITerm $pin_name] getNet]
     set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lassign [$iterm getAvgXY] ok load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
         }
     }
+    if {![llength $loads]} continue
+    # The buffer goes halfway between the driver and its loads' centre, so
+    # that each drives about half the wire. Beside the driver (run 16 and
+    # its trials) it took over the whole wire, and a trial on run 16's
+    # routed database still left _121823_/Y at 450 fF against 300.
     lassign [$inst getLocation] x y
+    set x [expr {($x + $sum_x / [llength $loads]) / 2.0}]
+    set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name cap_eco_$cap_buffers -net_name cap_eco_${cap_buffers}_net
@@ -771,6 +961,14 @@ foreach entry [capacitance_pins $cap_ratio] {
 puts "Drivers over [expr {round($cap_ratio * 100)}]% of their capacitance limit: $resized resized, $cap_buffers buffers added"
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+
+# Hold takes the kit's delay cells here, otherwise barred. Run 16's routed
+# database had 711 hold misses down to -0.638 ns, most at scan data pins
+# between leaves of different clock gates; buffers alone took 2,292 cells
+# (58.5% utilization against 56% within 2 points), and a trial with the
+# delay cells on the same database took 762.
+set delay_cells [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 
 # Shift-mode hold at the scan inputs
@@ -789,6 +987,18 @@ report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path
 unset_path_exceptions -hold -from [all_registers]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports scan_in*]
+set_dont_use $delay_cells
+
+# The nets that the repairs created have no parasitics (EST-0027), so a
+# hold cell that took over a long routed net was sized as if it drove none:
+# in run 16 hold41230/X drove 600.9 fF against 300, and 83 slew and 32
+# capacitance misses stood at sign-off, most on such cells. Every wire is
+# now estimated from placement, and slew, capacitance and fanout are
+# repaired once more, the two smallest buffers barred as above.
+estimate_parasitics -placement
+set_dont_use $small_buffers
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
+unset_dont_use $small_buffers
 detailed_placement
 check_placement -verbose
 
