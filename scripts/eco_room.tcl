@@ -82,10 +82,14 @@ proc free_area {window} {
 # Windows
 # ---------------------------------------------------------------
 
-set ctrl_flops [concat [cells_matching ctrl_enable_reg] [cells_matching {ctrl_soft_offset_reg*}]]
+# The database keeps the flat names with escaped brackets
+# (ctrl_soft_offset\[0\]_reg); until run 17 the pattern here was
+# ctrl_soft_offset_reg*, which matched none of them, so the window held
+# ctrl_enable_reg alone.
+set ctrl_flops [concat [cells_matching ctrl_enable_reg] [cells_matching {ctrl_soft_offset*_reg}]]
 set sorter     [cells_matching {u_front.u_sorter.*}]
-if {[llength $ctrl_flops] == 0 || [llength $sorter] == 0} {
-    error "CTRL flops ([llength $ctrl_flops]) or sorter cells ([llength $sorter]) not found"
+if {[llength $ctrl_flops] != 6 || [llength $sorter] == 0} {
+    error "CTRL flops ([llength $ctrl_flops] of 6: ctrl_enable and five ctrl_soft_offset bits) or sorter cells ([llength $sorter]) not found"
 }
 
 set clock_nets [lsort -unique [lmap inst $ctrl_flops {[[$inst findITerm CLK] getNet] getName}]]
