@@ -29,7 +29,31 @@ foreach slow_lib $sram_libs fast_lib $fast_sram_libs {
     read_liberty -corner fast $fast_lib
 }
 
-read_db $out_dir/routed.odb
+# The stage runs in rounds, each on the routed database of the one before
+# with parasitics extracted from it: the repairs time the nets that they
+# create without wires (EST-0027), and in run 17 the port registers that
+# round 1 hung on new clock buffers ended 0.75 ns after the mean, their
+# hold 0.47 ns short, where the round had expected them near the mean.
+# The second round sees them as routed. ECO_IN, ECO_SPEF, ECO_DRC_IN,
+# ECO_OUT_DB and ECO_TAG name a round's inputs, output and reports; the
+# defaults are a single round on the routed database.
+proc eco_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set eco_in     [eco_setting ECO_IN $out_dir/routed.odb]
+set eco_spef   [eco_setting ECO_SPEF $out_dir/eco_before.spef]
+set eco_drc_in [eco_setting ECO_DRC_IN $out_dir/routed_drc.rpt]
+set eco_out_db [eco_setting ECO_OUT_DB $out_dir/eco.odb]
+set eco_tag    [eco_setting ECO_TAG eco]
+# The cells and nets that a round creates carry its name (eco, eco2), since
+# a second round's names must not meet the first's.
+set eco_name   [eco_setting ECO_NAME eco]
+puts "ECO round: $eco_in with [file tail $eco_spef] to [file tail $eco_out_db]"
+
+read_db $eco_in
 set_thread_count $threads
 
 set ::clock_tree_built 1
@@ -150,7 +174,7 @@ proc bypass {inst} {
     }
 }
 
-read_parasitics $out_dir/eco_before.spef
+read_parasitics $eco_spef
 
 # The constraints are read once the routed parasitics are in, as sign-off
 # reads them: the port budgets count from the register whose clock
@@ -232,7 +256,7 @@ foreach iterm [sram_clock_pins] {
         for {set index 0} {$index < $count} {incr index} {
             insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list "[$driver getName]/A"] \
                 -location [list [expr {double($x) / $::dbu + 3.0 * ($index + 1)}] [expr {double($y) / $::dbu}]] \
-                -buffer_name "[$driver getName]_trim_eco" -net_name "[$driver getName]_trim_eco_net"
+                -buffer_name "[$driver getName]_trim_$::eco_name" -net_name "[$driver getName]_trim_${::eco_name}_net"
             incr added
         }
         puts [format "  %-40s lead expected near %.3f ns after %d buffers" $name [expr {$lead - 0.12 * $count}] $count]
@@ -507,6 +531,11 @@ foreach iterm $port_pins {
             lassign $ancestor net arrival
             set reach [nearest_pin_um $net $iterm]
             if {$reach > $port_reach_limit} continue
+            # Liberty's fanout limit of 8 binds clock nets too: a net with
+            # 7 loads or more takes no port buffer (the second round's trial
+            # on run 17 left clkbuf_6_0__f_clk_core_regs at 9).
+            set net_loads [llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+            if {$net_loads >= 7} continue
             set predicted [expr {$arrival + 0.12 + $port_wire_ns_per_um * $reach - $mean}]
             if {$best eq "" || abs($predicted) < abs([lindex $best 1])} {
                 set best [list $net $predicted]
@@ -554,6 +583,11 @@ dict for {net_name pins} $rehook {
         lappend groups {*}[span_groups $group $port_span_limit]
     }
     foreach group $groups {
+        set source_loads [llength [lmap pin [$source getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+        if {$source_loads >= 8} {
+            puts "  $net_name already drives $source_loads loads: [llength $group] registers stay on their leaves"
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         foreach iterm $group {
@@ -579,7 +613,7 @@ dict for {net_name pins} $rehook {
         set step [expr {min(1.0, 5.0 * $dbu / max($gap, 1.0))}]
         set place_x [expr {round($px + ($centre_x - $px) * $step)}]
         set place_y [expr {round($py + ($centre_y - $py) * $step)}]
-        set name port_clock_eco_$port_buffers
+        set name port_clock_${eco_name}_$port_buffers
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         set net  [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
@@ -605,7 +639,7 @@ foreach entry $early {
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "[$inst getName]/CLK"] \
             -location [list [expr {double($x) / $::dbu + 3.0 * ($index + 1)}] [expr {double($y) / $::dbu}]] \
-            -buffer_name "[$inst getName]_clock_eco" -net_name "[$inst getName]_clock_eco_net"
+            -buffer_name "[$inst getName]_clock_$eco_name" -net_name "[$inst getName]_clock_${eco_name}_net"
         incr port_buffers
     }
 }
@@ -702,7 +736,7 @@ foreach entry $leaf_nets {
     }
     foreach group $groups centre $centres index [lsearch -all $groups *] {
         if {$keep_nearest && $index == $nearest} continue
-        set name leaf_clock_eco_$leaf_buffers
+        set name leaf_clock_${eco_name}_$leaf_buffers
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
         set new_net [odb::dbNet_create $block ${name}_net]
         $new_net setSigType CLOCK
@@ -832,7 +866,7 @@ foreach net [$block getNets] {
     }
     foreach group $groups centre $centres index [lsearch -all $groups *] {
         if {$index == $nearest} continue
-        set name tie_eco_$tie_cells
+        set name tie_${eco_name}_$tie_cells
         set inst [odb::dbInst_create $block $master $name]
         set new_net [odb::dbNet_create $block ${name}_net]
         foreach iterm [$inst getITerms] {
@@ -858,7 +892,7 @@ lassign [slacks] slow_setup slow_hold fast_setup fast_hold
 if {!$bypassed && !$added && !$port_buffers && !$leaf_buffers && !$leaf_moved && !$tie_cells && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
     global_route -end_incremental
-    write_db $out_dir/eco.odb
+    write_db $eco_out_db
     exit 0
 }
 
@@ -955,7 +989,7 @@ foreach entry [capacitance_pins $cap_ratio] {
     set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name cap_eco_$cap_buffers -net_name cap_eco_${cap_buffers}_net
+        -buffer_name cap_${eco_name}_$cap_buffers -net_name cap_${eco_name}_${cap_buffers}_net
     incr cap_buffers
 }
 puts "Drivers over [expr {round($cap_ratio * 100)}]% of their capacitance limit: $resized resized, $cap_buffers buffers added"
@@ -963,10 +997,12 @@ puts "Drivers over [expr {round($cap_ratio * 100)}]% of their capacitance limit:
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 
 # Hold takes the kit's delay cells here, otherwise barred. Run 16's routed
-# database had 711 hold misses down to -0.638 ns, most at scan data pins
-# between leaves of different clock gates; buffers alone took 2,292 cells
-# (58.5% utilization against 56% within 2 points), and a trial with the
-# delay cells on the same database took 762.
+# database had 711 hold misses down to -0.638 ns by this stage's count (an
+# STA session on it found 365, 236 of them at scan data pins; the worst a
+# scan link from the register bank's gated tree to a late leaf of the main
+# tree); buffers alone took 2,292 cells (58.5% utilization against 56%
+# within 2 points), and a trial with the delay cells on the same database
+# took 762.
 set delay_cells [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
@@ -1035,8 +1071,8 @@ foreach bterm [$block getBTerms] {
     dict set touched_nets [$net getName] $net
 }
 # Nets that the detailed route left in a violation are drawn again too.
-if {[file exists $out_dir/routed_drc.rpt]} {
-    set handle [open $out_dir/routed_drc.rpt]
+if {[file exists $eco_drc_in]} {
+    set handle [open $eco_drc_in]
     foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
         if {[string match net:* $name]} continue
         set net [$block findNet $name]
@@ -1069,18 +1105,18 @@ puts "Repair touched $touched_cells cells; $destroyed routed nets taken up"
 # Run 15's incremental route stopped with GRT-0232 after 1,353 touched
 # cells. Overflow left here goes to the detailed route, whose violations
 # still stop the stage below.
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/${eco_tag}_congestion.rpt
 global_connect
 
 set_routing_layers -signal Metal1-$signal_top_layer
-file delete -force $out_dir/eco_drc.rpt
+file delete -force $out_dir/${eco_tag}_drc.rpt
 # The router's passes after the edits stop after 10 iterations, like a
 # route that has not converged by then.
 set end_iter 10
 if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
     set end_iter $::env(ECO_ROUTE_END_ITER)
 }
-set route_args [list -output_drc $out_dir/eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter $end_iter -verbose 1]
+set route_args [list -output_drc $out_dir/${eco_tag}_drc.rpt -drc_report_iter_step 10 -droute_end_iter $end_iter -verbose 1]
 detailed_route {*}$route_args
 
 # Antenna rounds
@@ -1109,7 +1145,7 @@ global_connect
 # Checks
 # ---------------------------------------------------------------
 
-set antenna_nets [check_antennas -report_file $out_dir/eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $out_dir/${eco_tag}_antennas.rpt]
 set violations 0
 set category [$block findMarkerCategory DRC]
 if {$category ne "NULL"} {
@@ -1122,10 +1158,10 @@ if {$category ne "NULL"} {
 # Metal4 against 200, that the round's diodes did not cure).
 puts "ECO: $violations DRC violations, $antenna_nets nets over the antenna ratio, $round antenna rounds"
 if {$violations} {
-    write_db $out_dir/eco_failed.odb
+    write_db $out_dir/${eco_tag}_failed.odb
     exit 1
 }
 if {$antenna_nets} {
-    puts "Warning: $antenna_nets nets over the antenna ratio go on to sign-off (eco_antennas.rpt)"
+    puts "Warning: $antenna_nets nets over the antenna ratio go on to sign-off (${eco_tag}_antennas.rpt)"
 }
-write_db $out_dir/eco.odb
+write_db $eco_out_db
