@@ -71,4 +71,11 @@ capacitance by 1.12 at the slow corner.
    16   f15c602  detailed route      -1.231    --        -0.389  --          0    x1.12 SPEF, before ECO
    16   bbfad48  timing ECO          -3.378    -95.4     -0.312  --          0    2,292 hold buffers
    16   bbfad48  sign-off            -3.378    -92.2     -0.313  --          0    rtl, antenna pass
+   17   7f30892  detailed placement  -0.291    -2.2      --      --          --   99,909 cells, 10 threads
+   17   236b03e  clock tree          -0.480    -12.8     0.049   --          --   CTRL leaf left at 7 loads
+   17   236b03e  global route        -0.308    -13.1     -0.715  0           --   SDC after the parasitics
+   17   236b03e  detailed route      -1.433    --        -0.692  --          0    x1.12 SPEF, before ECO
+   17   4b54022  timing ECO          -0.219    -1.6      -0.474  --          0    794 delay cells for hold
+   17   4b54022  sign-off            -0.219    -1.6      -0.474  --          0    24 pass, antenna fails
+   17   4b54022  ECO round 2, trial  -0.363    -2.4      -0.187  --          0    on run 17's ECO database
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -10,104 +10,93 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run16.png" alt="Routed layout of run 16" width="480">
+<img src="runs/routed_run17.png" alt="Routed layout of run 17" width="480">
 
-Routed layout of run 16 (commit f15c602, ECO stage of bbfad48): sample
-buffers on the west edge, Gram banks on the east edge with their read and
-write-data registers in the channels, u_cand_mem and u_surv_mem on the
-north edge.
+Routed layout of run 17 (commit 4b54022): sample buffers on the west edge,
+Gram banks on the east edge with their read and write-data registers in the
+channels, u_cand_mem and u_surv_mem on the north edge.
 
 ## Status
 
 Neither revision is signed off. Release 1.0 is the tag v1.0 (run 14).
-Run 16 is the latest `make signoff` from a clean clone, at 10 threads
-(runs/16_closure_pass.rst). Its global route and later stages ran from
-commit f15c602, and its ECO stage from bbfad48, which changes only later
-stages' scripts and documents; its synthesis, placement and clock tree
-came from a first clone at c75bf3e, whose inputs to those stages are the
-same.
+Run 17 is the latest `make signoff` from a clean clone, at 10 threads
+(runs/17_port_clock_pass.rst). Its clone was taken at 7f30892 and advanced
+before the clock-tree stage (236b03e) and before the ECO stage (4b54022);
+the run of record is 4b54022, whose changes after 236b03e touch only the
+ECO stage.
 
-Against run 15:
+Against run 16:
 
-- rtl passes. The multiplier's top column held the 2^31 correction alone
-  in a register with a constant input, which synthesis removed; the bit now
-  enters the final add (commit db0d864).
-- antenna passes. The ECO stage has antenna rounds again (repair_antennas
-  needs its own `-allow_congestion` flag on the ECO's congested grid, which
-  was the cause of DRT-0352 in run 15).
-- the SRAM clock lead passes at both corners (0.938 to 0.992 ns slow),
-  measured on the SPEF that sign-off gives each corner.
-- the taps class of run 15 is gone (commit c75bf3e registers the masked tap
-  sums a cycle ahead), and global route ended at -0.311 ns (run 15:
-  -0.973 ns) with 0 overflow.
-- but the finished database misses setup by 3.378 ns (u_estimator.gram_bank_q
-  into the Gram channel registers, buf_1 stages of 1.6 to 1.8 ns on long
-  routed nets), hold by 0.313 ns at the fast corner, has 83 slew and 32
-  capacitance misses, 631 ps of clock slew at one lane leaf and 0.557 ns of
-  port skew, and 58.5% utilization against 56% within 2 points. Global
-  route no longer repairs register-launched hold (its single-threaded
-  repair had not ended after 90 minutes in run 16's first clone), so the
-  ECO stage inserted 2,292 hold buffers and its incremental route ended
-  congested. The worst setup path met (+0.012 ns) on the routed database
-  before the ECO stage: the stage's repair_design split the 364 fF net of
-  gram_bank_q[1] with buf_1 fanout buffers, which take 1.6 to 1.8 ns each
-  on the routed wires. A trial with delay cells for hold (762 cells) gave
-  the same worst path. With buf_1 and buf_2 barred from that repair
-  (commit 13764bd), the stage on run 16's routed database gave -0.812 ns
-  setup and TNS -9.2 at finish (runs/16_closure_pass.rst, section 10); it
-  has not yet been through `make signoff`.
+- setup went from -3.378 to -0.219 ns (TNS 92.2 to 1.6 ns, 15 endpoints):
+  the ECO stage no longer puts buf_1 fanout buffers on long routed nets
+  (13764bd), and every stage now reads the constraints after its
+  parasitics, as sign-off does. Read before them, the port budgets counted
+  from a register 0.51 ns (slow) and 0.31 ns (fast) after sign-off's mean
+  (236b03e).
+- the ECO stage's hold repair takes delay cells: 794 hold cells against
+  2,292 buffers. The slew misses fell from 83 to 45 and the capacitance
+  misses from 32 to 15.
+- the lane leaf's 631 ps of clock slew is cured (a far register gets a
+  leaf buffer of its own), and the CTRL leaf keeps a free pin for the ECO
+  revision's new bit (the clock-tree stage leaves it at 7 loads).
+- rtl, DRC, LVS, bench, gatesim, mutants, power (90.2 mW) and IR (0.101%)
+  pass as before.
+- but hold misses by 0.474 ns (slow) and 0.457 ns (fast, 93 endpoints),
+  clock slew is 617.8 ps at count_packets_out[13] and port skew 0.616 ns at
+  count_packets_out[15]: the ECO stage hung the late count registers on new
+  clock buffers whose routed wires (0.351 pF) it did not see, since its
+  repairs time the nets they create without wires. One net breaks the
+  antenna rule (ratio 207.44 against 200) after the ECO's two antenna
+  rounds, and utilization is 58.4% (the global-route database already stood
+  at 58.0%).
 
-Run 15's finished database (setup -0.437 ns, hold met, 20 antenna nets, rtl
-failing) remains the better base database; its figures are in
-runs/15_logic_depth_pass.rst.
+The ECO stage now runs in two rounds with an extraction between, so that
+the second round sees the first round's cells and clock buffers as routed
+(flow/eco.tcl, flow/flow.mk); a trial of the second round on run 17's ECO
+database is in runs/17_port_clock_pass.rst, section 7. That change has not
+been through `make signoff`.
 
-The base sign-off run of run 16 ended:
+The base sign-off run of run 17 ended:
 
 ```
-SIGNOFF FAIL crabeater_mud (not signed off): 23 passed; failed: rtl, antenna; open: slack, clocks, electrical
-PASS  rtl          7 of 8 items passed  (fails only on its pending row, since removed)
-FAIL  antenna      1 of 2 items passed  (fails only on its pending row, since removed)
-OPEN  slack        setup -3.3778 ns func slow, 125 of 25856 endpoints
-OPEN  electrical   83 slew and 32 capacitance pins over at the slow corner
-OPEN  clocks       631.38 ps clock slew typical, port skew 0.557 ns
+SIGNOFF FAIL crabeater_mud (not signed off): 24 passed; failed: antenna; open: slack, clocks, electrical
+FAIL  antenna      net33335 on Metal3, ratio 207.44 (at most 200)
+OPEN  slack        setup -0.21864 ns func slow, 15 of 25856 endpoints; hold -0.47382 ns slow, -0.45742 ns fast
+OPEN  electrical   45 slew and 15 capacitance pins over at the slow corner
+OPEN  clocks       617.78 ps clock slew typical, port skew 0.616 ns
 ```
 
-The 23 that pass are DRC, LVS, goals, size, placement, structure, grid,
-crossings, design, equiv, parasitics, corners, macros, bench (16 of 16),
-gatesim (24 of 24), constrained, exceptions, sdc, power (90.2 mW), coverage,
-routing, mutants (47 of 50) and IR drop (0.099%). The lock check is not
-applicable in a clone outside the workspace that holds the lock.
+The 24 that pass are rtl, DRC, LVS, goals, size, placement, structure,
+grid, crossings, design, equiv, parasitics, corners, macros, bench (16 of
+16), gatesim (24 of 24), constrained, exceptions, sdc, power (90.2 mW),
+coverage, routing, mutants (47 of 50) and IR drop (0.101%). The lock check
+is not applicable in a clone outside the workspace that holds the lock.
 
-The table compares the targets with the latest measurement. Base figures
-are run 16's full sign-off run unless named otherwise; the ECO revision's
-are run 15's unless named run 16: run 16's ECO revision was built by the
-same make (545 cells added, 315 removed, 0 moved or resized, 0 DRC, 0
-antenna nets; ECO bench and own checks pass; equiv and frozen pass), and
-its patch's own worst setup path is -0.480 ns (run 15: -5.716 ns). Its full
-sign-off run had passed 23 checks, failed rtl only on its pending row (since
-removed) and left electrical, slack and clocks open when this was written (one miss of its own: the CTRL
-leaf buffer drives 9 pins against a fanout limit of 8); its DRC check and
-verdict are not recorded.
+The table compares the targets with the latest measurement: run 17's full
+sign-off runs of both revisions unless named otherwise. The ECO revision
+was built by the same make (555 cells added, 315 removed, 0 moved or
+resized, 0 DRC, 0 antenna nets; ECO bench, ECO checks, equiv and frozen
+pass).
 
-| Target | Limit | Base revision (run 16) | ECO revision (run 15) | State |
+| Target | Limit | Base revision (run 17) | ECO revision (run 17) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | -3.378 ns func slow, 125 endpoints (run 15: -0.437 ns) | run 16: -3.378 ns (the base's path), patch paths -0.480 ns (partial run) | open |
-| Hold, func and shift | >= 0 | -0.313 ns fast, 38 endpoints (run 15: met) | met (partial run) | open |
-| Slew, capacitance, fanout | Liberty limits | 83 slew, 32 capacitance misses slow; fanout met | base misses and 6 slew misses at patch cells (partial run) | open |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | 631.4 ps at 6 pins; port skew 0.557 ns | 384.4 ps at 5 pins; port skew met (partial run) | open |
-| Antenna | ratio <= 200 | pass | none (partial run) | met in run 16 |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route | met |
-| RTL against netlist (rtl) | pass | pass | run 16: pass | met in run 16 |
-| Synthesized logic cells | <= 200,000 | 99,899 (sign-off's synth_cells; 99,909 in synthesis's own report); size passes | run 16: size passes | met |
+| Setup, func and shift, slow and fast | >= 0 | -0.219 ns func slow, 15 endpoints (run 16: -3.378 ns) | -0.631 ns at the patch's paths, 66 endpoints | open |
+| Hold, func and shift | >= 0 | -0.474 ns slow, -0.457 ns fast (93 endpoints), count registers | the base's misses | open |
+| Slew, capacitance, fanout | Liberty limits | 45 slew, 15 capacitance misses slow; fanout met | 50 slew, 14 capacitance; fanout met (CTRL leaf 8) | open |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | 617.8 ps at 21 pins; port skew 0.616 ns | the base's | open |
+| Antenna | ratio <= 200 | 1 net, ratio 207.44 | pass | open |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route; LVS passes; DRC not reported when this was written | met for the base |
+| RTL against netlist (rtl) | pass | pass | pass | met |
+| Synthesized logic cells | <= 200,000 | 99,899 (sign-off's synth_cells; 99,909 in synthesis's own report); size passes | size passes | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
-| Utilization (own check) | 56% within 2 points | 58.5% | frozen | open |
+| Utilization (own check) | 56% within 2 points | 58.4% (58.0% at global route) | frozen | open |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 126,040 | 124,517 (466 added, 306 removed) | met |
-| SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | 0.938 to 0.992 ns; hold met at every SRAM input | clock tree frozen | met in run 16 |
+| Placed instances (own check) | about 123,000, within 15% | 124,443 | 124,692 in its netlists | met |
+| SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | run 16: 0.938 to 0.992 ns; not measured on run 17 | clock tree frozen | met in run 16 |
 | Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized; frozen passes | met |
-| Full `signoff run` | SIGNOFF PASS | run 16: slack, electrical, clocks open | run 16, unfinished: rtl passes; electrical, slack, clocks open; DRC not reported | open |
+| Full `signoff run` | SIGNOFF PASS | FAIL: antenna; slack, electrical, clocks open | electrical, slack, clocks open | open |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
@@ -116,8 +105,8 @@ now places the patch by its drivers and sizes and buffers only the patch;
 on run 15's database that took its setup from -5.716 to -1.305 ns with 0
 existing cells moved or resized (runs/16_closure_pass.rst, section 3).
 
-Three mutants survive the bench in the sign-off runs of runs 11, 14, 15 and
-16 (run 16: 47 of 50 caught) and are the known weaknesses:
+Three mutants survive the bench in the sign-off runs of runs 11, 14, 15, 16
+and 17 (run 17: 47 of 50 caught) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -155,8 +144,9 @@ abstract, Liberty per mode and corner, netlists with and without supply
 pins, SPEF per corner, SDC per mode) into `build/flow/handoff/base` and
 `build/flow/handoff/eco`, and reads each back with the tool that consumes
 it. Both revisions' views of run 14 were written and read back clean, and
-run 15's and run 16's `make signoff` wrote and read back the views of both
-revisions clean (run 15's fault case failing as expected).
+run 15's, run 16's and run 17's `make signoff` wrote and read back the
+views of both revisions clean (the fault case failing as expected in runs
+15 to 17).
 doc/integration.rst describes them.
 
 ## Documents
