@@ -143,6 +143,14 @@ aspect ratio 1.500, pin sides, macro orientation, routing layers and the
 instance count, 124,443 or 1.01 times the planned 123,000, pass). The
 global-route database already stood at 58.0%.
 
+The SRAM clock lead check (scripts/measure_clock.tcl), run by hand on the
+final database with each corner's sign-off SPEF, fails at one macro:
+u_front.u_smp_buf1 leads by 1.005 ns at the slow corner against 0.90 to
+1.00 ns; the other nine lead by 0.937 to 0.992 ns, hold is met at every
+SRAM input, and the fast corner passes. The ECO stage had found that pin at
+1.188 ns and added two buffers ahead of its driver, expecting 0.12 ns
+each; they gave about 0.09 ns each.
+
 The full sign-off run::
 
    SIGNOFF FAIL crabeater_mud (not signed off): 24 passed; failed: antenna; open: slack, clocks, electrical

@@ -92,7 +92,7 @@ pass).
 | Utilization (own check) | 56% within 2 points | 58.4% (58.0% at global route) | frozen | open |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
 | Placed instances (own check) | about 123,000, within 15% | 124,443 | 124,692 in its netlists | met |
-| SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | run 16: 0.938 to 0.992 ns; not measured on run 17 | clock tree frozen | met in run 16 |
+| SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | 1.005 ns at u_smp_buf1, the other nine 0.937 to 0.992 ns; hold met at every SRAM input (run by hand) | clock tree frozen | open (run 16: met) |
 | Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized; frozen passes | met |
