@@ -191,6 +191,8 @@ open with the base revision's misses, and the patch's own setup paths::
    OPEN  electrical   50 slew and 14 capacitance pins over at the slow corner; fanout met
    OPEN  clocks       619.79 ps clock slew typical at count_packets_out[13]/CLK; port skew 0.61614 ns
    PASS  antenna, frozen (6 of 6), equiv, rtl, lvs, bench (16 of 16), gatesim (24 of 24), mutants, power, ir
+   PASS  drc          3 of 3 items passed, 3422 s
+   SIGNOFF OPEN crabeater_mud_eco (not signed off): 26 passed; open: slack, clocks, electrical
 
 The CTRL leaf's fanout miss of run 16 is gone. The base revision's antenna
 net passes in this revision; whether the revision's reroute took up that

@@ -72,6 +72,12 @@ grid, crossings, design, equiv, parasitics, corners, macros, bench (16 of
 coverage, routing, mutants (47 of 50) and IR drop (0.101%). The lock check
 is not applicable in a clone outside the workspace that holds the lock.
 
+The ECO revision's sign-off run of run 17 ended:
+
+```
+SIGNOFF OPEN crabeater_mud_eco (not signed off): 26 passed; open: slack, clocks, electrical
+```
+
 The table compares the targets with the latest measurement: run 17's full
 sign-off runs of both revisions unless named otherwise. The ECO revision
 was built by the same make (555 cells added, 315 removed, 0 moved or
@@ -85,7 +91,7 @@ pass).
 | Slew, capacitance, fanout | Liberty limits | 45 slew, 15 capacitance misses slow; fanout met | 50 slew, 14 capacitance; fanout met (CTRL leaf 8) | open |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | 617.8 ps at 21 pins; port skew 0.616 ns | the base's | open |
 | Antenna | ratio <= 200 | 1 net, ratio 207.44 | pass | open |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route; LVS passes; DRC not reported when this was written | met for the base |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route; DRC and LVS pass | met |
 | RTL against netlist (rtl) | pass | pass | pass | met |
 | Synthesized logic cells | <= 200,000 | 99,899 (sign-off's synth_cells; 99,909 in synthesis's own report); size passes | size passes | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
@@ -96,7 +102,7 @@ pass).
 | Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized; frozen passes | met |
-| Full `signoff run` | SIGNOFF PASS | FAIL: antenna; slack, electrical, clocks open | electrical, slack, clocks open | open |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 24 pass: antenna fails; slack, electrical, clocks open | SIGNOFF OPEN, 26 pass: slack, electrical, clocks open | open |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
