@@ -212,8 +212,9 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,095 s
-on commit 4c5cd1d and in 1,296 s on f15c602 (10 of 10 steps each, beside
+gate-level runs. From a clean clone with an empty HOME it passed in 1,024 s
+on commit 6368162 (10 of 10 steps), in 1,095 s on commit 4c5cd1d and in
+1,296 s on f15c602 (10 of 10 steps each, beside
 run 16's stages), in 891 s
 on commit 593f7c5 (10 of 10 steps, beside run 15's hand-off views), in
 1,250 s on 3f7a9ea and in 1,185 s on commit 65f9f0b, the tag v1.0.
