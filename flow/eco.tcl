@@ -213,7 +213,11 @@ proc trim_delay {inst} {
 
 # A pin short of the range loses trim cells, nearest its driver first,
 # while each cell's delay brings it nearer the aim. A pin beyond the range
-# gets buffers ahead of its driver, about 0.12 ns each.
+# gets buffers ahead of its driver. Each buf_2 there was taken for 0.12 ns
+# until run 17, where u_smp_buf1's two buffers gave 0.09 ns each with the
+# routed wires (lead 1.188 ns before, 1.005 ns after, against 0.948 ns
+# expected), so the count is now chosen at 0.09 ns a buffer.
+set sram_trim_buffer_ns 0.09
 set bypassed 0
 set added 0
 foreach iterm [sram_clock_pins] {
@@ -234,8 +238,8 @@ foreach iterm [sram_clock_pins] {
         # The count whose predicted lead lies nearest the range, then the aim
         set count 0
         set best ""
-        for {set trial 0} {$trial <= int(ceil(($lead - $sram_lead_min) / 0.12))} {incr trial} {
-            set predicted [expr {$lead - 0.12 * $trial}]
+        for {set trial 0} {$trial <= int(ceil(($lead - $sram_lead_min) / $sram_trim_buffer_ns))} {incr trial} {
+            set predicted [expr {$lead - $sram_trim_buffer_ns * $trial}]
             set outside [expr {max(0.0, $sram_lead_min - $predicted, $predicted - $sram_lead_max)}]
             set cost [list $outside [expr {abs($predicted - $sram_lead_aim)}]]
             if {$best eq "" || [lindex $cost 0] < [lindex $best 0] ||
@@ -259,7 +263,7 @@ foreach iterm [sram_clock_pins] {
                 -buffer_name "[$driver getName]_trim_$::eco_name" -net_name "[$driver getName]_trim_${::eco_name}_net"
             incr added
         }
-        puts [format "  %-40s lead expected near %.3f ns after %d buffers" $name [expr {$lead - 0.12 * $count}] $count]
+        puts [format "  %-40s lead expected near %.3f ns after %d buffers" $name [expr {$lead - $sram_trim_buffer_ns * $count}] $count]
     }
 }
 puts "SRAM branch: $bypassed trim cells taken out, $added buffers added"
@@ -1003,9 +1007,19 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 # tree); buffers alone took 2,292 cells (58.5% utilization against 56%
 # within 2 points), and a trial with the delay cells on the same database
 # took 762.
+#
+# The repair weighs a fast-corner hold deficit against the slow-corner
+# setup slack, but a delay cell is slower there: dlygate4sd3_1 gave 0.27 ns
+# at the fast corner and 0.73 ns at the slow one in the trial of the
+# second round on run 17's database, where two of them went onto
+# issue_valid's net with 0.506 ns of setup slack and took the trellis
+# lane_present path from +0.506 to -0.363 ns. The setup margin of 0.45 ns
+# covers that gap for one cell per pass; the repair checks the slacks
+# again before each further cell.
+set hold_setup_margin 0.45
 set delay_cells [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.05 -max_utilization 80
+repair_timing -hold -hold_margin 0.05 -setup_margin $hold_setup_margin -max_utilization 80
 
 # Shift-mode hold at the scan inputs
 # The func constraints hold scan_en and scan_mode at 0 and leave scan_in
@@ -1018,7 +1032,7 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -hold -from [all_registers]
 report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path_count 8
-repair_timing -hold -hold_margin 0.10 -max_utilization 80
+repair_timing -hold -hold_margin 0.10 -setup_margin $hold_setup_margin -max_utilization 80
 report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path_count 8
 unset_path_exceptions -hold -from [all_registers]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
