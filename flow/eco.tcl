@@ -915,7 +915,15 @@ foreach inst [$block getInsts] {
 # misses at the slow corner. The two smallest buffers are barred here:
 # the repair sizes its new buffers from a wire estimate, and in run 16 two
 # buf_1 on gram_bank_q[1]'s routed nets took 1.6 to 1.8 ns each.
+#
+# The scan controls are constant under the functional constraints, and the
+# repair leaves constant nets alone: in run 17 the scan enable's buf_1
+# fanout tree kept 3.46 ns of slew at fanout35451/A (limit 2.51) through
+# both ECO rounds of the trial, and sign-off counts it. As at placement,
+# the case analysis is lifted for the electrical repairs and the
+# capacitance step below, and set again before the timing repairs.
 set small_buffers [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 unset_dont_use $small_buffers
@@ -997,6 +1005,7 @@ foreach entry [capacitance_pins $cap_ratio] {
     incr cap_buffers
 }
 puts "Drivers over [expr {round($cap_ratio * 100)}]% of their capacitance limit: $resized resized, $cap_buffers buffers added"
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 
@@ -1046,9 +1055,11 @@ set_dont_use $delay_cells
 # now estimated from placement, and slew, capacitance and fanout are
 # repaired once more, the two smallest buffers barred as above.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
 set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 unset_dont_use $small_buffers
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement -verbose
 
