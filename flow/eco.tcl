@@ -1048,6 +1048,46 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports scan_in*]
 set_dont_use $delay_cells
 
+# Hold cells beside their loads
+# The repair places a hold cell on its driver's net without regard to where
+# its loads stand, and times its output without a wire. In run 18
+# hold40636 stood 503 um from its two loads (u_regs.address[3] into
+# access_read_data[13]) and took 1.390 ns at the slow corner where its
+# nominal delay is about 0.73 ns: setup -0.602 ns at finish. A hold cell
+# whose loads lie more than 20 um away therefore moves to their centre,
+# where its output wire is short, as its timing assumed; the driver keeps
+# the long wire it drove before. A chain of hold cells follows its last
+# cell in a second pass. Legalization follows the repairs below.
+set hold_moved 0
+foreach pass {1 2} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} continue
+        if {[[$inst getMaster] getName] ni {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] ok load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+            incr loads
+        }
+        if {!$loads} continue
+        set to_x [expr {int($sum_x / $loads)}]
+        set to_y [expr {int($sum_y / $loads)}]
+        lassign [$inst getLocation] x y
+        if {abs($to_x - $x) + abs($to_y - $y) <= 20 * $dbu} continue
+        $inst setLocation $to_x $to_y
+        if {$pass == 1} {
+            incr hold_moved
+        }
+    }
+}
+puts "Hold cells moved beside their loads: $hold_moved"
+
 # The nets that the repairs created have no parasitics (EST-0027), so a
 # hold cell that took over a long routed net was sized as if it drove none:
 # in run 16 hold41230/X drove 600.9 fF against 300, and 83 slew and 32
