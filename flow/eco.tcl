@@ -109,6 +109,19 @@ set sram_lead_min 0.90
 set sram_lead_max 1.00
 set sram_lead_aim 0.95
 
+# ECO_CLOCK_EDITS=0 leaves the clock trees as they are: no SRAM trims, port
+# register moves or leaf buffers, only the repairs. Each round that edits
+# the clocks creates clock nets that its own hold repair times without
+# wires: in run 18 the second round hung 20 port registers on 26 new
+# buffers, and sign-off found hold -0.070 ns fast between count registers
+# on two of them and 252.5 ps of clock slew behind another. A last round
+# without clock edits repairs against every clock net as routed.
+set clock_edits 1
+if {[info exists ::env(ECO_CLOCK_EDITS)] && $::env(ECO_CLOCK_EDITS) == 0} {
+    set clock_edits 0
+    puts "Clock edits left out (ECO_CLOCK_EDITS=0)"
+}
+
 proc pin_arrival {iterm} {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
@@ -220,7 +233,7 @@ proc trim_delay {inst} {
 set sram_trim_buffer_ns 0.09
 set bypassed 0
 set added 0
-foreach iterm [sram_clock_pins] {
+foreach iterm [expr {$clock_edits ? [sram_clock_pins] : {}}] {
     set lead [expr {$mean - [pin_arrival $iterm]}]
     set name [[$iterm getInst] getName]
     if {$lead < $sram_lead_min} {
@@ -296,6 +309,9 @@ if {$bypassed || $added} {
 # for the buffer's way to its registers. The better of the two serves if
 # it lands within 0.40 ns of the mean.
 set port_skew_aim 0.30
+if {!$clock_edits} {
+    set port_skew_aim 1e9
+}
 set port_wire_ns_per_um 0.0003
 set port_reach_limit 400.0
 set port_leaf_reach 100.0
@@ -664,6 +680,9 @@ puts "Port registers: $port_buffers clock buffers added"
 # condition it split 145.)
 set leaf_span_limit [expr {120.0 * $dbu}]
 set leaf_slew_limit 0.18
+if {!$clock_edits} {
+    set leaf_slew_limit 1e9
+}
 
 
 set leaf_buffers 0
