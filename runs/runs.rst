@@ -78,4 +78,10 @@ capacitance by 1.12 at the slow corner.
    17   4b54022  timing ECO          -0.219    -1.6      -0.474  --          0    794 delay cells for hold
    17   4b54022  sign-off            -0.219    -1.6      -0.474  --          0    24 pass, antenna fails
    17   4b54022  ECO round 2, trial  -0.363    -2.4      -0.187  --          0    on run 17's ECO database
+   18   --       clock tree, trial   -1.105    -76.8     0.050   --          --   buffer per macro channel
+   18   --       clock tree, trial   -0.507    -21.1     0.049   --          --   buf_8 tree, buf_4 leaves
+   18   1123e50  ECO round 1         -0.526    --        -0.334  --          0    x1.12 SPEF, as round 2 read it
+   18   1123e50  ECO round 2         -0.602    -0.8      -0.070  --          0    finish report, 913 hold cells
+   18   1123e50  sign-off            -0.602    -0.8      -0.070  --          0    24 pass, antenna row stale
+   18   88772b1  ECO round 3, trial  -0.234    -0.3      -0.082  --          0    on run 18's ECO database
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================
