@@ -10,109 +10,128 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run17.png" alt="Routed layout of run 17" width="480">
+<img src="runs/routed_run18.png" alt="Routed layout of run 18" width="480">
 
-Routed layout of run 17 (commit 4b54022): sample buffers on the west edge,
+Routed layout of run 18 (commit 1123e50): sample buffers on the west edge,
 Gram banks on the east edge with their read and write-data registers in the
 channels, u_cand_mem and u_surv_mem on the north edge.
 
 ## Status
 
 Neither revision is signed off. Release 1.0 is the tag v1.0 (run 14).
-Run 17 is the latest `make signoff` from a clean clone, at 10 threads
-(runs/17_port_clock_pass.rst). Its clone was taken at 7f30892 and advanced
-before the clock-tree stage (236b03e) and before the ECO stage (4b54022);
-the run of record is 4b54022, whose changes after 236b03e touch only the
-ECO stage.
+Run 18 is the latest `make signoff`, at 10 threads, from a clean clone of
+commit 1123e50 (runs/18_eco_rounds_pass.rst). Its build folder began with
+run 17's outputs of synthesis to detailed route, whose scripts and
+constraints are unchanged since, so make began at the closure ECO; the
+figures of those stages are run 17's.
 
-Against run 16:
+Against run 17 (the ECO stage now runs two rounds with an extraction
+between, keeps a setup margin in hold repair, counts SRAM trim buffers at
+the delay they gave, and repairs the scan enable's buffer tree):
 
-- setup went from -3.378 to -0.219 ns (TNS 92.2 to 1.6 ns, 15 endpoints):
-  the ECO stage no longer puts buf_1 fanout buffers on long routed nets
-  (13764bd), and every stage now reads the constraints after its
-  parasitics, as sign-off does. Read before them, the port budgets counted
-  from a register 0.51 ns (slow) and 0.31 ns (fast) after sign-off's mean
-  (236b03e).
-- the ECO stage's hold repair takes delay cells: 794 hold cells against
-  2,292 buffers. The slew misses fell from 83 to 45 and the capacitance
-  misses from 32 to 15.
-- the lane leaf's 631 ps of clock slew is cured (a far register gets a
-  leaf buffer of its own), and the CTRL leaf keeps a free pin for the ECO
-  revision's new bit (the clock-tree stage leaves it at 7 loads).
-- rtl, DRC, LVS, bench, gatesim, mutants, power (90.2 mW) and IR (0.101%)
-  pass as before.
-- but hold misses by 0.474 ns (slow) and 0.457 ns (fast, 93 endpoints),
-  clock slew is 617.8 ps at count_packets_out[13] and port skew 0.616 ns at
-  count_packets_out[15]: the ECO stage hung the late count registers on new
-  clock buffers whose routed wires (0.351 pF) it did not see, since its
-  repairs time the nets they create without wires. One net breaks the
-  antenna rule (ratio 207.44 against 200) after the ECO's two antenna
-  rounds, and utilization is 58.4% (the global-route database already stood
-  at 58.0%).
+- setup went from -0.219 ns (15 endpoints) to -0.602 ns, but at 7
+  endpoints and 0.808 ns in all; the worst path runs through one hold cell
+  that stood 503 um from its loads and took 1.390 ns.
+- hold is met at the slow corner (run 17: -0.474 ns) and misses by 0.070
+  ns at the fast corner at 5 endpoints (run 17: -0.457 ns, 93), between
+  count registers that the second round hung on different clock buffers.
+- slew misses fell from 45 to 4 and capacitance misses from 15 to 0.
+- clock slew fell from 617.8 to 252.5 ps (7 pins; limit 150) and port skew
+  from 0.616 to 0.540 ns (3 of 183 port registers; limit 0.5).
+- no net breaks the antenna rule. The antenna check fails only because
+  the pending row of run 17 still stood, and that row is now gone.
+- the SRAM clock lead passes at both corners (0.903 to 0.992 ns slow), and
+  `make signoff` now runs that check.
+- rtl, DRC (3,958 s), LVS, bench, gatesim, mutants, power (90.1 mW) and IR
+  drop pass as before. Utilization is 58.5% against 56% within 2 points.
 
-The ECO stage now runs in two rounds with an extraction between, so that
-the second round sees the first round's cells and clock buffers as routed
-(flow/eco.tcl, flow/flow.mk); a trial of the second round on run 17's ECO
-database is in runs/17_port_clock_pass.rst, section 7. That change has not
-been through `make signoff`.
-
-The base sign-off run of run 17 ended:
+The base sign-off run of run 18 ended:
 
 ```
 SIGNOFF FAIL crabeater_mud (not signed off): 24 passed; failed: antenna; open: slack, clocks, electrical
-FAIL  antenna      net33335 on Metal3, ratio 207.44 (at most 200)
-OPEN  slack        setup -0.21864 ns func slow, 15 of 25856 endpoints; hold -0.47382 ns slow, -0.45742 ns fast
-OPEN  electrical   45 slew and 15 capacitance pins over at the slow corner
-OPEN  clocks       617.78 ps clock slew typical, port skew 0.616 ns
+FAIL  antenna      pending/*: nothing fails under the pending row crabeater_mud:antenna: remove the row
+OPEN  slack        setup -0.60193 ns func slow, 7 of 25856 endpoints, 0.808 ns in all; hold -0.069783 ns fast, 5 endpoints
+OPEN  electrical   4 slew pins over at the slow corner (u_front.buffer_address[7]_reg/D 2.648 ns); no capacitance miss
+OPEN  clocks       port skew 0.54024 ns at u_front.u_sample_port.write_data0[4]; clock slew 252.46 ps typical, 7 pins
+PASS  drc          3 of 3 items passed, 3958 s
 ```
 
 The 24 that pass are rtl, DRC, LVS, goals, size, placement, structure,
 grid, crossings, design, equiv, parasitics, corners, macros, bench (16 of
-16), gatesim (24 of 24), constrained, exceptions, sdc, power (90.2 mW),
-coverage, routing, mutants (47 of 50) and IR drop (0.101%). The lock check
-is not applicable in a clone outside the workspace that holds the lock.
+16), gatesim (24 of 24), constrained, exceptions, sdc, power (90.1 mW),
+coverage, routing, mutants (47 of 50) and IR drop. The lock check is not
+applicable in a clone outside the workspace that holds the lock. Of the
+own checks, ECO room, four-state run and SRAM clock lead pass; layout
+fails on utilization alone; the scan flush failed in the run because the
+copied build folder lacked global placement's scan-chain report, and
+passed when run by hand on the same final netlist once the report (from
+the same global placement) was in place.
 
-The ECO revision's sign-off run of run 17 ended:
+The ECO revision's sign-off run that make started was killed for want of
+memory while a CI run and an ECO trial ran beside it (runs/18_eco_rounds_pass.rst,
+section 5); the same command was run again by hand on the same files:
 
 ```
-SIGNOFF OPEN crabeater_mud_eco (not signed off): 26 passed; open: slack, clocks, electrical
+(verdict line: see the update below once the run's DRC item ends)
+OPEN  slack        setup -0.84865 ns func slow, 65 of 25858 endpoints, 18.2 ns in all; hold -0.068458 ns fast, 5 endpoints
+OPEN  electrical   the base revision's 4 slew pins; no capacitance miss; fanout met
+OPEN  clocks       the base revision's clock slew (252.84 ps typical) and port skew (0.53985 ns)
 ```
 
-The table compares the targets with the latest measurement: run 17's full
+Its worst setup path is the base revision's, 0.25 ns worse after the
+revision's reroute; the patch's own paths miss by about 0.6 ns (run 17:
+0.631 ns).
+
+After run 18, three variants of the ECO stage were run by hand at 4
+threads; sign-off was run on none of them:
+
+- a third round on run 18's ECO database: setup -0.234 ns (TNS 0.27 ns),
+  hold -0.082 ns fast, 2 slew misses (finish report);
+- hold cells placed beside their loads (88772b1), now in make's two
+  rounds: on run 18's routed database the two rounds ended at setup
+  -0.337 ns and hold -0.146 ns fast (finish report), against run 18's
+  -0.602 and -0.070 ns;
+- a last round on that result that leaves the clock trees as routed
+  (ECO_CLOCK_EDITS=0, ed93fb2): setup -0.383 ns, one hold endpoint at
+  -0.162 ns fast, 2 slew misses. It is not in make.
+
+The figures of these trials are in runs/18_eco_rounds_pass.rst, section 6.
+Two clock-tree trials, a tree per macro channel and smaller clock buffers,
+gave worse trees at the clock-tree stage and were not taken (section 3 of
+that record, with the routed clock nets that detour round the Gram banks).
+
+The table compares the targets with the latest measurement: run 18's full
 sign-off runs of both revisions unless named otherwise. The ECO revision
-was built by the same make (555 cells added, 315 removed, 0 moved or
-resized, 0 DRC, 0 antenna nets; ECO bench, ECO checks, equiv and frozen
-pass).
+was built by the same make (552 cells added, 315 removed, 0 moved or
+resized, 0 DRC, 0 antenna nets; ECO bench, ECO checks and the CTRL leaf
+check pass).
 
-| Target | Limit | Base revision (run 17) | ECO revision (run 17) | State |
+| Target | Limit | Base revision (run 18) | ECO revision (run 18) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | -0.219 ns func slow, 15 endpoints (run 16: -3.378 ns) | -0.631 ns at the patch's paths, 66 endpoints | open |
-| Hold, func and shift | >= 0 | -0.474 ns slow, -0.457 ns fast (93 endpoints), count registers | the base's misses | open |
-| Slew, capacitance, fanout | Liberty limits | 45 slew, 15 capacitance misses slow; fanout met | 50 slew, 14 capacitance; fanout met (CTRL leaf 8) | open |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | 617.8 ps at 21 pins; port skew 0.616 ns | the base's | open |
-| Antenna | ratio <= 200 | 1 net, ratio 207.44 | pass | open |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route; DRC and LVS pass | met |
-| RTL against netlist (rtl) | pass | pass | pass | met |
-| Synthesized logic cells | <= 200,000 | 99,899 (sign-off's synth_cells; 99,909 in synthesis's own report); size passes | size passes | met |
+| Setup, func and shift, slow and fast | >= 0 | -0.602 ns func slow, 7 endpoints, 0.808 ns in all (run 17: -0.219 ns, 15) | -0.849 ns func slow, 65 endpoints: the base's worst path 0.25 ns worse, the patch's paths about -0.6 ns | open |
+| Hold, func and shift | >= 0 | met slow; -0.070 ns fast, 5 endpoints, count registers (run 17: -0.474 / -0.457 ns) | the base's: -0.068 ns fast, 5 endpoints | open |
+| Slew, capacitance, fanout | Liberty limits | 4 slew misses slow, no capacitance miss; fanout met (run 17: 45 and 15) | the base's 4 slew misses; no capacitance miss; fanout met with the new CTRL flop | open |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | 252.5 ps at 7 pins; port skew 0.540 ns, 3 of 183 (run 17: 617.8 ps, 0.616 ns) | the base's: 252.8 ps at 7 pins; port skew 0.540 ns | open |
+| Antenna | ratio <= 200 | no net over (the stale pending row failed the item) | pass | met |
+| Global-route overflow, DRC | 0 | 0 overflow (run 17's global route), 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route; DRC of the rerun not yet ended at this commit | met |
+| RTL against netlist (rtl) | pass | pass | equiv passes; rtl not yet ended at this commit | met |
+| Synthesized logic cells | <= 200,000 | 99,899 (sign-off's synth_cells); size passes | 99,767 in its size check; passes | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
-| Utilization (own check) | 56% within 2 points | 58.4% (58.0% at global route) | frozen | open |
+| Utilization (own check) | 56% within 2 points | 58.5% (58.0% at global route) | frozen | open |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 124,443 | 124,692 in its netlists | met |
-| SRAM clock lead, slow corner (own check) | 0.90 to 1.00 ns | 1.005 ns at u_smp_buf1, the other nine 0.937 to 0.992 ns; hold met at every SRAM input (run by hand) | clock tree frozen | open (run 16: met) |
-| Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
+| Placed instances (own check) | about 123,000, within 15% | 124,665 | 124,902 (124,665 + 552 - 315) | met |
+| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.903 to 0.992 ns slow, 0.388 to 0.469 ns fast; hold met at every SRAM input | clock tree frozen | met |
+| Scan flush, four-state run (own checks) | pass | pass, 8 chains (scan flush run by hand, see Status) | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized; frozen passes | met |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 24 pass: antenna fails; slack, electrical, clocks open | SIGNOFF OPEN, 26 pass: slack, electrical, clocks open | open |
+| Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized | met |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 24 pass: antenna (stale row) fails; slack, electrical, clocks open | rerun by hand, not yet ended at this commit: slack, electrical, clocks open; 19 other items pass so far | open |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
-the last recorded sign-off run. The ECO stage of the functional revision
-now places the patch by its drivers and sizes and buffers only the patch;
-on run 15's database that took its setup from -5.716 to -1.305 ns with 0
-existing cells moved or resized (runs/16_closure_pass.rst, section 3).
+the last recorded sign-off runs.
 
-Three mutants survive the bench in the sign-off runs of runs 11, 14, 15, 16
-and 17 (run 17: 47 of 50 caught) and are the known weaknesses:
+Three mutants survive the bench in the sign-off runs of runs 11, 14, 15, 16,
+17 and 18 (run 18: 47 of 50 caught) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -150,10 +169,11 @@ abstract, Liberty per mode and corner, netlists with and without supply
 pins, SPEF per corner, SDC per mode) into `build/flow/handoff/base` and
 `build/flow/handoff/eco`, and reads each back with the tool that consumes
 it. Both revisions' views of run 14 were written and read back clean, and
-run 15's, run 16's and run 17's `make signoff` wrote and read back the
+run 15's to run 18's `make signoff` wrote and read back the
 views of both revisions clean (the fault case failing as expected in runs
-15 to 17).
-doc/integration.rst describes them.
+15 to 18).
+doc/integration.rst describes them with the figures of release 1.0 (run 14);
+it was not brought up to run 18.
 
 ## Documents
 
@@ -212,7 +232,8 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,024 s
+gate-level runs. From a clean clone with an empty HOME it passed in 1,324 s
+on commit 6a9ca36 (10 of 10 steps, beside run 18's sign-off runs), in 1,024 s
 on commit 6368162 (10 of 10 steps), in 1,095 s on commit 4c5cd1d and in
 1,296 s on f15c602 (10 of 10 steps each, beside
 run 16's stages), in 891 s
