@@ -31,7 +31,8 @@ by mistake; section 5 says what that cost.
   gap for one cell.
 - **SRAM trim buffers at 0.09 ns (d281d5b).** Run 17's two buffers ahead
   of u_smp_buf1's clock driver gave 0.09 ns each against the 0.12 ns
-  the stage counted, and left the lead at 1.005 ns against at most 1.00.
+  the stage counted, and left that macro clocked 1.005 ns ahead of the
+  mean register arrival against at most 1.00.
 - **Scan controls free for electrical repair (1123e50).** The repair
   leaves nets that the case analysis holds constant, so the scan enable's
   buf_1 fanout tree kept 3.46 ns of slew (fanout35451/A, limit 2.51)
