@@ -210,14 +210,14 @@ passed". The same command, ``signoff run signoff/crabeater_mud_eco.toml
 files, with only the ECO trial's last minutes beside it; its verdict
 follows.
 
-When this record was written, the rerun had ended every item but DRC
-(running for over 80 minutes). Slack, electrical and clocks stood open
-with the figures of signoff/pending. Size, structure, antenna, placement,
-grid, design, equiv, crossings, macros, parasitics, corners, frozen (6 of
-6), bench (16 of 16), gatesim (24 of 24), exceptions, constrained, sdc,
-power, routing, coverage, mutants, IR drop, LVS (11 of 11) and rtl (7 of
-7) passed: 24 items. Its verdict line and its figures in runs/signoff.csv
-are therefore not in this record.
+The rerun ended::
+
+   SIGNOFF OPEN crabeater_mud_eco (not signed off): 26 passed; open: slack, clocks, electrical
+   PASS  drc          3 of 3 items passed, 5070 s
+
+with frozen (6 of 6), equiv, rtl, LVS, antenna, bench (16 of 16) and
+gatesim (24 of 24) among the 26 that pass, and slack, electrical and
+clocks open with the figures of signoff/pending.
 
 6 ECO trials after run 18
 =========================

@@ -72,7 +72,7 @@ memory while a CI run and an ECO trial ran beside it (runs/18_eco_rounds_pass.rs
 section 5); the same command was run again by hand on the same files:
 
 ```
-(no verdict line yet: the DRC item had not ended at this commit)
+SIGNOFF OPEN crabeater_mud_eco (not signed off): 26 passed; open: slack, clocks, electrical
 OPEN  slack        setup -0.84865 ns func slow, 65 of 25858 endpoints, 18.2 ns in all; hold -0.068458 ns fast, 5 endpoints
 OPEN  electrical   the base revision's 4 slew pins; no capacitance miss; fanout met
 OPEN  clocks       the base revision's clock slew (252.84 ps typical) and port skew (0.53985 ns)
@@ -113,7 +113,7 @@ check pass).
 | Slew, capacitance, fanout | Liberty limits | 4 slew misses slow, no capacitance miss; fanout met (run 17: 45 and 15) | the base's 4 slew misses; no capacitance miss; fanout met with the new CTRL flop | open |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | 252.5 ps at 7 pins; port skew 0.540 ns, 3 of 183 (run 17: 617.8 ps, 0.616 ns) | the base's: 252.8 ps at 7 pins; port skew 0.540 ns | open |
 | Antenna | ratio <= 200 | no net over (the stale pending row failed the item) | pass | met |
-| Global-route overflow, DRC | 0 | 0 overflow (run 17's global route), 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route; DRC of the rerun not yet ended at this commit | met |
+| Global-route overflow, DRC | 0 | 0 overflow (run 17's global route), 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route; DRC (5,070 s) and LVS pass | met |
 | RTL against netlist (rtl) | pass | pass | pass (rerun by hand) | met |
 | Synthesized logic cells | <= 200,000 | 99,899 (sign-off's synth_cells); size passes | 99,767 in its size check; passes | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
@@ -124,12 +124,11 @@ check pass).
 | Scan flush, four-state run (own checks) | pass | pass, 8 chains (scan flush run by hand, see Status) | not run | met |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized | met |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 24 pass: antenna (stale row) fails; slack, electrical, clocks open | rerun by hand, DRC not ended at this commit: slack, electrical, clocks open; 24 other items pass, rtl, LVS and IR among them | open |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 24 pass: antenna (stale row) fails; slack, electrical, clocks open | SIGNOFF OPEN, 26 pass (rerun by hand): slack, electrical, clocks open | open |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
-the last recorded sign-off runs (run 18's base revision; the ECO
-revision's rows are still run 17's, since its rerun had not ended).
+the last recorded sign-off runs (run 18, both revisions).
 
 Three mutants survive the bench in the sign-off runs of runs 11, 14, 15, 16,
 17 and 18 (run 18: 47 of 50 caught) and are the known weaknesses:
