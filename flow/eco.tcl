@@ -294,7 +294,7 @@ if {$bypassed || $added} {
 # plus the buffer, lies nearest the mean. An early register gets buffers
 # ahead of its clock pin, about 0.12 ns each. Clock gates and the SRAM
 # branch's trim cells end the walk up the tree, so no register leaves its
-# gate. The aim is 0.30 ns, to leave room for the routes still to come.
+# gate.
 # A new branch on a trunk net costs more than the buffer: in run 16
 # count_packets_out[11] was hung on clknet_4_11_0_clk_core_regs by a
 # buffer at its registers, and the new wire (0.54 pF on the trunk net,
@@ -308,7 +308,13 @@ if {$bypassed || $added} {
 # that pin so that the trunk gains only a stub, charged 0.3 ns a millimetre
 # for the buffer's way to its registers. The better of the two serves if
 # it lands within 0.40 ns of the mean.
-set port_skew_aim 0.30
+# The aim is 0.42 ns: a register that already lies within it stays on its
+# leaf. Until run 18 the aim was 0.30 ns, and run 18's first round moved the
+# sample port's write_data0 registers, at +0.34 to +0.38 ns and so within
+# sign-off's 0.5 ns, onto new buffers; the second round found them at
+# +0.43 ns and moved them again, and sign-off found write_data0[4] at
+# +0.540 ns, since each new clock connection is timed without its wire.
+set port_skew_aim 0.42
 if {!$clock_edits} {
     set port_skew_aim 1e9
 }
@@ -666,6 +672,69 @@ foreach entry $early {
 puts "Port registers: $port_buffers clock buffers added"
 
 # ---------------------------------------------------------------
+# Leaf clock buffers sized to their load
+# ---------------------------------------------------------------
+
+# The clock-tree stage drives every leaf with a buf_16, and the clock
+# trees' 3,524 buf_16 took 3.5 points of the core in run 18 (layout
+# utilization 58.5% against 56% within 2 points). A leaf that drives
+# only register and clock-gate pins takes a buf_8 (23.6 um2 against 45.4)
+# if its worst sink's clock slew at the slow corner stays at most 0.15 ns
+# with the routed wires; otherwise the buf_16 goes back. The swap keeps
+# each net's extracted wire, so this is timed as it will be routed. On the
+# third round's trial database of run 18 all 1,977 such leaves as buf_8
+# moved the mean register arrival by -4 ps and the worst setup slack from
+# -0.234 to -0.229 ns, and left 5 hold misses where there were 7.
+set leaf_slew_max 0.15
+set leaf_sized 0
+set leaf_kept 0
+if {$clock_edits} {
+    set small_leaf [[ord::get_db] findMaster sg13g2_buf_8]
+    set large_leaf [[ord::get_db] findMaster sg13g2_buf_16]
+    set swapped {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+                set sinks {}
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {$driver eq "" || ![llength $sinks]} continue
+        set inst [$driver getInst]
+        if {[$inst getMaster] ne $large_leaf} continue
+        $inst swapMaster $small_leaf
+        lappend swapped [list $inst $sinks]
+    }
+    foreach entry $swapped {
+        lassign $entry inst sinks
+        set worst 0.0
+        foreach iterm $sinks {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $leaf_slew_max} {
+            $inst swapMaster $large_leaf
+            incr leaf_kept
+        } else {
+            # Its pins moved with the master, so both its nets are drawn
+            # again.
+            lappend ::eco_extra_nets [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+            incr leaf_sized
+        }
+    }
+}
+puts "Leaf clock buffers: $leaf_sized now buf_8, $leaf_kept kept as buf_16 for clock slew"
+
+# ---------------------------------------------------------------
 # Clock leaves that reach across a macro
 # ---------------------------------------------------------------
 
@@ -912,7 +981,7 @@ puts "BIST tie nets: $tie_cells tie cells added"
 
 lassign [slacks] slow_setup slow_hold fast_setup fast_hold
 
-if {!$bypassed && !$added && !$port_buffers && !$leaf_buffers && !$leaf_moved && !$tie_cells && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
+if {!$bypassed && !$added && !$port_buffers && !$leaf_sized && !$leaf_buffers && !$leaf_moved && !$tie_cells && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
     global_route -end_incremental
     write_db $eco_out_db
@@ -928,6 +997,70 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+
+# Long wires on the failing paths
+# On the routed database every buffering move of the repair fails
+# (RSZ-0075, makeBufferedNet), so it can only resize and swap pins, and a
+# weak cell that drives a long routed wire stays on the path: in the third
+# round's trial on run 18, _156772_ (nand2_1) drove the residual tap clock
+# gate's enable over 700 um, 1.539 ns of the -0.234 ns path. On each path
+# short of 0.02 ns, a stage whose driver is a cell of drive strength 1 or 2
+# and whose next pin lies more than 150 um away gets a buf_8 beside the
+# driver, which takes over the loads farther than 100 um. This comes ahead
+# of the repairs, while every net still has its extracted wire: the nets
+# that the repairs create are timed without one (EST-0027), and after them
+# the paths look met (a trial of this step after the setup repair, on the
+# same database, found no path under 0.02 ns).
+set long_reach [expr {150.0 * $dbu}]
+set long_far   [expr {100.0 * $dbu}]
+set long_buffers 0
+set long_nets [dict create]
+# The paths' wires are all read before the first edit, since an edit
+# invalidates the timer's path objects.
+set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -slack_max 0.02]
+set long_stages {}
+foreach end $ends {
+    # The path's pins run from the endpoint back to the clock source; each
+    # driver and the load before it in the list make one wire, and the walk
+    # ends at the launch clock's nets.
+    set pins [[$end path] pins]
+    foreach load_pin [lrange $pins 0 end-1] driver_pin [lrange $pins 1 end] {
+        if {![$driver_pin is_driver] || [$load_pin is_driver]} continue
+        set driver [sta::sta_to_db_pin $driver_pin]
+        set load [sta::sta_to_db_pin $load_pin]
+        if {$driver eq "NULL" || $driver eq "" || $load eq "NULL" || $load eq ""} continue
+        if {[$driver getNet] eq "NULL" || [[$driver getNet] getSigType] eq "CLOCK"} break
+        lappend long_stages [list $driver $load]
+    }
+}
+set path_count [llength $ends]
+unset ends
+foreach stage $long_stages {
+    lassign $stage driver load
+    set net [$driver getNet]
+    if {[dict exists $long_nets [$net getName]]} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {_([12])$} [[$inst getMaster] getName]]} continue
+    lassign [$driver getAvgXY] ok drive_x drive_y
+    lassign [$load getAvgXY] ok load_x load_y
+    if {abs($load_x - $drive_x) + abs($load_y - $drive_y) <= $long_reach} continue
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        if {abs($x - $drive_x) + abs($y - $drive_y) > $long_far} {
+            lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    dict set long_nets [$net getName] 1
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+        -location [list [expr {double($drive_x) / $dbu + 4.0}] [expr {double($drive_y) / $dbu}]] \
+        -buffer_name long_${eco_name}_$long_buffers -net_name long_${eco_name}_${long_buffers}_net
+    puts [format "  long_%s_%d beside %s drives %d loads, the path's next pin %.0f um away" $eco_name $long_buffers [$inst getName] [llength $far] \
+        [expr {double(abs($load_x - $drive_x) + abs($load_y - $drive_y)) / $dbu}]]
+    incr long_buffers
+}
+puts "Long wires on $path_count paths under 0.02 ns: $long_buffers buffers added"
 
 # Slew, capacitance and fanout with the routed wires: run 09's routed
 # database, repaired only at placement, had 285 slew and 146 capacitance
@@ -1024,9 +1157,95 @@ foreach entry [capacitance_pins $cap_ratio] {
     incr cap_buffers
 }
 puts "Drivers over [expr {round($cap_ratio * 100)}]% of their capacitance limit: $resized resized, $cap_buffers buffers added"
+
+# Drivers of slow nets
+# The same holds for slew: in run 18 _109273_, an o21ai_1 (the kit has no
+# stronger o21ai), drove u_front.buffer_address[4]_reg/D over a detoured
+# route, and sign-off found 2.648 ns against 2.507 after two rounds whose
+# repair_design had seen it. A net with a pin over 90% of its slew limit
+# at the slow corner, with the routed wires, takes the next drive strength
+# at its driver, or a buffer halfway to its loads as above.
+proc slew_nets {ratio} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_count 1000 -digits 4 -scenes slow
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s} $line -> inst_name pin_name limit slew]} continue
+        if {$limit <= 0 || $slew <= $ratio * $limit} continue
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set nets [$net getName] $net
+    }
+    return [dict values $nets]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set slew_ratio 0.90
+set slew_resized 0
+set slew_buffers 0
+foreach net [slew_nets $slew_ratio] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family drive]} continue
+    foreach size {2 4 8 16} {
+        set bigger [[ord::get_db] findMaster ${family}_$size]
+        if {$size <= $drive || $bigger eq "NULL" || ![usable ${family}_$size]} continue
+        $inst swapMaster $bigger
+        incr slew_resized
+        break
+    }
+}
+foreach net [slew_nets $slew_ratio] {
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lassign [$iterm getAvgXY] ok load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+        }
+    }
+    if {![llength $loads]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {($x + $sum_x / [llength $loads]) / 2.0}]
+    set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name slew_${eco_name}_$slew_buffers -net_name slew_${eco_name}_${slew_buffers}_net
+    incr slew_buffers
+}
+puts "Nets over [expr {round($slew_ratio * 100)}]% of their slew limit: $slew_resized drivers resized, $slew_buffers buffers added"
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
+# The margins of the setup and hold repairs are 0.10 and 0.08 ns. The
+# reroute of the touched nets moves slacks by about that much: in the
+# fourth round's trial on run 18 the setup repair ended at +0.056 ns by its
+# own count, and the extracted result was -0.031 ns on a trellis path that
+# had been at -0.034 ns; its hold repair ended at +0.050 ns, and the
+# extracted result was -0.035 ns at a register that it had passed.
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_utilization 80
+
 
 # Hold takes the kit's delay cells here, otherwise barred. Run 16's routed
 # database had 711 hold misses down to -0.638 ns by this stage's count (an
@@ -1047,7 +1266,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80
 set hold_setup_margin 0.45
 set delay_cells [get_lib_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.05 -setup_margin $hold_setup_margin -max_utilization 80
+repair_timing -hold -hold_margin 0.08 -setup_margin $hold_setup_margin -max_utilization 80
 
 # Shift-mode hold at the scan inputs
 # The func constraints hold scan_en and scan_mode at 0 and leave scan_in
@@ -1065,6 +1284,74 @@ report_checks -path_delay min -from [get_ports scan_in*] -format end -group_path
 unset_path_exceptions -hold -from [all_registers]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_false_path -from [get_ports scan_in*]
+
+# Hold left by the repair
+# The repair can leave a few endpoints (RSZ-0064), and in run 18 its last
+# round left count_packets_out[7] to [11] at -0.070 ns (fast). Each data
+# pin still short of hold at the fast corner gets a delay cell of its own
+# beside it, the smallest that meets hold by 0.05 ns while slow-corner
+# setup at the pin keeps 0.05 ns; where even the smallest takes setup
+# below that, the cell comes out again.
+proc pin_slack_at {pin side scene} {
+    set ends [find_timing_paths -path_delay $side -to $pin -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return 1e9
+    }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set hold_left 0
+set hold_cells 0
+# The data pins are named before the first edit, since an edit
+# invalidates the timer's path objects.
+set hold_pins [lmap end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+    get_full_name [$end pin]
+}]
+foreach name $hold_pins {
+    if {[get_ports -quiet $name] ne ""} continue
+    set pin [get_pins $name]
+    incr hold_left
+    set cell_name hold_left_${eco_name}_$hold_cells
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $name] \
+        -location [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
+        -buffer_name $cell_name -net_name ${cell_name}_net
+    # insert_buffer appends a number to the names that it is given, so the
+    # new cell is found as the data pin's driver.
+    set load [sta::sta_to_db_pin [get_pins $name]]
+    set cell [[net_driver [$load getNet]] getInst]
+    set kept 1
+    foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        set hold [pin_slack_at [get_pins $name] min fast]
+        set setup [pin_slack_at [get_pins $name] max slow]
+        if {$setup < 0.05} {
+            if {$master eq "sg13g2_dlygate4sd1_1"} {
+                # Taken out by hand: remove_buffers with a name that it
+                # does not match would strip every buffer.
+                set input_net [[$cell findITerm A] getNet]
+                set output_net [[$cell findITerm X] getNet]
+                $load disconnect
+                $load connect $input_net
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $output_net
+                set kept 0
+            } else {
+                $cell swapMaster [[ord::get_db] findMaster $previous]
+            }
+            break
+        }
+        set previous $master
+        if {$hold >= 0.05} break
+    }
+    if {$kept} {
+        incr hold_cells
+        puts [format "  %s: %s, hold %.3f ns fast, setup %.3f ns slow" $name [[$cell getMaster] getName] \
+            [pin_slack_at [get_pins $name] min fast] [pin_slack_at [get_pins $name] max slow]]
+    } else {
+        puts "  $name: no delay cell leaves setup 0.05 ns"
+    }
+}
+puts "Hold left after the repair: $hold_left data pins, $hold_cells delay cells added"
 set_dont_use $delay_cells
 
 # Hold cells beside their loads
