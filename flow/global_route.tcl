@@ -164,22 +164,6 @@ foreach corner {slow fast} {
         [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
         [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
-# The spread of the registers' clock arrivals with the global routes, as
-# the clock-tree stage reports it with placement estimates.
-foreach clock [all_clocks] {
-    lassign [::clock_arrival::measure $clock] name pins means
-    dict for {corner mean} $means {
-        set values {}
-        dict for {pin corners} $pins {
-            if {[dict exists $corners $corner]} {
-                lappend values [dict get $corners $corner]
-            }
-        }
-        puts [format "Insertion delay %s %s: mean %.3f min %.3f max %.3f ns over %d registers" $name $corner \
-            [sta::time_sta_ui $mean] [sta::time_sta_ui [tcl::mathfunc::min {*}$values]] \
-            [sta::time_sta_ui [tcl::mathfunc::max {*}$values]] [llength $values]]
-    }
-}
 report_design_area
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 3
