@@ -732,15 +732,77 @@ puts "Repair: $restored existing cells given their base master back"
 # strung chains of a dozen buffers on patch paths.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -sequence sizeup,split
 
+# Existing cells on the patch's paths
+# The placement estimate takes no detour: in run 18 the patch's paths
+# passed this repair by it (u_front.u_sorter.kept_energy[2][9] at -0.030
+# ns) and missed by 0.582 ns with the extracted wires, through the
+# sorter's comparison chain ahead of the patch (nor2b_1 and nand2_1 cells
+# of 0.70 and 0.82 ns), which the repair above holds. So each path through
+# a new cell whose estimated slack lies under 0.60 ns frees its existing
+# combinational cells for sizing, at most 200 in all (the ECO may move or
+# resize 300), and the repair runs again with that margin. Registers,
+# clock gates and clock nets stay held, so the clock tree is untouched.
+set patch_margin 0.60
+set patch_free_limit 200
+set candidates {}
+set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -slack_max $patch_margin]
+foreach end $ends {
+    set cells {}
+    set through_patch 0
+    foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} break
+        set inst [$iterm getInst]
+        if {[dict exists $new_set $inst]} {
+            set through_patch 1
+        } elseif {[dict exists $existing $inst]} {
+            lappend cells $inst
+        }
+    }
+    if {$through_patch} {
+        lappend candidates {*}$cells
+    }
+}
+set patch_paths [llength $ends]
+unset ends
+set freed {}
+set freed_set [dict create]
+foreach inst $candidates {
+    if {[llength $freed] >= $patch_free_limit} break
+    if {[dict exists $freed_set $inst]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} continue
+    dict set freed_set $inst 1
+    lappend freed $inst
+    $inst setDoNotTouch 0
+}
+puts "Patch paths under $patch_margin ns by the placement estimate: $patch_paths; [llength $freed] existing cells freed for sizing"
+if {[llength $freed]} {
+    repair_timing -setup -setup_margin $patch_margin -repair_tns 100 -max_utilization 80 -sequence sizeup
+    set sized 0
+    foreach inst $freed {
+        if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+            incr sized
+        }
+        $inst setDoNotTouch 1
+    }
+    puts "Patch paths: $sized existing cells resized"
+}
+
 foreach inst [$block getInsts] {
     if {![dict exists $existing $inst] && ![dict exists $new_set $inst]} {
         lappend new_cells $inst
     }
 }
 
+# Existing cells stay where they are, except those resized above, which
+# the legalizer may shift to fit their new master.
 set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $existing $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $existing $inst] && [$inst getPlacementStatus] eq "PLACED"
+        && [[$inst getMaster] getName] eq [lindex [dict get $before [$inst getName]] 0]} {
         lappend held $inst
         $inst setPlacementStatus LOCKED
     }
