@@ -84,4 +84,9 @@ capacitance by 1.12 at the slow corner.
    18   1123e50  ECO round 2         -0.602    -0.8      -0.070  --          0    finish report, 913 hold cells
    18   1123e50  sign-off            -0.602    -0.8      -0.070  --          0    24 pass, antenna row stale
    18   88772b1  ECO round 3, trial  -0.234    -0.3      -0.082  --          0    on run 18's ECO database
+   18   506bb39  ECO round 4, trial  -0.012    -0.0      +0.043  --          0    on the round-3 trial, by hand
+   19   4ad5bd2  ECO round 1         -0.645    --        -0.280  --          0    x1.12 SPEF, as round 2 read it
+   19   4ad5bd2  ECO round 2         -0.368    --        -0.095  --          0    as round 3 read it
+   19   4ad5bd2  ECO round 3         -0.415    -1.0      +0.006  --          0    finish report, 57.8%
+   19   4ad5bd2  sign-off            -0.415    -1.0      met     --          0    base only, 25 pass, 2 rows stale
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================
