@@ -221,7 +221,7 @@ proc trim_delay {inst} {
     if {[dict exists $::trim_delays $master]} {
         return [dict get $::trim_delays $master]
     }
-    return 0.12
+    return $::sram_trim_buffer_ns
 }
 
 # A pin short of the range loses trim cells, nearest its driver first,
@@ -237,9 +237,17 @@ foreach iterm [expr {$clock_edits ? [sram_clock_pins] : {}}] {
     set lead [expr {$mean - [pin_arrival $iterm]}]
     set name [[$iterm getInst] getName]
     if {$lead < $sram_lead_min} {
+        # A cell comes out while the lead is short of the range and the
+        # cell's delay lands it nearer the range. Until run 19 a cell came
+        # out only if that brought the lead nearer the aim (0.95 ns): there
+        # u_smp_buf1 stood at 0.891 ns in the last round, a buffer of the
+        # first round would have made it about 0.98 ns, and the rule, with
+        # the buffer taken for 0.12 ns, kept it (0.059 ns short of the aim
+        # against half the buffer, 0.060 ns).
         foreach inst [trim_chain $iterm] {
+            if {$lead >= $sram_lead_min} break
             set delay [trim_delay $inst]
-            if {$sram_lead_aim - $lead < 0.5 * $delay} break
+            if {max(0.0, $lead + $delay - $sram_lead_max) >= $sram_lead_min - $lead} break
             bypass $inst
             incr bypassed
             set lead [expr {$lead + $delay}]
@@ -533,15 +541,51 @@ set leaf_moves_port 0
 set rehook [dict create]
 set early {}
 set port_worst 0.0
+# A port register on a failing port path has a tighter aim on the side
+# that costs that path time: a capture register of an input port's path
+# that is early, or a launch register of an output port's path that is
+# late, since the port budget counts from the mean. In run 19 the second
+# round moved count_packets_out[11] to [15] from +0.43 and +0.67 ns onto a
+# leaf that it expected at -0.35 ns, within the aim, and the paths from
+# the out_ready input port into them missed setup by 0.415 ns with their
+# capture clock 0.61 ns before the one that the budget counts from.
+set port_path_aim [expr {$clock_edits ? 0.15 : 1e9}]
+set starved_early [dict create]
+set starved_late [dict create]
+foreach end [expr {$clock_edits ? [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] : {}}] {
+    set pins [[$end path] pins]
+    set end_name [get_full_name [$end pin]]
+    if {[get_ports -quiet $end_name] ne ""} {
+        # An output port: the launch register is the first register on the
+        # way back from the port.
+        foreach pin [lrange $pins 1 end] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL"} continue
+            if {[is_register [$iterm getInst]]} {
+                dict set starved_late [[$iterm getInst] getName] 1
+                break
+            }
+        }
+    } elseif {[get_ports -quiet [get_full_name [lindex $pins end]]] ne ""} {
+        set iterm [sta::sta_to_db_pin [$end pin]]
+        if {$iterm ne "" && $iterm ne "NULL"} {
+            dict set starved_early [[$iterm getInst] getName] 1
+        }
+    }
+}
+puts "Port registers on failing port paths: [dict size $starved_early] capture registers of input ports, [dict size $starved_late] launch registers of output ports"
 foreach iterm $port_pins {
     set clock [pin_clock $iterm]
     if {![dict exists $port_means $clock]} continue
     set mean [dict get $port_means $clock]
     set offset [expr {[pin_arrival $iterm] - $mean}]
     set port_worst [expr {max($port_worst, abs($offset))}]
-    if {$offset > $port_skew_aim} {
+    set inst_name [[$iterm getInst] getName]
+    set late_aim [expr {[dict exists $starved_late $inst_name] ? $port_path_aim : $port_skew_aim}]
+    set early_aim [expr {[dict exists $starved_early $inst_name] ? $port_path_aim : $port_skew_aim}]
+    if {$offset > $late_aim} {
         set sibling [sibling_leaf $iterm $mean $offset]
-        if {$sibling ne "" && abs([lindex $sibling 1]) <= $port_skew_aim} {
+        if {$sibling ne "" && abs([lindex $sibling 1]) <= $late_aim} {
             lassign $sibling net predicted reach
             lappend ::eco_extra_nets [$iterm getNet] $net
             $iterm disconnect
@@ -592,8 +636,16 @@ foreach iterm $port_pins {
         puts [format "  %-50s %+.3f ns from the mean, hangs on %s (expected %+.3f ns)" \
             [[$iterm getInst] getName] $offset [[lindex $best 0] getName] [lindex $best 1]]
         dict lappend rehook [[lindex $best 0] getName] $iterm
-    } elseif {$offset < -$port_skew_aim} {
-        lappend early [list $iterm [expr {int(ceil((-$offset - 0.10) / 0.12))}]]
+    } elseif {$offset < -$early_aim} {
+        # An early register gets buffers to about 0.10 ns before the mean;
+        # one on a failing input port's path to about 0.15 ns after it,
+        # since in run 19 sign-off timed out_ready's paths with a launch
+        # clock of 3.020 ns against a mean register arrival of 2.877 ns.
+        # In the fourth round's trial on run 19 two
+        # buffers took count_packets_out[15] from about -0.46 to -0.20 ns,
+        # and its path from out_ready still missed by 0.144 ns.
+        set target [expr {[dict exists $starved_early $inst_name] ? 0.15 : -0.10}]
+        lappend early [list $iterm [expr {max(1, int(ceil(($target - $offset) / 0.12)))}]]
     }
 }
 puts [format "Port registers: %d clock pins, worst %.3f ns from the mean; %d moved to a sibling leaf, %d to hang on an ancestor, %d early" \
