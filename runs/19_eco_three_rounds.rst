@@ -211,3 +211,70 @@ The patch's paths are no longer among the misses; the worst is a base
 path of the register read-back that the revision's reroute slowed, as in
 run 18. Not run: the rest of the ECO revision's checks, and the stage on
 run 19's database.
+
+6 Changes after run 19
+======================
+
+Both are in flow/eco.tcl (cce5142) and were tried by hand in a fourth
+round on run 19's ECO database (10 threads, with flow/finish.tcl after
+it); neither has been through a full run.
+
+- **SRAM trim cells.** A pin short of the range lost a trim cell only if
+  that brought it nearer the aim (0.95 ns) than it was, the cell's delay
+  halved against the gap, and the stage's own buffers were taken for 0.12
+  ns. u_smp_buf1 stood at 0.891 ns in round 3, 0.059 ns short of the aim
+  against half of 0.12 ns, and kept a buffer that would have brought it
+  to about 0.98 ns. A cell now comes out while the lead is short of the
+  range and the cell lands it nearer the range, and the stage's buffers
+  count at the measured 0.09 ns.
+- **Port registers on failing port paths.** A capture register of a
+  failing path from an input port that is early, or a launch register of
+  a failing path to an output port that is late, gets an aim of 0.15 ns
+  on that side in place of 0.42, since the port budget counts from the
+  mean arrival: count_packets_out[12] to [15] stood within 0.42 ns of the
+  mean and so were left.
+
+The fourth round, with the two changes above, took one trim buffer out
+ahead of u_smp_buf1's clock driver, found 5 capture registers of failing
+input-port paths and gave the 4 of them that were early 2 clock buffers
+each, inserted 5 hold cells, touched 32 cells and rerouted 1,494 nets,
+with 0 DRC and no antenna net. Finish report and ``signoff run ...
+--only slack,electrical,clocks`` on it::
+
+   Corner slow  setup WNS  -0.144 TNS    -0.281  hold WNS   0.204 TNS     0.000 ns
+   Corner fast  setup WNS   2.143 TNS     0.000  hold WNS   0.080 TNS     0.000 ns
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        setup -0.14417 ns, out_ready to count_packets_out[15]_reg/D; 3 of 25856 endpoints miss, by 0.2822 ns in all
+   PASS  clocks       16 of 16 items passed
+
+The SRAM clock lead check (scripts/measure_clock.tcl, both corners) passes
+on it: u_smp_buf1 leads by 0.991 ns, the ten macros by 0.928 to 0.991 ns
+at the slow corner. The misses left are count_packets_out[15] and [14]
+(-0.144 and -0.120 ns), whose capture clock now arrives at 2.675 ns, still
+0.345 ns before the 3.020 ns launch clock of out_ready's paths, and the
+trellis path at -0.018 ns.
+
+A fifth round on the fourth's result, where an early capture register of
+a failing input port's path gets buffers to about 0.15 ns after the mean
+(cce5142), found 3 such registers, none of them earlier than 0.15 ns by
+its own reading of the arrivals, and added no clock buffer; it touched 4
+cells and rerouted 1,462 nets (the stage always reroutes the nets on
+macro pins and ports), and its finish report read setup -0.183 ns (TNS
+0.34 ns) and hold met. Sign-off was not run on it. flow/flow.mk now runs
+four rounds (cce5142): with these rules from the first round on, the
+third round would do what the fourth did here.
+
+7 What limits closure
+=====================
+
+- The port registers' clocks. The rounds hang late port registers on new
+  clock buffers and move them between leaves, timing each new connection
+  without its wire, so each round's estimate misses by up to 0.6 ns and
+  the next round corrects it. In run 19 this left four count registers
+  early for their input port's paths.
+- The clock trees as routed: the registers' arrivals spread over about
+  1.5 ns at global route (run 18's record, section 3), mostly from tree
+  nets routed round the Gram banks. No change to the tree was made.
+- The ECO revision: its stage times with placement estimates, about 0.55
+  ns optimistic on the patch's paths in run 18, and its reroute slows
+  base paths near the patch (the register read-back in section 5).

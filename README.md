@@ -10,128 +10,126 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run18.png" alt="Routed layout of run 18" width="480">
+<img src="runs/routed_run19.png" alt="Routed layout of run 19" width="480">
 
-Routed layout of run 18 (commit 1123e50): sample buffers on the west edge,
+Routed layout of run 19 (commit 4ad5bd2): sample buffers on the west edge,
 Gram banks on the east edge with their read and write-data registers in the
 channels, u_cand_mem and u_surv_mem on the north edge.
 
 ## Status
 
 Neither revision is signed off. Release 1.0 is the tag v1.0 (run 14).
-Run 18 is the latest `make signoff`, at 10 threads, from a clean clone of
-commit 1123e50 (runs/18_eco_rounds_pass.rst). Its build folder began with
-run 17's outputs of synthesis to detailed route, whose scripts and
-constraints are unchanged since, so make began at the closure ECO; the
-figures of those stages are run 17's.
+Run 19 is the latest run, at 10 threads, from a clean clone of commit
+4ad5bd2 (runs/19_eco_three_rounds.rst): the base revision's half of
+`make signoff`, that is `make gds`, the own checks and `signoff run
+signoff/crabeater_mud.toml --record`, in the target's order. Its build
+folder began with run 17's outputs of synthesis to detailed route, whose
+scripts and constraints are unchanged since, so make began at the closure
+ECO; the figures of those stages are run 17's. The ECO revision was not
+built in run 19; its latest figures are run 18's (commit 1123e50).
 
-Against run 17 (the ECO stage now runs two rounds with an extraction
-between, keeps a setup margin in hold repair, counts SRAM trim buffers at
-the delay they gave, and repairs the scan enable's buffer tree):
+Against run 18 (the ECO stage now runs three rounds, sizes leaf clock
+buffers to their load, buffers long weak stages of failing paths and slow
+nets, gives a delay cell to any endpoint that the hold repair leaves,
+moves port registers only beyond 0.42 ns, and keeps margins of 0.10 ns
+setup and 0.08 ns hold):
 
-- setup went from -0.219 ns (15 endpoints) to -0.602 ns, but at 7
-  endpoints and 0.808 ns in all; the worst path runs through one hold cell
-  that stood 503 um from its loads and took 1.390 ns.
-- hold is met at the slow corner (run 17: -0.474 ns) and misses by 0.070
-  ns at the fast corner at 5 endpoints (run 17: -0.457 ns, 93), between
-  count registers that the second round hung on different clock buffers.
-- slew misses fell from 45 to 4 and capacitance misses from 15 to 0.
-- clock slew fell from 617.8 to 252.5 ps (7 pins; limit 150) and port skew
-  from 0.616 to 0.540 ns (3 of 183 port registers; limit 0.5).
-- no net breaks the antenna rule. The antenna check fails only because
-  the pending row of run 17 still stood, and that row is now gone.
-- the SRAM clock lead passes at both corners (0.903 to 0.992 ns slow), and
-  `make signoff` now runs that check.
-- rtl, DRC (3,958 s), LVS, bench, gatesim, mutants, power (90.1 mW) and IR
-  drop pass as before. Utilization is 58.5% against 56% within 2 points.
+- setup went from -0.602 ns (7 endpoints) to -0.415 ns at 5 endpoints,
+  0.996 ns in all: count_packets_out[12] to [15] from the out_ready input
+  port, which the second round moved to a leaf whose clock arrives 0.61
+  ns before the launch clock of the port's paths, and one trellis path at
+  -0.0005 ns.
+- hold is met at every corner (run 18: -0.070 ns fast, 5 endpoints).
+- the electrical and clock checks pass: no slew, capacitance or fanout
+  miss (run 18: 4 slew misses), clock slew and port skew within their
+  limits (run 18: 252.5 ps and 0.540 ns). Both items still failed in the
+  run, because run 18's pending rows stood and sign-off rejects a row
+  under which nothing fails; the rows are now removed.
+- utilization is 57.8% and the layout check passes (run 18: 58.5%): 1,976
+  leaf clock buffers are buf_8 in place of buf_16.
+- the SRAM clock lead check fails at u_smp_buf1: 0.891 ns against at
+  least 0.90 at the slow corner. The last round kept a trim buffer that
+  would have brought it to about 0.98 ns; the rule is corrected after the
+  run (section 6 of the record).
+- rtl, DRC (3,009 s), LVS, bench (16 of 16), gatesim (24 of 24), mutants
+  (47 of 50, the same three survivors), power (81.9 mW; run 18: 90.1 mW)
+  and IR drop pass. Of the own checks, the scan flush (8 chains), the
+  four-state run, the ECO room and the layout check pass.
 
-The base sign-off run of run 18 ended:
+The base sign-off run of run 19 ended:
 
 ```
-SIGNOFF FAIL crabeater_mud (not signed off): 24 passed; failed: antenna; open: slack, clocks, electrical
-FAIL  antenna      pending/*: nothing fails under the pending row crabeater_mud:antenna: remove the row
-OPEN  slack        setup -0.60193 ns func slow, 7 of 25856 endpoints, 0.808 ns in all; hold -0.069783 ns fast, 5 endpoints
-OPEN  electrical   4 slew pins over at the slow corner (u_front.buffer_address[7]_reg/D 2.648 ns); no capacitance miss
-OPEN  clocks       port skew 0.54024 ns at u_front.u_sample_port.write_data0[4]; clock slew 252.46 ps typical, 7 pins
-PASS  drc          3 of 3 items passed, 3958 s
+SIGNOFF FAIL crabeater_mud (not signed off): 25 passed; failed: clocks, electrical; open: slack
+FAIL  electrical   pending/*: nothing fails under the pending row crabeater_mud:electrical: remove the row
+FAIL  clocks       pending/*: nothing fails under the pending row crabeater_mud:clocks: remove the row
+OPEN  slack        setup -0.41549 ns func slow, out_ready to count_packets_out[15]_reg/D; 5 of 25856 endpoints miss, by 0.9956 ns in all
+PASS  drc          3 of 3 items passed, 3009 s
 ```
 
-The 24 that pass are rtl, DRC, LVS, goals, size, placement, structure,
-grid, crossings, design, equiv, parasitics, corners, macros, bench (16 of
-16), gatesim (24 of 24), constrained, exceptions, sdc, power (90.1 mW),
-coverage, routing, mutants (47 of 50) and IR drop. The lock check is not
-applicable in a clone outside the workspace that holds the lock. Of the
-own checks, ECO room, four-state run and SRAM clock lead pass; layout
-fails on utilization alone; the scan flush failed in the run because the
-copied build folder lacked global placement's scan-chain report, and
-passed when run by hand on the same final netlist once the report (from
-the same global placement) was in place.
+The 25 that pass are design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing,
+antenna, power, IR drop, DRC, LVS, corners, parasitics, sdc, constrained,
+exceptions and goals. The lock check is not applicable in a clone outside
+the workspace that holds the lock.
 
-The ECO revision's sign-off run that make started was killed for want of
-memory while a CI run and an ECO trial ran beside it (runs/18_eco_rounds_pass.rst,
-section 5); the same command was run again by hand on the same files:
+The ECO revision's latest sign-off is run 18's, started by make on run
+18's base database, killed for want of memory and run again by hand on
+the same files (runs/18_eco_rounds_pass.rst, section 5):
 
 ```
 SIGNOFF OPEN crabeater_mud_eco (not signed off): 26 passed; open: slack, clocks, electrical
 OPEN  slack        setup -0.84865 ns func slow, 65 of 25858 endpoints, 18.2 ns in all; hold -0.068458 ns fast, 5 endpoints
-OPEN  electrical   the base revision's 4 slew pins; no capacitance miss; fanout met
-OPEN  clocks       the base revision's clock slew (252.84 ps typical) and port skew (0.53985 ns)
 ```
 
-Its worst setup path is the base revision's, 0.25 ns worse after the
-revision's reroute; the patch's own paths miss by about 0.6 ns (run 17:
-0.631 ns).
+Changes after run 19, tried by hand but not yet in a full run (record,
+sections 5 and 6):
 
-After run 18, three variants of the ECO stage were run by hand at 4
-threads; sign-off was run on none of them:
+- the ECO revision's stage may resize up to 200 existing combinational
+  cells on the patch's paths (fa21c33). On the base database of a
+  fourth-round trial the revision read setup -0.215 ns at 4 endpoints
+  (frozen check pass, 10 cells resized), the patch's paths no longer among
+  them, against run 18's -0.849 ns.
+- the SRAM trim rule takes a trim cell out whenever the lead is short of
+  the range and the cell brings it nearer the range, and port registers on
+  failing port paths get a 0.15 ns aim on the side that costs those paths
+  time (cce5142). A fourth round with them on run 19's ECO database read
+  setup -0.144 ns at 3 endpoints, hold met, electrical and clocks passing
+  (signoff --only slack,electrical,clocks), and the SRAM clock lead at
+  0.928 to 0.991 ns, a pass. make now runs four ECO rounds (cce5142).
 
-- a third round on run 18's ECO database: setup -0.234 ns (TNS 0.27 ns),
-  hold -0.082 ns fast, 2 slew misses (finish report);
-- hold cells placed beside their loads (88772b1), now in make's two
-  rounds: on run 18's routed database the two rounds ended at setup
-  -0.337 ns and hold -0.146 ns fast (finish report), against run 18's
-  -0.602 and -0.070 ns;
-- a last round on that result that leaves the clock trees as routed
-  (ECO_CLOCK_EDITS=0, ed93fb2): setup -0.383 ns, one hold endpoint at
-  -0.162 ns fast, 2 slew misses. It is not in make.
+The table compares the targets with the latest measurement of each
+revision: run 19's base sign-off run and run 18's ECO revision (built by
+run 18's make from run 18's base database: 552 cells added, 315 removed, 0
+moved or resized, 0 DRC, 0 antenna nets; ECO bench, ECO checks and the
+CTRL leaf check pass; its sign-off run rerun by hand).
 
-The figures of these trials are in runs/18_eco_rounds_pass.rst, section 6.
-Two clock-tree trials, a tree per macro channel and smaller clock buffers,
-gave worse trees at the clock-tree stage and were not taken (section 3 of
-that record, with the routed clock nets that detour round the Gram banks).
-
-The table compares the targets with the latest measurement: run 18's full
-sign-off runs of both revisions unless named otherwise. The ECO revision
-was built by the same make (552 cells added, 315 removed, 0 moved or
-resized, 0 DRC, 0 antenna nets; ECO bench, ECO checks and the CTRL leaf
-check pass).
-
-| Target | Limit | Base revision (run 18) | ECO revision (run 18) | State |
+| Target | Limit | Base revision (run 19) | ECO revision (run 18) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | -0.602 ns func slow, 7 endpoints, 0.808 ns in all (run 17: -0.219 ns, 15) | -0.849 ns func slow, 65 endpoints: the base's worst path 0.25 ns worse, the patch's paths about -0.6 ns | open |
-| Hold, func and shift | >= 0 | met slow; -0.070 ns fast, 5 endpoints, count registers (run 17: -0.474 / -0.457 ns) | the base's: -0.068 ns fast, 5 endpoints | open |
-| Slew, capacitance, fanout | Liberty limits | 4 slew misses slow, no capacitance miss; fanout met (run 17: 45 and 15) | the base's 4 slew misses; no capacitance miss; fanout met with the new CTRL flop | open |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | 252.5 ps at 7 pins; port skew 0.540 ns, 3 of 183 (run 17: 617.8 ps, 0.616 ns) | the base's: 252.8 ps at 7 pins; port skew 0.540 ns | open |
-| Antenna | ratio <= 200 | no net over (the stale pending row failed the item) | pass | met |
-| Global-route overflow, DRC | 0 | 0 overflow (run 17's global route), 0 detailed-route violations; DRC and LVS pass | 0 violations in its detailed route; DRC (5,070 s) and LVS pass | met |
+| Setup, func and shift, slow and fast | >= 0 | -0.415 ns func slow, 5 endpoints, 0.996 ns in all: count_packets_out[12..15] from out_ready, and one trellis path at -0.0005 ns (run 18: -0.602 ns, 7) | -0.849 ns func slow, 65 endpoints: the base's worst path 0.25 ns worse, the patch's paths about -0.6 ns | open |
+| Hold, func and shift | >= 0 | met at every corner (run 18: -0.070 ns fast) | -0.068 ns fast, 5 endpoints | open (ECO) |
+| Slew, capacitance, fanout | Liberty limits | no miss; the item failed only on run 18's stale pending row (run 18: 4 slew misses) | 4 slew misses; no capacitance miss; fanout met with the new CTRL flop | open (ECO) |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | both within; the item failed only on run 18's stale pending row (run 18: 252.5 ps, 0.540 ns) | 252.8 ps at 7 pins; port skew 0.540 ns | open (ECO) |
+| Antenna | ratio <= 200 | no net over | pass | met |
+| Global-route overflow, DRC | 0 | 0 overflow (run 17's global route), 0 violations in each ECO round's route; DRC (3,009 s) and LVS pass | 0 violations in its detailed route; DRC (5,070 s) and LVS pass | met |
 | RTL against netlist (rtl) | pass | pass | pass (rerun by hand) | met |
 | Synthesized logic cells | <= 200,000 | 99,899 (sign-off's synth_cells); size passes | 99,767 in its size check; passes | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
-| Utilization (own check) | 56% within 2 points | 58.5% (58.0% at global route) | frozen | open |
+| Utilization (own check) | 56% within 2 points | 57.8% (run 18: 58.5%) | frozen (run 18's base: 58.5%) | met (base), open (ECO) |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 124,665 | 124,902 (124,665 + 552 - 315) | met |
-| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.903 to 0.992 ns slow, 0.388 to 0.469 ns fast; hold met at every SRAM input | clock tree frozen | met |
-| Scan flush, four-state run (own checks) | pass | pass, 8 chains (scan flush run by hand, see Status) | not run | met |
-| Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles | same bench figures | met |
+| Placed instances (own check) | about 123,000, within 15% | 125,277 | 124,902 (run 18's 124,665 + 552 - 315) | met |
+| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.891 ns at u_smp_buf1 (fail), the other nine 0.926 to 0.977 ns slow; 0.377 to 0.458 ns fast; hold met at every SRAM input | clock tree frozen (run 18's base: 0.903 to 0.992 ns) | open (base) |
+| Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
+| Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | same bench figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized | met |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 24 pass: antenna (stale row) fails; slack, electrical, clocks open | SIGNOFF OPEN, 26 pass (rerun by hand): slack, electrical, clocks open | open |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 25 pass: electrical and clocks fail on run 18's stale pending rows alone; slack open | SIGNOFF OPEN, 26 pass (rerun by hand): slack, electrical, clocks open | open |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
-the last recorded sign-off runs (run 18, both revisions).
+the last recorded sign-off runs (run 19 for the base revision, run 18 for
+the ECO revision).
 
-Three mutants survive the bench in the sign-off runs of runs 11, 14, 15, 16,
-17 and 18 (run 18: 47 of 50 caught) and are the known weaknesses:
+Three mutants survive the bench in the sign-off runs of runs 11 and 14 to
+19 (run 19: 47 of 50 caught) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -158,8 +156,10 @@ The ECO revision is built from the base revision's routed database by
 `make eco-function` (flow/eco_function.tcl): the patches in eco/ are applied
 to a copy of the sources under build/eco, the patched RTL is synthesized,
 its difference from the base netlist is placed beside the sorter and
-buffered and sized with every existing cell held, and the changed nets are
-routed again, with macros, pins, power grid and clock tree frozen.
+buffered and sized with the existing cells held, except up to 200
+combinational cells on the patch's paths that may be resized (since
+commit fa21c33, not yet in a full run), and the changed nets are routed
+again, with macros, pins, power grid and clock tree frozen.
 `make eco-rtl-checks` runs the ECO bench and its fault cases, and
 `make eco-checks` the ECO database's own checks. Its sign-off
 configuration is signoff/crabeater_mud_eco.toml.
@@ -173,7 +173,7 @@ run 15's to run 18's `make signoff` wrote and read back the
 views of both revisions clean (the fault case failing as expected in runs
 15 to 18).
 doc/integration.rst describes them with the figures of release 1.0 (run 14);
-it was not brought up to run 18.
+it was not brought up to runs 18 and 19.
 
 ## Documents
 
