@@ -237,9 +237,9 @@ foreach iterm [expr {$clock_edits ? [sram_clock_pins] : {}}] {
     set lead [expr {$mean - [pin_arrival $iterm]}]
     set name [[$iterm getInst] getName]
     if {$lead < $sram_lead_min} {
-        # A cell comes out while the lead is short of the range and the
+        # A cell comes out while the pin's lead falls short of the range and the
         # cell's delay lands it nearer the range. Until run 19 a cell came
-        # out only if that brought the lead nearer the aim (0.95 ns): there
+        # out only if that brought its lead nearer the aim (0.95 ns): there
         # u_smp_buf1 stood at 0.891 ns in the last round, a buffer of the
         # first round would have made it about 0.98 ns, and the rule, with
         # the buffer taken for 0.12 ns, kept it (0.059 ns short of the aim

@@ -224,8 +224,8 @@ it); neither has been through a full run.
   halved against the gap, and the stage's own buffers were taken for 0.12
   ns. u_smp_buf1 stood at 0.891 ns in round 3, 0.059 ns short of the aim
   against half of 0.12 ns, and kept a buffer that would have brought it
-  to about 0.98 ns. A cell now comes out while the lead is short of the
-  range and the cell lands it nearer the range, and the stage's buffers
+  to about 0.98 ns. A cell now comes out while the pin's lead falls short of
+  the range and the cell lands it nearer the range, and the stage's buffers
   count at the measured 0.09 ns.
 - **Port registers on failing port paths.** A capture register of a
   failing path from an input port that is early, or a launch register of

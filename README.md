@@ -89,8 +89,8 @@ sections 5 and 6):
   fourth-round trial the revision read setup -0.215 ns at 4 endpoints
   (frozen check pass, 10 cells resized), the patch's paths no longer among
   them, against run 18's -0.849 ns.
-- the SRAM trim rule takes a trim cell out whenever the lead is short of
-  the range and the cell brings it nearer the range, and port registers on
+- the SRAM trim rule takes a trim cell out whenever an SRAM clock pin's
+  lead falls short of the range and the cell brings it nearer the range, and port registers on
   failing port paths get a 0.15 ns aim on the side that costs those paths
   time (cce5142). A fourth round with them on run 19's ECO database read
   setup -0.144 ns at 3 endpoints, hold met, electrical and clocks passing
