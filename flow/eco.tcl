@@ -169,6 +169,16 @@ proc trim_chain {iterm} {
     return $cells
 }
 
+# The output pin that drives a net, or an empty string.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 # Takes a buffer out: its loads move to its input net, whose wire is taken
 # up so that the router draws it again.
 proc bypass {inst} {
@@ -550,6 +560,8 @@ set port_worst 0.0
 # the out_ready input port into them missed setup by 0.415 ns with their
 # capture clock 0.61 ns before the one that the budget counts from.
 set port_path_aim [expr {$clock_edits ? 0.15 : 1e9}]
+set port_starved_target 0.15
+set port_starved_slack 0.06
 set starved_early [dict create]
 set starved_late [dict create]
 foreach end [expr {$clock_edits ? [find_timing_paths -path_delay max -scenes slow -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] : {}}] {
@@ -636,16 +648,22 @@ foreach iterm $port_pins {
         puts [format "  %-50s %+.3f ns from the mean, hangs on %s (expected %+.3f ns)" \
             [[$iterm getInst] getName] $offset [[lindex $best 0] getName] [lindex $best 1]]
         dict lappend rehook [[lindex $best 0] getName] $iterm
+    } elseif {[dict exists $starved_early $inst_name] && $offset < $port_starved_target - $port_starved_slack} {
+        # A capture register of a failing input port's path gets buffers
+        # to about 0.15 ns after the mean, since in run 19 sign-off timed
+        # out_ready's paths with a launch clock of 3.020 ns against a mean
+        # register arrival of 2.877 ns. In the fourth round's trial on run
+        # 19 two buffers took count_packets_out[15] from about -0.46 to
+        # -0.20 ns, and its path from out_ready still missed by 0.144 ns;
+        # a fifth round then found it within the 0.15 ns early aim and
+        # added none. Such a register is therefore acted on whenever it
+        # stands more than half a buffer (0.06 ns) before that target.
+        set count [expr {max(1, int(ceil(($port_starved_target - $offset) / 0.12)))}]
+        puts [format "  %-50s %+.3f ns from the mean, capture register of a failing input port's path: %d clock buffers" $inst_name $offset $count]
+        lappend early [list $iterm $count]
     } elseif {$offset < -$early_aim} {
-        # An early register gets buffers to about 0.10 ns before the mean;
-        # one on a failing input port's path to about 0.15 ns after it,
-        # since in run 19 sign-off timed out_ready's paths with a launch
-        # clock of 3.020 ns against a mean register arrival of 2.877 ns.
-        # In the fourth round's trial on run 19 two
-        # buffers took count_packets_out[15] from about -0.46 to -0.20 ns,
-        # and its path from out_ready still missed by 0.144 ns.
-        set target [expr {[dict exists $starved_early $inst_name] ? 0.15 : -0.10}]
-        lappend early [list $iterm [expr {max(1, int(ceil(($target - $offset) / 0.12)))}]]
+        # An early register gets buffers to about 0.10 ns before the mean.
+        lappend early [list $iterm [expr {max(1, int(ceil((-0.10 - $offset) / 0.12)))}]]
     }
 }
 puts [format "Port registers: %d clock pins, worst %.3f ns from the mean; %d moved to a sibling leaf, %d to hang on an ancestor, %d early" \
@@ -1033,7 +1051,24 @@ puts "BIST tie nets: $tie_cells tie cells added"
 
 lassign [slacks] slow_setup slow_hold fast_setup fast_hold
 
-if {!$bypassed && !$added && !$port_buffers && !$leaf_sized && !$leaf_buffers && !$leaf_moved && !$tie_cells && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
+# A round may end here only if it changed nothing and every signal net
+# still has its wire. In run 20 the fourth round tried one leaf as buf_8,
+# put the buf_16 back for clock slew, found timing met by its own count and
+# ended here; the two swaps had taken up the wires of the leaf's input and
+# output nets (clknet_1_1_1_clk_core, clknet_leaf_8_clk_core), which were
+# then never drawn again, and the finish report read setup -0.372 ns and
+# hold -0.228 ns slow. Leaves put back and port registers moved to a
+# sibling leaf now count as changes, and unrouted nets are counted.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "Signal nets without a wire before the repair: $unrouted"
+if {!$bypassed && !$added && !$port_buffers && !$leaf_sized && !$leaf_kept && !$leaf_buffers && !$leaf_moved && !$leaf_moves_port && !$tie_cells && !$unrouted && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
     global_route -end_incremental
     write_db $eco_out_db
@@ -1049,6 +1084,82 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+
+# Hold cells on the failing paths
+# A hold cell that an earlier repair put on a path's shared trunk delays
+# every endpoint behind it, and the later port-register moves can leave it
+# needed by none. In the fourth round's trial on run 19, hold39426 (buf_2)
+# and hold39427 (buf_16) stood on out_ready's trunk into the
+# count_packets_out incrementer, 0.309 ns of the -0.144 ns path at the
+# slow corner, while the worst hold path through them (count_packets_out[7])
+# kept 0.235 ns at the fast corner, against their 0.05 and 0.045 ns there.
+# A hold cell on a path short of the setup margin comes out when the worst
+# fast-corner hold slack through it, less its own fast delay, keeps
+# hold_cell_keep; the timer is asked again after each removal, so cells in
+# series share the slack. The keep lies 0.04 ns above the hold repair's
+# margin, since the joined net is timed without its wire until the router
+# draws it again.
+set hold_cell_keep 0.12
+proc fast_cell_delay {name} {
+    set delay 0.0
+    foreach edge {rise fall} {
+        set in  [get_property [get_pins $name/A] arrival_min_$edge]
+        set out [get_property [get_pins $name/X] arrival_min_$edge]
+        if {![string is double -strict $in] || ![string is double -strict $out]} {
+            return ""
+        }
+        set delay [expr {max($delay, $out - $in)}]
+    }
+    return $delay
+}
+set hold_candidates {}
+foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.10] {
+    foreach pin [[$end path] pins] {
+        if {![$pin is_driver]} continue
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL" || $db_pin eq ""} continue
+        if {[$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] eq "CLOCK"} break
+        set inst [$db_pin getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match hold* [$inst getName]]} continue
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate4sd* $master]} continue
+        if {[$inst getName] ni $hold_candidates} {
+            lappend hold_candidates [$inst getName]
+        }
+    }
+}
+set hold_removed 0
+foreach name $hold_candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set ends [find_timing_paths -through [get_pins $name/X] -path_delay min -scenes fast -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} continue
+    set hold [sta::time_sta_ui [[lindex $ends 0] slack]]
+    set delay [fast_cell_delay $name]
+    if {$delay eq ""} {
+        puts "  $name: no fast-corner arrival, kept"
+        continue
+    }
+    # A hold cell behind a weak driver stays: in a fifth round on that
+    # trial's database, taking hold39426 out as well left its driver, a
+    # nand3_1, on the long net to place32292, and the path gained 0.05 ns
+    # of the 0.31 ns expected.
+    set source [net_driver [[$inst findITerm A] getNet]]
+    if {$source ne "" && $source ne "NULL" && [regexp {_([12])$} [[[$source getInst] getMaster] getName]]} {
+        puts [format "  %s kept: its driver %s (%s) is weak" $name [[$source getInst] getName] [[[$source getInst] getMaster] getName]]
+        continue
+    }
+    if {$hold - $delay < $hold_cell_keep} {
+        puts [format "  %s kept: hold %.3f ns through it, %.3f ns its own, at the fast corner" $name $hold $delay]
+        continue
+    }
+    puts [format "  %s (%s) out: hold %.3f ns through it, %.3f ns its own, at the fast corner" $name [[$inst getMaster] getName] $hold $delay]
+    set input_net [[$inst findITerm A] getNet]
+    bypass $inst
+    lappend ::eco_extra_nets $input_net
+    incr hold_removed
+}
+puts "Hold cells on paths under 0.10 ns: [llength $hold_candidates] found, $hold_removed taken out"
 
 # Long wires on the failing paths
 # On the routed database every buffering move of the repair fails
@@ -1236,14 +1347,6 @@ proc slew_nets {ratio} {
         dict set nets [$net getName] $net
     }
     return [dict values $nets]
-}
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
 }
 set slew_ratio 0.90
 set slew_resized 0

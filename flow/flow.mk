@@ -210,14 +210,18 @@ $(FLOW_OUT)/grouted.odb: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/grouted.stamp
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/grouted.odb $(FLOW_OUT)/routed.stamp
 	$(call run_timed_stage,detail_route,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/detail_route/detail_route.tcl)
 
-# The closure ECO runs in four rounds, each on parasitics extracted from
+# The closure ECO runs in five rounds, each on parasitics extracted from
 # the routed database before it, so that each round times the cells and
 # clock buffers of the one before with their wires (flow/eco.tcl). In run
 # 18 two rounds left setup -0.602 ns and hold -0.070 ns fast, a trial of a
 # third round on its database setup -0.234 ns and hold -0.082 ns. Run 19's
 # three rounds left setup -0.415 ns with hold met, and a trial of a fourth
 # round on its database, with the port-path aim and the trim rule of the
-# fourth round's script, setup -0.144 ns.
+# fourth round's script, setup -0.144 ns. A fifth round on that trial's
+# database, which also takes needless hold cells off failing paths and
+# buffers the capture clocks of failing input-port paths to 0.15 ns past
+# the mean, met setup (+0.015 ns), hold, electrical and clocks at
+# sign-off; so a fifth round follows the fourth here.
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb $(FLOW_OUT)/eco.stamp
 	$(call run_timed_stage,eco_extract,EXTRACT_DB=$(FLOW_OUT)/routed.odb EXTRACT_SPEF=$(FLOW_OUT)/eco_before.spef \
 	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_extract/extract.tcl)
@@ -237,8 +241,13 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb $(FLOW_OUT)/eco.stamp
 	$(call run_timed_stage,eco_extract4,EXTRACT_DB=$(FLOW_OUT)/eco_round3.odb EXTRACT_SPEF=$(FLOW_OUT)/eco_round3.spef \
 	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_extract4/extract.tcl)
 	$(call run_timed_stage,eco_round4,ECO_IN=$(FLOW_OUT)/eco_round3.odb ECO_SPEF=$(FLOW_OUT)/eco_round3.spef \
-	    ECO_DRC_IN=$(FLOW_OUT)/eco_round3_drc.rpt ECO_OUT_DB=$(FLOW_OUT)/eco.odb ECO_TAG=eco ECO_NAME=eco4 \
+	    ECO_DRC_IN=$(FLOW_OUT)/eco_round3_drc.rpt ECO_OUT_DB=$(FLOW_OUT)/eco_round4.odb ECO_TAG=eco_round4 ECO_NAME=eco4 \
 	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_round4/eco.tcl)
+	$(call run_timed_stage,eco_extract5,EXTRACT_DB=$(FLOW_OUT)/eco_round4.odb EXTRACT_SPEF=$(FLOW_OUT)/eco_round4.spef \
+	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_extract5/extract.tcl)
+	$(call run_timed_stage,eco_round5,ECO_IN=$(FLOW_OUT)/eco_round4.odb ECO_SPEF=$(FLOW_OUT)/eco_round4.spef \
+	    ECO_DRC_IN=$(FLOW_OUT)/eco_round4_drc.rpt ECO_OUT_DB=$(FLOW_OUT)/eco.odb ECO_TAG=eco ECO_NAME=eco5 \
+	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_round5/eco.tcl)
 
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/final.stamp
 	$(call run_timed_stage,finish,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/finish/finish.tcl)
