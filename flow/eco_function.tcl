@@ -742,8 +742,25 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -seq
 # combinational cells for sizing, at most 200 in all (the ECO may move or
 # resize 300), and the repair runs again with that margin. Registers,
 # clock gates and clock nets stay held, so the clock tree is untouched.
+#
+# A path also counts as the patch's when it runs through a net that a new
+# cell loads: the new loads lengthen the existing driver's net. In a trial
+# on a base database whose own sign-off met setup, the revision missed by
+# 0.437 ns at u_regs.address[6] into access_read_data[19], through the
+# register decode's _168398_ (nor3_1, 1.06 ns) and _168399_ (inv_1, 0.90
+# ns), whose nets had gained eco_cell_318 to eco_cell_320 and a repair
+# buffer; no new cell lay on the path, so neither was freed.
 set patch_margin 0.60
 set patch_free_limit 200
+set patch_nets [dict create]
+foreach inst [dict keys $new_set] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set patch_nets $net 1
+        }
+    }
+}
 set candidates {}
 set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -slack_max $patch_margin]
 foreach end $ends {
@@ -754,6 +771,9 @@ foreach end $ends {
         if {$iterm eq "" || $iterm eq "NULL"} continue
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} break
+        if {$net ne "NULL" && [dict exists $patch_nets $net]} {
+            set through_patch 1
+        }
         set inst [$iterm getInst]
         if {[dict exists $new_set $inst]} {
             set through_patch 1
