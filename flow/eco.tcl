@@ -1054,11 +1054,12 @@ lassign [slacks] slow_setup slow_hold fast_setup fast_hold
 # A round may end here only if it changed nothing and every signal net
 # still has its wire. In run 20 the fourth round tried one leaf as buf_8,
 # put the buf_16 back for clock slew, found timing met by its own count and
-# ended here; the two swaps had taken up the wires of the leaf's input and
-# output nets (clknet_1_1_1_clk_core, clknet_leaf_8_clk_core), which were
-# then never drawn again, and the finish report read setup -0.372 ns and
-# hold -0.228 ns slow. Leaves put back and port registers moved to a
-# sibling leaf now count as changes, and unrouted nets are counted.
+# ended here, where no detailed route follows the incremental global
+# route. The database that it wrote had no wires on the leaf's input and
+# output nets (clknet_1_1_1_clk_core, clknet_leaf_8_clk_core), which the
+# database before the round had, and the finish report read setup -0.372
+# ns and hold -0.228 ns slow. Leaves put back and port registers moved to
+# a sibling leaf now count as changes, and unrouted nets are counted.
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
