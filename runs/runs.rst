@@ -89,4 +89,12 @@ capacitance by 1.12 at the slow corner.
    19   4ad5bd2  ECO round 2         -0.368    --        -0.095  --          0    as round 3 read it
    19   4ad5bd2  ECO round 3         -0.415    -1.0      +0.006  --          0    finish report, 57.8%
    19   4ad5bd2  sign-off            -0.415    -1.0      met     --          0    base only, 25 pass, 2 rows stale
+   20   5c2ebfe  ECO round 1         -0.645    --        -0.280  --          0    as round 2 read it
+   20   5c2ebfe  ECO round 3         +0.005    --        +0.017  --          0    as round 4 read it
+   20   5c2ebfe  ECO round 4         -0.372    -1.7      -0.228  --          --   ended without route; stopped
+   21   cdb3d7e  ECO round 1         -0.175    --        -0.386  --          0    as round 2 read it
+   21   cdb3d7e  ECO round 3         +0.018    --        -0.005  --          0    as round 4 read it
+   21   cdb3d7e  ECO round 5         +0.019    0.0       +0.080  --          0    finish report, 57.8%
+   21   5eb6081  sign-off            +0.019    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
+   21   c4c5c9a  ECO revision        -0.073    -0.1      +0.080  --          0    stage on run 21's base, no drc
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

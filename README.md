@@ -10,126 +10,136 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run19.png" alt="Routed layout of run 19" width="480">
+<img src="runs/routed_run21.png" alt="Routed layout of run 21" width="480">
 
-Routed layout of run 19 (commit 4ad5bd2): sample buffers on the west edge,
+Routed layout of run 21 (commit cdb3d7e): sample buffers on the west edge,
 Gram banks on the east edge with their read and write-data registers in the
 channels, u_cand_mem and u_surv_mem on the north edge.
 
 ## Status
 
-Neither revision is signed off. Release 1.0 is the tag v1.0 (run 14).
-Run 19 is the latest run, at 10 threads, from a clean clone of commit
-4ad5bd2 (runs/19_eco_three_rounds.rst): the base revision's half of
-`make signoff`, that is `make gds`, the own checks and `signoff run
-signoff/crabeater_mud.toml --record`, in the target's order. Its build
-folder began with run 17's outputs of synthesis to detailed route, whose
-scripts and constraints are unchanged since, so make began at the closure
-ECO; the figures of those stages are run 17's. The ECO revision was not
-built in run 19; its latest figures are run 18's (commit 1123e50).
+The base revision is signed off: `signoff run signoff/crabeater_mud.toml`
+gave SIGNOFF PASS in run 21, at commit 5eb6081, on the database that
+`make signoff` built from commit cdb3d7e. The ECO revision is not signed
+off: its stage on run 21's base misses setup by 0.073 ns at 4 endpoints.
+Release 1.0 stays the tag v1.0 (run 14); no release has been declared
+from run 21, whose ECO revision was not taken through the whole target.
 
-Against run 18 (the ECO stage now runs three rounds, sizes leaf clock
-buffers to their load, buffers long weak stages of failing paths and slow
-nets, gives a delay cell to any endpoint that the hold repair leaves,
-moves port registers only beyond 0.42 ns, and keeps margins of 0.10 ns
-setup and 0.08 ns hold):
+Run 21 ran `make signoff` at 10 threads from a clean clone of commit
+cdb3d7e (runs/21_eco_five_rounds.rst). Its build folder began with run
+17's outputs of synthesis to detailed route, whose scripts and constraints
+are unchanged since, so make began at the closure ECO and the figures of
+those stages are run 17's. The five ECO rounds, the finish, the GDS and
+the own checks ran under make; its sign-off run met every timing item and
+failed the slack item only because the pending row of run 19's setup miss
+still stood, and was stopped. The row was removed (5eb6081), and
+`signoff run signoff/crabeater_mud.toml --record` ran again in the same
+folder, on the same database, at 5eb6081, which differs from cdb3d7e in
+that row and in the ECO revision's stage (flow/eco_function.tcl) alone.
+That second run is the base revision's sign-off run:
 
-- setup went from -0.602 ns (7 endpoints) to -0.415 ns at 5 endpoints,
-  0.996 ns in all: count_packets_out[12] to [15] from the out_ready input
-  port, which the second round moved to a leaf whose clock arrives 0.61
-  ns before the launch clock of the port's paths, and one trellis path at
-  -0.0005 ns.
-- hold is met at every corner (run 18: -0.070 ns fast, 5 endpoints).
+```
+PASS  slack        39 of 39 items passed, 249 s
+PASS  electrical   19 of 19 items passed, 248 s
+PASS  clocks       16 of 16 items passed, 467 s
+PASS  drc          3 of 3 items passed, 3760 s
+figures: ... power_mw=81.885 period_ns=7.299 setup_slack_ns=0.018878 hold_slack_ns=0.080036 ...
+SIGNOFF PASS crabeater_mud: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+```
+
+Against run 19 (the ECO stage now runs five rounds, takes needless hold
+cells off failing paths, buffers the capture clocks of failing input-port
+paths to 0.15 ns past the mean, and no longer ends a round early with
+nets unrouted):
+
+- setup is met, +0.019 ns by the finish report (run 19: -0.415 ns at 5
+  endpoints, count_packets_out[12..15] from out_ready); hold is met at
+  every corner (+0.080 ns fast).
 - the electrical and clock checks pass: no slew, capacitance or fanout
-  miss (run 18: 4 slew misses), clock slew and port skew within their
-  limits (run 18: 252.5 ps and 0.540 ns). Both items still failed in the
-  run, because run 18's pending rows stood and sign-off rejects a row
-  under which nothing fails; the rows are now removed.
-- utilization is 57.8% and the layout check passes (run 18: 58.5%): 1,976
-  leaf clock buffers are buf_8 in place of buf_16.
-- the SRAM clock lead check fails at u_smp_buf1: 0.891 ns against at
-  least 0.90 at the slow corner. The last round kept a trim buffer that
-  would have brought it to about 0.98 ns; the rule is corrected after the
-  run (section 6 of the record).
-- rtl, DRC (3,009 s), LVS, bench (16 of 16), gatesim (24 of 24), mutants
-  (47 of 50, the same three survivors), power (81.9 mW; run 18: 90.1 mW)
-  and IR drop pass. Of the own checks, the scan flush (8 chains), the
-  four-state run, the ECO room and the layout check pass.
+  miss, clock slew and port skew within their limits.
+- the SRAM clock lead check passes at both corners: the ten macros lead
+  the mean register arrival by 0.920 to 0.988 ns at the slow corner (run
+  19: u_smp_buf1 at 0.891 ns, a fail).
+- utilization is 57.8% and the layout check passes; scan flush (8
+  chains), the four-state run and the ECO room pass.
+- the 28 that pass include rtl (14 of 40,968 compare points on random
+  cycles), DRC (3,760 s), LVS, bench (16 of 16), gatesim (24 of 24),
+  mutants (47 of 50, the same three survivors), power (81.9 mW) and IR
+  drop (0.088% against 3%). The lock check is not applicable in a clone
+  outside the workspace that holds the lock, and frozen has nothing to
+  judge in the base configuration.
 
-The base sign-off run of run 19 ended:
+Run 20, the same target from 5c2ebfe, was stopped in its base sign-off
+run: its fourth ECO round found timing met by its own count and took the
+stage's early end without a detailed route, leaving two clock nets
+without wires (setup -0.372 ns and hold -0.228 ns in the finish report).
+cdb3d7e closed that path (record, section 2).
 
-```
-SIGNOFF FAIL crabeater_mud (not signed off): 25 passed; failed: clocks, electrical; open: slack
-FAIL  electrical   pending/*: nothing fails under the pending row crabeater_mud:electrical: remove the row
-FAIL  clocks       pending/*: nothing fails under the pending row crabeater_mud:clocks: remove the row
-OPEN  slack        setup -0.41549 ns func slow, out_ready to count_packets_out[15]_reg/D; 5 of 25856 endpoints miss, by 0.9956 ns in all
-PASS  drc          3 of 3 items passed, 3009 s
-```
-
-The 25 that pass are design, bench, coverage, mutants, gatesim, size,
-equiv, rtl, structure, crossings, placement, macros, grid, routing,
-antenna, power, IR drop, DRC, LVS, corners, parasitics, sdc, constrained,
-exceptions and goals. The lock check is not applicable in a clone outside
-the workspace that holds the lock.
-
-The ECO revision's latest sign-off is run 18's, started by make on run
-18's base database, killed for want of memory and run again by hand on
-the same files (runs/18_eco_rounds_pass.rst, section 5):
+The ECO revision is not signed off. Its latest full figures are run 18's
+(commit 1123e50, built on run 18's base database):
 
 ```
 SIGNOFF OPEN crabeater_mud_eco (not signed off): 26 passed; open: slack, clocks, electrical
 OPEN  slack        setup -0.84865 ns func slow, 65 of 25858 endpoints, 18.2 ns in all; hold -0.068458 ns fast, 5 endpoints
 ```
 
-Changes after run 19, tried by hand but not yet in a full run (record,
-sections 5 and 6):
+After run 21's base sign-off, the ECO revision's stage of commit c4c5c9a
+(which also lets the stage resize existing cells on paths through nets
+that new cells load) was built on run 21's base database by `make
+eco-function` at 4 threads in the same folder (543 cells added, 315
+removed, 0 moved, 17 resized, 0 DRC, 0 antenna nets), `make eco-checks`
+and `make eco-rtl-checks` passed, and a sign-off run of every check but
+drc gave:
 
-- the ECO revision's stage may resize up to 200 existing combinational
-  cells on the patch's paths (fa21c33). On the base database of a
-  fourth-round trial the revision read setup -0.215 ns at 4 endpoints
-  (frozen check pass, 10 cells resized), the patch's paths no longer among
-  them, against run 18's -0.849 ns.
-- the SRAM trim rule takes a trim cell out whenever an SRAM clock pin's
-  lead falls short of the range and the cell brings it nearer the range, and port registers on
-  failing port paths get a 0.15 ns aim on the side that costs those paths
-  time (cce5142). A fourth round with them on run 19's ECO database read
-  setup -0.144 ns at 3 endpoints, hold met, electrical and clocks passing
-  (signoff --only slack,electrical,clocks), and the SRAM clock lead at
-  0.928 to 0.991 ns, a pass. make now runs four ECO rounds (cce5142).
+```
+OPEN  slack        setup -0.072843 ns func slow, u_front.energy[4]_reg/Q to u_front.u_sorter.kept_energy[1][9]_reg/D; 4 of 25858 endpoints miss, by 0.1471 ns in all
+FAIL  electrical   pending/*: nothing fails under the pending row crabeater_mud_eco:electrical: remove the row
+FAIL  clocks       pending/*: nothing fails under the pending row crabeater_mud_eco:clocks: remove the row
+PASS  frozen       6 of 6 items passed
+PASS  lvs          11 of 11 items passed, 1131 s
+PASS  rtl          7 of 7 items passed, 1100 s
+figures: ... power_mw=81.913 ... setup_slack_ns=-0.072843 hold_slack_ns=0.080036 ...
+SIGNOFF FAIL crabeater_mud_eco (not signed off): 25 passed; failed: clocks, electrical; open: slack; not run: lock, drc, rebuilt, levels, faults, record
+```
+
+Hold is met, and the electrical and clock checks pass on the revision;
+they failed only on run 18's pending rows, which are now removed. The four
+setup misses are the patch's own sorter paths, whose new cells the stage
+sized with placement estimates (runs/21_eco_five_rounds.rst, section 6).
+DRC, the hand-off views and the ECO revision's whole target were not run
+on run 21.
 
 The table compares the targets with the latest measurement of each
-revision: run 19's base sign-off run and run 18's ECO revision (built by
-run 18's make from run 18's base database: 552 cells added, 315 removed, 0
-moved or resized, 0 DRC, 0 antenna nets; ECO bench, ECO checks and the
-CTRL leaf check pass; its sign-off run rerun by hand).
+revision: run 21's base sign-off run and run 18's ECO revision, with the
+ECO revision's stage on run 21's base where it was run.
 
-| Target | Limit | Base revision (run 19) | ECO revision (run 18) | State |
+| Target | Limit | Base revision (run 21) | ECO revision (run 18; stage on run 21's base) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | -0.415 ns func slow, 5 endpoints, 0.996 ns in all: count_packets_out[12..15] from out_ready, and one trellis path at -0.0005 ns (run 18: -0.602 ns, 7) | -0.849 ns func slow, 65 endpoints: the base's worst path 0.25 ns worse, the patch's paths about -0.6 ns | open |
-| Hold, func and shift | >= 0 | met at every corner (run 18: -0.070 ns fast) | -0.068 ns fast, 5 endpoints | open (ECO) |
-| Slew, capacitance, fanout | Liberty limits | no miss; the item failed only on run 18's stale pending row (run 18: 4 slew misses) | 4 slew misses; no capacitance miss; fanout met with the new CTRL flop | open (ECO) |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | both within; the item failed only on run 18's stale pending row (run 18: 252.5 ps, 0.540 ns) | 252.8 ps at 7 pins; port skew 0.540 ns | open (ECO) |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.019 ns func slow (finish report); sign-off's slack item passes (run 19: -0.415 ns) | run 18: -0.849 ns func slow, 65 endpoints; on run 21's base -0.073 ns at 4 endpoints, all the patch's sorter paths | met (base), open (ECO) |
+| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast | met on run 21's base, +0.080 ns fast (run 18: -0.068 ns fast) | met |
+| Slew, capacitance, fanout | Liberty limits | no miss | no miss on run 21's base; the item failed only on run 18's stale pending row (run 18: 4 slew misses) | met |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | both within | both within on run 21's base; the item failed only on run 18's stale pending row (run 18: 252.8 ps, 0.540 ns) | met |
 | Antenna | ratio <= 200 | no net over | pass | met |
-| Global-route overflow, DRC | 0 | 0 overflow (run 17's global route), 0 violations in each ECO round's route; DRC (3,009 s) and LVS pass | 0 violations in its detailed route; DRC (5,070 s) and LVS pass | met |
-| RTL against netlist (rtl) | pass | pass | pass (rerun by hand) | met |
-| Synthesized logic cells | <= 200,000 | 99,899 (sign-off's synth_cells); size passes | 99,767 in its size check; passes | met |
+| Global-route overflow, DRC | 0 | 0 overflow (run 17's global route), 0 violations in each ECO round's route; DRC (3,760 s) and LVS pass | 0 violations in its detailed route on run 21's base; DRC not run there (run 18: DRC 5,070 s and LVS pass) | met (base), open (ECO DRC not run) |
+| RTL against netlist (rtl) | pass | pass | pass (run 18) | met |
+| Synthesized logic cells | <= 200,000 | 99,897 (sign-off's synth_cells); size passes | 99,767 in its size check (run 18); passes | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
-| Utilization (own check) | 56% within 2 points | 57.8% (run 18: 58.5%) | frozen (run 18's base: 58.5%) | met (base), open (ECO) |
+| Utilization (own check) | 56% within 2 points | 57.8% | 57.8% on run 21's base (scripts/check_layout.tcl by hand) | met |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 125,277 | 124,902 (run 18's 124,665 + 552 - 315) | met |
-| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.891 ns at u_smp_buf1 (fail), the other nine 0.926 to 0.977 ns slow; 0.377 to 0.458 ns fast; hold met at every SRAM input | clock tree frozen (run 18's base: 0.903 to 0.992 ns) | open (base) |
-| Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met |
+| Placed instances (own check) | about 123,000, within 15% | 125,251 | 125,479 on run 21's base | met |
+| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.920 to 0.988 ns slow, 0.391 to 0.459 ns fast; hold met at every SRAM input | clock tree frozen | met |
+| Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met (base) |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | same bench figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | 0 moved, 0 resized | met |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 25 pass: electrical and clocks fail on run 18's stale pending rows alone; slack open | SIGNOFF OPEN, 26 pass (rerun by hand): slack, electrical, clocks open | open |
+| Moved plus resized cells (ECO) | <= 300 | -- | run 18: 0 moved, 0 resized; on run 21's base 0 moved, 17 resized | met |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 pass (run 21, 5eb6081) | run 18: SIGNOFF OPEN, 26 pass: slack, electrical, clocks open | met (base), open (ECO) |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
-the last recorded sign-off runs (run 19 for the base revision, run 18 for
+the last recorded sign-off runs (run 21 for the base revision, run 18 for
 the ECO revision).
 
 Three mutants survive the bench in the sign-off runs of runs 11 and 14 to
-19 (run 19: 47 of 50 caught) and are the known weaknesses:
+21 (run 21: 47 of 50 caught) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -157,8 +167,9 @@ The ECO revision is built from the base revision's routed database by
 to a copy of the sources under build/eco, the patched RTL is synthesized,
 its difference from the base netlist is placed beside the sorter and
 buffered and sized with the existing cells held, except up to 200
-combinational cells on the patch's paths that may be resized (since
-commit fa21c33, not yet in a full run), and the changed nets are routed
+combinational cells on paths through new cells or through nets that new
+cells load, which may be resized (fa21c33 and c4c5c9a; run on run 21's
+base by make eco-function, not yet through the whole target), and the changed nets are routed
 again, with macros, pins, power grid and clock tree frozen.
 `make eco-rtl-checks` runs the ECO bench and its fault cases, and
 `make eco-checks` the ECO database's own checks. Its sign-off
@@ -172,8 +183,9 @@ it. Both revisions' views of run 14 were written and read back clean, and
 run 15's to run 18's `make signoff` wrote and read back the
 views of both revisions clean (the fault case failing as expected in runs
 15 to 18).
-doc/integration.rst describes them with the figures of release 1.0 (run 14);
-it was not brought up to runs 18 and 19.
+Run 21 wrote no hand-off views. doc/integration.rst describes them with
+the figures of release 1.0 (run 14); it was not brought up to runs 18 to
+21.
 
 ## Documents
 
