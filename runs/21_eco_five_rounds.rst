@@ -12,7 +12,8 @@ run 17's. This record covers the base revision's half of the target
 (``make gds``, the own checks of SIGNOFF_OWN_CHECKS and ``signoff run
 signoff/crabeater_mud.toml --record``). The ECO revision's half of the
 target was not run under make: its sign-off run alone takes about 85
-minutes, more than the working session had left. Instead, the ECO
+minutes, more than was left of the working session before its results
+had to be recorded. Instead, the ECO
 revision's stage of c4c5c9a was built by ``make eco-function`` at 4
 threads in the same folder, followed by ``make eco-checks``, ``make
 eco-rtl-checks`` and a sign-off run of every check but drc (section 6).
@@ -95,7 +96,8 @@ clock arrived at 2.675 ns, and three hold cells stood on the port's trunk
 into the incrementer (hold39425, buf_1; hold39426, buf_2; hold39427,
 buf_16), 0.405 ns of the path at the slow corner. An STA session on the
 same files gave the worst hold slack through them at the fast corner as
-0.235 ns (count_packets_out[7]) against 0.05 ns or less of delay each.
+0.235 ns (count_packets_out[7]) against 0.06 ns or less of delay each.
+The two trials::
 
    trial                                                     setup                hold fast    electrical  clocks
    hold cells hold39426 and hold39427 out                    -0.093 ns, 2         +0.080 ns    pass        pass
@@ -193,8 +195,8 @@ against 3%), rtl (14 of 40,968 compare points on 20,000 random cycles),
 LVS (the SRAM arrays as black boxes), DRC (3,760 s) and goals. The lock
 check is not applicable in a clone outside the workspace that holds the
 lock; frozen has nothing to judge in the base configuration. The ECO
-revision's stage ran beside this run at 4 threads (section 6), which is
-why DRC took 3,760 s against 3,009 s in run 19.
+revision's stage and its checks ran beside this run at 4 threads
+(section 6); DRC took 3,760 s here against 3,009 s in run 19.
 
 Against run 19: setup -0.415 ns at 5 endpoints to met (+0.019 ns); hold
 +0.006 ns to +0.080 ns fast; the SRAM clock lead from a 9 ps miss to a
