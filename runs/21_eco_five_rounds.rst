@@ -157,9 +157,9 @@ PASS (utilization 57.8% of the core: 1,895,030 um2 of cells and 713,345
 um2 of macros in 4,514,661 um2; aspect ratio 1.500, pin sides, macro
 orientation, routing layers, and 125,251 placed instances, 1.02 times the
 planned 123,000); scan flush PASS (8 chains); four-state run PASS; SRAM
-clock lead PASS at both corners: at the slow corner the ten macros lead
-the mean register arrival (2.878 ns) by 0.920 to 0.988 ns (u_smp_buf1
-0.988 ns), at the fast corner by 0.391 to 0.459 ns, and hold is met at
+clock lead PASS at both corners: at the slow corner the ten macros are
+clocked 0.920 to 0.988 ns ahead of the mean register arrival (2.878 ns;
+u_smp_buf1 0.988 ns), at the fast corner 0.391 to 0.459 ns, and hold is met at
 every SRAM input at both corners (at least 0.125 ns fast).
 
 The sign-off run under make met every timing item (setup, hold,

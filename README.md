@@ -57,9 +57,9 @@ nets unrouted):
   every corner (+0.080 ns fast).
 - the electrical and clock checks pass: no slew, capacitance or fanout
   miss, clock slew and port skew within their limits.
-- the SRAM clock lead check passes at both corners: the ten macros lead
-  the mean register arrival by 0.920 to 0.988 ns at the slow corner (run
-  19: u_smp_buf1 at 0.891 ns, a fail).
+- the SRAM clock lead check passes at both corners: the ten macros are
+  clocked 0.920 to 0.988 ns ahead of the mean register arrival at the slow
+  corner (run 19: u_smp_buf1 at 0.891 ns, a fail).
 - utilization is 57.8% and the layout check passes; scan flush (8
   chains), the four-state run and the ECO room pass.
 - the 28 that pass include rtl (14 of 40,968 compare points on random
