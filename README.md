@@ -244,8 +244,8 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,184 s
-on commit de57f60 (10 of 10 steps, alone), in 959 s
+gate-level runs. From a clean clone with an empty HOME it passed in 1,126 s
+on commit ca1fe57 and in 1,184 s on de57f60 (10 of 10 steps each, alone), in 959 s
 on commit 3480c46 and in 871 s on 5a1f319 (10 of 10 steps each, the first
 beside a sign-off lock and design check, the second beside a trial of
 the ECO stage), in 1,393 s
