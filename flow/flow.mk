@@ -38,8 +38,12 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(FLOW_OUT)/synth.stamp: $(FLOW_DIR)/synth.tcl $(FLOW_COMMON) $(DESIGN_JSON) $(RTL_FILES) FORCE
-	$(content_stamp)
+# Synthesis reads the top's name and the RTL files from design.json, and
+# nothing else of it, so a change to the bench's entries reruns nothing.
+$(FLOW_OUT)/synth.stamp: $(FLOW_DIR)/synth.tcl $(FLOW_COMMON) $(RTL_FILES) FORCE
+	@mkdir -p $(@D)
+	@{ echo "top $(DESIGN_TOP)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_DIR)/floorplan.tcl $(FLOW_COMMON) FORCE
 	$(content_stamp)

@@ -129,14 +129,12 @@ module apb_bridge (
   // ---------------------------------------------------------------
 
   // Address, data, strobes and direction stay fixed from capture until the
-  // transfer completes, so they are stable while the request is high.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      access_address    <= '0;
-      access_write_data <= '0;
-      access_strobe     <= '0;
-      access_write      <= 1'b0;
-    end else if (state == IDLE && apb_psel) begin
+  // transfer completes, so they are stable while the core can capture them.
+  // They take no reset: an APB reset leaves them as they are while the
+  // core's synchronized request may still be high, and in reset the state
+  // is IDLE, so they only take again the transfer that the master holds.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && apb_psel) begin
       access_address    <= apb_paddr;
       access_write_data <= apb_pwdata;
       access_strobe     <= apb_pstrb;

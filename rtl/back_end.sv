@@ -223,7 +223,9 @@ module back_end
   );
 
   assign status_trellis_busy   = trellis_running || trellis_done;
-  assign status_traceback_busy = traceback_busy;
+  // STATUS bit 4 stays set until the packet's last word has moved; the
+  // hand-over above keeps the traceback's own busy.
+  assign status_traceback_busy = traceback_busy || out_valid;
 
   // ---------------------------------------------------------------
   // Survivor memory

@@ -127,7 +127,10 @@ module estimator
   logic [7:0]  bank_address;
   logic [1:0][63:0] bank_write_data;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The enables are cleared by the synchronized core reset at a clock edge,
+  // never asynchronously, so that the macros' control pins change only at
+  // clk edges and a core reset keeps the Gram tables.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       bank_enable <= 4'd0;
       bank_write  <= 1'b0;
@@ -145,6 +148,12 @@ module estimator
 
   always_ff @(posedge clk) begin
     bank_address <= estimator_read ? {read_entry, read_word} : gram_addr;
+  end
+
+  // In zero-delay simulation the enables change at a rising clk edge, when
+  // clk is high. A change while clk is low came from no clock edge.
+  always @(bank_enable or bank_write) begin
+    assert (clk);
   end
 
   // Write data, one register for each channel of the Gram column. Banks 0
@@ -341,11 +350,17 @@ module estimator
     end
   end
 
-  // Lane copies of the half select
+  // Lane copies of the half select. They take no reset and are clocked
+  // only while busy: high_half is loaded at the first lane clock edge of a
+  // candidate and multiply_high one edge later, so each is compared from
+  // the cycle after its first load, while the estimator works.
   for (genvar lane = 1; lane < LANES; lane++) begin : g_copy_check
     assert property (@(posedge clk) disable iff (!reset_n)
-                     g_lane[lane].u_lane.high_half == g_lane[0].u_lane.high_half
-                     && g_lane[lane].u_lane.multiply_high == g_lane[0].u_lane.multiply_high);
+                     busy && $past(busy)
+                     |-> g_lane[lane].u_lane.high_half == g_lane[0].u_lane.high_half);
+    assert property (@(posedge clk) disable iff (!reset_n)
+                     busy && $past(busy) && $past(busy, 2)
+                     |-> g_lane[lane].u_lane.multiply_high == g_lane[0].u_lane.multiply_high);
   end
 
 endmodule

@@ -219,6 +219,12 @@ module regs (
     end
   end
 
+  // The held transfer is stable while the synchronized request is high,
+  // so that the copy taken at accept is whole, across an APB reset too.
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   request_sync && $past(request_sync)
+                   |-> $stable({access_address, access_write_data, access_strobe, access_write}));
+
   // ---------------------------------------------------------------
   // Configuration registers
   // ---------------------------------------------------------------
