@@ -152,7 +152,13 @@ module estimator
 
   // In zero-delay simulation the enables change at a rising clk edge, when
   // clk is high. A change while clk is low came from no clock edge.
-  always @(bank_enable or bank_write) begin
+  for (genvar bank = 0; bank < 4; bank++) begin : g_enable_check
+    always @(posedge bank_enable[bank] or negedge bank_enable[bank]) begin
+      assert (clk);
+    end
+  end
+
+  always @(posedge bank_write or negedge bank_write) begin
     assert (clk);
   end
 

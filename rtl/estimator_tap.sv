@@ -31,11 +31,17 @@ module estimator_tap
   logic [SUM_WIDTH-1:0]                    total;
 
   // Lanes feeding this tap, decoded a cycle ahead
-  always_ff @(posedge lane_clk) begin
+  logic [LANES-1:0] lane_hit_next;
+
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_hit[lane] <= next_valid & HIT_READS[lane][next_read];
+      lane_hit_next[lane] = next_valid & HIT_READS[lane][next_read];
     end
-    first <= next_valid && next_read == 4'd0;
+  end
+
+  always_ff @(posedge lane_clk) begin
+    lane_hit <= lane_hit_next;
+    first    <= next_valid && next_read == 4'd0;
   end
 
   // Adder ports
@@ -105,14 +111,27 @@ module estimator_tap
     end
   end
 
-  // Every feeding lane has a port, and a port carries one product a read
+  // Every feeding lane has a port, and a port carries one product a read.
+  // The hits are checked as they are loaded, since lane_hit has no reset
+  // and holds its power-up value until the first lane clock edge.
   always_ff @(posedge lane_clk) begin
-    assert ((lane_hit & ~ported) == '0);
+    assert ((lane_hit_next & ~ported) == '0);
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port_check
+    logic [LANES-1:0] port_hits_next;
+
+    always_comb begin
+      port_hits_next = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (int'(LANE_PORTS[lane]) == port) begin
+          port_hits_next[lane] = lane_hit_next[lane];
+        end
+      end
+    end
+
     always_ff @(posedge lane_clk) begin
-      assert ((port_hits[port] & (port_hits[port] - 1'b1)) == '0);
+      assert ((port_hits_next & (port_hits_next - 1'b1)) == '0);
     end
   end
 

@@ -94,6 +94,6 @@ module square_bank (
   end
 
   // Lag energies and residuals never share a cycle
-  assert property (@(posedge clk) !(energy_valid && residual_valid));
+  assert property (@(posedge clk) disable iff (!reset_n) !(energy_valid && residual_valid));
 
 endmodule
