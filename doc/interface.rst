@@ -52,26 +52,36 @@ sampled on its rising edge.
 The sample port has no ready signal. A burst is exactly 168 cycles with
 smp_valid high, the first with smp_first and the last with smp_last. Cycles
 with smp_valid low may fall anywhere in a burst. The tags are taken with
-smp_first. A burst is accepted only while CTRL.ENABLE is 1 and a sample half
-is free when its smp_first arrives.
+smp_first. smp_first, smp_last, the tags and the data are ignored in cycles
+with smp_valid low. A burst is accepted only while CTRL.ENABLE is 1 and a
+sample half is free when its smp_first arrives.
 
 .. table:: Sample framing
 
-   =======================================================  =========================================
-   Case                                                     Outcome
-   =======================================================  =========================================
-   168 samples, smp_first on the first, smp_last on the     accepted, BURSTS_IN counts it
-   168th, a half free
-   smp_first with no free half, or with CTRL.ENABLE = 0     burst dropped, DROPPED counts it (only
-                                                            when enabled), samples ignored until the
-                                                            next smp_first
-   smp_first inside a burst                                 the partial burst is discarded, FRAMING
-                                                            counts it, and the new burst starts
-   smp_last before the 168th sample, or no smp_last on      burst discarded, FRAMING counts it,
-   the 168th                                                samples ignored until the next smp_first
-   smp_valid outside a burst, without smp_first             ignored, not counted
-   smp_first and smp_last on one sample                     burst discarded, FRAMING counts it
-   =======================================================  =========================================
+   +--------------------------------------------+--------------------------------------------------+
+   | Case                                       | Outcome                                          |
+   +============================================+==================================================+
+   | 168 samples, smp_first on the first,       | accepted, BURSTS_IN counts it within two         |
+   | smp_last on the 168th, a half free         | clk_core cycles of its last sample               |
+   +--------------------------------------------+--------------------------------------------------+
+   | smp_first with no free half, or with       | burst dropped, DROPPED counts it (only when      |
+   | CTRL.ENABLE = 0                            | enabled), samples ignored until the next         |
+   |                                            | smp_first, never counted in FRAMING, even with   |
+   |                                            | smp_last on the same sample                      |
+   +--------------------------------------------+--------------------------------------------------+
+   | smp_first inside a burst                   | the partial burst is discarded, FRAMING counts   |
+   |                                            | it, and the new burst starts                     |
+   +--------------------------------------------+--------------------------------------------------+
+   | smp_last before the 168th sample, or no    | burst discarded, FRAMING counts it, samples      |
+   | smp_last on the 168th                      | ignored until the next smp_first                 |
+   +--------------------------------------------+--------------------------------------------------+
+   | smp_valid outside a burst, without         | ignored, not counted                             |
+   | smp_first                                  |                                                  |
+   +--------------------------------------------+--------------------------------------------------+
+   | smp_first and smp_last on one sample       | burst discarded, FRAMING counts it               |
+   +--------------------------------------------+--------------------------------------------------+
+
+The half of a discarded burst is free for a smp_first in the next cycle.
 
 3 Result output
 ===============
@@ -110,7 +120,8 @@ above them. out_first marks word 0 and out_last word 49.
 
 The registers are 32 bits wide at the byte offsets below. An access to any
 other offset reads 0, writes nothing and completes without error. apb_pstrb
-selects the bytes written, and apb_pprot is ignored.
+selects the bytes written, and apb_pprot is ignored. Bits that the register
+map does not name read 0 and ignore writes.
 
 .. table:: Register map
 
@@ -119,9 +130,11 @@ selects the bytes written, and apb_pprot is ignored.
    ========  ===============  ======  ==============================================================
    0x000     ID               RO      0x4D55_0100
    0x004     CTRL             RW      bit 0 ENABLE (reset 0), bit 4 PEAK_SUPPRESS (see below),
-                                      bits 12:8 SOFT_OFFSET (signed, reset 0), other bits read 0
+                                      bits 12:8 SOFT_OFFSET (signed, reset 0)
    0x008     STATUS           RO      bits 1:0 half busy (not free), bit 2 stage B busy, bit 3
-                                      trellis busy, bit 4 traceback busy
+                                      trellis busy, bit 4 traceback busy (from the end of a
+                                      burst's trellis until the last word of its packet has
+                                      moved)
    0x00C     COUNT            RO      bits 15:0 BURSTS_IN, bits 31:16 PACKETS_OUT (count of
                                       out_last words moved), both modulo 2^16
    0x010     ERRORS           RO      bits 15:0 DROPPED, bits 31:16 FRAMING, both modulo 2^16
@@ -129,12 +142,13 @@ selects the bytes written, and apb_pprot is ignored.
    0x024     TRAIN_P0_U2      RW      pair 0 user 2
    0x028     TRAIN_P1_U1      RW      pair 1 user 1
    0x02C     TRAIN_P1_U2      RW      pair 1 user 2
-   0x040     GRAM_ADDR        RW      bits 7:0 word address, bits 9:8 bank
-   0x044     GRAM_WDATA_LO    RW      bits 31:0 of the next Gram write
-   0x048     GRAM_WDATA_HI    RW      a write stores bits 63:32, writes the 64-bit word to GRAM_ADDR
+   0x040     GRAM_ADDR        RW      bits 7:0 word address, bits 9:8 bank (reset 0)
+   0x044     GRAM_WDATA_LO    RW      bits 31:0 of the next Gram write (reset 0)
+   0x048     GRAM_WDATA_HI    RW      a write, with any apb_pstrb, stores the selected bytes of
+                                      bits 63:32 (reset 0), writes the 64-bit word to GRAM_ADDR
                                       and increments GRAM_ADDR (10 bits, wrapping)
    0x04C     GRAM_RDATA_LO    RO      a read reads the word at GRAM_ADDR, returns bits 31:0 and
-                                      holds bits 63:32
+                                      holds bits 63:32 (reset 0)
    0x050     GRAM_RDATA_HI    RO      returns the held bits 63:32 and increments GRAM_ADDR
    ========  ===============  ======  ==============================================================
 
@@ -170,8 +184,8 @@ gives.
 Registers are written, and the counters and STATUS are sampled, in the core
 cycle after the core accepts the request.
 
-A write leaves apb_prdata as the last read left it, unless a reset of either
-domain came between the two transfers.
+A write leaves apb_prdata as the last read without error left it, unless a
+reset of either domain came after that read started.
 
 5 Gram tables
 =============
@@ -179,11 +193,11 @@ domain came between the two transfers.
 Each table entry ``e = 31 * p + Δ + 15`` holds the 55 upper-triangle
 coefficients ``g[i][j]`` (``i <= j``) of the symmetric inverse for training
 pair ``p`` and relative delay ``Δ``, in row order (``(0,0)``, ``(0,1)``, ...,
-``(0,9)``, ``(1,1)``, ..., ``(9,9)``) in slots 0 to 54 of 64. Slots 55 to 63 are
-0. Slot ``s`` lies in word ``w = s / 16`` at lane ``s mod 16``. Lane ``4b + k``
-is bits ``16k + 15`` to ``16k`` of bank ``b``, at address ``4e + w``. Entries 0
-to 61 take addresses 0 to 247. The model writes the tables for the reset
-training sequences.
+``(0,9)``, ``(1,1)``, ..., ``(9,9)``) in slots 0 to 54 of 64. Slots 55 to 63
+are unused. Slot ``s`` lies in word ``w = s / 16`` at lane ``s mod 16``. Lane
+``4b + k`` is bits ``16k + 15`` to ``16k`` of bank ``b``, at address
+``4e + w``. Entries 0 to 61 take addresses 0 to 247. The model writes the
+tables for the reset training sequences.
 
 An APB access to a Gram bank is served in a core cycle in which the estimator
 does not read the banks. The estimator reads every second cycle while it works
@@ -199,53 +213,74 @@ affected.
 
 .. table:: Reset cases
 
-   ======================================  ==================================================================
-   Case                                    Outcome
-   ======================================  ==================================================================
-   rst_core_n low                          Every core register returns to its reset value and every burst
-                                           in flight is discarded. out_valid falls at once, so a packet in
-                                           transfer is cut short and never gets out_last. The SRAM contents
-                                           are kept, so the Gram tables survive. smp_valid is ignored until
-                                           the core's synchronizer releases, two clk_core cycles after
-                                           rst_core_n rises. The next packet starts with out_first, and
-                                           BURSTS_IN starts again at 0.
-   APB transfer while ``core_up`` is 0     Completes at once with apb_pslverr = 1 and no effect. This covers
-                                           rst_core_n low (from two clk_apb edges after it falls) and at most
-                                           four clk_apb cycles after it rises.
-   APB transfer waiting when the core      Completes with apb_pslverr = 1 once ``core_up`` falls. A write that
-   is reset                                the core had already accepted may or may not have taken effect.
-   rst_apb_n low                           The bridge returns to idle, apb_pready is 0 and no transfer
-                                           completes until the bridge's synchronizer releases, two clk_apb
-                                           cycles after rst_apb_n rises. Every core register keeps its value.
-                                           A write that the core had accepted completes in the core, with no
-                                           acknowledge.
-   APB access in the first cycle after     Waits with apb_pready low until the bridge has left reset, then
-   rst_apb_n rises                         completes normally.
-   APB access in the first cycle after     Completes with apb_pslverr = 1 (``core_up`` is still 0).
-   rst_core_n rises
-   Sample burst in the first cycle after   Ignored, because smp_first comes while the core is still in reset.
-   rst_core_n rises
-   ======================================  ==================================================================
+   +--------------------------------------+--------------------------------------------------------+
+   | Case                                 | Outcome                                                |
+   +======================================+========================================================+
+   | rst_core_n low                       | Every core register returns to its reset value and     |
+   |                                      | every burst in flight is discarded. out_valid falls at |
+   |                                      | once, so a packet in transfer is cut short and never   |
+   |                                      | gets out_last. The SRAM contents are kept, so the Gram |
+   |                                      | tables survive. smp_valid is ignored until the core's  |
+   |                                      | synchronizer releases, two clk_core cycles after       |
+   |                                      | rst_core_n rises. The next packet starts with          |
+   |                                      | out_first, and BURSTS_IN starts again at 0.            |
+   +--------------------------------------+--------------------------------------------------------+
+   | APB transfer while ``core_up`` is 0  | Completes at once with apb_pslverr = 1 and no effect.  |
+   |                                      | This covers rst_core_n low (from two clk_apb edges     |
+   |                                      | after it falls) and at most four clk_apb cycles after  |
+   |                                      | it rises.                                              |
+   +--------------------------------------+--------------------------------------------------------+
+   | APB transfer waiting when the core   | Completes with apb_pslverr = 1 once ``core_up`` falls. |
+   | is reset                             | A write that the core had already accepted may or may  |
+   |                                      | not have taken effect.                                 |
+   +--------------------------------------+--------------------------------------------------------+
+   | rst_apb_n low                        | The bridge returns to idle, apb_pready is 0 and no     |
+   |                                      | transfer completes until the bridge's synchronizer     |
+   |                                      | releases, two clk_apb cycles after rst_apb_n rises.    |
+   |                                      | Every core register keeps its value. A write that the  |
+   |                                      | core had accepted completes in the core, with no       |
+   |                                      | acknowledge. A transfer that the master holds through  |
+   |                                      | the reset completes once the bridge has left reset.    |
+   +--------------------------------------+--------------------------------------------------------+
+   | APB access in the first cycle after  | Waits with apb_pready low until the bridge has left    |
+   | rst_apb_n rises                      | reset, then completes normally.                        |
+   +--------------------------------------+--------------------------------------------------------+
+   | APB access in the first cycle after  | Completes with apb_pslverr = 1 (``core_up`` is still   |
+   | rst_core_n rises                     | 0).                                                    |
+   +--------------------------------------+--------------------------------------------------------+
+   | Sample burst in the first cycle      | Ignored, because smp_first comes while the core is     |
+   | after rst_core_n rises               | still in reset.                                        |
+   +--------------------------------------+--------------------------------------------------------+
 
 .. table:: Contention
 
-   =========================================  ==============================================================
-   Case                                       Outcome
-   =========================================  ==============================================================
-   APB Gram access and the estimator          The estimator has priority. The APB access is served in the
-                                              next cycle in which the estimator does not read the banks.
-   Gram table written while a burst using     Not defined for that burst (section 5).
-   its pair is in stage B
-   A burst arrives with both halves busy      Dropped whole and counted in DROPPED.
-   out_ready held low                         The packet waits, the traceback and the next trellis wait,
-                                              and once both halves are busy further bursts are dropped.
-                                              No data is lost from a packet that has started.
-   Register written by APB while a burst      CTRL.SOFT_OFFSET is sampled when a burst's trellis starts and
-   is in flight                               the TRAIN registers when its stage B starts. A change
-                                              applies from the next such point.
-   CTRL.PEAK_SUPPRESS written in the ECO      The sorter reads the bit at every lag. A write applies to every
-   revision while a burst is in flight        burst whose stage B starts after it. A write while STATUS bit 2
-                                              is set can fall inside that burst's lag search, whose kept lags
-                                              then follow neither setting throughout, though each is a lag
-                                              from 0 to 15 and the packet is complete.
-   =========================================  ==============================================================
+   +--------------------------------------+--------------------------------------------------------+
+   | Case                                 | Outcome                                                |
+   +======================================+========================================================+
+   | APB Gram access and the estimator    | The estimator has priority. The APB access is served   |
+   |                                      | in the next cycle in which the estimator does not read |
+   |                                      | the banks.                                             |
+   +--------------------------------------+--------------------------------------------------------+
+   | Gram table written while a burst     | Not defined for that burst (section 5).                |
+   | using its pair is in stage B         |                                                        |
+   +--------------------------------------+--------------------------------------------------------+
+   | A burst arrives with both halves     | Dropped whole and counted in DROPPED.                  |
+   | busy                                 |                                                        |
+   +--------------------------------------+--------------------------------------------------------+
+   | out_ready held low                   | The packet waits. The next trellis can start once the  |
+   |                                      | traceback has read the packet's last soft bit, so it   |
+   |                                      | can run while the packet's last three words wait. Once |
+   |                                      | both halves are busy further bursts are dropped. No    |
+   |                                      | data is lost from a packet that has started.           |
+   +--------------------------------------+--------------------------------------------------------+
+   | Register written by APB while a      | CTRL.SOFT_OFFSET is sampled when a burst's trellis     |
+   | burst is in flight                   | starts and the TRAIN registers when its stage B        |
+   |                                      | starts. A change applies from the next such point.     |
+   +--------------------------------------+--------------------------------------------------------+
+   | CTRL.PEAK_SUPPRESS written in the    | The sorter reads the bit at every lag. A write applies |
+   | ECO revision while a burst is in     | to every burst whose stage B starts after it. A write  |
+   | flight                               | while STATUS bit 2 is set can fall inside that burst's |
+   |                                      | lag search, whose kept lags then follow neither        |
+   |                                      | setting throughout, though each is a lag from 0 to 15  |
+   |                                      | and the packet is complete.                            |
+   +--------------------------------------+--------------------------------------------------------+

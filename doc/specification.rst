@@ -144,8 +144,8 @@ in quarter-sample units (``4 * y`` has the scale of a tap).
 ``T`` is the truncated multiplier of every coefficient lane. Both 16-bit
 operands are split into four 4-bit digits, ``g = g3*4096 + g2*256 + g1*16 + g0``
 with ``g3`` signed (-8 to 7) and ``g0`` to ``g2`` unsigned, and the same for
-``x``. The three lowest digit products are not formed, and a constant stands
-for their mean:
+``x``. The three lowest digit products are not formed, and the constant 2,048
+stands for them:
 
 ``T(g, x) = sum over p + q >= 2 of g_p * x_q * 16^(p + q) + 2048``
 
@@ -325,7 +325,10 @@ The per-case error counts of the test vectors are in each case's
    selector             Winner, burst record of the half                    about 10
    trellis              Tap register, N_BMU branch units, ceil(N_BMU/4)     S x 64 / N_BMU + 17
                         add-compare-select units, reliabilities
-   traceback            Traceback, soft bits, packet output                 S + 232, then the packet
+   traceback            Traceback, soft bits, packet output                 S + 232. The three header
+                                                                            words leave when it starts,
+                                                                            the soft-bit words as they
+                                                                            are formed
    apb_bridge           APB4 slave on clk_apb, request and acknowledge
    regs                 Registers, counters, Gram access port
    ===================  ==================================================  ==========================
@@ -481,6 +484,8 @@ The budgets at N_BMU = 4 are given below. ``S`` is 152 for aligned users and
    =============================================  ==================  ===========
 
 At 20 carriers the chip delivers one burst every 3,950 cycles on average.
+The front end spaces the bursts evenly, because the block holds two bursts
+and drops one that arrives while both halves are busy.
 The testbench measures the burst period in a sustained run with bursts offered
 back to back (``FIGURE burst_cycles``) and the latency of isolated bursts
 (``FIGURE latency_cycles``). The measured figures (3,038 and 4,402 cycles)
@@ -503,19 +508,24 @@ time, so each correlator pass reads the samples once for each user.
    clk_apb    apb_bridge              20 ns       40 ns
    =========  ======================  ==========  ======================
 
-The two clocks are asynchronous. The APB bridge is the only logic on clk_apb,
-and every configuration and status register is in the core domain. The
-bridge holds a transfer and passes it to the core by a four-phase request and
-acknowledge handshake, with one two-flop synchronizer each way. The core copies
-the address, data and strobes when it accepts the request, performs the access
-and returns read data in a register that is stable while the acknowledge is
-high. Because the handshake is four-phase, a reset of either side alone can
-never create a false request or acknowledge.
+The two clocks are asynchronous. clk_apb may stop between transfers, and the
+core runs on without it. The APB bridge is the only logic on clk_apb, and
+every configuration and status register is in the core domain. The bridge
+holds a transfer and passes it to the core by a four-phase request and
+acknowledge handshake, with one two-flop synchronizer each way. The core
+copies the address, data and strobes when it accepts the request, performs the
+access and returns read data in a register that is stable while the
+acknowledge is high. The held transfer takes no reset, so that an APB reset
+alone cannot change what the core copies. Because the handshake is four-phase,
+a reset of either side alone can never create a false request or acknowledge.
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. With scan_mode = 1 the synchronizers are
-bypassed and the reset comes straight from the port. Each reset must be held
-for at least two clk_apb cycles.
+synchronizer in its own domain. The enables and write enable of the Gram banks
+are instead cleared by the synchronized core reset at a clk_core edge, so that
+the macros' control pins change only at clock edges and a core reset keeps the
+Gram tables. With scan_mode = 1 the synchronizers are bypassed and the reset
+comes straight from the port. Each reset must be held for at least two clk_apb
+cycles.
 
 The bridge also synchronizes the core's released reset into ``core_up``.
 ``core_up`` falls at the second rising clk_apb edge after rst_core_n falls and
@@ -653,8 +663,9 @@ placed database (runs/long_nets_run11.txt).
 The estimator lanes' half select has no original. All eight lanes hold
 the same value, and without the keep attribute synthesis merged them into
 one flop that drove the coefficient multiplexers of every lane, a setup
-miss at global route. An assertion in the estimator checks that the lanes
-agree.
+miss at global route. The copies take no reset, so an assertion in the
+estimator checks that the lanes agree only while it works, from the cycle
+after each copy is first loaded.
 
 The trellis sample read still spans the die (issue control in the north,
 sample registers in the sample column). A register stage on it would move
