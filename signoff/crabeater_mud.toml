@@ -64,7 +64,7 @@ reason = "four-phase handshake of the APB bridge, each level through a two-flop 
 [[crossing]]
 scheme = "qualified"
 from   = ["access_write_reg", "access_write_data", "access_strobe", "access_address"]
-reason = "held in clk_apb from before the request rises until the acknowledge returns, and taken in clk_core only after the synchronized request"
+reason = "held in clk_apb from before the request rises until the acknowledge returns, and taken in clk_core only after the synchronized request; the held registers take no reset, so an APB reset leaves them stable while the synchronized request can still be high"
 
 [[crossing]]
 scheme = "qualified"
