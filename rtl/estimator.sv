@@ -151,15 +151,10 @@ module estimator
   end
 
   // In zero-delay simulation the enables change at a rising clk edge, when
-  // clk is high. A change while clk is low came from no clock edge.
-  for (genvar bank = 0; bank < 4; bank++) begin : g_enable_check
-    always @(posedge bank_enable[bank] or negedge bank_enable[bank]) begin
-      assert (clk);
-    end
-  end
-
-  always @(posedge bank_write or negedge bank_write) begin
-    assert (clk);
+  // clk is high. A change while clk is low came from no clock edge. The
+  // block also runs once at time 0, before any edge.
+  always @(bank_enable or bank_write) begin
+    assert ($time == 0 || clk);
   end
 
   // Write data, one register for each channel of the Gram column. Banks 0
