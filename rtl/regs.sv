@@ -219,10 +219,11 @@ module regs (
     end
   end
 
-  // The held transfer is stable while the synchronized request is high,
-  // so that the copy taken at accept is whole, across an APB reset too.
+  // The held transfer is stable from the edge before the synchronized
+  // request rises until it falls, so that the copy taken at accept is whole,
+  // across an APB reset too.
   assert property (@(posedge clk) disable iff (!reset_n)
-                   request_sync && $past(request_sync)
+                   request_sync
                    |-> $stable({access_address, access_write_data, access_strobe, access_write}));
 
   // ---------------------------------------------------------------
