@@ -79,7 +79,7 @@
       "+test=levels",
       "+test=review",
       "+test=backpressure",
-      "+test=overflow",
+      "+test=overflow +verilator+rand+reset+2 +verilator+seed+3",
       "+test=framing",
       "+test=core_reset",
       "+test=apb_reset",

@@ -24,7 +24,7 @@ BENCH_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) design.json tb/bench.mk
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps \
+	verilator --binary --timing --assert -j $(BENCH_THREADS) --timescale 1ns/1ps \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY -DFUNCTIONAL \
 	    --top-module crabeater_mud_tb -Mdir $(BENCH_BUILD)/obj \
 	    $(BENCH_SRAM_MODELS) $(BENCH_CELL_MODELS) $(BENCH_RTL) $(BENCH_FILES) \

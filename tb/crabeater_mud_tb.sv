@@ -812,7 +812,7 @@ module crabeater_mud_tb;
     #1;
     rst_core_n = 1'b0;
     rst_apb_n  = 1'b0;
-    repeat (4) begin
+    repeat (6) begin
       @(posedge clk_apb);
     end
     checks_on = 1'b1;
@@ -1039,7 +1039,43 @@ module crabeater_mud_tb;
     end
     ready_hold = 1'b0;
     drain(30000);
+
+    // STATUS bit 4 while a word waits: word 0, word 48, then word 49 for
+    // 400 cycles. Bit 4 clears only once word 49 has moved.
+    wait_free_half();
+    ready_hold = 1'b1;
+    expect_packet(1);
+    send_burst(1);
+    wait (out_valid);
+    expect_traceback_busy("word 0 waits");
+    ready_hold = 1'b0;
+    wait (word_index == PACKET_WORDS - 2);
+    ready_hold = 1'b1;
+    expect_traceback_busy("word 48 waits");
+    ready_hold = 1'b0;
+    wait (word_index == PACKET_WORDS - 1);
+    ready_hold = 1'b1;
+    repeat (400) begin
+      @(posedge clk_core);
+    end
+    apb_expect(REG_STATUS, 32'h0000_0010, "STATUS while word 49 waits");
+    if (!(out_valid && out_last)) begin
+      report($sformatf("word 49 is not waiting: out_valid %0b, out_last %0b", out_valid, out_last));
+    end
+    check_counters("while word 49 waits");
+    ready_hold = 1'b0;
+    drain(100);
+    apb_expect(REG_STATUS, 32'd0, "STATUS after word 49 moved");
+    check_counters("after word 49 moved");
     finish_run();
+  endtask
+
+  task automatic expect_traceback_busy(input string what);
+    logic [31:0] status;
+    apb_read(REG_STATUS, status);
+    if (!status[4]) begin
+      report($sformatf("STATUS %08h while %s, bit 4 (traceback busy) is clear", status, what));
+    end
   endtask
 
   task automatic test_overflow();
@@ -1167,6 +1203,8 @@ module crabeater_mud_tb;
     end
   endtask
 
+  int cut_bursts = 0;
+
   task automatic test_core_reset();
     logic [31:0] value;
     bit          error;
@@ -1174,6 +1212,8 @@ module crabeater_mud_tb;
     int          access_cycles;
     bit          in_flight_done;
     int          reset_offsets[];
+    int          reset_bursts[];
+    real         reset_leads[];
     start_up();
     configure_case("isolated");
 
@@ -1338,37 +1378,120 @@ module crabeater_mud_tb;
     end
 
     // Core resets across stage B, every 13 cycles over the correlator's
-    // first pass and then at four points of the estimator. The next burst
-    // must decode as if the cut burst had never come.
+    // first pass and then at four points of the estimator
     reset_offsets = '{0, 13, 26, 39, 52, 65, 78, 91, 104, 117, 130, 143, 156, 169, 182, 195,
                       300, 600, 900, 1200};
     foreach (reset_offsets[position]) begin
-      apb_write(REG_CTRL, case_ctrl);
-      send_burst(position % case_bursts);
-      while (cycle < last_sample_cycle + reset_offsets[position]) begin
+      cut_stage_b(position % case_bursts, reset_offsets[position], core_period_ns * 0.7);
+    end
+
+    // Core resets in the low phase of clk_core, within 1 ns of the next
+    // rising edge, while the estimator works. The estimator reads the Gram
+    // banks in every second cycle, so each point is taken in two adjacent
+    // cycles of one burst.
+    reset_offsets = '{700, 701, 800, 801};
+    reset_bursts  = '{1, 1, 0, 0};
+    reset_leads   = '{0.9, 0.5, 0.3, 0.1};
+    foreach (reset_offsets[position]) begin
+      cut_stage_b(reset_bursts[position], reset_offsets[position], reset_leads[position]);
+    end
+    $display("%s: %0d core resets in stage B, each followed by a checked packet", test_name, cut_bursts);
+
+    cut_gram_writes();
+    finish_run();
+  endtask
+
+  // A burst cut by a core reset in stage B, followed by a burst that must
+  // decode as if the cut one had never come. rst_core_n falls lead_ns
+  // before the clk_core edge that ends the given cycle.
+  task automatic cut_stage_b(input int burst, input int offset, input real lead_ns);
+    apb_write(REG_CTRL, case_ctrl);
+    send_burst(burst);
+    while (cycle < last_sample_cycle + offset) begin
+      @(posedge clk_core);
+    end
+    #(core_period_ns - lead_ns);
+    rst_core_n = 1'b0;
+    discard_in_flight();
+    repeat (2) begin
+      @(posedge clk_apb);
+    end
+    apb_fall_clear_of_core();
+    rst_core_n = 1'b1;
+    repeat (6) begin
+      @(negedge clk_apb);
+    end
+    apb_expect(REG_STATUS, 32'd0, $sformatf("STATUS after a core reset %0d cycles after the last sample", offset));
+    check_counters($sformatf("after a core reset %0d cycles after the last sample", offset));
+
+    apb_write(REG_CTRL, case_ctrl);
+    expect_packet((burst + 1) % case_bursts);
+    send_burst((burst + 1) % case_bursts);
+    drain();
+    cut_bursts++;
+  endtask
+
+  // GRAM_WDATA_HI writes cut by a core reset in the low phase of clk_core,
+  // shortly before the third to the eighth clk_core edge after the setup
+  // edge, which covers the cycles in which the core serves the write. The
+  // word must read back as its old or its new value.
+  task automatic cut_gram_writes();
+    real         lead_ns[];
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] value;
+    bit          write_done;
+    int          index;
+    lead_ns = '{0.9, 0.6, 0.3, 0.9, 0.6, 0.3};
+    foreach (lead_ns[attempt]) begin
+      index    = SPARE_WORD + attempt;
+      old_word = {$urandom, $urandom};
+      new_word = {$urandom, $urandom};
+      gram_write(index, old_word);
+      apb_write(REG_GRAM_ADDR, 32'(index));
+      apb_write(REG_GRAM_WDATA_LO, new_word[31:0]);
+      repeat (3) begin
+        @(negedge clk_apb);
+      end
+      write_done = 1'b0;
+      fork
+        begin
+          logic [31:0] unused;
+          bit          write_error;
+          bit          write_aborted;
+          int          write_cycles;
+          apb_transfer(1'b1, REG_GRAM_WDATA_HI, new_word[63:32], 4'hF, unused, write_error, write_aborted, write_cycles);
+          write_done = 1'b1;
+        end
+      join_none
+      wait (apb_psel);
+      @(posedge clk_apb);
+      repeat (attempt + 2) begin
         @(posedge clk_core);
       end
-      #(core_period_ns * 0.3);
+      #(core_period_ns - lead_ns[attempt]);
       rst_core_n = 1'b0;
       discard_in_flight();
-      repeat (2) begin
-        @(posedge clk_apb);
-      end
+      #(2.0 * apb_period_ns);
       apb_fall_clear_of_core();
       rst_core_n = 1'b1;
+      while (!write_done) begin
+        @(negedge clk_apb);
+      end
       repeat (6) begin
         @(negedge clk_apb);
       end
-      apb_expect(REG_STATUS, 32'd0, $sformatf("STATUS after a core reset %0d cycles after the last sample", reset_offsets[position]));
-      check_counters($sformatf("after a core reset %0d cycles after the last sample", reset_offsets[position]));
 
-      apb_write(REG_CTRL, case_ctrl);
-      expect_packet((position + 1) % case_bursts);
-      send_burst((position + 1) % case_bursts);
-      drain();
+      gram_read(index, value);
+      if (value !== old_word && value !== new_word) begin
+        report($sformatf("Gram word %03h reads %016h after a core reset cut its write, expected %016h or %016h",
+                         index, value, old_word, new_word));
+      end
+      gram_known[index] = {1'b0, value};
     end
-    $display("%s: %0d core resets in stage B, each followed by a checked packet", test_name, reset_offsets.size());
-    finish_run();
+    gram_check(PAIR_WORDS - 1, "Gram after core resets during Gram writes");
+    gram_check(256 * 3 + PAIR_WORDS, "Gram after core resets during Gram writes");
+    $display("%s: %0d Gram writes cut by a core reset", test_name, lead_ns.size());
   endtask
 
   task automatic test_apb_reset();
@@ -1509,12 +1632,94 @@ module crabeater_mud_tb;
       end
     end
 
+    // TRAIN_P1_U2 writes held through an APB reset, with no packet out
+    drain();
+    cut_train_writes();
+
     // Traffic goes on
     wait_free_half();
     expect_packet(burst);
     send_burst(burst);
     drain();
     finish_run();
+  endtask
+
+  // APB reset of two clk_apb periods while the master holds its transfer,
+  // released at a falling clk_apb edge
+  task automatic apb_reset_held();
+    rst_apb_n = 1'b0;
+    #(2.0 * apb_period_ns);
+    @(negedge clk_apb);
+    rst_apb_n = 1'b1;
+  endtask
+
+  // A write to TRAIN_P1_U2 with rst_apb_n falling around the clk_core edge
+  // at which the core takes the request. The request rises at the setup
+  // edge of clk_apb, passes the core's synchronizer at the second clk_core
+  // edge after it and is taken at the third. The reset times are counted
+  // in clk_core periods from the first clk_core edge after the setup edge.
+  // Every other register must keep its value, and TRAIN_P1_U2 must hold
+  // the old or the new value.
+  task automatic cut_train_writes();
+    real         reset_after[];
+    logic [13:0] kept_address[];
+    logic [31:0] kept_value[];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit          write_done;
+    bit          write_error;
+    bit          write_aborted;
+    reset_after  = '{0.6, 1.1, 1.3, 1.5, 1.7, 1.9, 1.97, 2.03, 2.3, 2.6};
+    kept_address = '{REG_CTRL, REG_COUNT, REG_ERRORS, REG_TRAIN_P0_U1, REG_TRAIN_P0_U2,
+                     REG_TRAIN_P1_U1, REG_GRAM_ADDR, REG_GRAM_WDATA_LO, REG_GRAM_WDATA_HI};
+    kept_value   = new[kept_address.size()];
+    foreach (kept_address[position]) begin
+      apb_read(kept_address[position], kept_value[position]);
+    end
+    apb_read(REG_TRAIN_P1_U2, old_value);
+
+    foreach (reset_after[attempt]) begin
+      new_value = attempt % 2 == 0 ? 32'h0155_6A95 : 32'h021D_D97A;
+      repeat (3) begin
+        @(negedge clk_apb);
+      end
+      write_done = 1'b0;
+      fork
+        begin
+          logic [31:0] unused;
+          int          write_cycles;
+          apb_transfer(1'b1, REG_TRAIN_P1_U2, new_value, 4'hF, unused, write_error, write_aborted, write_cycles);
+          write_done = 1'b1;
+        end
+      join_none
+      wait (apb_psel);
+      @(posedge clk_apb);
+      @(posedge clk_core);
+      #(reset_after[attempt] * core_period_ns);
+      apb_reset_held();
+      while (!write_done) begin
+        @(negedge clk_apb);
+      end
+      if (write_error || write_aborted) begin
+        report($sformatf("TRAIN_P1_U2 write held through an APB reset %0.2f clk_core periods in: apb_pslverr %0d, aborted %0d",
+                         reset_after[attempt], write_error, write_aborted));
+      end
+
+      foreach (kept_address[position]) begin
+        apb_expect(kept_address[position], kept_value[position],
+                   $sformatf("register not addressed, after an APB reset %0.2f clk_core periods into a TRAIN_P1_U2 write",
+                             reset_after[attempt]));
+      end
+      apb_read(REG_TRAIN_P1_U2, value);
+      if (value !== old_value && value !== new_value) begin
+        report($sformatf("TRAIN_P1_U2 reads %08h after an APB reset %0.2f clk_core periods into its write, expected %08h or %08h",
+                         value, reset_after[attempt], old_value, new_value));
+      end
+      old_value = value;
+    end
+    apb_write(REG_TRAIN_P1_U2, 32'h021D_D97A);
+    $display("%s: %0d TRAIN_P1_U2 writes held through an APB reset", test_name, reset_after.size());
   endtask
 
   // ---------------------------------------------------------------
