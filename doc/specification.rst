@@ -691,47 +691,24 @@ applies to a copy of the sources.
 9.1 Peak suppression
 --------------------
 
-With CTRL.PEAK_SUPPRESS set, no user keeps two lags that lie within one
-symbol of each other, which are lags ``L`` and ``L + 1`` of the same user.
-Lag 0 has only lag 1 as a neighbour and lag 15 only lag 14. Lags 0 and 15
-are not neighbours, the lags 16 to 19 that only fill windows take no part,
-and the lags of one user never suppress those of the other.
+With CTRL.PEAK_SUPPRESS set, the sorter takes the lags 0 to 15 of each user
+in falling energy, and equal energies take the lower lag first, as in section
+2.3. A lag that lies next to a lag already kept (``|L - K| = 1`` for a kept
+lag ``K``) is skipped. The first three lags that are not skipped are kept and
+ranked 0 to 2 in the order in which they are taken. Lags 0 and 15 are not
+neighbours, the lags 16 to 19 that only fill windows take no part, and the
+lags of one user never suppress those of the other. A kept lag rules out at
+most two others, so sixteen lags always leave three, and the rest of stage B
+runs unchanged over nine candidates. With the bit clear the sorter ranks as
+in section 2.3.
 
-The sorter takes the lags in the order in which the correlator delivers
-them, lag 0 to 15 of user 1 and then of user 2, and ranks them as in section
-2.3 with one addition. When lag ``L`` arrives and lag ``L - 1`` of the same
-user is kept, the two compete. If ``E[u][L] > E[u][L - 1]``, lag ``L - 1``
-leaves the list and lag ``L`` is ranked among the rest. Otherwise lag ``L`` is
-not kept, so equal energies keep the lower lag, as the base ranking does. A
-lag that has left the list never returns.
+The sorter gives exactly these ranks for every set of energies.
 
-Because only lag ``L - 1`` can be a kept neighbour when lag ``L`` arrives, the
-rule needs no storage beyond the sorter's own list: two 4-bit comparisons
-with ``L - 1`` (ranks 0 and 1, since the base shift already settles a
-neighbour in rank 2), holds that stop the shift of the list at the
-neighbour's rank, and the repeat of rank 0 into the unused ranks. The plan
-put this at about 60 gates. Synthesized against the same base netlist, the
-patch adds 416 cells, because the ECO takes each changed register's new
-input cone, and 70 register bits of ranks 1 and 2 change their next state.
-Note that this differs from a selection in falling energy
-order on a run of three or more lags of rising energy. For energies 5, 6 and
-7 at lags 2, 3 and 4 the rule keeps lag 4 alone, whereas a selection in
-falling energy order would keep lag 2 as well.
-
-When fewer than three lags of a user remain, the unused ranks repeat the lag
-of rank 0 (a user whose energy rises over the whole window keeps lag 15 in
-all three ranks). The rest of stage B runs unchanged over nine candidates. A
-candidate with a repeated rank has the same window correlations, Gram entry,
-taps, eligibility and residual as the candidate with rank 0 in its place.
-That candidate has the lower index and wins the tie of section 2.8, so the
-winner always pairs kept lags. Stage B still handles nine candidates, within
-the cycle budget of section 5.
-
-The sorter reads CTRL.PEAK_SUPPRESS as a static level at every lag. A write
-applies to every burst whose stage B starts after the write. A write while
-STATUS bit 2 is set can fall inside a burst's lag search, whose kept lags then
-follow neither setting throughout. Each rank still holds a lag from 0 to 15,
-and the pipeline runs normally.
+CTRL.PEAK_SUPPRESS reaches the sorter as a static level. A write applies to
+every burst whose stage B starts after the write. A write while STATUS bit 2
+is set can fall inside a burst's lag search, whose kept lags can then follow
+neither setting. Each rank still holds a lag from 0 to 15, and the pipeline
+runs normally.
 
 9.2 ECO verification
 --------------------
@@ -739,26 +716,33 @@ and the pipeline runs normally.
 The ECO bench runs the twelve base runs on the patched RTL. With
 CTRL.PEAK_SUPPRESS clear every packet must match the base vectors bit for
 bit. The review run then adds the cases below, which the patched model
-writes into ``tests/cases/eco`` with CTRL.PEAK_SUPPRESS set. The generator
-stops if a burst's packet is the same with the bit clear, or if the
-neighbour lags named for a burst are not settled as intended.
+writes into ``tests/cases/eco``. The generator stops if a burst's packet is
+the same with the bit clear, if a user keeps two neighbouring lags or fewer
+than three, or if the lags, ranks or winner named for a burst are not as
+intended.
 
 .. table:: ECO bench cases
 
    ============  ===========================================================
    Case          Content
    ============  ===========================================================
+   rising_run    One burst of pair 1 without noise and CTRL = 0x0000_0011.
+                 User 1 is at delay 8 through taps 0, 1 and 2 of 0.35, 0.6
+                 and 1.0 times 450 LSB, so that its energies rise over lags
+                 8, 9 and 10, and user 2 is at delay 1 through one tap of
+                 450 LSB. User 1 keeps lag 10 and then lag 8, and the true
+                 pair wins (word 1 = 0x0001_0008) with user 1's data bits
+                 right
    neighbour     Two strong paths one symbol apart: the earlier one stronger
                  (user 1), the later one stronger (user 1), and the pair
                  in user 2
    edges         Paths at lags 0 and 1 and at lags 14 and 15. User 2 keeps
                  lags 0 and 15 together in the first burst. In the second,
                  user 1 keeps lag 15 and user 2 still keeps lag 0
-   sparse        A first burst leaves lags in the sorter that would win the
-                 second if an unused rank kept them. Then crafted samples:
-                 user 1's energy rises over the whole window and only lag 15
-                 remains. User 2's rises to lag 6, equals it at lag 7 and
-                 rises again to lag 15, so lags 6 and 15 remain
+   crafted       Crafted samples. User 1's energy rises over the whole
+                 window, and lags 15, 13 and 11 are kept. User 2's lags 4
+                 and 5 have equal energy, as have lags 9 and 12, so lag 4
+                 is kept and lag 9 ranks ahead of lag 12
    switch        Bit 4 clear, set and clear again for three bursts. Each
                  change is written while the trellis of the burst before
                  runs with stage B idle, so the sorter's clock is off, and

@@ -21,7 +21,7 @@
  
    initial begin
      foreach (gram_known[index]) begin
-@@ -982,6 +983,98 @@
+@@ -982,6 +983,99 @@
      start_up();
      test_back_to_back("review", 10);
      test_back_to_back("bench/fallback", 10);
@@ -107,9 +107,10 @@
 +    if ($value$plusargs("case=%s", name)) begin
 +      test_peak_case(name);
 +    end else begin
++      test_peak_case("eco/rising_run");
 +      test_peak_case("eco/neighbour");
 +      test_peak_case("eco/edges");
-+      test_peak_case("eco/sparse");
++      test_peak_case("eco/crafted");
 +      test_peak_case("eco/switch");
 +    end
 +  endtask
@@ -120,7 +121,7 @@
      finish_run();
    endtask
  
-@@ -1684,9 +1777,9 @@
+@@ -1684,9 +1778,9 @@
      apb_write(REG_CTRL, 32'hFFFF_FFFF);
      apb_expect(REG_CTRL, CTRL_MASK, "CTRL after writing all ones");
      apb_write(REG_CTRL, 32'h0000_0010);
@@ -132,7 +133,7 @@
      apb_write(REG_CTRL, 32'hFFFF_FFFF, 4'b1101);
      apb_expect(REG_CTRL, CTRL_MASK, "CTRL after an all-ones write to bytes 0, 2 and 3");
      apb_write(REG_CTRL, 32'h0000_0000, 4'b0001);
-@@ -1812,6 +1905,7 @@
+@@ -1812,6 +1906,7 @@
        "apb_reset":       test_apb_reset();
        "gram_contention": test_gram_contention();
        "registers":       test_registers();
