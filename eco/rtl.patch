@@ -4,7 +4,7 @@
 
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
-@@ -223,17 +223,15 @@
+@@ -229,17 +229,15 @@
    // Configuration registers
    // ---------------------------------------------------------------
  
@@ -40,134 +40,140 @@
    input  logic                    clear,
    input  logic                    energy_valid,
    input  logic                    energy_user,
-@@ -45,26 +42,63 @@
-     assign above[rank] = !kept[energy_user][rank] || energy > kept_energy[rank];
-   end
+@@ -41,19 +38,83 @@
+   logic [ENERGY_WIDTH-1:0] kept_energy [3];
+   logic                    above [3];
  
+-  for (genvar rank = 0; rank < 3; rank++) begin : g_compare
+-    assign above[rank] = !kept[energy_user][rank] || energy > kept_energy[rank];
 +  // Peak suppression
-+  // Lag - 1 is the only kept lag that can neighbour a new one, since lags
-+  // arrive in rising order. The ranks below the neighbour hold, so a
-+  // stronger new lag takes its place and a weaker one writes nothing. A
-+  // neighbour in rank 2 is left to the base shift, which already drops it
-+  // or leaves it alone.
-+  logic [3:0] lower_lag;
-+  logic       neighbour [2];
-+  logic       hold [1:2];
++  // In a run of rising energy only every second lag down from the peak can
++  // be kept. The list holds the ranks for a run that peaks at the newest
++  // lag, and the alternate list holds ranks 0 and 1 from one lag earlier,
++  // for a run that peaks at the next lag.
++  logic [ENERGY_WIDTH-1:0] alternate_energy [2];
++  logic [3:0]              alternate_lag [2];
++  logic                    alternate_kept;
++  logic [ENERGY_WIDTH-1:0] source_energy [2];
++  logic [3:0]              source_lag [2];
++  logic                    source_kept [2];
++  logic                    last_lag;
++  logic [1:0]              newest_rank;
++  logic [ENERGY_WIDTH-1:0] rank2_energy;
++  logic                    hold;
 +
-+  assign lower_lag = energy_lag - 4'd1;
++  // A lag that does not end a run goes into the alternate list, with rank 2
++  // taken from the list. That holds the same lag wherever the new lag ranks
++  // below it.
++  assign source_energy[0] = ctrl_peak_suppress ? alternate_energy[0] : kept_energy[0];
++  assign source_energy[1] = ctrl_peak_suppress ? alternate_energy[1] : kept_energy[1];
++  assign source_lag[0]    = ctrl_peak_suppress ? alternate_lag[0]    : lags[energy_user][0];
++  assign source_lag[1]    = ctrl_peak_suppress ? alternate_lag[1]    : lags[energy_user][1];
++  assign source_kept[0]   = ctrl_peak_suppress ? energy_lag > 4'd1   : kept[energy_user][0];
++  assign source_kept[1]   = ctrl_peak_suppress ? alternate_kept      : kept[energy_user][1];
 +
-+  for (genvar rank = 0; rank < 2; rank++) begin : g_neighbour
-+    assign neighbour[rank] = ctrl_peak_suppress && kept[energy_user][rank]
-+                          && lags[energy_user][rank] == lower_lag;
++  for (genvar rank = 0; rank < 2; rank++) begin : g_compare
++    assign above[rank] = !source_kept[rank] || energy > source_energy[rank];
 +  end
 +
-+  assign hold[1] = neighbour[0];
-+  assign hold[2] = neighbour[0] || neighbour[1];
++  // End of a run
++  // A lag no stronger than the newest ends the run and is dropped, and the
++  // list holds. While the newest is in rank 0 or 1, rank 2 compares with it
++  // instead, because a lag above the newest is above rank 2 as well.
++  assign rank2_energy = ctrl_peak_suppress && newest_rank == 2'd0 ? kept_energy[0]
++                      : ctrl_peak_suppress && newest_rank == 2'd1 ? kept_energy[1]
++                      :                                             kept_energy[2];
++  assign above[2]     = !kept[energy_user][2] || energy > rank2_energy;
++  assign hold         = ctrl_peak_suppress && newest_rank != 2'd3 && !(energy > rank2_energy);
 +
++  // Alternate list and rank of the newest lag
++  // Rank 3 stands for a newest lag that was not kept. Every user starts with
++  // no newest lag and an empty alternate list, which has a rank 0 from lag 2
++  // on.
++  assign last_lag = energy_lag == 4'd15;
++
++  always_ff @(posedge sorter_clk) begin
++    for (int rank = 0; rank < 2; rank++) begin
++      alternate_energy[rank] <= kept_energy[rank];
++      alternate_lag[rank]    <= lags[energy_user][rank];
++    end
++    alternate_kept <= kept[energy_user][1] && !last_lag && !clear;
++    if (hold || last_lag || clear) begin
++      newest_rank <= 2'd3;
++    end else if (above[0]) begin
++      newest_rank <= 2'd0;
++    end else if (above[1]) begin
++      newest_rank <= 2'd1;
++    end else if (above[2]) begin
++      newest_rank <= 2'd2;
++    end else begin
++      newest_rank <= 2'd3;
++    end
+   end
+ 
++  // Ranked lists
    always_ff @(posedge sorter_clk) begin
-     if (energy_valid) begin
+-    if (energy_valid) begin
++    if (energy_valid && !hold) begin
++      kept_energy[0] <= source_energy[0];
++      kept_energy[1] <= source_energy[1];
        if (above[0]) begin
          kept_energy[0] <= energy;
 -        kept_energy[1] <= kept_energy[0];
 -        kept_energy[2] <= kept_energy[1];
-+        if (!hold[1]) begin
-+          kept_energy[1] <= kept_energy[0];
-+        end
-+        if (!hold[2]) begin
-+          kept_energy[2] <= kept_energy[1];
-+        end
++        kept_energy[1] <= source_energy[0];
++        kept_energy[2] <= source_energy[1];
        end else if (above[1]) begin
--        kept_energy[1] <= energy;
+         kept_energy[1] <= energy;
 -        kept_energy[2] <= kept_energy[1];
-+        if (!hold[1]) begin
-+          kept_energy[1] <= energy;
-+        end
-+        if (!hold[2]) begin
-+          kept_energy[2] <= kept_energy[1];
-+        end
++        kept_energy[2] <= source_energy[1];
        end else if (above[2]) begin
--        kept_energy[2] <= energy;
-+        if (!hold[2]) begin
-+          kept_energy[2] <= energy;
-+        end
+         kept_energy[2] <= energy;
        end
-     end
-   end
- 
+@@ -63,7 +124,7 @@
    for (genvar user = 0; user < 2; user++) begin : g_user
      logic insert;
-+    logic empty [1:2];
  
-     assign insert = energy_valid && energy_user == 1'(user);
+-    assign insert = energy_valid && energy_user == 1'(user);
++    assign insert = energy_valid && energy_user == 1'(user) && !hold;
  
-+    // Empty ranks repeat rank 0
-+    // A rank that the rule leaves empty takes every new rank-0 lag, so
-+    // that its candidates equal those of rank 0 and lose the selection.
-+    assign empty[1] = !kept[user][1] && (hold[1] || ctrl_peak_suppress && !kept[user][0]);
-+    assign empty[2] = !kept[user][2] && (hold[2] || ctrl_peak_suppress && !kept[user][1]);
-+
      always_ff @(posedge sorter_clk or negedge reset_n) begin
        if (!reset_n) begin
+@@ -71,13 +132,15 @@
+       end else if (clear) begin
          kept[user] <= '{1'b0, 1'b0, 1'b0};
-@@ -73,13 +107,23 @@
        end else if (insert) begin
++        kept[user][0] <= source_kept[0];
++        kept[user][1] <= source_kept[1];
          if (above[0]) begin
            kept[user][0] <= 1'b1;
 -          kept[user][1] <= kept[user][0];
 -          kept[user][2] <= kept[user][1];
-+          if (!hold[1]) begin
-+            kept[user][1] <= kept[user][0];
-+          end
-+          if (!hold[2]) begin
-+            kept[user][2] <= kept[user][1];
-+          end
++          kept[user][1] <= source_kept[0];
++          kept[user][2] <= source_kept[1];
          end else if (above[1]) begin
--          kept[user][1] <= 1'b1;
+           kept[user][1] <= 1'b1;
 -          kept[user][2] <= kept[user][1];
-+          if (!hold[1]) begin
-+            kept[user][1] <= 1'b1;
-+          end
-+          if (!hold[2]) begin
-+            kept[user][2] <= kept[user][1];
-+          end
++          kept[user][2] <= source_kept[1];
          end else if (above[2]) begin
--          kept[user][2] <= 1'b1;
-+          if (!hold[2]) begin
-+            kept[user][2] <= 1'b1;
-+          end
+           kept[user][2] <= 1'b1;
          end
-       end
-     end
-@@ -88,13 +132,27 @@
+@@ -86,13 +149,15 @@
+ 
+     always_ff @(posedge sorter_clk) begin
        if (insert) begin
++        lags[user][0] <= source_lag[0];
++        lags[user][1] <= source_lag[1];
          if (above[0]) begin
            lags[user][0] <= energy_lag;
 -          lags[user][1] <= lags[user][0];
 -          lags[user][2] <= lags[user][1];
-+          if (empty[1]) begin
-+            lags[user][1] <= energy_lag;
-+          end else if (!hold[1]) begin
-+            lags[user][1] <= lags[user][0];
-+          end
-+          if (empty[2]) begin
-+            lags[user][2] <= energy_lag;
-+          end else if (!hold[2]) begin
-+            lags[user][2] <= lags[user][1];
-+          end
++          lags[user][1] <= source_lag[0];
++          lags[user][2] <= source_lag[1];
          end else if (above[1]) begin
--          lags[user][1] <= energy_lag;
+           lags[user][1] <= energy_lag;
 -          lags[user][2] <= lags[user][1];
-+          if (!hold[1]) begin
-+            lags[user][1] <= energy_lag;
-+          end
-+          if (!hold[2]) begin
-+            lags[user][2] <= lags[user][1];
-+          end
++          lags[user][2] <= source_lag[1];
          end else if (above[2]) begin
--          lags[user][2] <= energy_lag;
-+          if (!hold[2]) begin
-+            lags[user][2] <= energy_lag;
-+          end
+           lags[user][2] <= energy_lag;
          end
-       end
-     end
