@@ -37,10 +37,12 @@ sim: $(BENCH_BINARY)
 	grep -v "^- \|^$$" $(BENCH_BUILD)/$(TEST).log | tail -n 1 | grep -qx "BENCH PASS"
 
 # Every run in turn, with its wall time
+# Each run takes its whole plusargs entry, as sign-off runs it.
 sim-all: $(BENCH_BINARY)
 	@status=0; for test in $(BENCH_TESTS); do \
 	    start=$$(date +%s.%N); \
-	    $(BENCH_BINARY) +test=$$test +period_ns=7.299 > $(BENCH_BUILD)/$$test.log 2>&1; \
+	    plusargs=$$(python3 -c "import json, sys; print(next(p for p in json.load(open('design.json'))['bench']['plusargs'] if p.split()[0] == '+test=' + sys.argv[1]))" $$test); \
+	    $(BENCH_BINARY) $$plusargs +period_ns=7.299 > $(BENCH_BUILD)/$$test.log 2>&1; \
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    verdict=$$(grep -v "^- \|^$$" $(BENCH_BUILD)/$$test.log | tail -n 1); \
 	    printf "%-16s %6.2f s  %s\n" $$test $$seconds "$$verdict"; \
