@@ -702,7 +702,17 @@ most two others, so sixteen lags always leave three, and the rest of stage B
 runs unchanged over nine candidates. With the bit clear the sorter ranks as
 in section 2.3.
 
-The sorter gives exactly these ranks for every set of energies.
+The lags arrive in rising order, so the sorter settles them run by run. In
+a run of rising energy only every second lag down from its peak can be kept.
+The sorter's list holds the ranks for a run that peaks at the newest lag, and
+an alternate list holds ranks 0 and 1 as they stood one lag earlier, the
+ranks for a run that peaks at the next lag. A lag above the newest continues
+the run and is ranked into the alternate list, with the list's rank 2 as the
+third rank. A lag no stronger than the newest, while that one is kept, ends
+the run and is dropped.
+The alternate list and the 2-bit rank of the newest lag add 65 flops and no
+comparator, because rank 2's comparator takes the newest lag while that lag
+is in rank 0 or 1.
 
 CTRL.PEAK_SUPPRESS reaches the sorter as a static level. A write applies to
 every burst whose stage B starts after the write. A write while STATUS bit 2
