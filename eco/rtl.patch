@@ -4,7 +4,7 @@
 
 --- a/rtl/regs.sv
 +++ b/rtl/regs.sv
-@@ -229,17 +229,15 @@
+@@ -230,17 +230,15 @@
    // Configuration registers
    // ---------------------------------------------------------------
  
@@ -40,13 +40,23 @@
    input  logic                    clear,
    input  logic                    energy_valid,
    input  logic                    energy_user,
-@@ -41,19 +38,83 @@
+@@ -41,19 +38,93 @@
    logic [ENERGY_WIDTH-1:0] kept_energy [3];
    logic                    above [3];
  
 -  for (genvar rank = 0; rank < 3; rank++) begin : g_compare
 -    assign above[rank] = !kept[energy_user][rank] || energy > kept_energy[rank];
 +  // Peak suppression
++  // CTRL sits far from the sorter and the bit selects the sources of every
++  // rank, so a copy beside the sorter takes it a cycle later. It is on the
++  // free-running clock, because the sorter's own clock is gated off between
++  // bursts.
++  logic peak_suppress;
++
++  always_ff @(posedge clk) begin
++    peak_suppress <= ctrl_peak_suppress;
++  end
++
 +  // In a run of rising energy only every second lag down from the peak can
 +  // be kept. The list holds the ranks for a run that peaks at the newest
 +  // lag, and the alternate list holds ranks 0 and 1 from one lag earlier,
@@ -65,12 +75,12 @@
 +  // A lag that does not end a run goes into the alternate list, with rank 2
 +  // taken from the list. That holds the same lag wherever the new lag ranks
 +  // below it.
-+  assign source_energy[0] = ctrl_peak_suppress ? alternate_energy[0] : kept_energy[0];
-+  assign source_energy[1] = ctrl_peak_suppress ? alternate_energy[1] : kept_energy[1];
-+  assign source_lag[0]    = ctrl_peak_suppress ? alternate_lag[0]    : lags[energy_user][0];
-+  assign source_lag[1]    = ctrl_peak_suppress ? alternate_lag[1]    : lags[energy_user][1];
-+  assign source_kept[0]   = ctrl_peak_suppress ? energy_lag > 4'd1   : kept[energy_user][0];
-+  assign source_kept[1]   = ctrl_peak_suppress ? alternate_kept      : kept[energy_user][1];
++  assign source_energy[0] = peak_suppress ? alternate_energy[0] : kept_energy[0];
++  assign source_energy[1] = peak_suppress ? alternate_energy[1] : kept_energy[1];
++  assign source_lag[0]    = peak_suppress ? alternate_lag[0]    : lags[energy_user][0];
++  assign source_lag[1]    = peak_suppress ? alternate_lag[1]    : lags[energy_user][1];
++  assign source_kept[0]   = peak_suppress ? energy_lag > 4'd1   : kept[energy_user][0];
++  assign source_kept[1]   = peak_suppress ? alternate_kept      : kept[energy_user][1];
 +
 +  for (genvar rank = 0; rank < 2; rank++) begin : g_compare
 +    assign above[rank] = !source_kept[rank] || energy > source_energy[rank];
@@ -80,11 +90,11 @@
 +  // A lag no stronger than the newest ends the run and is dropped, and the
 +  // list holds. While the newest is in rank 0 or 1, rank 2 compares with it
 +  // instead, because a lag above the newest is above rank 2 as well.
-+  assign rank2_energy = ctrl_peak_suppress && newest_rank == 2'd0 ? kept_energy[0]
-+                      : ctrl_peak_suppress && newest_rank == 2'd1 ? kept_energy[1]
++  assign rank2_energy = peak_suppress && newest_rank == 2'd0 ? kept_energy[0]
++                      : peak_suppress && newest_rank == 2'd1 ? kept_energy[1]
 +                      :                                             kept_energy[2];
 +  assign above[2]     = !kept[energy_user][2] || energy > rank2_energy;
-+  assign hold         = ctrl_peak_suppress && newest_rank != 2'd3 && !(energy > rank2_energy);
++  assign hold         = peak_suppress && newest_rank != 2'd3 && !(energy > rank2_energy);
 +
 +  // Alternate list and rank of the newest lag
 +  // Rank 3 stands for a newest lag that was not kept. Every user starts with
@@ -130,7 +140,7 @@
        end else if (above[2]) begin
          kept_energy[2] <= energy;
        end
-@@ -63,7 +124,7 @@
+@@ -63,7 +134,7 @@
    for (genvar user = 0; user < 2; user++) begin : g_user
      logic insert;
  
@@ -139,7 +149,7 @@
  
      always_ff @(posedge sorter_clk or negedge reset_n) begin
        if (!reset_n) begin
-@@ -71,13 +132,15 @@
+@@ -71,13 +142,15 @@
        end else if (clear) begin
          kept[user] <= '{1'b0, 1'b0, 1'b0};
        end else if (insert) begin
@@ -158,7 +168,7 @@
          end else if (above[2]) begin
            kept[user][2] <= 1'b1;
          end
-@@ -86,13 +149,15 @@
+@@ -86,13 +159,15 @@
  
      always_ff @(posedge sorter_clk) begin
        if (insert) begin

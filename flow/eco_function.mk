@@ -8,9 +8,13 @@ ECO_RTL_FILES ?=
 # The design's file list with each patched file in place of its original
 ECO_SYNTH_FILES = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(ECO_RTL_FILES)),$(file)))
 
-# CTRL bit 4 is the one register that the ECO adds. Any other register of
-# the patched netlist that the base lacks must be a renamed base register.
-ECO_NEW_REGISTERS := ctrl_peak_suppress_reg
+# The ECO adds CTRL bit 4 and the sorter's alternate list with the rank of
+# its newest lag. The energies above bit 24 are zero, and the base netlist
+# has no kept_energy flops for them; through the alternate list they now
+# feed back on themselves, which synthesis does not reduce, so those six
+# come back as new registers too. Any other register of the patched
+# netlist that the base lacks must be a renamed base register.
+ECO_NEW_REGISTERS := ctrl_peak_suppress_reg u_front.u_sorter.peak_suppress_reg u_front.u_sorter.alternate_* u_front.u_sorter.newest_rank* u_front.u_sorter.kept_energy*
 
 ECO_LIBERTY := $(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach name,$(SRAM_NAMES),$(KIT_LIBS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
@@ -47,7 +51,7 @@ $(ECO_OUT)/synth.v: $(ECO_OUT)/synth.stamp
 # patched netlist's cones.
 $(ECO_OUT)/eco_patch.tcl: $(FLOW_OUT)/synth.v $(ECO_OUT)/synth.v $(ECO_OUT)/patch.stamp
 	$(call run_timed_stage,eco_diff,$(PYTHON) scripts/eco_diff.py --base $(FLOW_OUT)/synth.v --patched $(ECO_OUT)/synth.v \
-	    --liberty $(ECO_LIBERTY) --new-registers $(ECO_NEW_REGISTERS) --out $@)
+	    --liberty $(ECO_LIBERTY) --new-registers $(foreach name,$(ECO_NEW_REGISTERS),'$(name)') --out $@)
 
 $(ECO_OUT)/final.odb: $(FLOW_OUT)/final.odb $(FLOW_OUT)/scan_chains.rpt $(ECO_OUT)/eco_patch.tcl $(ECO_OUT)/eco.stamp
 	$(call run_timed_stage,eco_function,ECO_OUT=$(ECO_OUT) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_function/eco_function.tcl)

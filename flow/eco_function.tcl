@@ -234,16 +234,29 @@ foreach {name master pins} $eco_gates {
     }
 }
 
-# Registers: the scan twin of the synthesized flop, on the CTRL leaf
+# Registers: the scan twin of the synthesized flop. A CTRL bit goes on the
+# CTRL leaf. Any other new register is placed by its data pins like a gate
+# and later hangs on a leaf of its own clock's tree.
 set scan_links {}
+set tree_registers {}
+set register_root [dict create]
 foreach {name master pins} $eco_registers {
     if {$master ne $flop_cell} {
         error "new register $name is a $master, which the ECO does not place"
     }
     set inst [odb::dbInst_create $block [$db findMaster $scan_cell] [db_name $name]]
     lappend new_cells $inst
+    set ctrl_bit [string match ctrl_*_reg $name]
     foreach {pin token} $pins {
-        if {$pin eq "CLK"} continue
+        if {$pin eq "CLK"} {
+            if {!$ctrl_bit} {
+                if {[lindex $token 0] ne "base"} {
+                    error "new register $name is clocked by the new net [lindex $token 1]"
+                }
+                dict set register_root $inst [find_net [lindex $token 1]]
+            }
+            continue
+        }
         set net [net_of $token]
         set iterm [$inst findITerm $pin]
         $iterm connect $net
@@ -252,11 +265,15 @@ foreach {name master pins} $eco_registers {
         }
         touch $net
     }
-    [$inst findITerm CLK] connect $ctrl_leaf
-    touch $ctrl_leaf
-    $inst setLocation {*}$ctrl_spot
-    $inst setPlacementStatus PLACED
-    lappend scan_links $inst
+    if {$ctrl_bit} {
+        [$inst findITerm CLK] connect $ctrl_leaf
+        touch $ctrl_leaf
+        $inst setLocation {*}$ctrl_spot
+        $inst setPlacementStatus PLACED
+        lappend scan_links $inst
+    } else {
+        lappend tree_registers $inst
+    }
 }
 
 # Rewired inputs of existing registers
@@ -434,16 +451,164 @@ foreach iterm $new_inputs {
 }
 
 # ---------------------------------------------------------------
+# Clock leaves of the new registers
+# ---------------------------------------------------------------
+
+# Leaves of a clock tree: the nets below its root, through the tree's
+# buffers, that drive registers from a buffer of the tree.
+proc tree_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set sinks 0
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } else {
+                incr sinks
+            }
+        }
+        set driver [driver_of $net]
+        if {$sinks && $driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Halves by position until each group has at most limit cells
+proc split_cells {cells limit} {
+    if {[llength $cells] <= $limit} {
+        return [list $cells]
+    }
+    set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
+    set use_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed [lmap inst $cells x $xs y $ys {list [expr {$use_x ? $x : $y}] $inst}]
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {([llength $sorted] + 1) / 2}]
+    return [concat [split_cells [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_cells [lrange $sorted $half end] $limit]]
+}
+
+# A new register takes a spare load of a leaf within leaf_reach of it,
+# nearest pairs first, below the kit's fanout limit. The others share new
+# leaf buffers, eight registers at most each, of the master of the nearest
+# leaf's driver and on that driver's input net, so that they see the
+# insertion delay of their neighbours. These buffers change the frozen
+# clock tree.
+set leaf_reach [expr {40 * $dbu}]
+set clock_buffers {}
+foreach root [lsort -unique [dict values $register_root]] {
+    set leaves [tree_leaves $root]
+    if {![llength $leaves]} {
+        error "the clock net [$root getName] of the new registers has no leaf"
+    }
+    set registers [lmap inst [dict keys $register_root] {expr {[dict get $register_root $inst] eq $root ? $inst : [continue]}}]
+    set pairs {}
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        foreach leaf $leaves {
+            lassign [pin_xy [driver_of $leaf]] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance <= $leaf_reach} {
+                lappend pairs [list $distance $inst $leaf]
+            }
+        }
+    }
+    set hung [dict create]
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance inst leaf
+        if {[dict exists $hung $inst] || [llength [loads_of $leaf]] >= $max_fanout} continue
+        [$inst findITerm CLK] connect $leaf
+        touch $leaf
+        dict set hung $inst 1
+    }
+    set waiting [lmap inst $registers {expr {[dict exists $hung $inst] ? [continue] : $inst}}]
+    foreach group [split_cells $waiting $max_fanout] {
+        if {![llength $group]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $group {
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {round($sum_x / [llength $group])}]
+        set y [expr {round($sum_y / [llength $group])}]
+        set best ""
+        foreach leaf $leaves {
+            set driver [[driver_of $leaf] getInst]
+            set parent [[$driver findITerm A] getNet]
+            if {[llength [loads_of $parent]] >= $max_fanout} continue
+            lassign [$driver getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $driver $parent]
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf driver of [$root getName] has a parent net with a spare load"
+        }
+        lassign $best distance driver parent
+        set name eco_clock_[llength $clock_buffers]
+        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach inst $group {
+            [$inst findITerm CLK] connect $leaf
+        }
+        lappend clock_buffers $buffer
+        lappend new_cells $buffer
+        touch $parent
+        touch $leaf
+    }
+    puts "Clock [$root getName]: [dict size $hung] new registers on existing leaves, [expr {[llength $registers] - [dict size $hung]}] on [llength $clock_buffers] new leaf buffers"
+}
+
+# ---------------------------------------------------------------
 # Scan chain
 # ---------------------------------------------------------------
 
-# One link of the registers' chain changes: a CTRL flop on the leaf that
-# drives the scan input of the next flop now drives the new flop, and the
-# new flop drives that scan input.
-foreach inst $scan_links {
+# A new CTRL bit takes one link of the registers' chain: a CTRL flop on the
+# leaf that drives the scan input of the next flop now drives the new
+# flop, and the new flop drives that scan input. The other new registers
+# join in the same way, each after the nearest register of its clock's tree
+# that drives a scan input, the new ones among them, so that they form one
+# stretch of a chain in their own clock domain.
+set tree_flops [dict create]
+foreach root [lsort -unique [dict values $register_root]] {
+    set flops {}
+    foreach leaf [tree_leaves $root] {
+        foreach iterm [loads_of $leaf] {
+            set inst [$iterm getInst]
+            if {[$inst findITerm SCD] ne "NULL" && [dict exists $is_new $inst] == 0} {
+                lappend flops $inst
+            }
+        }
+    }
+    dict set tree_flops $root $flops
+}
+set tree_registers [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $tree_registers]
+foreach inst [concat $scan_links $tree_registers] {
     lassign [$inst getLocation] x y
     set link ""
-    foreach flop $ctrl_flops {
+    if {[dict exists $register_root $inst]} {
+        set root [dict get $register_root $inst]
+        set candidates [dict get $tree_flops $root]
+    } else {
+        set candidates $ctrl_flops
+    }
+    foreach flop $candidates {
         set output [[$flop findITerm Q] getNet]
         foreach load [loads_of $output] {
             if {[[$load getMTerm] getName] ne "SCD"} continue
@@ -457,7 +622,7 @@ foreach inst $scan_links {
         }
     }
     if {$link eq ""} {
-        error "no CTRL flop drives a scan input directly"
+        error "no register of the clock of [$inst getName] drives a scan input directly"
     }
     lassign $link on_leaf distance flop load
     set chain_net [$load getNet]
@@ -467,8 +632,12 @@ foreach inst $scan_links {
     [$inst findITerm SCE] connect [[$flop findITerm SCE] getNet]
     touch $chain_net
     touch [[$flop findITerm SCE] getNet]
+    if {[dict exists $register_root $inst]} {
+        dict lappend tree_flops $root $inst
+    }
     puts "Scan: [$flop getName] -> [$inst getName] -> [[$load getInst] getName]"
 }
+set stitched [concat $scan_links $tree_registers]
 
 # The chain report of the base, with the chain that takes the new flop one
 # longer and renamed registers under their new names, for the scan flush
@@ -493,7 +662,7 @@ proc next_in_chain {inst} {
 }
 
 set chain_lasts {}
-foreach inst $scan_links {
+foreach inst $stitched {
     set current $inst
     for {set steps 0} {$steps < 100000} {incr steps} {
         set next [next_in_chain $current]
@@ -525,8 +694,8 @@ foreach row $rows {
     }
 }
 close $handle
-if {$grown != [llength $scan_links]} {
-    error "the chain of the new flop was not found in $out_dir/scan_chains.rpt"
+if {$grown != [llength $stitched]} {
+    error "the chains of [expr {[llength $stitched] - $grown}] new registers were not found in $out_dir/scan_chains.rpt"
 }
 
 # ---------------------------------------------------------------
@@ -799,7 +968,19 @@ foreach inst $candidates {
     $inst setDoNotTouch 0
 }
 puts "Patch paths under $patch_margin ns by the placement estimate: $patch_paths; [llength $freed] existing cells freed for sizing"
+# The sizing move also swaps like input pins, which a held net refuses
+# (ODB-0372), so the signal nets of the freed cells are freed with them.
 if {[llength $freed]} {
+    set freed_nets {}
+    foreach inst $freed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                lappend freed_nets $net
+            }
+        }
+    }
     repair_timing -setup -setup_margin $patch_margin -repair_tns 100 -max_utilization 80 -sequence sizeup
     set sized 0
     foreach inst $freed {
@@ -807,6 +988,9 @@ if {[llength $freed]} {
             incr sized
         }
         $inst setDoNotTouch 1
+    }
+    foreach net $freed_nets {
+        $net setDoNotTouch 1
     }
     puts "Patch paths: $sized existing cells resized"
 }
@@ -958,6 +1142,8 @@ set handle [open $eco_dir/eco.rpt w]
 puts $handle "# Generated by flow/eco_function.tcl, parasitics by OpenRCX, capacitance x1.12 slow and x0.88 fast"
 puts $handle [format "%-28s %s" ctrl_leaf [$ctrl_leaf getName]]
 puts $handle [format "%-28s %d" cells_added [llength $new_cells]]
+puts $handle [format "%-28s %d" registers_added [expr {[llength $scan_links] + [llength $tree_registers]}]]
+puts $handle [format "%-28s %d" clock_buffers_added [llength $clock_buffers]]
 puts $handle [format "%-28s %d" cells_removed [llength $removed]]
 puts $handle [format "%-28s %d" cells_moved $moved]
 puts $handle [format "%-28s %d" cells_resized $resized]

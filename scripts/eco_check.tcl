@@ -159,12 +159,15 @@ foreach name [registers $block] {
     }
 }
 
+set ctrl_registers [lmap name $new_registers {expr {[string match ctrl_*_reg [string map {\\ {}} $name]] ? $name : [continue]}}]
+set tree_registers [lmap name $new_registers {expr {$name in $ctrl_registers ? [continue] : $name}}]
+
 set problems {}
 set detail ""
-if {[llength $new_registers] != 1} {
-    lappend problems "[llength $new_registers] new registers ([join $new_registers {, }]), one expected"
+if {[llength $ctrl_registers] != 1} {
+    lappend problems "[llength $ctrl_registers] new CTRL registers ([join $ctrl_registers {, }]), one expected"
 } else {
-    set flop [$block findInst [lindex $new_registers 0]]
+    set flop [$block findInst [lindex $ctrl_registers 0]]
     set net [[$flop findITerm CLK] getNet]
     set ctrl_nets {}
     foreach name $base_registers {
@@ -200,6 +203,70 @@ if {[llength $new_registers] != 1} {
     }
 }
 verdict ctrl_leaf $problems $detail
+
+# ---------------------------------------------------------------
+# Clock roots of the other new registers
+# ---------------------------------------------------------------
+
+# Every other new register hangs on the clock tree that clocks the base
+# registers of its own module: the first driver above its clock pin that
+# is no buffer must be the same cell as for those registers.
+proc clock_root {block inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "port [$net getName]"
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set problems {}
+set module_roots [dict create]
+foreach name $base_registers {
+    set prefix [string range $name 0 [string last . $name]]
+    if {$prefix eq ""} continue
+    dict lappend module_roots $prefix $name
+}
+set roots [dict create]
+foreach name $tree_registers {
+    set inst [$block findInst $name]
+    set prefix [string range $name 0 [string last . $name]]
+    set root [clock_root $block $inst]
+    if {$root eq ""} {
+        lappend problems "$name has no clock root"
+        continue
+    }
+    if {![dict exists $roots $prefix]} {
+        set found {}
+        foreach other [dict get $module_roots $prefix] {
+            lappend found [clock_root $base [$base findInst $other]]
+        }
+        dict set roots $prefix [lsort -unique $found]
+    }
+    if {$root ni [dict get $roots $prefix]} {
+        lappend problems "$name is clocked from $root, its module's registers from [join [dict get $roots $prefix] {, }]"
+    }
+}
+set clock_buffers 0
+foreach inst [$block getInsts] {
+    if {[$base findInst [$inst getName]] ne "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        incr clock_buffers
+    }
+}
+verdict register_clocks $problems "[llength $tree_registers] other new registers on their modules' clock trees, $clock_buffers clock buffers added"
 
 if {$failures} {
     puts "ECO CHECK FAIL: $failures checks failed"

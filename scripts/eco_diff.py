@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------
 
 import argparse
+import fnmatch
 import hashlib
 import random
 import re
@@ -320,11 +321,15 @@ def pair_registers(base, patched, new_names):
     # first, then over the rest. Any pairing is correct, because the renamed
     # register's inputs are compared and rewired like any other; the order
     # only decides which cell holds which bit.
-    removed = sorted((name for name in registers(base) if name not in patched.cells), key=natural)
-    added = sorted((name for name in registers(patched) if name not in base.cells and name not in new_names), key=natural)
-    missing = [name for name in new_names if name not in patched.cells]
+    # New registers are given as names or shell patterns, each of which must
+    # match a register of the patched netlist that the base lacks.
+    fresh = [name for name in registers(patched) if name not in base.cells]
+    missing = [pattern for pattern in new_names if not any(fnmatch.fnmatchcase(name, pattern) for name in fresh)]
     if missing:
         raise SystemExit(f"eco_diff: the new registers {', '.join(missing)} are not in the patched netlist")
+    new_names = {name for name in fresh if any(fnmatch.fnmatchcase(name, pattern) for pattern in new_names)}
+    removed = sorted((name for name in registers(base) if name not in patched.cells), key=natural)
+    added = sorted((name for name in fresh if name not in new_names), key=natural)
     if len(removed) != len(added):
         raise SystemExit(f"eco_diff: {len(removed)} base registers dropped against {len(added)} renamed ({', '.join((removed + added)[:6])})")
     pairs = {}

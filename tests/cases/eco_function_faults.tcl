@@ -5,6 +5,7 @@
 # expect: cells_changed
 # expect: supply_wires
 # expect: ctrl_leaf
+# expect: register_clocks
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -31,5 +32,22 @@ foreach inst [$block getInsts] {
         set sorter [$block findInst [string map {[ \\[ ] \\]} {u_front.u_sorter.kept[0]_reg}]]
         $clock disconnect
         $clock connect [[$sorter findITerm CLK] getNet]
+    }
+}
+
+# A new register of the sorter moved onto the CTRL bits' clock
+set ctrl_clock "NULL"
+foreach inst [$block getInsts] {
+    if {[string match ctrl_*_reg [$inst getName]] && ![string match ctrl_peak_suppress* [$inst getName]]} {
+        set ctrl_clock [[$inst findITerm CLK] getNet]
+        break
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match {u_front.u_sorter.alternate_kept*} [$inst getName]]} {
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $ctrl_clock
+        break
     }
 }
