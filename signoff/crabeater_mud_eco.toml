@@ -22,16 +22,19 @@ gds   = "$flow_out/eco_rev/final.gds"
 # Frozen base
 # ---------------------------------------------------------------
 
-# TopMetal1 holds only the block grid. The new CTRL bit 4 flop joins a CTRL
-# clock leaf, and the sorter registers that the patched RTL names
-# differently keep their cells under the new names, so they are new sinks
-# of the clock tree by name.
+# TopMetal1 holds only the block grid. Each register that the patched RTL
+# adds is a new sink of an existing clock tree: CTRL bit 4 on a CTRL leaf,
+# and in the sorter the copy of the bit, the alternate list, the rank of
+# the newest lag and the six kept_energy bits above bit 24 that the base
+# netlist lacks. The leaf buffers that the ECO stage adds for the sorter's
+# registers are not excepted.
 [frozen]
 start  = "$flow_out/final.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
-except = ["ctrl_peak_suppress_reg"]
-reason = "CTRL bit 4 is the one added flop, on an existing CTRL leaf"
+except = ["ctrl_peak_suppress_reg", "u_front.u_sorter.peak_suppress_reg", "u_front.u_sorter.alternate_*",
+          "u_front.u_sorter.newest_rank*", "u_front.u_sorter.kept_energy*"]
+reason = "the registers that the patched RTL adds, each a new sink of an existing clock tree"
 
 [[goal]]
 figure = "cells_moved"
