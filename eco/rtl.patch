@@ -40,7 +40,7 @@
    input  logic                    clear,
    input  logic                    energy_valid,
    input  logic                    energy_user,
-@@ -41,19 +38,93 @@
+@@ -41,21 +38,109 @@
    logic [ENERGY_WIDTH-1:0] kept_energy [3];
    logic                    above [3];
  
@@ -61,95 +61,115 @@
 +  // be kept. The list holds the ranks for a run that peaks at the newest
 +  // lag, and the alternate list holds ranks 0 and 1 from one lag earlier,
 +  // for a run that peaks at the next lag.
-+  logic [ENERGY_WIDTH-1:0] alternate_energy [2];
-+  logic [3:0]              alternate_lag [2];
-+  logic                    alternate_kept;
-+  logic [ENERGY_WIDTH-1:0] source_energy [2];
-+  logic [3:0]              source_lag [2];
-+  logic                    source_kept [2];
-+  logic                    last_lag;
-+  logic [1:0]              newest_rank;
-+  logic [ENERGY_WIDTH-1:0] rank2_energy;
-+  logic                    hold;
++  logic [3:0] alternate_lag [2];
++  logic       alternate_kept;
++  logic [3:0] source_lag [2];
++  logic       source_kept [2];
++  logic       last_lag;
 +
 +  // A lag that does not end a run goes into the alternate list, with rank 2
 +  // taken from the list. That holds the same lag wherever the new lag ranks
 +  // below it.
-+  assign source_energy[0] = peak_suppress ? alternate_energy[0] : kept_energy[0];
-+  assign source_energy[1] = peak_suppress ? alternate_energy[1] : kept_energy[1];
-+  assign source_lag[0]    = peak_suppress ? alternate_lag[0]    : lags[energy_user][0];
-+  assign source_lag[1]    = peak_suppress ? alternate_lag[1]    : lags[energy_user][1];
-+  assign source_kept[0]   = peak_suppress ? energy_lag > 4'd1   : kept[energy_user][0];
-+  assign source_kept[1]   = peak_suppress ? alternate_kept      : kept[energy_user][1];
++  assign source_lag[0]  = peak_suppress ? alternate_lag[0]  : lags[energy_user][0];
++  assign source_lag[1]  = peak_suppress ? alternate_lag[1]  : lags[energy_user][1];
++  assign source_kept[0] = peak_suppress ? energy_lag > 4'd1 : kept[energy_user][0];
++  assign source_kept[1] = peak_suppress ? alternate_kept    : kept[energy_user][1];
 +
-+  for (genvar rank = 0; rank < 2; rank++) begin : g_compare
-+    assign above[rank] = !source_kept[rank] || energy > source_energy[rank];
-+  end
++  // Comparisons
++  // The comparators of ranks 0 and 1 take the alternate list while the bit
++  // is set and a copy of the list while it is clear, so that no select
++  // lies between a register and a comparator.
++  logic [ENERGY_WIDTH-1:0] source_energy [2];
++
++  assign above[0] = !source_kept[0] || energy > source_energy[0];
++  assign above[1] = !source_kept[1] || energy > source_energy[1];
++  assign above[2] = !kept[energy_user][2] || energy > kept_energy[2];
 +
 +  // End of a run
-+  // A lag no stronger than the newest ends the run and is dropped, and the
-+  // list holds. While the newest is in rank 0 or 1, rank 2 compares with it
-+  // instead, because a lag above the newest is above rank 2 as well.
-+  assign rank2_energy = peak_suppress && newest_rank == 2'd0 ? kept_energy[0]
-+                      : peak_suppress && newest_rank == 2'd1 ? kept_energy[1]
-+                      :                                             kept_energy[2];
-+  assign above[2]     = !kept[energy_user][2] || energy > rank2_energy;
-+  assign hold         = peak_suppress && newest_rank != 2'd3 && !(energy > rank2_energy);
++  // A lag no stronger than the newest, while that one is kept, ends the run
++  // and is dropped, and the list holds. The newest lag has its own register
++  // and comparator. It ranks above rank 2, so rank 2 can compare with the
++  // list as the bit clear does.
++  logic [ENERGY_WIDTH-1:0] newest_energy;
++  logic                    newest_kept;
++  logic                    write;
 +
-+  // Alternate list and rank of the newest lag
-+  // Rank 3 stands for a newest lag that was not kept. Every user starts with
-+  // no newest lag and an empty alternate list, which has a rank 0 from lag 2
-+  // on.
++  assign write = energy_valid && !(peak_suppress && newest_kept && !(energy > newest_energy));
++
++  // Alternate list and newest lag
++  // Every user starts with no newest lag and an empty alternate list, which
++  // has a rank 0 from lag 2 on.
 +  assign last_lag = energy_lag == 4'd15;
 +
 +  always_ff @(posedge sorter_clk) begin
 +    for (int rank = 0; rank < 2; rank++) begin
-+      alternate_energy[rank] <= kept_energy[rank];
-+      alternate_lag[rank]    <= lags[energy_user][rank];
++      alternate_lag[rank] <= lags[energy_user][rank];
 +    end
 +    alternate_kept <= kept[energy_user][1] && !last_lag && !clear;
-+    if (hold || last_lag || clear) begin
-+      newest_rank <= 2'd3;
-+    end else if (above[0]) begin
-+      newest_rank <= 2'd0;
-+    end else if (above[1]) begin
-+      newest_rank <= 2'd1;
-+    end else if (above[2]) begin
-+      newest_rank <= 2'd2;
-+    end else begin
-+      newest_rank <= 2'd3;
++    newest_energy  <= energy;
++    newest_kept    <= write && !last_lag && !clear && (above[0] || above[1] || above[2]);
++  end
++
++  // Ranked lists
++  logic take [3];
++
++  assign take[0] = write && above[0];
++  assign take[1] = write && !above[0] && above[1];
++  assign take[2] = write && !above[0] && !above[1] && above[2];
++
++  always_ff @(posedge sorter_clk) begin
++    if (take[0]) begin
++      kept_energy[0] <= energy;
++    end else if (write) begin
++      kept_energy[0] <= source_energy[0];
++    end
++
++    if (take[0]) begin
++      kept_energy[1] <= source_energy[0];
++    end else if (take[1]) begin
++      kept_energy[1] <= energy;
++    end else if (write) begin
++      kept_energy[1] <= source_energy[1];
++    end
++
++    if (take[0] || take[1]) begin
++      kept_energy[2] <= source_energy[1];
++    end else if (take[2]) begin
++      kept_energy[2] <= energy;
 +    end
    end
  
-+  // Ranked lists
    always_ff @(posedge sorter_clk) begin
 -    if (energy_valid) begin
-+    if (energy_valid && !hold) begin
-+      kept_energy[0] <= source_energy[0];
-+      kept_energy[1] <= source_energy[1];
++    if (peak_suppress) begin
++      source_energy[0] <= kept_energy[0];
++      source_energy[1] <= kept_energy[1];
++    end else if (energy_valid) begin
        if (above[0]) begin
-         kept_energy[0] <= energy;
+-        kept_energy[0] <= energy;
 -        kept_energy[1] <= kept_energy[0];
 -        kept_energy[2] <= kept_energy[1];
-+        kept_energy[1] <= source_energy[0];
-+        kept_energy[2] <= source_energy[1];
++        source_energy[0] <= energy;
++        source_energy[1] <= source_energy[0];
        end else if (above[1]) begin
-         kept_energy[1] <= energy;
+-        kept_energy[1] <= energy;
 -        kept_energy[2] <= kept_energy[1];
-+        kept_energy[2] <= source_energy[1];
-       end else if (above[2]) begin
-         kept_energy[2] <= energy;
+-      end else if (above[2]) begin
+-        kept_energy[2] <= energy;
++        source_energy[1] <= energy;
        end
-@@ -63,7 +134,7 @@
+     end
+   end
+@@ -63,7 +148,7 @@
    for (genvar user = 0; user < 2; user++) begin : g_user
      logic insert;
  
 -    assign insert = energy_valid && energy_user == 1'(user);
-+    assign insert = energy_valid && energy_user == 1'(user) && !hold;
++    assign insert = write && energy_user == 1'(user);
  
      always_ff @(posedge sorter_clk or negedge reset_n) begin
        if (!reset_n) begin
-@@ -71,13 +142,15 @@
+@@ -71,13 +156,15 @@
        end else if (clear) begin
          kept[user] <= '{1'b0, 1'b0, 1'b0};
        end else if (insert) begin
@@ -168,7 +188,7 @@
          end else if (above[2]) begin
            kept[user][2] <= 1'b1;
          end
-@@ -86,13 +159,15 @@
+@@ -86,13 +173,15 @@
  
      always_ff @(posedge sorter_clk) begin
        if (insert) begin
