@@ -678,10 +678,12 @@ this revision.
 A later functional revision adds peak suppression to the sorter (section
 2.3), enabled by CTRL bit 4. The sorter is placed beside the sample buffers at
 no more than 60% local density, so that about 60 gates fit there with the
-macros, pins, power grid and clock tree frozen. The new flop is CTRL bit 4
-itself, in regs beside the other CTRL bits and on their clock leaf, because a
-sorter leaf is gated off between bursts and would miss a CTRL write. It joins
-the registers' scan chain, and one static net carries it to the sorter.
+macros, pins, power grid and clock tree frozen. The rule of section 9.1
+needs far more: about 1,000 gates and 92 flops in the sorter. CTRL bit 4
+is a flop in regs beside the other CTRL bits and on their clock leaf,
+because a sorter leaf is gated off between bursts and would miss a CTRL
+write. It joins the registers' scan chain, and one static net carries it to
+the sorter's copy.
 
 The base revision's RTL, model and bench stay as they are, so that make
 rebuilds the base database from them. The ECO revision's changes to the
@@ -710,9 +712,13 @@ ranks for a run that peaks at the next lag. A lag above the newest continues
 the run and is ranked into the alternate list, with the list's rank 2 as the
 third rank. A lag no stronger than the newest, while that one is kept, ends
 the run and is dropped.
-The alternate list and the 2-bit rank of the newest lag add 65 flops and no
-comparator, because rank 2's comparator takes the newest lag while that lag
-is in rank 0 or 1.
+
+The comparators of ranks 0 and 1 read registers that hold the alternate
+list with the bit set and a copy of ranks 0 and 1 with it clear, and the
+newest lag's energy has a register and a comparator of its own, so that no
+select lies between a register and a comparator. A copy of CTRL bit 4 is
+registered beside the sorter. The rule adds 92 flops and one 27-bit
+comparator to the sorter.
 
 CTRL.PEAK_SUPPRESS reaches the sorter as a static level. A write applies to
 every burst whose stage B starts after the write. A write while STATUS bit 2

@@ -8,13 +8,15 @@ ECO_RTL_FILES ?=
 # The design's file list with each patched file in place of its original
 ECO_SYNTH_FILES = $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(ECO_RTL_FILES)),$(file)))
 
-# The ECO adds CTRL bit 4 and the sorter's alternate list with the rank of
-# its newest lag. The energies above bit 24 are zero, and the base netlist
-# has no kept_energy flops for them; through the alternate list they now
-# feed back on themselves, which synthesis does not reduce, so those six
-# come back as new registers too. Any other register of the patched
-# netlist that the base lacks must be a renamed base register.
-ECO_NEW_REGISTERS := ctrl_peak_suppress_reg u_front.u_sorter.peak_suppress_reg u_front.u_sorter.alternate_* u_front.u_sorter.newest_rank* u_front.u_sorter.kept_energy*
+# The ECO adds CTRL bit 4, its copy beside the sorter, and in the sorter
+# the alternate lags, the registered operands of ranks 0 and 1, and the
+# newest lag's energy and kept bit. The energies above bit 24 are zero, and
+# the base netlist has no kept_energy flops for them; through the new
+# operands they now feed back on themselves, which synthesis does not
+# reduce, so those come back as new registers too. Any other register of
+# the patched netlist that the base lacks must be a renamed base register.
+ECO_NEW_REGISTERS := ctrl_peak_suppress_reg u_front.u_sorter.peak_suppress_reg u_front.u_sorter.alternate_* u_front.u_sorter.source_* \
+                     u_front.u_sorter.newest_* u_front.u_sorter.kept_energy*
 
 ECO_LIBERTY := $(KIT_FLOW)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(foreach name,$(SRAM_NAMES),$(KIT_LIBS)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)

@@ -24,16 +24,16 @@ gds   = "$flow_out/eco_rev/final.gds"
 
 # TopMetal1 holds only the block grid. Each register that the patched RTL
 # adds is a new sink of an existing clock tree: CTRL bit 4 on a CTRL leaf,
-# and in the sorter the copy of the bit, the alternate list, the rank of
-# the newest lag and the six kept_energy bits above bit 24 that the base
-# netlist lacks. The leaf buffers that the ECO stage adds for the sorter's
+# and in the sorter the copy of the bit, the alternate lags, the registered
+# operands of ranks 0 and 1, the newest lag's energy and kept bit, and the
+# kept_energy bits above bit 24 that the base netlist lacks. The leaf buffers that the ECO stage adds for the sorter's
 # registers are not excepted.
 [frozen]
 start  = "$flow_out/final.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
 except = ["ctrl_peak_suppress_reg", "u_front.u_sorter.peak_suppress_reg", "u_front.u_sorter.alternate_*",
-          "u_front.u_sorter.newest_rank*", "u_front.u_sorter.kept_energy*"]
+          "u_front.u_sorter.source_*", "u_front.u_sorter.newest_*", "u_front.u_sorter.kept_energy*"]
 reason = "the registers that the patched RTL adds, each a new sink of an existing clock tree"
 
 [[goal]]
