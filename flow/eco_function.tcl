@@ -709,11 +709,17 @@ proc is_logic {inst} {
     return [expr {![$master isBlock] && [$master findMTerm CLK] eq "NULL" && ![string match sg13g2_tie* [$master getName]]}]
 }
 
+# The queue holds net names, since a net can be released or reached more
+# than once. The dead nets themselves are destroyed only after the
+# incremental global route: destroying a net that it has marked dirty
+# crashed it (signal 11 in updateDirtyRoutes).
 set removed {}
-set queue $released
+set dead_nets {}
+set queue [lmap net $released {expr {$net eq "NULL" ? [continue] : [$net getName]}}]
 while {[llength $queue]} {
-    set net [lindex $queue 0]
+    set net [$block findNet [lindex $queue 0]]
     set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
     if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
     set driver [driver_of $net]
     if {$driver eq "" || ![is_logic [$driver getInst]]} continue
@@ -721,14 +727,14 @@ while {[llength $queue]} {
     foreach iterm [$inst getITerms] {
         set input [$iterm getNet]
         if {$input ne "NULL" && [$iterm isInputSignal] && [$input getSigType] ni {POWER GROUND}} {
-            lappend queue $input
+            lappend queue [$input getName]
             touch $input
         }
     }
     lappend removed [$inst getName]
     dict unset ::touched_nets [$net getName]
+    lappend dead_nets [$net getName]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
 }
 puts "Dead logic: [llength $removed] cells removed"
 
@@ -1085,6 +1091,12 @@ foreach net [dict values $touched_nets] {
 puts "Routed nets taken up: $destroyed"
 
 global_route -end_incremental
+foreach name $dead_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
 global_connect
 
 set_routing_layers -signal Metal1-$signal_top_layer
