@@ -496,10 +496,13 @@ gives (*Crabeater-MUD interface*, section 4).
    ==============================  =====================================  =====================================
    CTRL bit 4 (PEAK_SUPPRESS)      reads 0, writes ignored                read and write, reset 0
    Ports, pins, outline, grid      as in sections 3 and 4                 unchanged
-   Clock tree                      as in section 5                        unchanged; the new flop joins the
-                                                                          CTRL bits' clock leaf
-   Scan chains                     as in section 8                        the new flop joins the registers'
-                                                                          chain, one flop longer
+   Clock tree                      as in section 5                        CTRL bit 4 joins the CTRL bits' leaf;
+                                                                          the sorter's new registers join its
+                                                                          leaves, and new leaf buffers on the
+                                                                          sorter's tree take those that do not
+                                                                          fit
+   Scan chains                     as in section 8                        each new register joins a chain of
+                                                                          its clock tree, which grows by one
    Netlist, SPEF, models, SDC      from the base database                 from the ECO database, up to 300
                                                                           instances moved or resized and the
                                                                           patch's cells added

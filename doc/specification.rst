@@ -768,6 +768,7 @@ intended.
    ============  ===========================================================
 
 The patched model with CTRL.PEAK_SUPPRESS clear must write the base vectors
-unchanged. The equivalence of the ECO netlist with the patched RTL, and the
-check that the new flop's clock pin is on the CTRL bits' leaf net, are made
-on the ECO database.
+unchanged. The equivalence of the ECO netlist with the patched RTL, the
+check that CTRL bit 4's clock pin is on the CTRL bits' leaf net, and the
+check that every other new register hangs on its module's clock tree are
+made on the ECO database.
