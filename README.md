@@ -158,7 +158,12 @@ sign-off timing and the long-net list of its placed database
 sign-off setup classes, and commits db0d864 (the multiplier's 2^31
 correction in the final add) and c75bf3e (masked tap sums registered a
 cycle ahead of the trellis feedback), whose reasons are run 15's rtl check
-and its setup classes.
+and its setup classes. Commits ae582dd, 4e79267, 8ec3144 and 3962a7d
+(held APB transfer without reset, Gram bank enables cleared at a clock
+edge, STATUS bit 4 until the last word has moved, assertions that hold
+after a power-up) have as their reasons the bench tests of commit 7538f35,
+each of which fails on the RTL before them (runs/22_reset_repairs.rst,
+section 1).
 
 ## Revisions and hand-off
 
@@ -168,9 +173,12 @@ to a copy of the sources under build/eco, the patched RTL is synthesized,
 its difference from the base netlist is placed beside the sorter and
 buffered and sized with the existing cells held, except up to 200
 combinational cells on paths through new cells or through nets that new
-cells load, which may be resized (fa21c33 and c4c5c9a; run on run 21's
-base by make eco-function, not yet through the whole target), and the changed nets are routed
-again, with macros, pins, power grid and clock tree frozen.
+cells load, which may be resized, and the changed nets are routed again,
+with macros, pins and power grid frozen. CTRL bit 4 joins the CTRL bits'
+clock leaf. The sorter's new registers of the falling-energy rule join the
+sorter's clock leaves where a leaf has a spare load, and new leaf buffers
+on the sorter's tree otherwise, which changes the frozen clock tree
+(signoff/pending).
 `make eco-rtl-checks` runs the ECO bench and its fault cases, and
 `make eco-checks` the ECO database's own checks. Its sign-off
 configuration is signoff/crabeater_mud_eco.toml.
