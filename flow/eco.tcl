@@ -1252,7 +1252,7 @@ unset_dont_use $small_buffers
 # A driver still over 85% of its limit with the routed wires takes the
 # next drive strength. One that has none, or is still over, gets a buffer
 # beside it.
-proc capacitance_pins {ratio} {
+proc capacitance_pins {ratio {macros 0}} {
     sta::redirect_string_begin
     report_check_types -max_capacitance -max_count 1000 -digits 4 -scenes slow
     set text [sta::redirect_string_end]
@@ -1264,7 +1264,7 @@ proc capacitance_pins {ratio} {
         if {$inst eq "NULL"} {
             set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
         }
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {$inst eq "NULL" || ([[$inst getMaster] isBlock] && !$macros)} continue
         lappend pins [list $inst $pin_name]
     }
     return $pins
@@ -1292,8 +1292,11 @@ foreach entry [capacitance_pins $cap_ratio] {
         break
     }
 }
+# A macro output over its limit cannot be resized and gets the buffer too
+# (run 22: u_front.u_cand_mem.u_macro/A_DOUT[3] at 64.42 fF against 64 at
+# sign-off, which the rounds had left alone).
 set cap_buffers 0
-foreach entry [capacitance_pins $cap_ratio] {
+foreach entry [capacitance_pins $cap_ratio 1] {
     lassign $entry inst pin_name
     set net [[$inst findITerm $pin_name] getNet]
     set loads {}
@@ -1312,7 +1315,11 @@ foreach entry [capacitance_pins $cap_ratio] {
     # that each drives about half the wire. Beside the driver (run 16 and
     # its trials) it took over the whole wire, and a trial on run 16's
     # routed database still left _121823_/Y at 450 fF against 300.
-    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+        lassign [[$inst findITerm $pin_name] getAvgXY] ok x y
+    } else {
+        lassign [$inst getLocation] x y
+    }
     set x [expr {($x + $sum_x / [llength $loads]) / 2.0}]
     set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
@@ -1383,7 +1390,11 @@ foreach net [slew_nets $slew_ratio] {
         }
     }
     if {![llength $loads]} continue
-    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+        lassign [[$inst findITerm $pin_name] getAvgXY] ok x y
+    } else {
+        lassign [$inst getLocation] x y
+    }
     set x [expr {($x + $sum_x / [llength $loads]) / 2.0}]
     set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
