@@ -97,4 +97,12 @@ capacitance by 1.12 at the slow corner.
    21   cdb3d7e  ECO round 5         +0.019    0.0       +0.080  --          0    finish report, 57.8%
    21   5eb6081  sign-off            +0.019    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
    21   c4c5c9a  ECO revision        -0.073    -0.1      +0.080  --          0    stage on run 21's base, no drc
+   22   3962a7d  synthesis           --        --        --      --          --   99,645 cells, 12,633 flops
+   22   3962a7d  detailed placement  -0.120    -0.2      --      128 est.    --   RTL repairs, 10 threads
+   22   3962a7d  clock tree          -0.300    -3.8      0.049   --          --   fast hold 0.049
+   22   3962a7d  global route        -0.376    -14.1     -0.184  0           --   fast hold -0.296
+   22   3962a7d  detailed route      --        --        --      --          0    6 antenna nets
+   22   3962a7d  ECO round 1         +0.084    --        -0.032  --          0    as round 2 read it
+   22   3962a7d  ECO round 2         +0.153    --        +0.075  --          0    as round 3 read it
+   22   3962a7d  ECO round 4         +0.153    --        +0.080  --          0    as round 5 read it
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================
