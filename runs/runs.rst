@@ -105,4 +105,6 @@ capacitance by 1.12 at the slow corner.
    22   3962a7d  ECO round 1         +0.084    --        -0.032  --          0    as round 2 read it
    22   3962a7d  ECO round 2         +0.153    --        +0.075  --          0    as round 3 read it
    22   3962a7d  ECO round 4         +0.153    --        +0.080  --          0    as round 5 read it
+   22   3962a7d  ECO round 5         +0.153    0.0       +0.080  --          0    finish report, 57.2%
+   22   4a0232a  sign-off            +0.153    0.0       +0.080  --          0    SIGNOFF FAIL, 27 pass
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -10,133 +10,74 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run21.png" alt="Routed layout of run 21" width="480">
+<img src="runs/routed_run22.png" alt="Routed layout of run 22" width="480">
 
-Routed layout of run 21 (commit cdb3d7e): sample buffers on the west edge,
+Routed layout of run 22 (make gds from commit 3962a7d): sample buffers on the west edge,
 Gram banks on the east edge with their read and write-data registers in the
 channels, u_cand_mem and u_surv_mem on the north edge.
 
 ## Status
 
-The base revision is signed off: `signoff run signoff/crabeater_mud.toml`
-gave SIGNOFF PASS in run 21, at commit 5eb6081, on the database that
-`make signoff` built from commit cdb3d7e. The ECO revision is not signed
-off: its stage on run 21's base misses setup by 0.073 ns at 4 endpoints.
-Release 1.0 stays the tag v1.0 (run 14); no release has been declared
-from run 21, whose ECO revision was not taken through the whole target.
+Run 22 is a new layout of the base revision with four repairs of the RTL
+and its assertions (runs/22_reset_repairs.rst): the APB bridge's held
+transfer takes no reset, the Gram banks' enables are
+cleared by the synchronized core reset at a clock edge, STATUS bit 4 stays
+set until a packet's last word has moved, and the assertions that failed
+after a legal power-up check only loaded copies. `make gds` ran at 10
+threads from a clean clone of commit 3962a7d in an empty build folder.
+The clone was then brought to commit 4a0232a, which changes no RTL file
+and no script, constraint or platform file of the base stages, and the
+base revision's own checks and `signoff run signoff/crabeater_mud.toml
+--record` ran there on that database.
 
-Run 21 ran `make signoff` at 10 threads from a clean clone of commit
-cdb3d7e (runs/21_eco_five_rounds.rst). Its build folder began with run
-17's outputs of synthesis to detailed route, whose scripts and constraints
-are unchanged since, so make began at the closure ECO and the figures of
-those stages are run 17's. The five ECO rounds, the finish, the GDS and
-the own checks ran under make; its sign-off run met every timing item and
-failed the slack item only because the pending row of run 19's setup miss
-still stood, and was stopped. The row was removed (5eb6081), and
-`signoff run signoff/crabeater_mud.toml --record` ran again in the same
-folder, on the same database, at 5eb6081, which differs from cdb3d7e in
-that row and in the ECO revision's stage (flow/eco_function.tcl) alone.
-That second run is the base revision's sign-off run:
+The base revision's sign-off run did not pass: `SIGNOFF FAIL crabeater_mud (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`. The failing item is one capacitance miss, u_front.u_cand_mem.u_macro/A_DOUT[3] at 64.42 fF against its 64 fF limit at the slow corner, which the closure rounds had left because their capacitance repair skipped macro drivers. flow/eco.tcl now buffers such a pin (3bae66f); a sixth round with it on run 22's database added 3 buffers and left no capacitance violator by the flow's own timing, but it has not been taken through a full run or a sign-off run. Every other item passed: setup and hold (finish report +0.153 ns and +0.080 ns fast), clocks, DRC (4,202 s), LVS, rtl, bench 16 of 16, gatesim 24 of 24, mutants, coverage, power (81.33 mW) and IR drop.
 
-```
-PASS  slack        39 of 39 items passed, 249 s
-PASS  electrical   19 of 19 items passed, 248 s
-PASS  clocks       16 of 16 items passed, 467 s
-PASS  drc          3 of 3 items passed, 3760 s
-figures: ... power_mw=81.885 period_ns=7.299 setup_slack_ns=0.018878 hold_slack_ns=0.080036 ...
-SIGNOFF PASS crabeater_mud: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-```
+The ECO revision is not signed off and has no database on run 22's base.
+Its sorter now follows the requirement's rule (lags taken strongest first,
+a lag next to a kept one skipped): the ECO bench's twelve runs pass on the
+patched RTL, including the rising-run case that failed on the previous
+patch. The rule needs about 1,000 gates and 96 new registers in the sorter
+where the plan allowed 60 gates and one flop, so the ECO stage now hangs
+new registers on their own clock trees and adds leaf buffers to the
+sorter's tree, which changes the frozen clock tree. On run 22's routed
+database (before the closure rounds) the stage placed and buffered the
+patch with 7 existing cells resized and none moved, but its detailed
+route reported 14,961 violations after the first optimization pass and
+was stopped; the cause was not found. `make eco-function` on run 22's
+final database was started and stopped before its route, to leave the
+machine to the sign-off run. Both misses stand in signoff/pending.
 
-Against run 19 (the ECO stage now runs five rounds, takes needless hold
-cells off failing paths, buffers the capture clocks of failing input-port
-paths to 0.15 ns past the mean, and no longer ends a round early with
-nets unrouted):
+Release 1.0 stays the tag v1.0 (run 14). No release is declared from run
+22.
 
-- setup is met, +0.019 ns by the finish report (run 19: -0.415 ns at 5
-  endpoints, count_packets_out[12..15] from out_ready); hold is met at
-  every corner (+0.080 ns fast).
-- the electrical and clock checks pass: no slew, capacitance or fanout
-  miss, clock slew and port skew within their limits.
-- the SRAM clock lead check passes at both corners: the ten macros are
-  clocked 0.920 to 0.988 ns ahead of the mean register arrival at the slow
-  corner (run 19: u_smp_buf1 at 0.891 ns, a fail).
-- utilization is 57.8% and the layout check passes; scan flush (8
-  chains), the four-state run and the ECO room pass.
-- the 28 that pass include rtl (14 of 40,968 compare points on random
-  cycles), DRC (3,760 s), LVS, bench (16 of 16), gatesim (24 of 24),
-  mutants (47 of 50, the same three survivors), power (81.9 mW) and IR
-  drop (0.088% against 3%). The lock check is not applicable in a clone
-  outside the workspace that holds the lock, and frozen has nothing to
-  judge in the base configuration.
+The table compares the targets with run 22's base revision and the ECO
+revision's latest figures.
 
-Run 20, the same target from 5c2ebfe, was stopped in its base sign-off
-run: its fourth ECO round found timing met by its own count and took the
-stage's early end without a detailed route, leaving two clock nets
-without wires (setup -0.372 ns and hold -0.228 ns in the finish report).
-cdb3d7e closed that path (record, section 2).
-
-The ECO revision is not signed off. Its latest full figures are run 18's
-(commit 1123e50, built on run 18's base database):
-
-```
-SIGNOFF OPEN crabeater_mud_eco (not signed off): 26 passed; open: slack, clocks, electrical
-OPEN  slack        setup -0.84865 ns func slow, 65 of 25858 endpoints, 18.2 ns in all; hold -0.068458 ns fast, 5 endpoints
-```
-
-After run 21's base sign-off, the ECO revision's stage of commit c4c5c9a
-(which also lets the stage resize existing cells on paths through nets
-that new cells load) was built on run 21's base database by `make
-eco-function` at 4 threads in the same folder (543 cells added, 315
-removed, 0 moved, 17 resized, 0 DRC, 0 antenna nets), `make eco-checks`
-and `make eco-rtl-checks` passed, and a sign-off run of every check but
-drc gave:
-
-```
-OPEN  slack        setup -0.072843 ns func slow, u_front.energy[4]_reg/Q to u_front.u_sorter.kept_energy[1][9]_reg/D; 4 of 25858 endpoints miss, by 0.1471 ns in all
-FAIL  electrical   pending/*: nothing fails under the pending row crabeater_mud_eco:electrical: remove the row
-FAIL  clocks       pending/*: nothing fails under the pending row crabeater_mud_eco:clocks: remove the row
-PASS  frozen       6 of 6 items passed
-PASS  lvs          11 of 11 items passed, 1131 s
-PASS  rtl          7 of 7 items passed, 1100 s
-figures: ... power_mw=81.913 ... setup_slack_ns=-0.072843 hold_slack_ns=0.080036 ...
-SIGNOFF FAIL crabeater_mud_eco (not signed off): 25 passed; failed: clocks, electrical; open: slack; not run: lock, drc, rebuilt, levels, faults, record
-```
-
-Hold is met, and the electrical and clock checks pass on the revision;
-they failed only on run 18's pending rows, which are now removed. The four
-setup misses are the patch's own sorter paths, whose new cells the stage
-sized with placement estimates (runs/21_eco_five_rounds.rst, section 6).
-DRC, the hand-off views and the ECO revision's whole target were not run
-on run 21.
-
-The table compares the targets with the latest measurement of each
-revision: run 21's base sign-off run and run 18's ECO revision, with the
-ECO revision's stage on run 21's base where it was run.
-
-| Target | Limit | Base revision (run 21) | ECO revision (run 18; stage on run 21's base) | State |
+| Target | Limit | Base revision (run 22) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.019 ns func slow (finish report); sign-off's slack item passes (run 19: -0.415 ns) | run 18: -0.849 ns func slow, 65 endpoints; on run 21's base -0.073 ns at 4 endpoints, all the patch's sorter paths | met (base), open (ECO) |
-| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast | met on run 21's base, +0.080 ns fast (run 18: -0.068 ns fast) | met |
-| Slew, capacitance, fanout | Liberty limits | no miss | no miss on run 21's base; the item failed only on run 18's stale pending row (run 18: 4 slew misses) | met |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | both within | both within on run 21's base; the item failed only on run 18's stale pending row (run 18: 252.8 ps, 0.540 ns) | met |
-| Antenna | ratio <= 200 | no net over | pass | met |
-| Global-route overflow, DRC | 0 | 0 overflow (run 17's global route), 0 violations in each ECO round's route; DRC (3,760 s) and LVS pass | 0 violations in its detailed route on run 21's base; DRC not run there (run 18: DRC 5,070 s and LVS pass) | met (base), open (ECO DRC not run) |
-| RTL against netlist (rtl) | pass | pass | pass (run 18) | met |
-| Synthesized logic cells | <= 200,000 | 99,897 (sign-off's synth_cells); size passes | 99,767 in its size check (run 18); passes | met |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.153 ns func slow (finish report); sign-off's slack item passes | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; no database on run 22's base | met (base), open (ECO) |
+| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast | run 21: met, +0.080 ns fast | met (base), open (ECO) |
+| Slew, capacitance, fanout | Liberty limits | one miss: u_cand_mem A_DOUT[3] 64.42 fF against 64 fF | run 21: no miss | open |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
+| Antenna | ratio <= 200 | no net over | run 21: pass | met (base) |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 violations in each closure round's route; DRC (4,202 s) and LVS pass | trial on run 22's routed database: 14,961 violations after the first optimization pass, stopped | met (base), open (ECO) |
+| RTL against netlist (rtl) | pass | pass (7 of 7 items) | run 18: pass | met (base) |
+| Synthesized logic cells | <= 200,000 | 99,645 after synthesis; size passes | patched netlist: 1,005 gates and 97 registers added | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
-| Utilization (own check) | 56% within 2 points | 57.8% | 57.8% on run 21's base (scripts/check_layout.tcl by hand) | met |
+| Utilization (own check) | 56% within 2 points | 57.2% | -- | met (base) |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 125,251 | 125,479 on run 21's base | met |
-| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.920 to 0.988 ns slow, 0.391 to 0.459 ns fast; hold met at every SRAM input | clock tree frozen | met |
-| Scan flush, four-state run (own checks) | pass | pass, 8 chains | not run | met (base) |
-| Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | same bench figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | run 18: 0 moved, 0 resized; on run 21's base 0 moved, 17 resized | met |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS, 28 pass (run 21, 5eb6081) | run 18: SIGNOFF OPEN, 26 pass: slack, electrical, clocks open | met (base), open (ECO) |
+| Placed instances (own check) | about 123,000, within 15% | 123,038 | -- | met (base) |
+| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.907 to 0.977 ns slow; hold met at every SRAM input | clock tree to be frozen | met (base) |
+| Scan flush, four-state run (own checks) | pass | pass | not run | met (base) |
+| Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
+| Moved plus resized cells (ECO) | <= 300 | -- | trial on run 22's routed database: 0 moved, 7 resized | met in the trial |
+| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 18 new leaf buffers in the trial | open |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL crabeater_mud (not signed off), 27 pass; electrical fails on one capacitance pin (run 22) | run 18: SIGNOFF OPEN | open |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
 the last recorded sign-off runs (run 21 for the base revision, run 18 for
-the ECO revision).
+the ECO revision); run 22's failing run recorded none.
 
 Three mutants survive the bench in the sign-off runs of runs 11 and 14 to
 21 (run 21: 47 of 50 caught) and are the known weaknesses:
@@ -191,9 +132,9 @@ it. Both revisions' views of run 14 were written and read back clean, and
 run 15's to run 18's `make signoff` wrote and read back the
 views of both revisions clean (the fault case failing as expected in runs
 15 to 18).
-Run 21 wrote no hand-off views. doc/integration.rst describes them with
-the figures of release 1.0 (run 14); it was not brought up to runs 18 to
-21.
+Runs 21 and 22 wrote no hand-off views. doc/integration.rst describes
+them with the figures of release 1.0 (run 14); it was not brought up to
+runs 18 to 22.
 
 ## Documents
 
@@ -252,8 +193,9 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,126 s
-on commit ca1fe57 and in 1,184 s on de57f60 (10 of 10 steps each, alone), in 959 s
+gate-level runs. From a clean clone with an empty HOME it passed in 1,286 s
+on commit 4a0232a (10 of 10 steps, beside run 22's sign-off run and a
+closure-round trial), in 1,126 s on commit ca1fe57 and in 1,184 s on de57f60 (10 of 10 steps each, alone), in 959 s
 on commit 3480c46 and in 871 s on 5a1f319 (10 of 10 steps each, the first
 beside a sign-off lock and design check, the second beside a trial of
 the ECO stage), in 1,393 s
