@@ -80,7 +80,7 @@ the last recorded sign-off runs (run 21 for the base revision, run 18 for
 the ECO revision); run 22's failing run recorded none.
 
 Three mutants survive the bench in the sign-off runs of runs 11 and 14 to
-21 (run 21: 47 of 50 caught) and are the known weaknesses:
+22 (run 22 at 4a0232a: the same three, the mutants item passing) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
