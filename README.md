@@ -193,8 +193,9 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,286 s
-on commit 4a0232a (10 of 10 steps, beside run 22's sign-off run and a
+gate-level runs. From a clean clone with an empty HOME it passed in 1,397 s
+on commit 45079a6 (10 of 10 steps, alone; over the 20-minute aim, the
+sign-off function lane taking 1,393 s), in 1,286 s on commit 4a0232a (10 of 10 steps, beside run 22's sign-off run and a
 closure-round trial), in 1,126 s on commit ca1fe57 and in 1,184 s on de57f60 (10 of 10 steps each, alone), in 959 s
 on commit 3480c46 and in 871 s on 5a1f319 (10 of 10 steps each, the first
 beside a sign-off lock and design check, the second beside a trial of
