@@ -1099,6 +1099,26 @@ foreach name $dead_nets {
 }
 global_connect
 
+# Every other signal net is drawn again too, along the guides of the base's
+# route. Drawn around the kept wires, the patch's nets left a few routing
+# windows with most of the work: on run 22's final database the detailed
+# route's 0th pass took about 30 minutes at 3 threads and left 14,135
+# violations, and on run 23's it had not ended after 37 minutes at 10
+# threads, while the base's whole route took 25 minutes at 10 threads.
+# Clock nets keep their wires, so that the tree's delays stay the base's,
+# except those of the new leaf buffers.
+set redrawn 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr redrawn
+    }
+}
+puts "Signal nets drawn again along their guides: $redrawn"
+incr destroyed $redrawn
+
 set_routing_layers -signal Metal1-$signal_top_layer
 file delete -force $eco_dir/route_drc.rpt
 set route_args [list -output_drc $eco_dir/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 10 -verbose 1]
