@@ -232,10 +232,11 @@ Trials, each on a copy of run 22's databases outside the build folder:
   marked dirty. Those nets are now destroyed after the global route
   (6251a31).
 - the same trial after that fix passed the global route and took 1,793
-  routed nets up, but its detailed route stood at 14,961 violations (mostly
-  Metal1 to Metal3 shorts and spacing) after its first optimization pass,
-  33 minutes in, against 4,339 at the 0th, and was stopped. The cause was
-  not found. ``make eco-function`` on run 22's final database was started
+  routed nets up; its detailed route stood at 14,961 violations (mostly
+  Metal1 to Metal3 shorts and spacing) at the end of its 0th optimization
+  pass, 33 minutes in at 4 threads, and was stopped early in the next
+  pass. Run 23's record (section 3) compares this with the closure
+  rounds' routes. ``make eco-function`` on run 22's final database was started
   and stopped before its route, to free the machine for the sign-off run.
 
 6 Not run, and noticed

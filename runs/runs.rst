@@ -107,4 +107,8 @@ capacitance by 1.12 at the slow corner.
    22   3962a7d  ECO round 4         +0.153    --        +0.080  --          0    as round 5 read it
    22   3962a7d  ECO round 5         +0.153    0.0       +0.080  --          0    finish report, 57.2%
    22   4a0232a  sign-off            +0.153    0.0       +0.080  --          0    SIGNOFF FAIL, 27 pass
+   23   e8011fe  ECO round 1         +0.025    --        -0.022  --          0    as round 2 read it
+   23   e8011fe  ECO round 2         +0.152    --        +0.075  --          0    as round 3 read it
+   23   e8011fe  ECO round 5         +0.152    0.0       +0.080  --          0    finish report, 57.2%
+   23   395db29  sign-off            +0.152    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -1,21 +1,21 @@
 name,figure,value
 crabeater_mud,bench_burst_cycles,3038
 crabeater_mud,bench_latency_cycles,4402
-crabeater_mud,bench_traffic_end_ns,550920
-crabeater_mud,bench_traffic_start_ns,410829
-crabeater_mud,cell_area_um2,1.89503e+06
+crabeater_mud,bench_traffic_end_ns,550942
+crabeater_mud,bench_traffic_start_ns,410851
+crabeater_mud,cell_area_um2,1.86969e+06
 crabeater_mud,core_area_um2,4.51466e+06
 crabeater_mud,die_area_um2,4.60911e+06
-crabeater_mud,excepted_endpoints,3270
+crabeater_mud,excepted_endpoints,3158
 crabeater_mud,exceptions,20
-crabeater_mud,hold_slack_ns,0.080036
+crabeater_mud,hold_slack_ns,0.080043
 crabeater_mud,max_delays_ns,7.299
 crabeater_mud,period_ns,7.299
-crabeater_mud,power_mw,81.8847
-crabeater_mud,setup_slack_ns,0.018878
-crabeater_mud,synth_cells,99899
-crabeater_mud,timed_endpoints,54316
-crabeater_mud,wire_length_um,7.03548e+06
+crabeater_mud,power_mw,81.3651
+crabeater_mud,setup_slack_ns,0.152435
+crabeater_mud,synth_cells,99635
+crabeater_mud,timed_endpoints,54199
+crabeater_mud,wire_length_um,6.78342e+06
 crabeater_mud_eco,bench_burst_cycles,3038
 crabeater_mud_eco,bench_latency_cycles,4402
 crabeater_mud_eco,bench_traffic_end_ns,550920

@@ -10,77 +10,79 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run22.png" alt="Routed layout of run 22" width="480">
+<img src="runs/routed_run23.png" alt="Routed layout of run 23" width="480">
 
-Routed layout of run 22 (make gds from commit 3962a7d): sample buffers on the west edge,
+Routed layout of run 23 (make gds at commit e8011fe on run 22's routed database): sample buffers on the west edge,
 Gram banks on the east edge with their read and write-data registers in the
 channels, u_cand_mem and u_surv_mem on the north edge.
 
 ## Status
 
-Run 22 is a new layout of the base revision with four repairs of the RTL
-and its assertions (runs/22_reset_repairs.rst): the APB bridge's held
-transfer takes no reset, the Gram banks' enables are
-cleared by the synchronized core reset at a clock edge, STATUS bit 4 stays
-set until a packet's last word has moved, and the assertions that failed
-after a legal power-up check only loaded copies. `make gds` ran at 10
-threads from a clean clone of commit 3962a7d in an empty build folder.
-The clone was then brought to commit 4a0232a, which changes no RTL file
-and no script, constraint or platform file of the base stages, and the
-base revision's own checks and `signoff run signoff/crabeater_mud.toml
---record` ran there on that database.
+The base revision is run 23 (runs/23_closure_and_eco.rst): run 22's
+layout, which carries the repairs of the RTL and its assertions
+(runs/22_reset_repairs.rst: the APB bridge's held transfer takes no
+reset, the Gram banks' enables are cleared by the synchronized core reset
+at a clock edge, STATUS bit 4 stays set until a packet's last word has
+moved, and the assertions that failed after a legal power-up check only
+loaded copies), taken through the closure rounds again with the
+capacitance rule of commit 3bae66f, which also buffers a macro output over
+85% of its limit. `make gds` ran at 10 threads in run 22's clone at commit
+e8011fe; synthesis to detailed route were up to date by their content
+stamps and did not run again. The base revision's own checks and
+`signoff run signoff/crabeater_mud.toml --record` ran in that clone at
+commit 395db29 on that database.
 
-The base revision's sign-off run did not pass: `SIGNOFF FAIL crabeater_mud (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`. The failing item is one capacitance miss, u_front.u_cand_mem.u_macro/A_DOUT[3] at 64.42 fF against its 64 fF limit at the slow corner, which the closure rounds had left because their capacitance repair skipped macro drivers. flow/eco.tcl now buffers such a pin (3bae66f); a sixth round with it on run 22's database added 3 buffers and left no capacitance violator by the flow's own timing, but it has not been taken through a full run or a sign-off run. Every other item passed: setup and hold (finish report +0.153 ns and +0.080 ns fast), clocks, DRC (4,202 s), LVS, rtl, bench 16 of 16, gatesim 24 of 24, mutants, coverage, power (81.33 mW) and IR drop.
+The base revision is signed off: `SIGNOFF PASS crabeater_mud: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 23). The lock item, not applicable in the clone, passed in the workspace's checkout at the same commit with `signoff run signoff/crabeater_mud.toml --only lock`. The capacitance pin that failed run 22's sign-off (u_front.u_cand_mem.u_macro/A_DOUT[3]) now drives a buffer, as do six more outputs of that macro. Finish report: setup +0.152 ns and hold +0.184 ns at the slow corner, hold +0.080 ns at the fast corner. `make handoff-base handoff-readback-faults` wrote run 23's base views and read them back (READBACK PASS; the faulty case failed as expected).
 
-The ECO revision is not signed off and has no database on run 22's base.
-Its sorter now follows the requirement's rule (lags taken strongest first,
-a lag next to a kept one skipped): the ECO bench's twelve runs pass on the
+The ECO revision is not signed off and has no database on run 23's base.
+Its sorter follows the requirement's rule (lags taken strongest first, a
+lag next to a kept one skipped): the ECO bench's twelve runs pass on the
 patched RTL, including the rising-run case that failed on the previous
 patch. The rule needs about 1,000 gates and 96 new registers in the sorter
-where the plan allowed 60 gates and one flop, so the ECO stage now hangs
-new registers on their own clock trees and adds leaf buffers to the
-sorter's tree, which changes the frozen clock tree. On run 22's routed
-database (before the closure rounds) the stage placed and buffered the
-patch with 7 existing cells resized and none moved, but its detailed
-route reported 14,961 violations after the first optimization pass and
-was stopped; the cause was not found. `make eco-function` on run 22's
-final database was started and stopped before its route, to leave the
-machine to the sign-off run. Both misses stand in signoff/pending.
+where the plan allowed 60 gates and one flop, so the ECO stage hangs new
+registers on their own clock trees and adds leaf buffers to the sorter's
+tree, which changes the frozen clock tree. On run 23's final database the
+stage placed, buffered and sized the patch with 9 existing cells resized
+and none moved (setup -0.552 ns by the placement estimate); its detailed
+route spends most of its time in a few routing windows around the sorter
+(runs/23_closure_and_eco.rst, section 3) and has not ended at this commit.
+Both misses stand in signoff/pending.
 
 Release 1.0 stays the tag v1.0 (run 14). No release is declared from run
-22.
+23, since the ECO revision is not signed off.
 
-The table compares the targets with run 22's base revision and the ECO
+The table compares the targets with run 23's base revision and the ECO
 revision's latest figures.
 
-| Target | Limit | Base revision (run 22) | ECO revision (latest) | State |
+| Target | Limit | Base revision (run 23) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.153 ns func slow (finish report); sign-off's slack item passes | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; no database on run 22's base | met (base), open (ECO) |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.152 ns func slow (finish report and sign-off) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; run 23 stage: -0.552 ns by the placement estimate, before the route | met (base), open (ECO) |
 | Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast | run 21: met, +0.080 ns fast | met (base), open (ECO) |
-| Slew, capacitance, fanout | Liberty limits | one miss: u_cand_mem A_DOUT[3] 64.42 fF against 64 fF | run 21: no miss | open |
+| Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 21: no miss | met (base), open (ECO) |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
-| Antenna | ratio <= 200 | no net over | run 21: pass | met (base) |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 violations in each closure round's route; DRC (4,202 s) and LVS pass | trial on run 22's routed database: 14,961 violations after the first optimization pass, stopped | met (base), open (ECO) |
-| RTL against netlist (rtl) | pass | pass (7 of 7 items) | run 18: pass | met (base) |
+| Antenna | ratio <= 200 | no net over | run 21: pass | met (base), open (ECO) |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 violations in each closure round's route; DRC (5,525 s) and LVS pass | no routed database on run 23's base | met (base), open (ECO) |
+| RTL against netlist (rtl) | pass | pass (7 of 7 items) | run 18: pass | met (base), open (ECO) |
 | Synthesized logic cells | <= 200,000 | 99,645 after synthesis; size passes | patched netlist: 1,005 gates and 97 registers added | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
 | Utilization (own check) | 56% within 2 points | 57.2% | -- | met (base) |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 123,038 | -- | met (base) |
-| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.907 to 0.977 ns slow; hold met at every SRAM input | clock tree to be frozen | met (base) |
+| Placed instances (own check) | about 123,000, within 15% | 123,033 | -- | met (base) |
+| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.904 to 0.975 ns slow; hold met at every SRAM input | clock tree frozen but for new leaf buffers | met (base) |
 | Scan flush, four-state run (own checks) | pass | pass | not run | met (base) |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | trial on run 22's routed database: 0 moved, 7 resized | met in the trial |
-| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 18 new leaf buffers in the trial | open |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL crabeater_mud (not signed off), 27 pass; electrical fails on one capacitance pin (run 22) | run 18: SIGNOFF OPEN | open |
+| Moved plus resized cells (ECO) | <= 300 | -- | stage on run 23's final database: 0 moved, 9 resized | met before the route |
+| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 16 new leaf buffers on the sorter's tree (stage on run 23's final database) | open |
+| Hand-off views, read back | all views, READBACK PASS | written and read back (run 23) | not written | met (base), open (ECO) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 23) | run 18: SIGNOFF OPEN | met (base), open (ECO) |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
-the last recorded sign-off runs (run 21 for the base revision, run 18 for
-the ECO revision); run 22's failing run recorded none.
+the last recorded sign-off runs (run 23 for the base revision, run 18 for
+the ECO revision).
 
 Three mutants survive the bench in the sign-off runs of runs 11 and 14 to
-22 (run 22 at 4a0232a: the same three, the mutants item passing) and are the known weaknesses:
+23 (run 23 at 395db29: the same three, the mutants item passing) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -132,9 +134,10 @@ it. Both revisions' views of run 14 were written and read back clean, and
 run 15's to run 18's `make signoff` wrote and read back the
 views of both revisions clean (the fault case failing as expected in runs
 15 to 18).
-Runs 21 and 22 wrote no hand-off views. doc/integration.rst describes
-them with the figures of release 1.0 (run 14); it was not brought up to
-runs 18 to 22.
+Runs 21 and 22 wrote no hand-off views. Run 23 wrote and read back the
+base revision's views (`make handoff-base handoff-readback-faults`), not
+the ECO revision's. doc/integration.rst describes the views with the
+figures of release 1.0 (run 14); it was not brought up to runs 18 to 23.
 
 ## Documents
 
