@@ -406,6 +406,30 @@ if {$worst < 0} {
     settle $gates
 }
 
+# The legalizer keeps two free sites beside each new cell. Without them it
+# packed the patch into the free sites around the sorter, up to 70% of a
+# 20 um square in new cells on run 22's final database (49% with the
+# padding), and in each pass the detailed route spent most of its time in
+# those squares: the 0th pass took 42 minutes at 10 threads on run 23's
+# final database, against 8 minutes for the base's whole route. In a trial
+# with the padding it passed the first such squares in a fifth of the
+# time. The padding costs about 0.6 ns of setup by the placement estimate
+# (-1.18 ns against -0.55 ns on run 22's final database).
+set new_cell_padding 2
+if {[info exists ::env(ECO_PADDING)]} {
+    set new_cell_padding $::env(ECO_PADDING)
+}
+# The padding holds only while the new cells are legalized; the checks
+# and the fill after it see the cells as placed.
+proc pad_new_cells {cells {padding ""}} {
+    if {$padding eq ""} {
+        set padding $::new_cell_padding
+    }
+    foreach inst $cells {
+        dpl::set_padding_inst $inst $padding $padding
+    }
+}
+
 set held {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] >= 0} continue
@@ -415,7 +439,9 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+pad_new_cells $new_cells
 detailed_placement
+pad_new_cells $new_cells 0
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -1017,7 +1043,9 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+pad_new_cells $new_cells
 detailed_placement
+pad_new_cells $new_cells 0
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
