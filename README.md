@@ -48,6 +48,10 @@ route spends most of its time in a few routing windows around the sorter
 (runs/23_closure_and_eco.rst, section 3) and has not ended at this commit.
 Both misses stand in signoff/pending.
 
+The repairs went into a new layout from synthesis (run 22), so no ECO or
+metal-change script was written for them and none is kept outside the
+build.
+
 Release 1.0 stays the tag v1.0 (run 14). No release is declared from run
 23, since the ECO revision is not signed off.
 
@@ -196,17 +200,10 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,397 s
-on commit 45079a6 (10 of 10 steps, alone; over the 20-minute aim, the
-sign-off function lane taking 1,393 s), in 1,286 s on commit 4a0232a (10 of 10 steps, beside run 22's sign-off run and a
-closure-round trial), in 1,126 s on commit ca1fe57 and in 1,184 s on de57f60 (10 of 10 steps each, alone), in 959 s
-on commit 3480c46 and in 871 s on 5a1f319 (10 of 10 steps each, the first
-beside a sign-off lock and design check, the second beside a trial of
-the ECO stage), in 1,393 s
-on commit 838dd3e (10 of 10 steps, alone), in 1,324 s
-on commit 6a9ca36 (10 of 10 steps, beside run 18's sign-off runs), in 1,024 s
-on commit 6368162 (10 of 10 steps), in 1,095 s on commit 4c5cd1d and in
-1,296 s on f15c602 (10 of 10 steps each, beside
-run 16's stages), in 891 s
-on commit 593f7c5 (10 of 10 steps, beside run 15's hand-off views), in
-1,250 s on 3f7a9ea and in 1,185 s on commit 65f9f0b, the tag v1.0.
+gate-level runs. From a clean clone with an empty HOME it passed in 1,581 s
+on commit 4de33fc (10 of 10 steps, beside the ECO stage of run 23), in
+1,397 s on commit 45079a6 (10 of 10 steps, alone) and in 1,286 s on commit
+4a0232a (10 of 10 steps, beside run 22's sign-off run). Each is over the
+20-minute aim; the sign-off function lane takes most of it (1,393 s alone
+on 45079a6). Earlier passes are in this file's history; release
+1.0's commit 65f9f0b passed in 1,185 s.
