@@ -146,7 +146,56 @@ route) looked for a cause in the placement of the patch:
 Packing was real: with the stage's placement, 20 um squares around the
 sorter held up to 70% of their area in new cells (each cell counted in
 the square of its lower left corner, on the database before the route),
-and 2 sites of padding brought that to 49% at most. But the padding cost
-0.27 to 0.63 ns of setup by the placement estimate and did not lower the
-0th pass's violations, so it was not taken into the stage. The stage ran
-as committed, at 10 threads.
+and 2 sites of padding brought that to 49% at most. The padding cost 0.27
+to 0.63 ns of setup by the placement estimate and did not lower the 0th
+pass's violation count, but in the trial with 2 sites the 0th pass
+reached 30% of its windows at 5:18 against 12:51 without (4 threads).
+
+4 The ECO stage on run 23's base
+================================
+
+``make eco-function FLOW_THREADS=10`` ran in the clone three times on run
+23's final database; each took the patch (1,102 cells with the ties), put
+9 or 10 sorter registers on existing leaves and the rest on 16 or 17 new
+leaf buffers, removed 648 dead cells and moved no existing cell.
+
+- At 395db29 (the stage as in run 22): 9 cells resized, setup -0.552 ns
+  by the placement estimate, 1,816 nets taken up. The detailed route's
+  0th pass was at 90% after 37 minutes (beside the sign-off run's DRC
+  and a trial) and the run was stopped.
+- At 8adc8c2, every other signal net drawn again along its guide (116,045
+  nets), clock nets kept: the 0th pass took 41:46 and left 39,426
+  violations (the base's whole route: 8:18 and 28,834), and the 1st pass
+  stood at 20% ten minutes later, held up in the same windows. Stopped.
+- At a170866, with 2 sites of padding beside each new cell: 9 registers
+  on existing leaves and 86 on 17 new leaf buffers of the sorter's tree,
+  CTRL bit 4's copy on 1 new leaf buffer of clk_core's tree, 9 cells
+  resized, setup -1.183 ns by the placement estimate (401 endpoints, worst
+  u_front.lags[0]), 116,046 signal nets drawn again. The detailed route's
+  passes: 0th 19:40 (36,643 violations), 1st 13:20 (9,520), 2nd 10:27
+  (7,772); the 3rd stood at 50% after 10:33 (6,323), again held up in the
+  windows around the sorter, where the base's 3rd pass took 2:29. The
+  route had not ended when this record was written, so the ECO revision
+  has no database, own checks or sign-off run from run 23.
+
+5 Not run, and noticed
+======================
+
+Not run in this run: the ECO revision's own checks, hand-off views and
+sign-off run, which need its database; ``make eco-rtl-checks`` (the ECO
+patch, vector and model checks ran in CI on 4de33fc, the ECO bench not);
+a full ``make signoff``. doc/integration.rst keeps release 1.0's figures.
+
+Noticed and left as they are:
+
+- The stage's placement packs the patch into the free sites around the
+  sorter. Padding relieves the router but costs about 0.6 ns of setup by
+  the placement estimate, and the route is still slowest there. A
+  placement of the patch that spreads by density, or a patch with fewer
+  cells, is not written.
+- The patch of the repaired rule misses setup by more than the previous
+  patch did: -0.552 ns by the placement estimate without padding, against
+  run 21's -0.073 ns at sign-off for the previous patch.
+- The rtl item of the base sign-off rests 13 of 40,968 compare points on
+  random cycles rather than a proof (u_back.u_taps.square bits).
+

@@ -42,10 +42,14 @@ patch. The rule needs about 1,000 gates and 96 new registers in the sorter
 where the plan allowed 60 gates and one flop, so the ECO stage hangs new
 registers on their own clock trees and adds leaf buffers to the sorter's
 tree, which changes the frozen clock tree. On run 23's final database the
-stage placed, buffered and sized the patch with 9 existing cells resized
-and none moved (setup -0.552 ns by the placement estimate); its detailed
-route spends most of its time in a few routing windows around the sorter
-(runs/23_closure_and_eco.rst, section 3) and has not ended at this commit.
+stage (commit a170866) placed, buffered and sized the patch with 9
+existing cells resized and none moved, 17 new leaf buffers on the
+sorter's tree and 1 on clk_core's, and setup -1.183 ns by the placement
+estimate. Its detailed route spends most of each pass in a few routing
+windows around the sorter, where the new cells stand densely. Two free
+sites beside each new cell halved the 0th pass of the route (41:46 to
+19:40 at 10 threads), for about 0.6 ns of setup, but the route had not
+ended at this commit (runs/23_closure_and_eco.rst, sections 3 and 4).
 Both misses stand in signoff/pending.
 
 The repairs went into a new layout from synthesis (run 22), so no ECO or
@@ -60,7 +64,7 @@ revision's latest figures.
 
 | Target | Limit | Base revision (run 23) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.152 ns func slow (finish report and sign-off) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; run 23 stage: -0.552 ns by the placement estimate, before the route | met (base), open (ECO) |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.152 ns func slow (finish report and sign-off) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; run 23 stage: -1.183 ns by the placement estimate (-0.552 ns without the padding), before the route | met (base), open (ECO) |
 | Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast | run 21: met, +0.080 ns fast | met (base), open (ECO) |
 | Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 21: no miss | met (base), open (ECO) |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
@@ -76,7 +80,7 @@ revision's latest figures.
 | Scan flush, four-state run (own checks) | pass | pass | not run | met (base) |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | stage on run 23's final database: 0 moved, 9 resized | met before the route |
-| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 16 new leaf buffers on the sorter's tree (stage on run 23's final database) | open |
+| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 17 new leaf buffers on the sorter's tree and 1 on clk_core's (stage on run 23's final database) | open |
 | Hand-off views, read back | all views, READBACK PASS | written and read back (run 23) | not written | met (base), open (ECO) |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 23) | run 18: SIGNOFF OPEN | met (base), open (ECO) |
 
@@ -120,8 +124,10 @@ to a copy of the sources under build/eco, the patched RTL is synthesized,
 its difference from the base netlist is placed beside the sorter and
 buffered and sized with the existing cells held, except up to 200
 combinational cells on paths through new cells or through nets that new
-cells load, which may be resized, and the changed nets are routed again,
-with macros, pins and power grid frozen. CTRL bit 4 joins the CTRL bits'
+cells load, which may be resized; the new cells are legalized with two
+free sites beside each, and every signal net is routed again along its
+guide, clock nets keeping their wires, with macros, pins and power grid
+frozen. CTRL bit 4 joins the CTRL bits'
 clock leaf. The sorter's new registers of the falling-energy rule join the
 sorter's clock leaves where a leaf has a spare load, and new leaf buffers
 on the sorter's tree otherwise, which changes the frozen clock tree
