@@ -127,21 +127,21 @@ route) looked for a cause in the placement of the patch:
 
 .. table:: ECO stage trials on run 22's final database
 
-   ==============================  ============  ===========================  ===================
-   Trial                           Setup by the  Detailed route               End
+   ==============================  ==============  ===========================  ===================
+   Trial                           Setup by the    Detailed route               End
                                    placement
                                    estimate (ns)
-   ==============================  ============  ===========================  ===================
-   as committed, 3 threads         -0.552        14,135 violations after the  stopped in the 1st
-                                                 0th pass (about 30 minutes)  pass
-   nets that cross a gcell of a    -0.552        not through the 0th pass     stopped
+   ==============================  ==============  ===========================  ===================
+   as committed, 3 threads         -0.552          14,135 violations after the  stopped in the 1st
+                                                   0th pass (about 30 minutes)  pass
+   nets that cross a gcell of a    -0.552          not through the 0th pass     stopped
    new or changed cell drawn
    again (4,247), 4 threads
-   the same (4,930 nets) and 2     -1.184        15,352 violations after the  stopped
-   sites of padding beside each                  0th pass
+   the same (4,930 nets) and 2     -1.184          15,352 violations after the  stopped
+   sites of padding beside each                    0th pass
    new cell, 4 threads
-   1 site of padding, 3 threads    -0.818        not reached                  stopped
-   ==============================  ============  ===========================  ===================
+   1 site of padding, 3 threads    -0.818          not reached                  stopped
+   ==============================  ==============  ===========================  ===================
 
 Packing was real: with the stage's placement, 20 um squares around the
 sorter held up to 70% of their area in new cells (each cell counted in
@@ -173,10 +173,10 @@ leaf buffers, removed 648 dead cells and moved no existing cell.
   resized, setup -1.183 ns by the placement estimate (401 endpoints, worst
   u_front.lags[0]), 116,046 signal nets drawn again. The detailed route's
   passes: 0th 19:40 (36,643 violations), 1st 13:20 (9,520), 2nd 10:27
-  (7,772); the 3rd stood at 50% after 10:33 (6,323), again held up in the
-  windows around the sorter, where the base's 3rd pass took 2:29. The
-  route had not ended when this record was written, so the ECO revision
-  has no database, own checks or sign-off run from run 23.
+  (7,772), 3rd 16:40 (1,812), where the base's 3rd pass took 2:29 and
+  left 156; the 4th stood at 80% after 18:06 (1,660), again held up in
+  the windows around the sorter. The run was stopped there, so the ECO
+  revision has no database, own checks or sign-off run from run 23.
 
 5 Not run, and noticed
 ======================

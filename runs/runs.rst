@@ -111,4 +111,5 @@ capacitance by 1.12 at the slow corner.
    23   e8011fe  ECO round 2         +0.152    --        +0.075  --          0    as round 3 read it
    23   e8011fe  ECO round 5         +0.152    0.0       +0.080  --          0    finish report, 57.2%
    23   395db29  sign-off            +0.152    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
+   23   a170866  ECO revision        -1.183    --        --      --          --   placement est.; not routed
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -48,8 +48,9 @@ sorter's tree and 1 on clk_core's, and setup -1.183 ns by the placement
 estimate. Its detailed route spends most of each pass in a few routing
 windows around the sorter, where the new cells stand densely. Two free
 sites beside each new cell halved the 0th pass of the route (41:46 to
-19:40 at 10 threads), for about 0.6 ns of setup, but the route had not
-ended at this commit (runs/23_closure_and_eco.rst, sections 3 and 4).
+19:40 at 10 threads), for about 0.6 ns of setup, but the route still
+stood at 1,660 violations 18 minutes into its 4th pass, and the run was
+stopped (runs/23_closure_and_eco.rst, sections 3 and 4).
 Both misses stand in signoff/pending.
 
 The repairs went into a new layout from synthesis (run 22), so no ECO or
@@ -69,7 +70,7 @@ revision's latest figures.
 | Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 21: no miss | met (base), open (ECO) |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
 | Antenna | ratio <= 200 | no net over | run 21: pass | met (base), open (ECO) |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 violations in each closure round's route; DRC (5,525 s) and LVS pass | no routed database on run 23's base | met (base), open (ECO) |
+| Global-route overflow, DRC | 0 | 0 overflow, 0 violations in each closure round's route; DRC (5,525 s) and LVS pass | stage on run 23's base: 1,660 violations in the route's 4th pass, stopped | met (base), open (ECO) |
 | RTL against netlist (rtl) | pass | pass (7 of 7 items) | run 18: pass | met (base), open (ECO) |
 | Synthesized logic cells | <= 200,000 | 99,645 after synthesis; size passes | patched netlist: 1,005 gates and 97 registers added | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
