@@ -207,8 +207,9 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,581 s
-on commit 4de33fc (10 of 10 steps, beside the ECO stage of run 23), in
+gate-level runs. From a clean clone with an empty HOME it passed in 1,493 s
+on commit 56748c4 (10 of 10 steps, alone), in 1,581 s on commit 4de33fc
+(10 of 10 steps, beside the ECO stage of run 23), in
 1,397 s on commit 45079a6 (10 of 10 steps, alone) and in 1,286 s on commit
 4a0232a (10 of 10 steps, beside run 22's sign-off run). Each is over the
 20-minute aim; the sign-off function lane takes most of it (1,393 s alone
