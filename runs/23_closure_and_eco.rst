@@ -178,6 +178,34 @@ leaf buffers, removed 648 dead cells and moved no existing cell.
   the windows around the sorter. The run was stopped there, so the ECO
   revision has no database, own checks or sign-off run from run 23.
 
+The stage's log of the run at a170866 (excerpt)::
+
+   Clock clk_core: 0 new registers on existing leaves, 1 on 1 new leaf buffers
+   Clock u_front.u_sorter.sorter_clk: 9 new registers on existing leaves, 86 on 17 new leaf buffers
+   Existing cells: 0 moved, 9 resized
+   Signal nets drawn again along their guides: 116046
+   [INFO DRT-0199]   Number of violations = 36643.
+   [INFO DRT-0267] cpu time = 02:01:50, elapsed time = 00:19:40, memory = 7797.19 (MB), peak = 8085.92 (MB)
+   [INFO DRT-0199]   Number of violations = 9520.
+   [INFO DRT-0267] cpu time = 01:27:14, elapsed time = 00:13:20, memory = 7800.67 (MB), peak = 8370.73 (MB)
+   [INFO DRT-0199]   Number of violations = 7772.
+   [INFO DRT-0267] cpu time = 01:08:56, elapsed time = 00:10:27, memory = 7656.71 (MB), peak = 8370.73 (MB)
+   [INFO DRT-0199]   Number of violations = 1812.
+   [INFO DRT-0267] cpu time = 00:44:50, elapsed time = 00:16:40, memory = 7929.02 (MB), peak = 8372.04 (MB)
+       Completing 80% with 1660 violations.
+       elapsed time = 00:18:06, memory = 7929.48 (MB).
+
+The base's own detailed route (run 22, detail_route.log), for comparison::
+
+   [INFO DRT-0199]   Number of violations = 28834.
+   [INFO DRT-0267] cpu time = 01:18:39, elapsed time = 00:08:18, memory = 5312.98 (MB), peak = 5640.63 (MB)
+   [INFO DRT-0199]   Number of violations = 8553.
+   [INFO DRT-0267] cpu time = 01:09:02, elapsed time = 00:07:22, memory = 5435.95 (MB), peak = 5857.82 (MB)
+   [INFO DRT-0199]   Number of violations = 7438.
+   [INFO DRT-0267] cpu time = 00:59:19, elapsed time = 00:06:23, memory = 5495.88 (MB), peak = 5894.72 (MB)
+   [INFO DRT-0199]   Number of violations = 156.
+   [INFO DRT-0267] cpu time = 00:22:33, elapsed time = 00:02:29, memory = 5518.58 (MB), peak = 5910.02 (MB)
+
 5 Not run, and noticed
 ======================
 

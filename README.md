@@ -213,5 +213,5 @@ on commit 56748c4 (10 of 10 steps, alone), in 1,581 s on commit 4de33fc
 1,397 s on commit 45079a6 (10 of 10 steps, alone) and in 1,286 s on commit
 4a0232a (10 of 10 steps, beside run 22's sign-off run). Each is over the
 20-minute aim; the sign-off function lane takes most of it (1,393 s alone
-on 45079a6). Earlier passes are in this file's history; release
+on 45079a6). Commits after 56748c4 change only the README and runs/. Earlier passes are in this file's history; release
 1.0's commit 65f9f0b passed in 1,185 s.
