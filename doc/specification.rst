@@ -518,6 +518,9 @@ access and returns read data in a register that is stable while the
 acknowledge is high. The held transfer takes no reset, so that an APB reset
 alone cannot change what the core copies. Because the handshake is four-phase,
 a reset of either side alone can never create a false request or acknowledge.
+The bridge also keeps, without reset, whether it has passed the transfer on the
+bus to the core. A transfer that the master holds through an APB reset is
+passed again only if it was not passed before, so it takes effect at most once.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. The enables and write enable of the Gram banks

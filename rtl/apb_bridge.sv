@@ -8,11 +8,7 @@ module apb_bridge (
 
   // APB4 slave
   input  logic        apb_psel,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // A transfer is taken on apb_psel alone, in its setup phase or, when the
-  // bridge leaves reset during it, in its access phase.
   input  logic        apb_penable,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        apb_pwrite,
   input  logic [13:0] apb_paddr,
   input  logic [31:0] apb_pwdata,
@@ -44,6 +40,9 @@ module apb_bridge (
   state_t state;
   logic   acknowledge_sync;
   logic   core_up;
+  logic   bridge_up;
+  logic   passed;
+  logic   issue;
 
   // ---------------------------------------------------------------
   // Synchronizers
@@ -69,6 +68,34 @@ module apb_bridge (
   // Transfer control
   // ---------------------------------------------------------------
 
+  // bridge_up is 0 in reset and at the first clock edge after it, so that
+  // the transfer control and the passed flag below act at the same edges.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bridge_up <= 1'b0;
+    end else begin
+      bridge_up <= 1'b1;
+    end
+  end
+
+  // A transfer is passed to the core in its setup phase, or in its access
+  // phase when the bridge leaves reset during it. A transfer that the bridge
+  // has already passed to the core is not passed again: the core may have
+  // performed it, so when the master holds it through an APB reset it ends
+  // with an error and no further effect.
+  assign issue = bridge_up && state == IDLE && apb_psel && core_up && !(apb_penable && passed);
+
+  // Set when the bridge passes the transfer on the bus to the core, cleared
+  // in the setup phase of a transfer that it does not pass. No reset, so
+  // that it outlives an APB reset.
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      passed <= 1'b1;
+    end else if (apb_psel && !apb_penable) begin
+      passed <= 1'b0;
+    end
+  end
+
   // A transfer completes only after the acknowledge has fallen again, so the
   // request of the next one can rise at once. After an APB reset the
   // acknowledge is low too, because the core drops it within a few core
@@ -82,13 +109,13 @@ module apb_bridge (
     end else begin
       case (state)
         IDLE: begin
-          if (apb_psel && !core_up) begin
+          if (issue) begin
+            state          <= REQUEST;
+            access_request <= 1'b1;
+          end else if (bridge_up && apb_psel) begin
             state       <= COMPLETE;
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;
-          end else if (apb_psel) begin
-            state          <= REQUEST;
-            access_request <= 1'b1;
           end
         end
 

@@ -49,8 +49,8 @@ reason = "scan chains are stitched after global placement"
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_penable", "apb_pprot"]
-reason = "the bridge starts a transfer on apb_psel and ignores protection, as the interface table states"
+names  = ["apb_pprot"]
+reason = "the bridge ignores protection, as the interface table states"
 
 # ---------------------------------------------------------------
 # Crossings
