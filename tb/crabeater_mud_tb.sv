@@ -41,6 +41,10 @@ module crabeater_mud_tb;
   localparam int SPARE_WORD   = 256 * 2 + 248;
   localparam int SPARE_TOP    = 256 * 3 + 255;
 
+  // Gram words of the transfers held through an APB reset
+  localparam int HELD_WRITE_WORD = 'h315;
+  localparam int HELD_READ_WORD  = 'h132;
+
   // Sample port modes
   localparam int SEND_WHOLE      = 0;
   localparam int SEND_OPEN       = 1;
@@ -1636,6 +1640,10 @@ module crabeater_mud_tb;
     drain();
     cut_train_writes();
 
+    // Gram transfers held through an APB reset, then the case's tables again
+    held_gram_transfers();
+    load_gram(case_pairs());
+
     // Traffic goes on
     wait_free_half();
     expect_packet(burst);
@@ -1659,7 +1667,9 @@ module crabeater_mud_tb;
   // edge after it and is taken at the third. The reset times are counted
   // in clk_core periods from the first clk_core edge after the setup edge.
   // Every other register must keep its value, and TRAIN_P1_U2 must hold
-  // the old or the new value.
+  // the old or the new value. The bridge passes the write to the core at
+  // the setup edge, before every reset time here, so the held write must
+  // end with apb_pslverr once the bridge has left reset.
   task automatic cut_train_writes();
     real         reset_after[];
     logic [13:0] kept_address[];
@@ -1701,8 +1711,8 @@ module crabeater_mud_tb;
       while (!write_done) begin
         @(negedge clk_apb);
       end
-      if (write_error || write_aborted) begin
-        report($sformatf("TRAIN_P1_U2 write held through an APB reset %0.2f clk_core periods in: apb_pslverr %0d, aborted %0d",
+      if (!write_error || write_aborted) begin
+        report($sformatf("TRAIN_P1_U2 write held through an APB reset %0.2f clk_core periods in: apb_pslverr %0d, aborted %0d, expected 1 and 0",
                          reset_after[attempt], write_error, write_aborted));
       end
 
@@ -1720,6 +1730,71 @@ module crabeater_mud_tb;
     end
     apb_write(REG_TRAIN_P1_U2, 32'h021D_D97A);
     $display("%s: %0d TRAIN_P1_U2 writes held through an APB reset", test_name, reset_after.size());
+  endtask
+
+  // A transfer held by the master through an APB reset that falls 53.6 ns
+  // after its setup edge. By then the core has performed it, and the bridge
+  // is still waiting for the acknowledge to fall. The bridge passed the
+  // transfer to the core before the reset, so it must end with apb_pslverr
+  // and must not be performed a second time.
+  task automatic held_transfer(input bit          write,
+                               input logic [13:0] address,
+                               input logic [31:0] write_data,
+                               input string       what);
+    bit done;
+    bit error;
+    bit aborted;
+    int completions;
+    done        = 1'b0;
+    completions = apb_completions;
+    fork
+      begin
+        logic [31:0] unused;
+        int          cycles;
+        apb_transfer(write, address, write_data, write ? 4'hF : 4'h0, unused, error, aborted, cycles);
+        done = 1'b1;
+      end
+    join_none
+    wait (apb_psel);
+    @(posedge clk_apb);
+    #53.6;
+    if (apb_completions != completions) begin
+      report($sformatf("%s completed before the APB reset, so the held case was not exercised", what));
+    end
+    apb_reset_held();
+    while (!done) begin
+      @(negedge clk_apb);
+    end
+    if (!error || aborted) begin
+      report($sformatf("%s held through an APB reset: apb_pslverr %0d, aborted %0d, expected 1 and 0", what, error, aborted));
+    end
+  endtask
+
+  // GRAM_WDATA_HI writes one word and GRAM_RDATA_HI moves GRAM_ADDR by one,
+  // however long the master holds either through an APB reset.
+  task automatic held_gram_transfers();
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [31:0] unused;
+
+    // Write below a known word
+    old_word = {$urandom, $urandom};
+    new_word = {$urandom, $urandom};
+    gram_write(HELD_WRITE_WORD + 1, old_word);
+    apb_write(REG_GRAM_ADDR, 32'(HELD_WRITE_WORD));
+    apb_write(REG_GRAM_WDATA_LO, new_word[31:0]);
+    held_transfer(1'b1, REG_GRAM_WDATA_HI, new_word[63:32], "GRAM_WDATA_HI write");
+    gram_known[HELD_WRITE_WORD] = {1'b0, new_word};
+    apb_expect(REG_GRAM_ADDR, 32'(HELD_WRITE_WORD + 1), "GRAM_ADDR after a GRAM_WDATA_HI write held through an APB reset");
+    gram_check(HELD_WRITE_WORD, "word of a GRAM_WDATA_HI write held through an APB reset");
+    gram_check(HELD_WRITE_WORD + 1, "word above a GRAM_WDATA_HI write held through an APB reset");
+
+    // Read
+    apb_write(REG_GRAM_ADDR, 32'(HELD_READ_WORD));
+    apb_read(REG_GRAM_RDATA_LO, unused);
+    held_transfer(1'b0, REG_GRAM_RDATA_HI, 32'd0, "GRAM_RDATA_HI read");
+    apb_expect(REG_GRAM_ADDR, 32'(HELD_READ_WORD + 1), "GRAM_ADDR after a GRAM_RDATA_HI read held through an APB reset");
+    $display("%s: GRAM_WDATA_HI write and GRAM_RDATA_HI read held through an APB reset", test_name);
   endtask
 
   // ---------------------------------------------------------------
