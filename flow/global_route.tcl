@@ -60,11 +60,15 @@ proc congestion_picture {path} {
 # Overflow left after the congestion iterations goes to detailed routing,
 # whose DRC count is the gate, and its figure stays in the log and the
 # congestion report. GLOBAL_ROUTE_STRICT=1 stops the stage on any overflow
-# instead, with the report kept.
+# instead, with the report kept. The incremental routes after each repair
+# follow the same rule: in run 24 the route after hold repair stopped with
+# GRT-0232 on the 15 overflows that the first route had left.
 set strict [expr {[info exists ::env(GLOBAL_ROUTE_STRICT)] && $::env(GLOBAL_ROUTE_STRICT) == 1}]
 set route_args [list -congestion_iterations 30 -congestion_report_file $out_dir/grouted_congestion.rpt -verbose]
+set incremental_args {}
 if {!$strict} {
     lappend route_args -allow_congestion
+    lappend incremental_args -allow_congestion
 }
 if {[catch {global_route {*}$route_args} message]} {
     puts "Global routing failed: $message"
@@ -100,9 +104,9 @@ if {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR) != 
     # Global-route slew at SRAM inputs reads at least 0.647 of sign-off's,
     # and their wire capacitance 0.759, for 90% of pins in run 11.
     repair_design -slew_margin 35 -cap_margin 25 -max_utilization 80 -verbose
-    global_route -start_incremental
+    global_route -start_incremental {*}$incremental_args
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out_dir/grouted_congestion_design.rpt
+    global_route -end_incremental {*}$incremental_args -congestion_report_file $out_dir/grouted_congestion_design.rpt
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.05 -repair_tns 50 -max_iterations 1500 -max_utilization 80 \
@@ -123,9 +127,9 @@ if {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR) != 
     repair_timing -hold -hold_margin 0.05 -max_utilization 80 -max_buffer_percent 30
     unset_path_exceptions -hold -from [all_registers]
     set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $sample_inputs
-    global_route -start_incremental
+    global_route -start_incremental {*}$incremental_args
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out_dir/grouted_congestion_timing.rpt
+    global_route -end_incremental {*}$incremental_args -congestion_report_file $out_dir/grouted_congestion_timing.rpt
 }
 
 # ---------------------------------------------------------------
