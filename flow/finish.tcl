@@ -24,7 +24,7 @@ foreach slow_lib $sram_libs fast_lib $fast_sram_libs {
     read_liberty -corner fast $fast_lib
 }
 
-read_db $out_dir/eco.odb
+read_db $out_dir/eco_final.odb
 set_thread_count $threads
 
 # Net names that equal a cell's name

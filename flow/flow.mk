@@ -190,6 +190,9 @@ $(FLOW_OUT)/routed.stamp: $(FLOW_DIR)/detail_route.tcl $(FLOW_COMMON) FORCE
 $(FLOW_OUT)/eco.stamp: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
 	$(content_stamp)
 
+$(FLOW_OUT)/eco_final.stamp: $(FLOW_DIR)/eco_final.tcl $(FLOW_DIR)/extract.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
+	$(content_stamp)
+
 $(FLOW_OUT)/final.stamp: $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
 	$(content_stamp)
 
@@ -214,7 +217,7 @@ $(FLOW_OUT)/grouted.odb: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/grouted.stamp
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/grouted.odb $(FLOW_OUT)/routed.stamp
 	$(call run_timed_stage,detail_route,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/detail_route/detail_route.tcl)
 
-# The closure ECO runs in five rounds, each on parasitics extracted from
+# The closure ECO runs in four rounds, each on parasitics extracted from
 # the routed database before it, so that each round times the cells and
 # clock buffers of the one before with their wires (flow/eco.tcl). In run
 # 18 two rounds left setup -0.602 ns and hold -0.070 ns fast, a trial of a
@@ -225,7 +228,11 @@ $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/grouted.odb $(FLOW_OUT)/routed.stamp
 # database, which also takes needless hold cells off failing paths and
 # buffers the capture clocks of failing input-port paths to 0.15 ns past
 # the mean, met setup (+0.015 ns), hold, electrical and clocks at
-# sign-off; so a fifth round follows the fourth here.
+# sign-off, and runs 21 to 23 had five rounds. In run 24 the fifth round
+# stopped in its setup repair with RSZ-0074 (a net whose global route did
+# not reach both its pins), on the same three failing endpoints that the
+# third and fourth rounds had read and not mended. The rounds now end with
+# the fourth, and flow/eco_final.tcl takes the last misses.
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb $(FLOW_OUT)/eco.stamp
 	$(call run_timed_stage,eco_extract,EXTRACT_DB=$(FLOW_OUT)/routed.odb EXTRACT_SPEF=$(FLOW_OUT)/eco_before.spef \
 	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_extract/extract.tcl)
@@ -245,15 +252,15 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb $(FLOW_OUT)/eco.stamp
 	$(call run_timed_stage,eco_extract4,EXTRACT_DB=$(FLOW_OUT)/eco_round3.odb EXTRACT_SPEF=$(FLOW_OUT)/eco_round3.spef \
 	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_extract4/extract.tcl)
 	$(call run_timed_stage,eco_round4,ECO_IN=$(FLOW_OUT)/eco_round3.odb ECO_SPEF=$(FLOW_OUT)/eco_round3.spef \
-	    ECO_DRC_IN=$(FLOW_OUT)/eco_round3_drc.rpt ECO_OUT_DB=$(FLOW_OUT)/eco_round4.odb ECO_TAG=eco_round4 ECO_NAME=eco4 \
+	    ECO_DRC_IN=$(FLOW_OUT)/eco_round3_drc.rpt ECO_OUT_DB=$(FLOW_OUT)/eco.odb ECO_TAG=eco_round4 ECO_NAME=eco4 \
 	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_round4/eco.tcl)
-	$(call run_timed_stage,eco_extract5,EXTRACT_DB=$(FLOW_OUT)/eco_round4.odb EXTRACT_SPEF=$(FLOW_OUT)/eco_round4.spef \
-	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_extract5/extract.tcl)
-	$(call run_timed_stage,eco_round5,ECO_IN=$(FLOW_OUT)/eco_round4.odb ECO_SPEF=$(FLOW_OUT)/eco_round4.spef \
-	    ECO_DRC_IN=$(FLOW_OUT)/eco_round4_drc.rpt ECO_OUT_DB=$(FLOW_OUT)/eco.odb ECO_TAG=eco ECO_NAME=eco5 \
-	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_round5/eco.tcl)
 
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/final.stamp
+$(FLOW_OUT)/eco_final.odb: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco_final.stamp
+	$(call run_timed_stage,eco_extract5,EXTRACT_DB=$(FLOW_OUT)/eco.odb EXTRACT_SPEF=$(FLOW_OUT)/eco_final_in.spef \
+	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_extract5/extract.tcl)
+	$(call run_timed_stage,eco_final,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_final/eco_final.tcl)
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/eco_final.odb $(FLOW_OUT)/final.stamp
 	$(call run_timed_stage,finish,$(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/finish/finish.tcl)
 
 $(FLOW_OUT)/final.v $(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef $(FLOW_OUT)/final_max.spef $(FLOW_OUT)/final_min.spef: $(FLOW_OUT)/final.odb ;

@@ -1,0 +1,242 @@
+# ---------------------------------------------------------------
+# eco_final.tcl  Last setup misses after the closure rounds
+# ---------------------------------------------------------------
+
+# A register that drives loads spread along a row of the die gets a chain
+# of fanout buffers from the placement's repair, each buffer driving seven
+# loads and the next buffer. The closure rounds can only resize and swap
+# pins on the routed database (RSZ-0075 on every buffering move), and they
+# time their own edits without wires (EST-0027), so a chain stays on the
+# path round after round. In run 24 a history bit of trellis lane 0 reached
+# error_scaled[13] of branch 3 through ten buffers over about 1.4 mm, 2.6
+# ns of the path, and each round read -0.15 ns there again after its
+# repair had read the path met. Here the last buffer of such a chain on a
+# failing path takes its input from the chain's first buffer, made a
+# buf_16, so that its loads skip the buffers between.
+#
+# The rounds also left the paths from out_ready into count_packets_out[15]
+# and [14] at -0.15 and -0.10 ns: the enable enters the counter's carry
+# chain at its first bit, 16 gates from the last, and the capture
+# registers' clock came 0.07 ns before the mean arrival that the port
+# budget counts from. A capture register of a failing input-port path gets
+# two buf_4 ahead of its clock pin, about 0.25 ns at the slow corner, which
+# leaves it within the port skew limit of 0.5 ns from the mean.
+
+source [file dirname [info script]]/platform.tcl
+
+set out_dir $::env(FLOW_OUT)
+set threads $::env(FLOW_THREADS)
+
+set fast_cell_lib  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_sram_libs [lmap lib $sram_libs {string map {slow_1p08V_125C fast_1p32V_m55C} $lib}]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+
+define_corners slow fast
+read_liberty -corner slow $cell_lib
+read_liberty -corner fast $fast_cell_lib
+foreach slow_lib $sram_libs fast_lib $fast_sram_libs {
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+}
+
+read_db $out_dir/eco.odb
+set_thread_count $threads
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Parasitics of eco.odb, extracted in a session of their own
+read_spef -corner slow $out_dir/eco_final_in_max.spef
+read_spef -corner fast $out_dir/eco_final_in_min.spef
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+proc report_slacks {title} {
+    set values {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    }
+    lassign $values slow_setup slow_hold fast_setup fast_hold
+    puts [format "%s: setup %.3f slow %.3f fast, hold %.3f slow %.3f fast ns" $title $slow_setup $fast_setup $slow_hold $fast_hold]
+}
+report_slacks "Before the edits"
+
+# ---------------------------------------------------------------
+# Chains on failing paths
+# ---------------------------------------------------------------
+
+set chain_min   4
+set fanout_max  8
+set head_master sg13g2_buf_16
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# The paths are all read before the first edit, since an edit invalidates
+# the timer's path objects. A path's pins run from the endpoint back to
+# the source, so they are reversed here.
+set chains [dict create]
+set port_captures [dict create]
+set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -slack_max 0.0]
+set failing [llength $ends]
+foreach end $ends {
+    set source [lindex [[$end path] pins] end]
+    if {[get_ports -quiet [get_full_name $source]] ne ""} {
+        set iterm [sta::sta_to_db_pin [$end pin]]
+        if {$iterm ne "" && $iterm ne "NULL" && [$iterm getInst] ne "NULL" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+            dict set port_captures [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+
+    # Clock tree buffers of the launch clock break a run like any other cell.
+    set drivers {}
+    foreach pin [lreverse [[$end path] pins]] {
+        if {![$pin is_driver]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+            lappend drivers ""
+            continue
+        }
+        lappend drivers [$iterm getInst]
+    }
+    lappend drivers ""
+    set run {}
+    foreach inst $drivers {
+        if {$inst ne "" && [is_buffer $inst]} {
+            lappend run $inst
+            continue
+        }
+        if {[llength $run] >= $chain_min} {
+            dict set chains [[lindex $run end] getName] [list [lindex $run 0] [lindex $run end] [llength $run]]
+        }
+        set run {}
+    }
+}
+unset ends
+puts "Failing setup endpoints at the slow corner: $failing; buffer chains of $chain_min or more on them: [dict size $chains]; capture registers of input ports: [dict size $port_captures]"
+
+# Every cell's master, place and orientation before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental -allow_congestion
+
+set extra_nets {}
+set edits 0
+dict for {name chain} $chains {
+    lassign $chain first last length
+    set head_net [[$first findITerm X] getNet]
+    set last_input [$last findITerm A]
+    if {[$last_input getNet] eq $head_net} continue
+    set loads [llength [lmap iterm [$head_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads >= $fanout_max} {
+        puts "  chain to [$last getName]: [$first getName] already drives $loads loads, left as it is"
+        continue
+    }
+    if {[[$first getMaster] getName] ne $head_master} {
+        replace_cell [$first getName] $head_master
+    }
+    lappend extra_nets [$last_input getNet] $head_net
+    $last_input disconnect
+    $last_input connect $head_net
+    lassign [$first getLocation] first_x first_y
+    lassign [$last getLocation] last_x last_y
+    puts [format "  %s (%d buffers from %s) now on %s, %.0f um from it" [$last getName] $length [$first getName] [$head_net getName] \
+        [expr {double(abs($last_x - $first_x) + abs($last_y - $first_y)) / $dbu}]]
+    incr edits
+}
+puts "Chain edits: $edits"
+
+# Port capture clocks
+dict for {name inst} $port_captures {
+    set clock_pin [$inst findITerm CLK]
+    lappend extra_nets [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < 2} {incr index} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "$name/CLK"] \
+            -location [list [expr {double($x) / $dbu + 3.0 * ($index + 1)}] [expr {double($y) / $dbu}]] \
+            -buffer_name "${name}_clock_final" -net_name "${name}_clock_final_net"
+    }
+    puts "  $name: two buf_4 ahead of its clock pin"
+    incr edits
+}
+report_slacks "After the edits, edited nets without wires"
+
+if {$edits == 0} {
+    global_route -end_incremental -allow_congestion
+    write_db $out_dir/eco_final.odb
+    exit 0
+}
+
+# ---------------------------------------------------------------
+# Legalization and route
+# ---------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+set touched_nets [dict create]
+foreach net $extra_nets {
+    dict set touched_nets [$net getName] $net
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched_nets [$net getName] $net
+    }
+}
+set destroyed 0
+foreach net [dict values $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "Routed nets taken up: $destroyed"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/eco_final_congestion.rpt
+global_connect
+
+set_routing_layers -signal Metal1-$signal_top_layer
+file delete -force $out_dir/eco_final_drc.rpt
+set route_args [list -output_drc $out_dir/eco_final_drc.rpt -drc_report_iter_step 10 -droute_end_iter 10 -verbose 1]
+detailed_route {*}$route_args
+
+# Antenna rounds as in the closure rounds
+set round 0
+while {$round < 2 && [check_antennas]} {
+    incr round
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion -diode_only
+    detailed_route {*}$route_args
+}
+global_connect
+
+set antenna_nets [check_antennas -report_file $out_dir/eco_final_antennas.rpt]
+set violations 0
+set category [$block findMarkerCategory DRC]
+if {$category ne "NULL"} {
+    set violations [$category getMarkerCount]
+}
+puts "Final edits: $violations DRC violations, $antenna_nets nets over the antenna ratio, $round antenna rounds"
+if {$violations} {
+    write_db $out_dir/eco_final_failed.odb
+    exit 1
+}
+write_db $out_dir/eco_final.odb
