@@ -87,11 +87,19 @@ proc is_buffer {inst} {
 # the source, so they are reversed here.
 set chains [dict create]
 set port_captures [dict create]
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -slack_max 0.0]
 set failing [llength $ends]
 foreach end $ends {
-    set source [lindex [[$end path] pins] end]
-    if {[get_ports -quiet [get_full_name $source]] ne ""} {
+    # A register's path runs back to its clock's port, an input port's path
+    # to the data port.
+    set source [get_full_name [lindex [[$end path] pins] end]]
+    if {[get_ports -quiet $source] ne "" && [lsearch -exact $clock_ports $source] < 0} {
         set iterm [sta::sta_to_db_pin [$end pin]]
         if {$iterm ne "" && $iterm ne "NULL" && [$iterm getInst] ne "NULL" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
             dict set port_captures [[$iterm getInst] getName] [$iterm getInst]
