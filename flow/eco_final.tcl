@@ -11,8 +11,11 @@
 # error_scaled[13] of branch 3 through ten buffers over about 1.4 mm, 2.6
 # ns of the path, and each round read -0.15 ns there again after its
 # repair had read the path met. Here the last buffer of such a chain on a
-# failing path takes its input from the chain's first buffer, made a
-# buf_16, so that its loads skip the buffers between.
+# failing path takes its input from a new buf_16 beside the chain's first
+# buffer, on that buffer's output net, so that its loads skip the buffers
+# between. Hung on the first buffer's net directly, the long wire slowed
+# that buffer's other loads: in the stage's first run the path through
+# the chain's fourth buffer into the same register fell to -0.107 ns.
 #
 # The rounds also left the paths from out_ready into count_packets_out[15]
 # and [14] at -0.15 and -0.10 ns: the enable enters the counter's carry
@@ -77,6 +80,15 @@ report_slacks "Before the edits"
 set chain_min   4
 set fanout_max  8
 set head_master sg13g2_buf_16
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$net getName] has no driver"
+}
 
 proc is_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
@@ -146,22 +158,26 @@ set edits 0
 dict for {name chain} $chains {
     lassign $chain first last length
     set head_net [[$first findITerm X] getNet]
-    set last_input [$last findITerm A]
-    if {[$last_input getNet] eq $head_net} continue
     set loads [llength [lmap iterm [$head_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
     if {$loads >= $fanout_max} {
         puts "  chain to [$last getName]: [$first getName] already drives $loads loads, left as it is"
         continue
     }
-    if {[[$first getMaster] getName] ne $head_master} {
-        replace_cell [$first getName] $head_master
-    }
-    lappend extra_nets [$last_input getNet] $head_net
-    $last_input disconnect
-    $last_input connect $head_net
+
+    # A new buf_16 beside the chain's first buffer, on its output net,
+    # drives the last buffer over the long wire.
     lassign [$first getLocation] first_x first_y
+    lappend extra_nets [[$last findITerm A] getNet] $head_net
+    insert_buffer -buffer_cell $head_master -load_pins [list "[$last getName]/A"] \
+        -location [list [expr {double($first_x) / $dbu + 4.0}] [expr {double($first_y) / $dbu}]] \
+        -buffer_name "[$last getName]_chain_final" -net_name "[$last getName]_chain_final_net"
+    set bypass_input [[[net_driver [[$last findITerm A] getNet]] getInst] findITerm A]
+    lappend extra_nets [$bypass_input getNet]
+    $bypass_input disconnect
+    $bypass_input connect $head_net
     lassign [$last getLocation] last_x last_y
-    puts [format "  %s (%d buffers from %s) now on %s, %.0f um from it" [$last getName] $length [$first getName] [$head_net getName] \
+    puts [format "  %s (%d buffers from %s) now driven from %s by %s, %.0f um away" [$last getName] $length [$first getName] \
+        [$head_net getName] [[$bypass_input getInst] getName] \
         [expr {double(abs($last_x - $first_x) + abs($last_y - $first_y)) / $dbu}]]
     incr edits
 }
