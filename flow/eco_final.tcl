@@ -9,8 +9,8 @@
 # time their own edits without wires (EST-0027), so a chain stays on the
 # path round after round. In run 24 a history bit of trellis lane 0 reached
 # error_scaled[13] of branch 3 through ten buffers over about 1.4 mm, 2.6
-# ns of the path, and each round read -0.15 ns there again after its
-# repair had read the path met. Here the last buffer of such a chain on a
+# ns of the path, and the third and fourth rounds each found it failing
+# again after their repair had read it met. Here the last buffer of such a chain on a
 # failing path takes its input from a new buf_16 beside the chain's first
 # buffer, on that buffer's output net, so that its loads skip the buffers
 # between. Hung on the first buffer's net directly, the long wire slowed
@@ -22,8 +22,11 @@
 # chain at its first bit, 16 gates from the last, and the capture
 # registers' clock came 0.07 ns before the mean arrival that the port
 # budget counts from. A capture register of a failing input-port path gets
-# two buf_4 ahead of its clock pin, about 0.25 ns at the slow corner, which
-# leaves it within the port skew limit of 0.5 ns from the mean.
+# buf_4 ahead of its clock pin, each about 0.12 ns at the slow corner, as
+# many as its slack needs with 0.02 ns to spare, while its clock stays
+# within 0.40 ns of the mean arrival (the port skew limit is 0.5 ns). Two
+# on each, in the stage's third run, put count_packets_out[14]'s clock
+# 0.5005 ns after the mean at sign-off.
 
 source [file dirname [info script]]/platform.tcl
 
@@ -90,6 +93,22 @@ proc net_driver {net} {
     error "[$net getName] has no driver"
 }
 
+# Slow-corner clock arrival at a register's clock pin
+proc pin_arrival {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+    set found {}
+    dict for {clock corners} $times {
+        if {[dict exists $corners slow]} {
+            lappend found [sta::time_sta_ui [dict get $corners slow]]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "$name has [llength $found] clock arrivals at the slow corner"
+    }
+    return [lindex $found 0]
+}
+
 proc is_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -105,6 +124,7 @@ foreach clock [all_clocks] {
         lappend clock_ports [get_full_name $source]
     }
 }
+set port_slacks [dict create]
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -slack_max 0.0]
 set failing [llength $ends]
 foreach end $ends {
@@ -115,6 +135,7 @@ foreach end $ends {
         set iterm [sta::sta_to_db_pin [$end pin]]
         if {$iterm ne "" && $iterm ne "NULL" && [$iterm getInst] ne "NULL" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
             dict set port_captures [[$iterm getInst] getName] [$iterm getInst]
+            dict set port_slacks [[$iterm getInst] getName] [get_property [$end pin] slack_max]
         }
     }
 
@@ -184,16 +205,25 @@ dict for {name chain} $chains {
 puts "Chain edits: $edits"
 
 # Port capture clocks
+set clock_buffer_ns 0.12
+set clock_spare_ns  0.02
+set clock_offset_ns 0.40
+set port_mean [mean_clock_arrival clk_core slow]
 dict for {name inst} $port_captures {
     set clock_pin [$inst findITerm CLK]
+    set offset [expr {[pin_arrival $clock_pin] - $port_mean}]
+    set needed [expr {int(ceil(($clock_spare_ns - [dict get $port_slacks $name]) / $clock_buffer_ns))}]
+    set room [expr {int(floor(($clock_offset_ns - $offset) / $clock_buffer_ns))}]
+    set count [expr {max(0, min($needed, $room))}]
+    puts [format "  %s: clock %.3f ns from the mean, slack %.3f ns, %d buf_4 ahead of its clock pin" $name $offset [dict get $port_slacks $name] $count]
+    if {$count == 0} continue
     lappend extra_nets [$clock_pin getNet]
     lassign [$inst getLocation] x y
-    for {set index 0} {$index < 2} {incr index} {
+    for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "$name/CLK"] \
             -location [list [expr {double($x) / $dbu + 3.0 * ($index + 1)}] [expr {double($y) / $dbu}]] \
             -buffer_name "${name}_clock_final" -net_name "${name}_clock_final_net"
     }
-    puts "  $name: two buf_4 ahead of its clock pin"
     incr edits
 }
 report_slacks "After the edits, edited nets without wires"
