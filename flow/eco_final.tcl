@@ -22,11 +22,12 @@
 # chain at its first bit, 16 gates from the last, and the capture
 # registers' clock came 0.07 ns before the mean arrival that the port
 # budget counts from. A capture register of a failing input-port path gets
-# buf_4 ahead of its clock pin, each about 0.12 ns at the slow corner, as
-# many as its slack needs with 0.02 ns to spare, while its clock stays
-# within 0.40 ns of the mean arrival (the port skew limit is 0.5 ns). Two
-# on each, in the stage's third run, put count_packets_out[14]'s clock
-# 0.5005 ns after the mean at sign-off.
+# the shortest clock delay from the list below that its slack needs with
+# 0.02 ns to spare, or the longest that keeps its clock within 0.45 ns of
+# the mean arrival. Sign-off's port skew limit is 0.5 ns, and its clock
+# arrivals read about 5% above this session's, which has no clock derate:
+# two buf_4 on each, in the stage's third run, put count_packets_out[14]'s
+# clock 0.484 ns after the mean here and 0.5005 ns after it at sign-off.
 
 source [file dirname [info script]]/platform.tcl
 
@@ -205,23 +206,38 @@ dict for {name chain} $chains {
 puts "Chain edits: $edits"
 
 # Port capture clocks
-set clock_buffer_ns 0.12
+# Slow-corner delay of each clock delay that a register can get, as the
+# closure rounds and this stage's first runs read them
+set clock_delays {
+    {sg13g2_buf_4}                          0.12
+    {sg13g2_dlygate4sd1_1}                  0.20
+    {sg13g2_buf_4 sg13g2_dlygate4sd1_1}     0.32
+}
 set clock_spare_ns  0.02
-set clock_offset_ns 0.40
+set clock_offset_ns 0.45
 set port_mean [mean_clock_arrival clk_core slow]
 dict for {name inst} $port_captures {
     set clock_pin [$inst findITerm CLK]
     set offset [expr {[pin_arrival $clock_pin] - $port_mean}]
-    set needed [expr {int(ceil(($clock_spare_ns - [dict get $port_slacks $name]) / $clock_buffer_ns))}]
-    set room [expr {int(floor(($clock_offset_ns - $offset) / $clock_buffer_ns))}]
-    set count [expr {max(0, min($needed, $room))}]
-    puts [format "  %s: clock %.3f ns from the mean, slack %.3f ns, %d buf_4 ahead of its clock pin" $name $offset [dict get $port_slacks $name] $count]
-    if {$count == 0} continue
+    set needed [expr {$clock_spare_ns - [dict get $port_slacks $name]}]
+    set chosen {}
+    set chosen_ns 0.0
+    foreach {cells delay} $clock_delays {
+        if {$offset + $delay > $clock_offset_ns} break
+        set chosen $cells
+        set chosen_ns $delay
+        if {$delay >= $needed} break
+    }
+    puts [format "  %s: clock %.3f ns from the mean, slack %.3f ns, %s ahead of its clock pin (%.2f ns)" $name $offset \
+        [dict get $port_slacks $name] [expr {[llength $chosen] ? [join $chosen " and "] : "nothing"}] $chosen_ns]
+    if {![llength $chosen]} continue
     lappend extra_nets [$clock_pin getNet]
     lassign [$inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list "$name/CLK"] \
-            -location [list [expr {double($x) / $dbu + 3.0 * ($index + 1)}] [expr {double($y) / $dbu}]] \
+    set index 0
+    foreach cell $chosen {
+        incr index
+        insert_buffer -buffer_cell $cell -load_pins [list "$name/CLK"] \
+            -location [list [expr {double($x) / $dbu + 3.0 * $index}] [expr {double($y) / $dbu}]] \
             -buffer_name "${name}_clock_final" -net_name "${name}_clock_final_net"
     }
     incr edits

@@ -112,4 +112,15 @@ capacitance by 1.12 at the slow corner.
    23   e8011fe  ECO round 5         +0.152    0.0       +0.080  --          0    finish report, 57.2%
    23   395db29  sign-off            +0.152    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
    23   a170866  ECO revision        -1.183    --        --      --          --   placement est.; not routed
+   24   efa34e2  synthesis           --        --        --      --          --   99,661 cells, 12,635 flops
+   24   efa34e2  detailed placement  -0.009    -0.009    --      366 est.    --   held-transfer repair, 10 threads
+   24   efa34e2  clock tree          -0.234    -4.6      0.050   --          --   fast hold 0.050
+   24   efa34e2  global route        --        --        --      15          --   stopped, GRT-0232
+   24   f9b011c  global route        -0.319    -12.7     -1.049  15          --   14 threads from here
+   24   f9b011c  detailed route      --        --        --      --          0    15 antenna nets
+   24   f9b011c  ECO round 1         -0.478    --        -0.067  --          0    as round 2 read it
+   24   f9b011c  ECO round 3         -0.158    --        +0.080  --          0    as round 4 read it
+   24   f9b011c  ECO round 4         -0.152    --        +0.080  --          0    round 5 stopped, RSZ-0074
+   24   c274c1c  last stage          -0.107    -0.1      +0.064  --          0    finish report
+   24   e520986  last stage          +0.021    0.0       +0.064  --          0    finish report, 57.5%
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -10,31 +10,38 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run23.png" alt="Routed layout of run 23" width="480">
+<img src="runs/routed_run24.png" alt="Routed layout of run 24" width="480">
 
-Routed layout of run 23 (make gds at commit e8011fe on run 22's routed database): sample buffers on the west edge,
+Routed layout of run 24 (make gds, last at commit e520986): sample buffers on the west edge,
 Gram banks on the east edge with their read and write-data registers in the
 channels, u_cand_mem and u_surv_mem on the north edge.
 
 ## Status
 
-The base revision is run 23 (runs/23_closure_and_eco.rst): run 22's
-layout, which carries the repairs of the RTL and its assertions
-(runs/22_reset_repairs.rst: the APB bridge's held transfer takes no
-reset, the Gram banks' enables are cleared by the synchronized core reset
-at a clock edge, STATUS bit 4 stays set until a packet's last word has
-moved, and the assertions that failed after a legal power-up check only
-loaded copies), taken through the closure rounds again with the
-capacitance rule of commit 3bae66f, which also buffers a macro output over
-85% of its limit. `make gds` ran at 10 threads in run 22's clone at commit
-e8011fe; synthesis to detailed route were up to date by their content
-stamps and did not run again. The base revision's own checks and
+The base revision is run 24 (runs/24_held_transfer.rst), a new layout
+from synthesis of the RTL in which the APB bridge passes a transfer to the
+core at most once: a transfer that the master holds through an APB reset,
+and that the bridge had already passed to the core, ends with
+apb_pslverr = 1 and no further effect. It also carries the repairs of run
+22 (runs/22_reset_repairs.rst: the held transfer takes no reset, the Gram
+banks' enables are cleared by the synchronized core reset at a clock
+edge, STATUS bit 4 stays set until a packet's last word has moved, and
+the assertions that failed after a legal power-up check only loaded
+copies). `make gds` ran in a clean clone, at 10 threads to the clock tree
+and at 14 threads from the global route on. On its way the flow gained
+three changes: the incremental global routes after repair allow the
+overflow that the first route allows (f9b011c), the closure rounds end
+after the fourth, since the fifth stopped with RSZ-0074, and a last
+stage, flow/eco_final.tcl, bypasses buffer chains on failing paths and
+delays the clock of failing input-port capture registers (81a4be8,
+c274c1c, e520986). The base revision's own checks and
 `signoff run signoff/crabeater_mud.toml --record` ran in that clone at
-commit 395db29 on that database.
+commit e520986 on that database.
 
-The base revision is signed off: `SIGNOFF PASS crabeater_mud: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 23). The lock item, not applicable in the clone, passed in the workspace's checkout at the same commit with `signoff run signoff/crabeater_mud.toml --only lock`. The capacitance pin that failed run 22's sign-off (u_front.u_cand_mem.u_macro/A_DOUT[3]) now drives a buffer, as do six more outputs of that macro. Finish report: setup +0.152 ns and hold +0.184 ns at the slow corner, hold +0.080 ns at the fast corner. `make handoff-base handoff-readback-faults` wrote run 23's base views and read them back (READBACK PASS; the faulty case failed as expected).
+SIGNOFF_RESULT
 
-The ECO revision is not signed off and has no database on run 23's base.
+The ECO revision is not signed off and has no database on run 24's base;
+its stage last ran on run 23's final database.
 Its sorter follows the requirement's rule (lags taken strongest first, a
 lag next to a kept one skipped): the ECO bench's twelve runs pass on the
 patched RTL, including the rising-run case that failed on the previous
@@ -50,15 +57,20 @@ windows around the sorter, where the new cells stand densely. Two free
 sites beside each new cell halved the 0th pass of the route (41:46 to
 19:40 at 10 threads), for about 0.6 ns of setup, but the route still
 stood at 1,660 violations 18 minutes into its 4th pass, and the run was
-stopped (runs/23_closure_and_eco.rst, sections 3 and 4).
+stopped (runs/23_closure_and_eco.rst, sections 3 and 4). On the placed
+patch of a trial of the stage on run 22's final database, the worst path
+by the placement estimate runs through 37 cells from the sorter's
+source_energy registers to u_front.lags[3] (-1.60 ns), a 15-gate compare
+chain and five fanout trees among them (runs/24_held_transfer.rst,
+section 4).
 Both misses stand in signoff/pending.
 
-The repairs went into a new layout from synthesis (run 22), so no ECO or
-metal-change script was written for them and none is kept outside the
-build.
+The repairs went into new layouts from synthesis (runs 22 and 24), so no
+ECO or metal-change script was written for them and none is kept outside
+the build.
 
 Release 1.0 stays the tag v1.0 (run 14). No release is declared from run
-23, since the ECO revision is not signed off.
+24, since the ECO revision is not signed off.
 
 The table compares the targets with run 23's base revision and the ECO
 revision's latest figures.
