@@ -38,7 +38,16 @@ c274c1c, e520986). The base revision's own checks and
 `signoff run signoff/crabeater_mud.toml --record` ran in that clone at
 commit e520986 on that database.
 
-SIGNOFF_RESULT
+The base revision on run 24 is not yet signed off. `signoff run
+signoff/crabeater_mud.toml --record` on run 24's final database, at
+commit f2afd75, had passed 23 items when this was written (slack,
+electrical, clocks, crossings, equivalence, bench, gatesim, coverage and
+mutants among them); its ir, rtl, lvs and drc items were still running.
+An earlier run on the database of commit e520986 failed port skew by
+0.5 ps (runs/24_held_transfer.rst, section 3). Finish report: setup
++0.023 ns and hold +0.145 ns at the slow corner, hold +0.080 ns at the
+fast corner. Run 23's layout, which has the RTL before the held-transfer
+repair, was signed off (SIGNOFF PASS crabeater_mud, 28 passed).
 
 The ECO revision is not signed off and has no database on run 24's base;
 its stage last ran on run 23's final database.
@@ -72,38 +81,38 @@ the build.
 Release 1.0 stays the tag v1.0 (run 14). No release is declared from run
 24, since the ECO revision is not signed off.
 
-The table compares the targets with run 23's base revision and the ECO
+The table compares the targets with run 24's base revision and the ECO
 revision's latest figures.
 
-| Target | Limit | Base revision (run 23) | ECO revision (latest) | State |
+| Target | Limit | Base revision (run 24) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.152 ns func slow (finish report and sign-off) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; run 23 stage: -1.183 ns by the placement estimate (-0.552 ns without the padding), before the route | met (base), open (ECO) |
-| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast | run 21: met, +0.080 ns fast | met (base), open (ECO) |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.023 ns func slow (finish report; slack item passed at sign-off) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; run 23 stage: -1.183 ns by the placement estimate (-0.552 ns without the padding), before the route | met (base), open (ECO) |
+| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (finish report) | run 21: met, +0.080 ns fast | met (base), open (ECO) |
 | Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 21: no miss | met (base), open (ECO) |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
 | Antenna | ratio <= 200 | no net over | run 21: pass | met (base), open (ECO) |
-| Global-route overflow, DRC | 0 | 0 overflow, 0 violations in each closure round's route; DRC (5,525 s) and LVS pass | stage on run 23's base: 1,660 violations in the route's 4th pass, stopped | met (base), open (ECO) |
-| RTL against netlist (rtl) | pass | pass (7 of 7 items) | run 18: pass | met (base), open (ECO) |
-| Synthesized logic cells | <= 200,000 | 99,645 after synthesis; size passes | patched netlist: 1,005 gates and 97 registers added | met |
+| Global-route overflow, DRC | 0 | 15 overflows after global route (at most 3 in a gcell), left to detailed routing; 0 violations in every route; routing item passed; DRC and LVS running at sign-off | stage on run 23's base: 1,660 violations in the route's 4th pass, stopped | open (base, DRC running), open (ECO) |
+| RTL against netlist (rtl) | pass | running at sign-off (run 24); run 23: pass | run 18: pass | open |
+| Synthesized logic cells | <= 200,000 | 99,661 after synthesis; size passes | patched netlist: 1,005 gates and 97 registers added | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
-| Utilization (own check) | 56% within 2 points | 57.2% | -- | met (base) |
+| Utilization (own check) | 56% within 2 points | 57.5% | -- | met (base) |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 123,033 | -- | met (base) |
-| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.904 to 0.975 ns slow; hold met at every SRAM input | clock tree frozen but for new leaf buffers | met (base) |
+| Placed instances (own check) | about 123,000, within 15% | 123,876 | -- | met (base) |
+| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.904 to 0.992 ns slow; hold met at every SRAM input | clock tree frozen but for new leaf buffers | met (base) |
 | Scan flush, four-state run (own checks) | pass | pass | not run | met (base) |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | stage on run 23's final database: 0 moved, 9 resized | met before the route |
 | Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 17 new leaf buffers on the sorter's tree and 1 on clk_core's (stage on run 23's final database) | open |
-| Hand-off views, read back | all views, READBACK PASS | written and read back (run 23) | not written | met (base), open (ECO) |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 23) | run 18: SIGNOFF OPEN | met (base), open (ECO) |
+| Hand-off views, read back | all views, READBACK PASS | being written (run 24) | not written | open |
+| Full `signoff run` | SIGNOFF PASS | 23 items passed, ir, rtl, lvs and drc running (run 24); run 23: SIGNOFF PASS | run 18: SIGNOFF OPEN | open |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
-the last recorded sign-off runs (run 23 for the base revision, run 18 for
+the last recorded sign-off runs (run 24 for the base revision, run 18 for
 the ECO revision).
 
 Three mutants survive the bench in the sign-off runs of runs 11 and 14 to
-23 (run 23 at 395db29: the same three, the mutants item passing) and are the known weaknesses:
+24 (run 24 at f2afd75: the same three, the mutants item passing) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -127,6 +136,9 @@ and its setup classes. Commits ae582dd, 4e79267, 8ec3144 and 3962a7d
 edge, STATUS bit 4 until the last word has moved, assertions that hold
 after a power-up) have as their reasons the bench tests of commit 7538f35,
 each of which fails on the RTL before them (runs/22_reset_repairs.rst,
+section 1). Commit efa34e2 (a transfer held through an APB reset takes
+effect at most once) has as its reason the apb_reset run's test of commit
+71892bf, which fails on the RTL before it (runs/24_held_transfer.rst,
 section 1).
 
 ## Revisions and hand-off
@@ -157,10 +169,12 @@ it. Both revisions' views of run 14 were written and read back clean, and
 run 15's to run 18's `make signoff` wrote and read back the
 views of both revisions clean (the fault case failing as expected in runs
 15 to 18).
-Runs 21 and 22 wrote no hand-off views. Run 23 wrote and read back the
-base revision's views (`make handoff-base handoff-readback-faults`), not
-the ECO revision's. doc/integration.rst describes the views with the
-figures of release 1.0 (run 14); it was not brought up to runs 18 to 23.
+Runs 21 and 22 wrote no hand-off views. Runs 23 and 24 wrote the base
+revision's views (`make handoff-base handoff-readback-faults`), not the
+ECO revision's; run 23's were read back clean, and run 24's were being
+written when this was written. doc/integration.rst describes the views
+with the figures of release 1.0 (run 14); it was not brought up to runs
+18 to 24.
 
 ## Documents
 
@@ -219,11 +233,12 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,493 s
-on commit 56748c4 (10 of 10 steps, alone), in 1,581 s on commit 4de33fc
-(10 of 10 steps, beside the ECO stage of run 23), in
-1,397 s on commit 45079a6 (10 of 10 steps, alone) and in 1,286 s on commit
-4a0232a (10 of 10 steps, beside run 22's sign-off run). Each is over the
-20-minute aim; the sign-off function lane takes most of it (1,393 s alone
-on 45079a6). Commits after 56748c4 change only the README and runs/. Earlier passes are in this file's history; release
-1.0's commit 65f9f0b passed in 1,185 s.
+gate-level runs. From a clean clone with an empty HOME it passed in 1,723
+s on commit f2afd75 (10 of 10 steps, beside run 24's last closure stage
+and sign-off run), in 1,524 s on commit 71892bf (10 of 10 steps, beside
+run 24's global route), in 1,493 s on commit 56748c4 (10 of 10 steps,
+alone) and in 1,397 s on commit 45079a6 (10 of 10 steps, alone). Each is
+over the 20-minute aim; the sign-off function lane takes most of it
+(1,393 s alone on 45079a6). Commits after f2afd75 change only the README
+and runs/. Earlier passes are in this file's history; release 1.0's
+commit 65f9f0b passed in 1,185 s.
