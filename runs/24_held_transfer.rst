@@ -191,7 +191,8 @@ and f2afd75).
 The second run, at commit f2afd75 on the database of the last form, had
 passed 23 items (clocks among them) when this record was written; its ir,
 rtl, lvs and drc items were still running. ``make handoff-base
-handoff-readback-faults`` was writing the base views beside it.
+handoff-readback-faults`` wrote the base views beside it and read them
+back (READBACK PASS; the faulty case failed as expected).
 
 4 ECO revision
 ==============

@@ -103,7 +103,7 @@ revision's latest figures.
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
 | Moved plus resized cells (ECO) | <= 300 | -- | stage on run 23's final database: 0 moved, 9 resized | met before the route |
 | Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 17 new leaf buffers on the sorter's tree and 1 on clk_core's (stage on run 23's final database) | open |
-| Hand-off views, read back | all views, READBACK PASS | being written (run 24) | not written | open |
+| Hand-off views, read back | all views, READBACK PASS | written and read back (run 24) | not written | met (base), open (ECO) |
 | Full `signoff run` | SIGNOFF PASS | 23 items passed, ir, rtl, lvs and drc running (run 24); run 23: SIGNOFF PASS | run 18: SIGNOFF OPEN | open |
 
 Each open item stands in signoff/pending with its figure and cause.
@@ -171,8 +171,8 @@ views of both revisions clean (the fault case failing as expected in runs
 15 to 18).
 Runs 21 and 22 wrote no hand-off views. Runs 23 and 24 wrote the base
 revision's views (`make handoff-base handoff-readback-faults`), not the
-ECO revision's; run 23's were read back clean, and run 24's were being
-written when this was written. doc/integration.rst describes the views
+ECO revision's, and read them back clean (READBACK PASS; the faulty case
+failed as expected). doc/integration.rst describes the views
 with the figures of release 1.0 (run 14); it was not brought up to runs
 18 to 24.
 
