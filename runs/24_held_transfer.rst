@@ -8,9 +8,9 @@ reset took effect twice. ``make gds`` ran at 10 threads from a clean clone
 of commit efa34e2, in an empty build folder, and stopped in global
 routing. The clone was brought to each of the flow's repairs below in
 turn, and ``make gds`` went on at 14 threads from the stage that each
-changed; the last, at commit e520986, reran the last closure stage,
+changed; the last, at commit f2afd75, reran the last closure stage,
 finish and GDS. The base revision's own checks and ``signoff run
-signoff/crabeater_mud.toml --record`` ran in the clone at e520986 on that
+signoff/crabeater_mud.toml --record`` ran in the clone at f2afd75 on that
 database. The ECO revision was not built on it.
 
 1 RTL and testbench changes
@@ -188,11 +188,24 @@ The run was stopped before its ir, rtl, lvs and drc items had ended, and
 the stage's clock delays were bounded by the port skew (commits b936b34
 and f2afd75).
 
-The second run, at commit f2afd75 on the database of the last form, had
-passed 23 items (clocks among them) when this record was written; its ir,
-rtl, lvs and drc items were still running. ``make handoff-base
-handoff-readback-faults`` wrote the base views beside it and read them
-back (READBACK PASS; the faulty case failed as expected).
+The second run, at commit f2afd75 on the database of the last form::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  rtl          7 of 7 items passed, 1452 s
+           note: not a full proof: 13 of 40974 compare points rest on 20000 random cycles (u_back.u_taps.square[13], u_back.u_taps.square[14], u_back.u_taps.square[15] and 10 more)
+   PASS  lvs          11 of 11 items passed, 1428 s
+   PASS  drc          3 of 3 items passed, 4823 s
+   figures: synth_cells=99651 power_mw=81.472 setup_slack_ns=0.021909 hold_slack_ns=0.0802 timed_endpoints=54205
+   SIGNOFF PASS crabeater_mud: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every other item passed too; the mutants item left the same three
+survivors as runs 11 and 14 to 23. The lock item passed in the
+workspace's checkout with ``signoff run signoff/crabeater_mud.toml
+--only lock``. ``make handoff-base handoff-readback-faults`` wrote the base
+views beside the run and read them back (READBACK PASS; the faulty case
+failed as expected).
 
 4 ECO revision
 ==============

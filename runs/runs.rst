@@ -124,5 +124,6 @@ capacitance by 1.12 at the slow corner.
    24   c274c1c  last stage          -0.107    -0.1      +0.064  --          0    finish report
    24   e520986  last stage          +0.021    0.0       +0.064  --          0    finish report, 57.5%
    24   e520986  sign-off            --        --        --      --          --   stopped; port skew 0.5005
-   24   f2afd75  last stage          +0.023    0.0       +0.080  --          0    finish report
+   24   f2afd75  last stage          +0.023    0.0       +0.080  --          0    finish report, 57.5%
+   24   f2afd75  sign-off            +0.022    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

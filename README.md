@@ -12,7 +12,7 @@ peak suppression to the lag sorter (CTRL bit 4).
 
 <img src="runs/routed_run24.png" alt="Routed layout of run 24" width="480">
 
-Routed layout of run 24 (make gds, last at commit e520986): sample buffers on the west edge,
+Routed layout of run 24 (make gds, last at commit f2afd75): sample buffers on the west edge,
 Gram banks on the east edge with their read and write-data registers in the
 channels, u_cand_mem and u_surv_mem on the north edge.
 
@@ -33,21 +33,12 @@ three changes: the incremental global routes after repair allow the
 overflow that the first route allows (f9b011c), the closure rounds end
 after the fourth, since the fifth stopped with RSZ-0074, and a last
 stage, flow/eco_final.tcl, bypasses buffer chains on failing paths and
-delays the clock of failing input-port capture registers (81a4be8,
-c274c1c, e520986). The base revision's own checks and
+delays the clock of failing input-port capture registers (81a4be8 to
+f2afd75). The base revision's own checks and
 `signoff run signoff/crabeater_mud.toml --record` ran in that clone at
-commit e520986 on that database.
+commit f2afd75 on that database.
 
-The base revision on run 24 is not yet signed off. `signoff run
-signoff/crabeater_mud.toml --record` on run 24's final database, at
-commit f2afd75, had passed 23 items when this was written (slack,
-electrical, clocks, crossings, equivalence, bench, gatesim, coverage and
-mutants among them); its ir, rtl, lvs and drc items were still running.
-An earlier run on the database of commit e520986 failed port skew by
-0.5 ps (runs/24_held_transfer.rst, section 3). Finish report: setup
-+0.023 ns and hold +0.145 ns at the slow corner, hold +0.080 ns at the
-fast corner. Run 23's layout, which has the RTL before the held-transfer
-repair, was signed off (SIGNOFF PASS crabeater_mud, 28 passed).
+The base revision is signed off: `SIGNOFF PASS crabeater_mud: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 24, commit f2afd75). The lock item, not applicable in the clone, passed in the workspace's checkout with `signoff run signoff/crabeater_mud.toml --only lock`. Sign-off setup slack +0.022 ns and hold slack +0.080 ns; finish report setup +0.023 ns and hold +0.145 ns at the slow corner, hold +0.080 ns at the fast corner. An earlier run on the database of commit e520986 failed port skew by 0.5 ps (runs/24_held_transfer.rst, section 3). `make handoff-base handoff-readback-faults` wrote run 24's base views and read them back (READBACK PASS; the faulty case failed as expected).
 
 The ECO revision is not signed off and has no database on run 24's base;
 its stage last ran on run 23's final database.
@@ -86,13 +77,13 @@ revision's latest figures.
 
 | Target | Limit | Base revision (run 24) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.023 ns func slow (finish report; slack item passed at sign-off) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; run 23 stage: -1.183 ns by the placement estimate (-0.552 ns without the padding), before the route | met (base), open (ECO) |
-| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (finish report) | run 21: met, +0.080 ns fast | met (base), open (ECO) |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.022 ns func slow (sign-off; finish report +0.023 ns) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; run 23 stage: -1.183 ns by the placement estimate (-0.552 ns without the padding), before the route | met (base), open (ECO) |
+| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (sign-off and finish report) | run 21: met, +0.080 ns fast | met (base), open (ECO) |
 | Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 21: no miss | met (base), open (ECO) |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
 | Antenna | ratio <= 200 | no net over | run 21: pass | met (base), open (ECO) |
-| Global-route overflow, DRC | 0 | 15 overflows after global route (at most 3 in a gcell), left to detailed routing; 0 violations in every route; routing item passed; DRC and LVS running at sign-off | stage on run 23's base: 1,660 violations in the route's 4th pass, stopped | open (base, DRC running), open (ECO) |
-| RTL against netlist (rtl) | pass | running at sign-off (run 24); run 23: pass | run 18: pass | open |
+| Global-route overflow, DRC | 0 | 15 overflows after global route (at most 3 in a gcell), left to detailed routing; 0 violations in every route; DRC (4,823 s) and LVS pass | stage on run 23's base: 1,660 violations in the route's 4th pass, stopped | met (base), open (ECO) |
+| RTL against netlist (rtl) | pass | pass (7 of 7 items; 13 of 40,974 points on 20,000 random cycles) | run 18: pass | met (base), open (ECO) |
 | Synthesized logic cells | <= 200,000 | 99,661 after synthesis; size passes | patched netlist: 1,005 gates and 97 registers added | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
 | Utilization (own check) | 56% within 2 points | 57.5% | -- | met (base) |
@@ -104,7 +95,7 @@ revision's latest figures.
 | Moved plus resized cells (ECO) | <= 300 | -- | stage on run 23's final database: 0 moved, 9 resized | met before the route |
 | Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 17 new leaf buffers on the sorter's tree and 1 on clk_core's (stage on run 23's final database) | open |
 | Hand-off views, read back | all views, READBACK PASS | written and read back (run 24) | not written | met (base), open (ECO) |
-| Full `signoff run` | SIGNOFF PASS | 23 items passed, ir, rtl, lvs and drc running (run 24); run 23: SIGNOFF PASS | run 18: SIGNOFF OPEN | open |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 24) | run 18: SIGNOFF OPEN | met (base), open (ECO) |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
