@@ -190,7 +190,6 @@ and f2afd75).
 
 The second run, at commit f2afd75 on the database of the last form::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        39 of 39 items passed
    PASS  clocks       16 of 16 items passed
    PASS  rtl          7 of 7 items passed, 1452 s
