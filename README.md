@@ -224,12 +224,12 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,723
-s on commit f2afd75 (10 of 10 steps, beside run 24's last closure stage
+gate-level runs. From a clean clone with an empty HOME it passed in 1,389
+s on commit b4d5d17 (10 of 10 steps, alone), in 1,723 s on commit f2afd75 (10 of 10 steps, beside run 24's last closure stage
 and sign-off run), in 1,524 s on commit 71892bf (10 of 10 steps, beside
 run 24's global route), in 1,493 s on commit 56748c4 (10 of 10 steps,
 alone) and in 1,397 s on commit 45079a6 (10 of 10 steps, alone). Each is
 over the 20-minute aim; the sign-off function lane takes most of it
-(1,393 s alone on 45079a6). Commits after f2afd75 change only the README
+(1,385 s alone on b4d5d17). Commits after f2afd75 change only the README
 and runs/. Earlier passes are in this file's history; release 1.0's
 commit 65f9f0b passed in 1,185 s.
