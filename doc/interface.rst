@@ -240,9 +240,11 @@ affected.
    |                                      | Every core register keeps its value. A write that the  |
    |                                      | core had accepted completes in the core, with no       |
    |                                      | acknowledge. A transfer that the master holds through  |
-   |                                      | the reset completes once the bridge has left reset,    |
-   |                                      | with apb_pslverr = 1 and no further effect if the      |
-   |                                      | bridge had passed it to the core before the reset.     |
+   |                                      | the reset completes once the bridge has left reset. If |
+   |                                      | its setup phase came before the reset while            |
+   |                                      | ``core_up`` was 1, it completes with apb_pslverr = 1   |
+   |                                      | and has taken effect once or not at all. Otherwise it  |
+   |                                      | is served then as a new transfer.                      |
    +--------------------------------------+--------------------------------------------------------+
    | APB access in the first cycle after  | Waits with apb_pready low until the bridge has left    |
    | rst_apb_n rises                      | reset, then completes normally.                        |
