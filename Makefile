@@ -110,7 +110,8 @@ signoff-eco: eco-function
 # ---------------------------------------------------------------
 
 # Each line is a lane: its steps run in order, lanes run side by side.
-CI_LANE_CHECKS   := vectors-check unit-tests eco-patch-check eco-vectors-check eco-vectors-check-faults eco-model-check setup-classes-faults
+CI_LANE_CHECKS   := vectors-check unit-tests eco-patch-check eco-vectors-check eco-vectors-check-faults eco-model-check setup-classes-faults \
+                    check-global-route-faults
 CI_LANE_FUNCTION := signoff-function
 CI_LANE_FLOW     := flow-ci gate-ci
 

@@ -104,4 +104,9 @@ eco-check-faults: $(ECO_OUT)/final.odb
 	done
 	@echo "eco_check failed the faulty case as expected"
 
-eco-checks: eco-check eco-check-faults
+# The ECO revision's route is held to the base revision's overflow limit.
+.PHONY: eco-global-route-check
+eco-global-route-check: $(ECO_OUT)/final.odb
+	$(CHECK_GLOBAL_ROUTE) $(FLOW_OUT)/eco_function.log
+
+eco-checks: eco-check eco-check-faults eco-global-route-check

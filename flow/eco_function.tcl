@@ -1118,7 +1118,8 @@ foreach net [dict values $touched_nets] {
 }
 puts "Routed nets taken up: $destroyed"
 
-global_route -end_incremental
+# The route prints its congestion table for make eco-global-route-check.
+global_route -end_incremental -verbose
 foreach name $dead_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {

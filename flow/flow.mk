@@ -364,4 +364,28 @@ check-layout-faults: $(FLOW_OUT)/final.odb
 	done
 	@echo "check_layout failed the faulty case as expected"
 
-layout-checks: check-layout check-layout-faults sram-clock-final check-sram-clock-faults check-gds-faults
+# ---------------------------------------------------------------
+# Global-route overflow
+# ---------------------------------------------------------------
+
+CHECK_GLOBAL_ROUTE := $(PYTHON) scripts/check_global_route.py
+
+.PHONY: check-global-route check-global-route-faults
+
+check-global-route: $(FLOW_OUT)/grouted.odb
+	$(CHECK_GLOBAL_ROUTE) $(FLOW_OUT)/global_route.log
+
+# Each faulty log must fail, on the fault that it holds.
+check-global-route-faults:
+	@mkdir -p $(FLOW_OUT)
+	@if $(CHECK_GLOBAL_ROUTE) tests/cases/global_route_overflow.log > $(FLOW_OUT)/global_route_faults.log 2>&1; then \
+	    echo "check_global_route passed an overflow"; exit 1; fi
+	@grep -q "FAIL Metal5 overflow 11" $(FLOW_OUT)/global_route_faults.log || { cat $(FLOW_OUT)/global_route_faults.log; exit 1; }
+	@if $(CHECK_GLOBAL_ROUTE) tests/cases/global_route_untabled.log > $(FLOW_OUT)/global_route_faults.log 2>&1; then \
+	    echo "check_global_route passed a congested route without a table"; exit 1; fi
+	@grep -q "FAIL a route after the last table ended with congestion" $(FLOW_OUT)/global_route_faults.log || \
+	    { cat $(FLOW_OUT)/global_route_faults.log; exit 1; }
+	@echo "check_global_route failed the faulty cases as expected"
+
+layout-checks: check-layout check-layout-faults sram-clock-final check-sram-clock-faults check-gds-faults \
+               check-global-route check-global-route-faults

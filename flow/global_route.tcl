@@ -43,11 +43,19 @@ set_dont_use $dont_use_cells
 # at most 2 tracks over in any gcell, along the Gram column's west edge,
 # while Metal4 and Metal5 were 22% used over the die. The router gets a
 # little more of each layer than the placer planned for.
+#
+# Every net that leaves the north sample channel eastwards crosses the
+# TopMetal1 strap at x = 401.6 um, whose via stacks down to the Metal1
+# rails take about two Metal3 and two Metal5 tracks from each gcell there.
+# With 0.40 and 0.05 on those layers run 24 left 15 overflows in that
+# column (at most 3 in a gcell), and 100 congestion iterations left 16.
+# Metal5 carries no pins and takes no derating, and Metal3 is derated by
+# 0.35.
 set_routing_layers -signal Metal2-$signal_top_layer -clock Metal2-$signal_top_layer
 set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
 
 pin_access
 
@@ -57,15 +65,15 @@ proc congestion_picture {path} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 }
 
-# Overflow left after the congestion iterations goes to detailed routing,
-# whose DRC count is the gate, and its figure stays in the log and the
-# congestion report. GLOBAL_ROUTE_STRICT=1 stops the stage on any overflow
-# instead, with the report kept. The incremental routes after each repair
-# follow the same rule: in run 24 the route after hold repair stopped with
-# GRT-0232 on the 15 overflows that the first route had left.
+# Overflow left after the congestion iterations goes on to the repairs and
+# detailed routing, so that the stage ends with its database and report.
+# Every route prints its congestion table, and scripts/check_global_route.py
+# fails the layout on any overflow in the last one (make
+# check-global-route). GLOBAL_ROUTE_STRICT=1 stops the stage on any
+# overflow instead, with the report kept.
 set strict [expr {[info exists ::env(GLOBAL_ROUTE_STRICT)] && $::env(GLOBAL_ROUTE_STRICT) == 1}]
 set route_args [list -congestion_iterations 30 -congestion_report_file $out_dir/grouted_congestion.rpt -verbose]
-set incremental_args {}
+set incremental_args {-verbose}
 if {!$strict} {
     lappend route_args -allow_congestion
     lappend incremental_args -allow_congestion
