@@ -47,10 +47,9 @@ set_dont_use $dont_use_cells
 # Every net that leaves the north sample channel eastwards crosses the
 # TopMetal1 strap at x = 401.6 um, whose via stacks down to the Metal1
 # rails take about two Metal3 and two Metal5 tracks from each gcell there.
-# With 0.40 and 0.05 on those layers run 24 left 15 overflows in that
-# column (at most 3 in a gcell), and 100 congestion iterations left 16.
-# Metal5 carries no pins and takes no derating, and Metal3 is derated by
-# 0.35.
+# With Metal3 derated by 0.40 and Metal5 by 0.05 that column overflows by
+# up to 3 tracks a gcell, however many congestion iterations run. Metal5
+# carries no pins and takes no derating, and Metal3 is derated by 0.35.
 set_routing_layers -signal Metal2-$signal_top_layer -clock Metal2-$signal_top_layer
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.35
