@@ -126,4 +126,18 @@ capacitance by 1.12 at the slow corner.
    24   e520986  sign-off            --        --        --      --          --   stopped; port skew 0.5005
    24   f2afd75  last stage          +0.023    0.0       +0.080  --          0    finish report, 57.5%
    24   f2afd75  sign-off            +0.022    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
+   25   b41b58a  global route        -0.676    -16.8     -0.584  0           --   run 24's clock tree, 10 threads
+   25   b41b58a  detailed route      -1.248    --        -0.384  --          0    as round 1 read it
+   25   b41b58a  ECO round 1         -0.323    --        --      --          --   as round 2 read it
+   25   b41b58a  ECO round 3         -0.327    --        -0.058  --          --   as round 4 read it; run lost
+   26   8fd4905  synthesis           --        --        --      --          --   99,661 cells, 12,635 flops
+   26   8fd4905  detailed placement  -0.009    -0.009    --      366 est.    --   new machine, 14 threads
+   26   8fd4905  clock tree          -0.234    -4.6      0.050   --          --   fast hold 0.050
+   26   cff2b14  global route        -0.676    -16.8     -0.584  0           --   own overflow check passes
+   26   cff2b14  detailed route      -1.248    --        -0.384  --          0    as round 1 read it
+   26   cff2b14  ECO round 1         -0.323    --        -0.104  --          0    as round 2 read it
+   26   cff2b14  ECO round 3         -0.327    --        -0.058  --          0    as round 4 read it
+   26   cff2b14  ECO round 4         -0.317    --        +0.080  --          0    as the last stage read it
+   26   cff2b14  last stage          +0.011    0.0       +0.080  --          0    finish report, 57.4%
+   26   cff2b14  sign-off, partial   +0.011    --        +0.080  --          --   slack, clocks, electrical, antenna
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -1,0 +1,139 @@
+=====================================================================
+Run 26: new base layout with the strap column's derating
+=====================================================================
+
+Run 26 is a new layout of the base revision from synthesis, with the
+global-route derating of commit b41b58a (Metal3 0.35, Metal5 0). ``make
+gds FLOW_THREADS=14`` ran from a clean clone of commit 8fd4905 in an empty
+build folder on a new machine; the clone was brought to commit cff2b14,
+which changes only a comment of flow/global_route.tcl, before its global
+route started, so every stage from the global route on ran from that
+commit's scripts. The RTL, constraints and every other flow script are
+those of run 24.
+
+1 Stages
+========
+
+Synthesis, placement and clock tree gave run 24's figures (99,661 cells
+and 12,635 flops after synthesis; setup -0.009 ns after detailed
+placement; -0.234 ns, TNS -4.6 ns and hold +0.050 ns after the clock
+tree), and the global route and detailed route gave run 25's. Each stage
+took about twice as long as in runs 24 and 25: clock tree 1,581 s (beside
+a CI run), global route 2,204 s (beside the ECO configuration's function
+items), detailed route 3,357 s, first closure round 3,167 s.
+
+.. table:: Run 26 by stage (slow corner; hold at the worse corner)
+
+   ====================  ========  ========  =======  ==============================
+   Stage                 WNS (ns)  TNS (ns)  Hold     Note
+   ====================  ========  ========  =======  ==============================
+   detailed placement    -0.009    -0.009    --       overflow 366 (estimate)
+   clock tree            -0.234    -4.6      +0.050   placement parasitics
+   global route          -0.676    -16.8     -0.584   overflow 0, fast hold
+   detailed route        -1.248    --        -0.384   as round 1 read it, fast hold
+   closure round 1       -0.323    --        -0.104   as round 2 read it
+   closure round 2       -0.377    --        -0.044   as round 3 read it
+   closure round 3       -0.327    --        -0.058   as round 4 read it
+   closure round 4       -0.317    --        +0.080   as the last stage read it
+   finish                +0.011    0.0       +0.080   x1.12 and x0.88 SPEF
+   ====================  ========  ========  =======  ==============================
+
+The closure rounds took 3,167, 1,705, 1,918 and 1,438 s, the last stage
+1,404 s, finish 197 s and GDS 35 s.
+
+The global-route stage printed three congestion tables, each with 0
+overflow on every layer, and ``make check-global-route`` on its log
+printed::
+
+   GLOBAL ROUTE CHECK PASS: overflow Metal2 0, Metal3 0, Metal4 0, Metal5 0 (last of 3 congestion tables in global_route.log)
+
+Detailed routing ended with 0 violations after each of its two routes
+(30,917, 8,762, 7,729, 182, 1 and 0 after the first route's passes; 9,626,
+651, 452, 2 and 0 after the route that follows its antenna round), and
+left 14 nets over the antenna ratio to the closure rounds.
+
+The fourth round left three failing endpoints at the slow corner. The last
+stage drove the last buffer of a chain of 43 (rebuffer34520, from
+rebuffer34683 on) from the chain's head net through a new buffer 32 um
+away, put a dlygate4sd1_1 ahead of count_packets_out[15]'s clock pin
+(slack -0.105 ns, clock 0.209 ns from the mean) and a buf_4 ahead of
+[14]'s (-0.057 ns), and routed to 0 violations with no net over the
+antenna ratio. The finish report::
+
+   Instances: 123474 placed without fill, 193296 fill cells
+   Corner slow  setup WNS   0.011 TNS     0.000  hold WNS   0.222 TNS     0.000 ns
+   Corner fast  setup WNS   2.319 TNS     0.000  hold WNS   0.080 TNS     0.000 ns
+   Design area 2589181 um^2 57% utilization.
+
+The worst setup paths run from u_front.u_residual.m_term[1] into
+residual1[30] (+0.011 ns) and residual2[2] (+0.019 ns).
+
+2 Checks on the final database
+==============================
+
+Own checks, in the clone at cff2b14, each passing: ``make layout-checks``
+(utilization 57.4%, aspect ratio 1.500, pin sides, macro orientation,
+routing layers, 123,474 instances or 1.00 times the plan; the SRAM clock
+lead at both corners, 0.914 to 0.995 ns ahead of the mean register
+arrival at the slow corner and 0.378 to 0.464 ns at the fast one, with
+every SRAM input's hold met; the global-route check; and the fault cases
+of each, which fail as expected), ``make eco-room``, ``make scan-flush``
+(SCAN FLUSH PASS) and ``make xcheck`` (XCHECK PASS).
+``make signoff/crabeater_mud.power.toml`` wrote the committed feed points
+again, unchanged.
+
+``signoff run signoff/crabeater_mud.toml --only
+slack,clocks,electrical,antenna -j 8`` on the final database::
+
+   PASS  antenna      1 of 1 items passed, 226 s
+   PASS  electrical   19 of 19 items passed, 459 s
+   PASS  slack        39 of 39 items passed, 460 s
+   PASS  clocks       16 of 16 items passed, 718 s
+   figures: period_ns=7.299 setup_slack_ns=0.011255 hold_slack_ns=0.080242
+   SIGNOFF PARTIAL crabeater_mud (not signed off): 4 passed; ...
+
+``signoff run signoff/crabeater_mud.toml --only
+placement,macros,grid,routing,structure,crossings,equiv,size,corners,parasitics,sdc,constrained,exceptions
+-j 12`` on the same database passed all thirteen (routing 752 s, the
+longest)::
+
+   SIGNOFF PARTIAL crabeater_mud (not signed off): 13 passed; not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, antenna, power, ir, drc, lvs, slack, clocks, electrical, rebuilt, levels, goals, faults, record
+
+3 ECO revision
+==============
+
+The ECO stage's synthesis of the patched RTL (671 s) and its netlist
+difference (97 s) ran in the clone beside the base stages: 1,121 gates,
+97 registers and 397 changed register inputs, proof passed, the same as
+on run 24's base. ``signoff run signoff/crabeater_mud_eco.toml --only
+design,bench,coverage,mutants -j 6`` passed its four checks in the clone
+(mutants 1,854 s, coverage 1,925 s), with the same three surviving mutants
+as the base revision's runs.
+
+The ECO stage itself (placement, repair and route of the patch) did not
+run on run 26's final database: the base reached its final database 5 h
+23 min into the session, and the stage took over an hour on the earlier
+machine. The ECO revision therefore has no database, checks or sign-off
+run on this base.
+
+4 Not run, and noticed
+======================
+
+Not run on run 26: the whole ``signoff run signoff/crabeater_mud.toml``,
+and so its rtl, lvs, drc, ir, power, gatesim and goals items and the
+function items of a whole run, which the partial runs above left out; the base hand-off views; the ECO stage, the
+ECO revision's own checks, hand-off views and sign-off. Run 26 is
+therefore not signed off, and run 24 stays the signed-off base revision.
+
+Noticed and left as they are:
+
+- The own global-route check reads the global-route stage's log. The
+  closure rounds and the last stage route globally again, incrementally
+  and with -allow_congestion, and print no congestion table, so their
+  overflow is not read by any check; none of them wrote its congestion
+  report file in this run, which the router writes only when overflow is
+  left.
+- The fourth round ended with three failing endpoints (-0.317 ns), more
+  than run 24's -0.152 ns, and the last stage, which bypasses one buffer
+  chain and delays port capture clocks, met them by +0.011 ns. A chain of
+  43 buffers had been strung by the rounds' repair_timing on one path.

@@ -40,30 +40,68 @@ commit f2afd75 on that database.
 
 The base revision is signed off: `SIGNOFF PASS crabeater_mud: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 24, commit f2afd75). The lock item, not applicable in the clone, passed in the workspace's checkout with `signoff run signoff/crabeater_mud.toml --only lock`. Sign-off setup slack +0.022 ns and hold slack +0.080 ns; finish report setup +0.023 ns and hold +0.145 ns at the slow corner, hold +0.080 ns at the fast corner. An earlier run on the database of commit e520986 failed port skew by 0.5 ps (runs/24_held_transfer.rst, section 3). `make handoff-base handoff-readback-faults` wrote run 24's base views and read them back (READBACK PASS; the faulty case failed as expected).
 
-The ECO revision is not signed off and has no database on run 24's base;
-its stage last ran on run 23's final database.
+Run 24's global route left 15 overflows on Metal3 and Metal5 (at most 3
+in a gcell) in the gcell column x = 396 to 403 um of the north sample
+channel, where the TopMetal1 VSS strap's via stacks cross every eastbound
+net of the channel, and sent them to detailed routing. The requirements'
+exit criterion allows no overflow on Metal2 to Metal5, so the signed-off
+layout misses it (signoff/pending, row own:global_route_overflow). The
+stage now derates Metal3 by 0.35 and Metal5 by 0, every route in it prints
+its congestion table, and `make check-global-route`, one of the layout
+checks, fails on any overflow on Metal2 to Metal5 in the last table; on an
+excerpt of run 24's log it fails with Metal3 4 and Metal5 11 (make
+check-global-route-faults, in CI).
+
+Run 26 (runs/26_new_base.rst) is a new layout of the base revision from
+synthesis with that derating: `make gds FLOW_THREADS=14` in a clean clone
+and an empty build folder, with every stage from the global route on at
+commit cff2b14. Its global route has no overflow (GLOBAL ROUTE CHECK PASS,
+last of 3 congestion tables), its detailed route ended with 0 violations,
+and its finish report gives setup +0.011 ns and hold +0.222 ns at the slow
+corner and hold +0.080 ns at the fast one, with 123,474 placed instances.
+Its layout checks (utilization 57.4%, aspect ratio 1.500, instances 1.00
+times the plan, global-route overflow), the SRAM clock lead at both
+corners, the ECO room check, `make scan-flush` and `make xcheck` pass on
+its final database.
+`signoff run signoff/crabeater_mud.toml --only slack,clocks,electrical,antenna`
+on it passed those four checks, with setup slack +0.011 ns and hold slack
++0.080 ns, and a second partial run passed size, placement, structure,
+equiv, crossings, grid, macros, parasitics, corners, constrained, sdc,
+exceptions and routing. Run 26 is not signed off: on the machine that
+built it every stage took about twice as long as in runs 24 and 25, and
+the whole sign-off run (about two hours on run 24's machine) was not
+started, so its drc, lvs, rtl, gatesim, power, ir and goals items, and the
+function items of a whole run, have not run on this layout. Until it passes, run 24 stays the signed-off base revision.
+
+The ECO revision is not signed off and has no database on a signed-off
+base; its stage last ran on run 24's final database and was lost with its
+machine during its detailed route.
 Its sorter follows the requirement's rule (lags taken strongest first, a
 lag next to a kept one skipped): the ECO bench's twelve runs pass on the
 patched RTL, including the rising-run case that failed on the previous
-patch. The rule needs about 1,000 gates and 96 new registers in the sorter
-where the plan allowed 60 gates and one flop, so the ECO stage hangs new
+patch. The rule needs about 1,100 gates and 97 new registers, 96 of them in the
+sorter, where the plan allowed 60 gates and one flop, so the ECO stage hangs new
 registers on their own clock trees and adds leaf buffers to the sorter's
-tree, which changes the frozen clock tree. On run 23's final database the
-stage (commit a170866) placed, buffered and sized the patch with 9
-existing cells resized and none moved, 17 new leaf buffers on the
-sorter's tree and 1 on clk_core's, and setup -1.183 ns by the placement
-estimate. Its detailed route spends most of each pass in a few routing
-windows around the sorter, where the new cells stand densely. Two free
-sites beside each new cell halved the 0th pass of the route (41:46 to
-19:40 at 10 threads), for about 0.6 ns of setup, but the route still
-stood at 1,660 violations 18 minutes into its 4th pass, and the run was
-stopped (runs/23_closure_and_eco.rst, sections 3 and 4). On the placed
-patch of a trial of the stage on run 22's final database, the worst path
-by the placement estimate runs through 37 cells from the sorter's
-source_energy registers to u_front.lags[3] (-1.60 ns), a 15-gate compare
-chain and five fanout trees among them (runs/24_held_transfer.rst,
-section 4).
-Both misses stand in signoff/pending.
+tree, which changes the frozen clock tree. Since commit 8fd4905 the
+patch builds each of the sorter's four comparisons as a three-level tree
+and each register select in one step, with the same function and register
+names; its worst sorter path in an unplaced timing of the synthesized
+design fell from 8.70 to 6.33 ns. On run
+24's final database a dry run of the stage (ECO_DRY_RUN=1, which ends
+before the route) took 1,121 gates, 97 registers and 397 changed register
+inputs from the two netlists, proved the patch against the patched
+netlist's cones, resized 1 existing cell and moved none, and ended its
+repair at -0.813 ns by the placement estimate on a base path
+(u_estimator.g_lane[4].u_lane.operand_q[11]); the previous patch on run
+23's final database ended at -1.183 ns on u_front.lags[0]. The full stage
+on run 24's base reached the second pass of its detailed route (9,201
+violations) when the machine that held it was replaced
+(runs/25_strap_column.rst, section 3). At commit cff2b14 the ECO
+configuration's design, bench, coverage and mutants items pass
+(`signoff run signoff/crabeater_mud_eco.toml --only
+design,bench,coverage,mutants`, in run 26's clone; the same three mutants
+survive as in the base). Its setup and frozen clock-tree misses stand in
+signoff/pending.
 
 The repairs went into new layouts from synthesis (runs 22 and 24), so no
 ECO or metal-change script was written for them and none is kept outside
@@ -77,14 +115,14 @@ revision's latest figures.
 
 | Target | Limit | Base revision (run 24) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.022 ns func slow (sign-off; finish report +0.023 ns) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; run 23 stage: -1.183 ns by the placement estimate (-0.552 ns without the padding), before the route | met (base), open (ECO) |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.022 ns func slow (sign-off; finish report +0.023 ns) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; dry run on run 24's base (commit 8fd4905): -0.813 ns by the placement estimate, on a base path, before the route | met (base), open (ECO) |
 | Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (sign-off and finish report) | run 21: met, +0.080 ns fast | met (base), open (ECO) |
 | Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 21: no miss | met (base), open (ECO) |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
 | Antenna | ratio <= 200 | no net over | run 21: pass | met (base), open (ECO) |
-| Global-route overflow, DRC | 0 | 15 overflows after global route (at most 3 in a gcell), left to detailed routing; 0 violations in every route; DRC (4,823 s) and LVS pass | stage on run 23's base: 1,660 violations in the route's 4th pass, stopped | met (base), open (ECO) |
+| Global-route overflow, DRC | 0 | 15 overflows after global route (Metal3 4, Metal5 11, at most 3 in a gcell), left to detailed routing; 0 violations in every route; DRC (4,823 s) and LVS pass. Run 26, not signed off: 0 overflow in all three congestion tables of its global route (GLOBAL ROUTE CHECK PASS), 0 violations after detailed route | stage on run 24's base: lost in its route's 2nd pass (9,201 violations) | missed (base, run 24), open (ECO) |
 | RTL against netlist (rtl) | pass | pass (7 of 7 items; 13 of 40,974 points on 20,000 random cycles) | run 18: pass | met (base), open (ECO) |
-| Synthesized logic cells | <= 200,000 | 99,661 after synthesis; size passes | patched netlist: 1,005 gates and 97 registers added | met |
+| Synthesized logic cells | <= 200,000 | 99,661 after synthesis; size passes | patched netlist: 1,121 gates and 97 registers added (commit 8fd4905) | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
 | Utilization (own check) | 56% within 2 points | 57.5% | -- | met (base) |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
@@ -92,7 +130,7 @@ revision's latest figures.
 | SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.904 to 0.992 ns slow; hold met at every SRAM input | clock tree frozen but for new leaf buffers | met (base) |
 | Scan flush, four-state run (own checks) | pass | pass | not run | met (base) |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | stage on run 23's final database: 0 moved, 9 resized | met before the route |
+| Moved plus resized cells (ECO) | <= 300 | -- | dry run on run 24's final database (commit 8fd4905): 0 moved, 1 resized | met before the route |
 | Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 17 new leaf buffers on the sorter's tree and 1 on clk_core's (stage on run 23's final database) | open |
 | Hand-off views, read back | all views, READBACK PASS | written and read back (run 24) | not written | met (base), open (ECO) |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 24) | run 18: SIGNOFF OPEN | met (base), open (ECO) |
@@ -165,7 +203,7 @@ revision's views (`make handoff-base handoff-readback-faults`), not the
 ECO revision's, and read them back clean (READBACK PASS; the faulty case
 failed as expected). doc/integration.rst describes the views
 with the figures of release 1.0 (run 14); it was not brought up to runs
-18 to 24.
+18 to 26.
 
 ## Documents
 
@@ -224,12 +262,14 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,389
-s on commit b4d5d17 (10 of 10 steps, alone), in 1,723 s on commit f2afd75 (10 of 10 steps, beside run 24's last closure stage
+gate-level runs. From a clean clone with an empty HOME it passed in 2,124
+s on commit a72b5a7 (11 of 11 steps, beside run 26's placement and clock
+tree, on a machine on which the flow's stages took about twice as long as
+on the one before), in 1,389 s on commit b4d5d17 (10 of 10 steps, alone), in 1,723 s on commit f2afd75 (10 of 10 steps, beside run 24's last closure stage
 and sign-off run), in 1,524 s on commit 71892bf (10 of 10 steps, beside
 run 24's global route), in 1,493 s on commit 56748c4 (10 of 10 steps,
 alone) and in 1,397 s on commit 45079a6 (10 of 10 steps, alone). Each is
 over the 20-minute aim; the sign-off function lane takes most of it
-(1,385 s alone on b4d5d17). Commits after f2afd75 change only the README
-and runs/. Earlier passes are in this file's history; release 1.0's
+(1,385 s alone on b4d5d17, 2,122 s on a72b5a7). Commits after a72b5a7
+change only the README, runs/ and signoff/pending. Earlier passes are in this file's history; release 1.0's
 commit 65f9f0b passed in 1,185 s.
