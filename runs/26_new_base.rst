@@ -110,11 +110,10 @@ design,bench,coverage,mutants -j 6`` passed its four checks in the clone
 (mutants 1,854 s, coverage 1,925 s), with the same three surviving mutants
 as the base revision's runs.
 
-The ECO stage itself (placement, repair and route of the patch) did not
-run on run 26's final database: the base reached its final database 5 h
-23 min into the session, and the stage took over an hour on the earlier
-machine. The ECO revision therefore has no database, checks or sign-off
-run on this base.
+The ECO stage itself (placement, repair and route of the patch) was not
+run on run 26's final database, which was written 5 h 23 min after the
+run started; on the earlier machine the stage took over an hour. The ECO
+revision therefore has no database, checks or sign-off run on this base.
 
 4 Not run, and noticed
 ======================
