@@ -8,7 +8,9 @@ synthesis to clock-tree stages; ``make gds FLOW_THREADS=10`` ran from the
 global route on. The machine that held the run was replaced while its
 fourth closure round ran, and the run's databases and logs were lost with
 it, so it has no final database, own checks or sign-off. The figures below
-were read from its logs while it ran. Run 26 is the new layout that
+were read from its logs while it ran, and no excerpt of those logs
+survives. Run 26 repeats its stages to the fourth round with the same
+figures, and its record quotes the reports. Run 26 is the new layout that
 replaces it.
 
 1 Cause of run 24's overflow

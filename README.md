@@ -10,11 +10,13 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run24.png" alt="Routed layout of run 24" width="480">
+<img src="runs/routed_run26.png" alt="Routed layout of run 26" width="480">
 
-Routed layout of run 24 (make gds, last at commit f2afd75): sample buffers on the west edge,
-Gram banks on the east edge with their read and write-data registers in the
-channels, u_cand_mem and u_surv_mem on the north edge.
+Routed layout of run 26 (make gds, commit cff2b14 from the global route
+on; not yet signed off, see Status): sample buffers on the west edge,
+Gram banks on the east edge with their read and write-data registers in
+the channels, u_cand_mem and u_surv_mem on the north edge. The
+signed-off layout of run 24 is runs/routed_run24.png.
 
 ## Status
 
@@ -45,7 +47,7 @@ in a gcell) in the gcell column x = 396 to 403 um of the north sample
 channel, where the TopMetal1 VSS strap's via stacks cross every eastbound
 net of the channel, and sent them to detailed routing. The requirements'
 exit criterion allows no overflow on Metal2 to Metal5, so the signed-off
-layout misses it (signoff/pending, row own:global_route_overflow). The
+layout misses it (signoff/pending, row check_global_route). The
 stage now derates Metal3 by 0.35 and Metal5 by 0, every route in it prints
 its congestion table, and `make check-global-route`, one of the layout
 checks, fails on any overflow on Metal2 to Metal5 in the last table; on an
