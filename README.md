@@ -264,14 +264,16 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 2,124
-s on commit a72b5a7 (11 of 11 steps, beside run 26's placement and clock
+gate-level runs. From a clean clone with an empty HOME it passed in 1,957
+s on commit 80abd59 (11 of 11 steps, alone), in 2,124 s on commit a72b5a7
+(11 of 11 steps, beside run 26's placement and clock
 tree, on a machine on which the flow's stages took about twice as long as
 on the one before), in 1,389 s on commit b4d5d17 (10 of 10 steps, alone), in 1,723 s on commit f2afd75 (10 of 10 steps, beside run 24's last closure stage
 and sign-off run), in 1,524 s on commit 71892bf (10 of 10 steps, beside
 run 24's global route), in 1,493 s on commit 56748c4 (10 of 10 steps,
 alone) and in 1,397 s on commit 45079a6 (10 of 10 steps, alone). Each is
 over the 20-minute aim; the sign-off function lane takes most of it
-(1,385 s alone on b4d5d17, 2,122 s on a72b5a7). Commits after a72b5a7
-change only the README, runs/ and signoff/pending. Earlier passes are in this file's history; release 1.0's
+(1,385 s alone on b4d5d17, 1,956 s alone on 80abd59). Commits after
+80abd59 change only the README, runs/ and signoff/pending, whose changed
+key the lock item reads without error. Earlier passes are in this file's history; release 1.0's
 commit 65f9f0b passed in 1,185 s.
