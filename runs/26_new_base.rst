@@ -99,7 +99,46 @@ longest)::
 
    SIGNOFF PARTIAL crabeater_mud (not signed off): 13 passed; not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, antenna, power, ir, drc, lvs, slack, clocks, electrical, rebuilt, levels, goals, faults, record
 
-3 ECO revision
+3 Sign-off
+==========
+
+``signoff run signoff/crabeater_mud.toml --record -j 8`` ran in the clone
+at commit ea15368, whose flow scripts, constraints, RTL and sign-off
+configuration are those of cff2b14, on the final database above. It
+passed, in 8,959 s, drc being the last check to end::
+
+   PASS  rtl          7 of 7 items passed, 3096 s
+   PASS  drc          3 of 3 items passed, 8959 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... power_mw=81.528 period_ns=7.299 setup_slack_ns=0.011255 hold_slack_ns=0.080242 timed_endpoints=54208 exceptions=20 excepted_endpoints=3163 max_delays_ns=7.299
+   SIGNOFF PASS crabeater_mud: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock item is not applicable in the clone. ``signoff run
+signoff/crabeater_mud.toml --only lock`` in the workspace's checkout at
+ea15368 passed it (2 of 2 items). The run wrote its 17 figures to
+runs/signoff.csv. Its notes: the rtl item's 13 of 40,974 compare points
+rest on 20,000 random cycles, as in run 24; drc and lvs treat the kit's
+SRAMs as black boxes and drc checks no density; power takes its activity
+from a run without cell delays; ir is static with the committed feed
+points; the same three mutants as in run 24 survive (the mutants item
+passes).
+
+4 Hand-off views
+================
+
+``make handoff-base handoff-readback-faults`` in the clone wrote the base
+revision's views from the final database and read them back::
+
+   PASS sdc_func_slow: crabeater_mud_func.sdc, worst setup slack 0.011 ns, worst hold slack 0.222 ns (no derate beyond the SDC's)
+   PASS sdc_func_fast: crabeater_mud_func.sdc, worst setup slack 2.319 ns, worst hold slack 0.080 ns (no derate beyond the SDC's)
+   PASS model_order_func: clock-to-output slow > typical > fast (ns): out_valid 4.087 > 2.567 > 1.738, out_data[0] 3.800 > 2.403 > 1.645, apb_prdata[0] 1.050 > 0.656 > 0.434, apb_pready 1.050 > 0.656 > 0.433
+   READBACK PASS build/flow/handoff/base
+
+and the faulty case failed as expected (READBACK FAIL, with a supply pin
+on the wrong net, a Liberty syntax error and a GDS with the wrong top
+cell among its misses).
+
+5 ECO revision
 ==============
 
 The ECO stage's synthesis of the patched RTL (671 s) and its netlist
@@ -110,19 +149,37 @@ design,bench,coverage,mutants -j 6`` passed its four checks in the clone
 (mutants 1,854 s, coverage 1,925 s), with the same three surviving mutants
 as the base revision's runs.
 
-The ECO stage itself (placement, repair and route of the patch) was not
-run on run 26's final database, which was written 5 h 23 min after the
-run started; on the earlier machine the stage took over an hour. The ECO
-revision therefore has no database, checks or sign-off run on this base.
+``make eco-function FLOW_THREADS=6`` ran in the clone at ea15368 on the
+final database, beside the sign-off run. The stage added 1,218 cells and
+nets and rewired 106 register inputs; it hung CTRL bit 4's copy on 1 new
+leaf buffer of clk_core's tree, and 8 of the sorter's new registers on
+existing leaves and 87 on 17 new leaf buffers of the sorter's tree. Its
+repair inserted 114 buffers in 89 long nets and ended at -0.341 ns by the
+placement estimate (725 failing endpoints, the worst
+u_front.u_sorter.kept_energy[2][23]), with 0 existing cells moved and 2
+resized. Its global route of the 2,525 nets that it took up had no
+overflow on any layer.
 
-4 Not run, and noticed
+Its detailed route, which draws all 116,476 signal nets again along their
+guides, left these violations after its eleven passes (0 to 10), 32
+minutes for the first pass at 6 threads, and 15 to 23 minutes for each
+pass from the fifth on, in which the processor time about equalled the
+elapsed time, so that about one thread was busy::
+
+   38,983  9,662  7,941  1,659  1,467  1,407  1,404  1,393  1,087  990  399
+
+The 399 of the last pass lie in one square of about 75 um, x = 83 to
+156 um and y = 1,105 to 1,181 um, 144 of them in one 20 um bin; 358 of them
+touch a net of the new cells (eco_net_*, eco_fanout_*), and 30 touch VSS.
+36 nets were then over the antenna ratio.
+The stage's antenna repair inserted 56 diodes and 2 jumpers, and its
+second detailed route had not ended when this record was written.
+
+6 Not run, and noticed
 ======================
 
-Not run on run 26: the whole ``signoff run signoff/crabeater_mud.toml``,
-and so its rtl, lvs, drc, ir, power, gatesim and goals items and the
-function items of a whole run, which the partial runs above left out; the base hand-off views; the ECO stage, the
-ECO revision's own checks, hand-off views and sign-off. Run 26 is
-therefore not signed off, and run 24 stays the signed-off base revision.
+Not run on run 26: the ECO revision's own checks, hand-off views and
+sign-off, since the ECO stage wrote no database.
 
 Noticed and left as they are:
 
@@ -136,3 +193,5 @@ Noticed and left as they are:
   than run 24's -0.152 ns, and the last stage, which bypasses one buffer
   chain and delays port capture clocks, met them by +0.011 ns. A chain of
   43 buffers had been strung by the rounds' repair_timing on one path.
+- The sign-off run's drc check took 8,959 s of its 8,959 s; every other
+  check had ended by 3,096 s.

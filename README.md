@@ -12,138 +12,123 @@ peak suppression to the lag sorter (CTRL bit 4).
 
 <img src="runs/routed_run26.png" alt="Routed layout of run 26" width="480">
 
-Routed layout of run 26 (make gds, commit cff2b14 from the global route
-on; not yet signed off, see Status): sample buffers on the west edge,
-Gram banks on the east edge with their read and write-data registers in
-the channels, u_cand_mem and u_surv_mem on the north edge. The
-signed-off layout of run 24 is runs/routed_run24.png.
+Routed layout of run 26, the signed-off base revision (make gds, commit
+cff2b14 from the global route on): sample buffers on the west edge, Gram
+banks on the east edge with their read and write-data registers in the
+channels, u_cand_mem and u_surv_mem on the north edge.
 
 ## Status
 
-The base revision is run 24 (runs/24_held_transfer.rst), a new layout
-from synthesis of the RTL in which the APB bridge passes a transfer to the
-core at most once: a transfer that the master holds through an APB reset,
-and that the bridge had already passed to the core, ends with
-apb_pslverr = 1 and no further effect. It also carries the repairs of run
-22 (runs/22_reset_repairs.rst: the held transfer takes no reset, the Gram
-banks' enables are cleared by the synchronized core reset at a clock
-edge, STATUS bit 4 stays set until a packet's last word has moved, and
-the assertions that failed after a legal power-up check only loaded
-copies). `make gds` ran in a clean clone, at 10 threads to the clock tree
-and at 14 threads from the global route on. On its way the flow gained
-three changes: the incremental global routes after repair allow the
-overflow that the first route allows (f9b011c), the closure rounds end
-after the fourth, since the fifth stopped with RSZ-0074, and a last
-stage, flow/eco_final.tcl, bypasses buffer chains on failing paths and
-delays the clock of failing input-port capture registers (81a4be8 to
-f2afd75). The base revision's own checks and
-`signoff run signoff/crabeater_mud.toml --record` ran in that clone at
-commit f2afd75 on that database.
+The base revision is run 26 (runs/26_new_base.rst), a new layout from
+synthesis in a clean clone and an empty build folder, `make gds
+FLOW_THREADS=14`, with every stage from the global route on at commit
+cff2b14. Its RTL passes a transfer from the APB bridge to the core at
+most once: a transfer that the master holds through an APB reset, and
+that the bridge had already passed to the core, ends with
+apb_pslverr = 1 and no further effect. The held transfer takes no reset,
+the Gram banks' enables are cleared by the synchronized core reset at a
+clock edge, STATUS bit 4 stays set until a packet's last word has moved,
+and the copy assertions check only loaded copies (runs/22_reset_repairs.rst
+and runs/24_held_transfer.rst give the tests). The flow derates Metal3 by
+0.35 and Metal5 by 0 in the global route, where the TopMetal1 VSS strap's
+via stacks cross the eastbound nets of the north sample channel
+(runs/25_strap_column.rst); the incremental global routes after repair
+allow the overflow that the first route allows; the closure rounds end
+after the fourth; and a last stage, flow/eco_final.tcl, bypasses buffer
+chains on failing paths and delays the clock of failing input-port
+capture registers.
 
-The base revision is signed off: `SIGNOFF PASS crabeater_mud: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record` (run 24, commit f2afd75). The lock item, not applicable in the clone, passed in the workspace's checkout with `signoff run signoff/crabeater_mud.toml --only lock`. Sign-off setup slack +0.022 ns and hold slack +0.080 ns; finish report setup +0.023 ns and hold +0.145 ns at the slow corner, hold +0.080 ns at the fast corner. An earlier run on the database of commit e520986 failed port skew by 0.5 ps (runs/24_held_transfer.rst, section 3). `make handoff-base handoff-readback-faults` wrote run 24's base views and read them back (READBACK PASS; the faulty case failed as expected).
+The base revision is signed off: `SIGNOFF PASS crabeater_mud: 28 passed;
+not applicable: lock, frozen, rebuilt, levels, faults, record` (run 26,
+`signoff run signoff/crabeater_mud.toml --record` in its clone at commit
+ea15368, whose flow, RTL, constraints and sign-off configuration are those
+of cff2b14). The lock item, not applicable in the clone, passed in the
+workspace's checkout with `signoff run signoff/crabeater_mud.toml --only
+lock`. Sign-off setup slack +0.011 ns and hold slack +0.080 ns; finish
+report setup +0.011 ns and hold +0.222 ns at the slow corner, hold
++0.080 ns at the fast corner, with 123,474 placed instances. Its global
+route has no overflow (GLOBAL ROUTE CHECK PASS, last of 3 congestion
+tables) and its detailed route ended with 0 violations. Its layout checks
+(utilization 57.4%, aspect ratio 1.500, instances 1.00 times the plan,
+global-route overflow), the SRAM clock lead at both corners, the ECO room
+check, `make scan-flush` and `make xcheck` pass on its final database.
+`make handoff-base handoff-readback-faults` wrote run 26's base views
+and read them back (READBACK PASS; the faulty case failed as expected).
 
-Run 24's global route left 15 overflows on Metal3 and Metal5 (at most 3
-in a gcell) in the gcell column x = 396 to 403 um of the north sample
-channel, where the TopMetal1 VSS strap's via stacks cross every eastbound
-net of the channel, and sent them to detailed routing. The requirements'
-exit criterion allows no overflow on Metal2 to Metal5, so the signed-off
-layout misses it (signoff/pending, row check_global_route). The
-stage now derates Metal3 by 0.35 and Metal5 by 0, every route in it prints
-its congestion table, and `make check-global-route`, one of the layout
-checks, fails on any overflow on Metal2 to Metal5 in the last table; on an
-excerpt of run 24's log it fails with Metal3 4 and Metal5 11 (make
-check-global-route-faults, in CI).
+The previous signed-off base, run 24 (runs/24_held_transfer.rst,
+picture runs/routed_run24.png), left 15 global-routing overflows on
+Metal3 and Metal5 and missed the exit criterion; `make
+check-global-route` fails on an excerpt of its log with Metal3 4 and
+Metal5 11 (make check-global-route-faults, in CI).
 
-Run 26 (runs/26_new_base.rst) is a new layout of the base revision from
-synthesis with that derating: `make gds FLOW_THREADS=14` in a clean clone
-and an empty build folder, with every stage from the global route on at
-commit cff2b14. Its global route has no overflow (GLOBAL ROUTE CHECK PASS,
-last of 3 congestion tables), its detailed route ended with 0 violations,
-and its finish report gives setup +0.011 ns and hold +0.222 ns at the slow
-corner and hold +0.080 ns at the fast one, with 123,474 placed instances.
-Its layout checks (utilization 57.4%, aspect ratio 1.500, instances 1.00
-times the plan, global-route overflow), the SRAM clock lead at both
-corners, the ECO room check, `make scan-flush` and `make xcheck` pass on
-its final database.
-`signoff run signoff/crabeater_mud.toml --only slack,clocks,electrical,antenna`
-on it passed those four checks, with setup slack +0.011 ns and hold slack
-+0.080 ns, and a second partial run passed size, placement, structure,
-equiv, crossings, grid, macros, parasitics, corners, constrained, sdc,
-exceptions and routing. Run 26 is not signed off: on the machine that
-built it every stage took about twice as long as in runs 24 and 25, and
-the whole sign-off run (about two hours on run 24's machine) was not
-started, so its drc, lvs, rtl, gatesim, power, ir and goals items, and the
-function items of a whole run, have not run on this layout. Until it passes, run 24 stays the signed-off base revision.
-
-The ECO revision is not signed off and has no database on a signed-off
-base; its stage last ran on run 24's final database and was lost with its
-machine during its detailed route.
-Its sorter follows the requirement's rule (lags taken strongest first, a
-lag next to a kept one skipped): the ECO bench's twelve runs pass on the
-patched RTL, including the rising-run case that failed on the previous
-patch. The rule needs about 1,100 gates and 97 new registers, 96 of them in the
-sorter, where the plan allowed 60 gates and one flop, so the ECO stage hangs new
+The ECO revision is not signed off and has no database. Its sorter
+follows the requirement's rule (lags taken strongest first, a lag next to
+a kept one skipped): the ECO bench's twelve runs pass on the patched RTL,
+including the rising-run case that failed on the previous patch. The rule
+needs about 1,100 gates and 97 new registers, 96 of them in the sorter,
+where the plan allowed 60 gates and one flop, so the ECO stage hangs new
 registers on their own clock trees and adds leaf buffers to the sorter's
-tree, which changes the frozen clock tree. Since commit 8fd4905 the
-patch builds each of the sorter's four comparisons as a three-level tree
-and each register select in one step, with the same function and register
+tree, which changes the frozen clock tree. Since commit 8fd4905 the patch
+builds each of the sorter's four comparisons as a three-level tree and
+each register select in one step, with the same function and register
 names; its worst sorter path in an unplaced timing of the synthesized
-design fell from 8.70 to 6.33 ns. On run
-24's final database a dry run of the stage (ECO_DRY_RUN=1, which ends
-before the route) took 1,121 gates, 97 registers and 397 changed register
-inputs from the two netlists, proved the patch against the patched
-netlist's cones, resized 1 existing cell and moved none, and ended its
-repair at -0.813 ns by the placement estimate on a base path
-(u_estimator.g_lane[4].u_lane.operand_q[11]); the previous patch on run
-23's final database ended at -1.183 ns on u_front.lags[0]. The full stage
-on run 24's base reached the second pass of its detailed route (9,201
-violations) when the machine that held it was replaced
-(runs/25_strap_column.rst, section 3). At commit cff2b14 the ECO
+design fell from 8.70 to 6.33 ns. At commit ea15368 the ECO
 configuration's design, bench, coverage and mutants items pass
 (`signoff run signoff/crabeater_mud_eco.toml --only
 design,bench,coverage,mutants`, in run 26's clone; the same three mutants
-survive as in the base). Its setup and frozen clock-tree misses stand in
-signoff/pending.
+survive as in the base).
 
-The repairs went into new layouts from synthesis (runs 22 and 24), so no
+`make eco-function FLOW_THREADS=6` on run 26's final database (runs/26_new_base.rst,
+section 5) added 1,218 cells, 17 leaf buffers on the sorter's tree and 1
+on clk_core's, moved no existing cell and resized 2, and ended its repair
+at -0.341 ns by the placement estimate, at
+u_front.u_sorter.kept_energy[2][23]. Its global route had no overflow.
+Its detailed route left 399 violations after its eleventh and last pass,
+all in one square of about 75 um at x = 83 to 156 um, y = 1,105 to
+1,181 um, most of them on the new cells' nets.
+The stage then repairs antennas and routes again; it wrote no database
+from which its revision could be checked or signed off.
+Its setup, routing and frozen clock-tree misses stand in signoff/pending.
+
+The repairs went into new layouts from synthesis (runs 22, 24 and 26), so no
 ECO or metal-change script was written for them and none is kept outside
 the build.
 
 Release 1.0 stays the tag v1.0 (run 14). No release is declared from run
-24, since the ECO revision is not signed off.
+26, since the ECO revision is not signed off.
 
-The table compares the targets with run 24's base revision and the ECO
+The table compares the targets with run 26's base revision and the ECO
 revision's latest figures.
 
-| Target | Limit | Base revision (run 24) | ECO revision (latest) | State |
+| Target | Limit | Base revision (run 26) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.022 ns func slow (sign-off; finish report +0.023 ns) | run 21 (previous patch, run 21's base): -0.073 ns at 4 endpoints; dry run on run 24's base (commit 8fd4905): -0.813 ns by the placement estimate, on a base path, before the route | met (base), open (ECO) |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.011 ns func slow (sign-off and finish report) | stage on run 26's base (commit ea15368): -0.341 ns by the placement estimate, before the route; last sign-off figure run 21 (previous patch): -0.073 ns at 4 endpoints | met (base), open (ECO) |
 | Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (sign-off and finish report) | run 21: met, +0.080 ns fast | met (base), open (ECO) |
 | Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 21: no miss | met (base), open (ECO) |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
 | Antenna | ratio <= 200 | no net over | run 21: pass | met (base), open (ECO) |
-| Global-route overflow, DRC | 0 | 15 overflows after global route (Metal3 4, Metal5 11, at most 3 in a gcell), left to detailed routing; 0 violations in every route; DRC (4,823 s) and LVS pass. Run 26, not signed off: 0 overflow in all three congestion tables of its global route (GLOBAL ROUTE CHECK PASS), 0 violations after detailed route | stage on run 24's base: lost in its route's 2nd pass (9,201 violations) | missed (base, run 24), open (ECO) |
+| Global-route overflow, DRC | 0 | 0 overflow in all three congestion tables of the global route (GLOBAL ROUTE CHECK PASS); 0 violations in every route; DRC (8,959 s) and LVS pass. Run 24, the previous base: 15 overflows (Metal3 4, Metal5 11) | stage on run 26's base: 0 overflow; detailed route 399 violations after its first route's last pass | met (base), open (ECO) |
 | RTL against netlist (rtl) | pass | pass (7 of 7 items; 13 of 40,974 points on 20,000 random cycles) | run 18: pass | met (base), open (ECO) |
 | Synthesized logic cells | <= 200,000 | 99,661 after synthesis; size passes | patched netlist: 1,121 gates and 97 registers added (commit 8fd4905) | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
-| Utilization (own check) | 56% within 2 points | 57.5% | -- | met (base) |
+| Utilization (own check) | 56% within 2 points | 57.4% | -- | met (base) |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 123,876 | -- | met (base) |
-| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.904 to 0.992 ns slow; hold met at every SRAM input | clock tree frozen but for new leaf buffers | met (base) |
+| Placed instances (own check) | about 123,000, within 15% | 123,474 | -- | met (base) |
+| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.914 to 0.995 ns slow; hold met at every SRAM input | clock tree frozen but for new leaf buffers | met (base) |
 | Scan flush, four-state run (own checks) | pass | pass | not run | met (base) |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | dry run on run 24's final database (commit 8fd4905): 0 moved, 1 resized | met before the route |
-| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 17 new leaf buffers on the sorter's tree and 1 on clk_core's (stage on run 23's final database) | open |
-| Hand-off views, read back | all views, READBACK PASS | written and read back (run 24) | not written | met (base), open (ECO) |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 24) | run 18: SIGNOFF OPEN | met (base), open (ECO) |
+| Moved plus resized cells (ECO) | <= 300 | -- | stage on run 26's final database: 0 moved, 2 resized | met before the route |
+| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 17 new leaf buffers on the sorter's tree and 1 on clk_core's (stage on run 26's final database) | open |
+| Hand-off views, read back | all views, READBACK PASS | written and read back (run 26) | not written | met (base), open (ECO) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 26) | run 18: SIGNOFF OPEN | met (base), open (ECO) |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
-the last recorded sign-off runs (run 24 for the base revision, run 18 for
+the last recorded sign-off runs (run 26 for the base revision, run 18 for
 the ECO revision).
 
-Three mutants survive the bench in the sign-off runs of runs 11 and 14 to
-24 (run 24 at f2afd75: the same three, the mutants item passing) and are the known weaknesses:
+Three mutants survive the bench in the sign-off runs of runs 11, 14 to 24
+and 26 (run 26 at ea15368: the same three, the mutants item passing) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -200,7 +185,7 @@ it. Both revisions' views of run 14 were written and read back clean, and
 run 15's to run 18's `make signoff` wrote and read back the
 views of both revisions clean (the fault case failing as expected in runs
 15 to 18).
-Runs 21 and 22 wrote no hand-off views. Runs 23 and 24 wrote the base
+Runs 21 and 22 wrote no hand-off views. Runs 23, 24 and 26 wrote the base
 revision's views (`make handoff-base handoff-readback-faults`), not the
 ECO revision's, and read them back clean (READBACK PASS; the faulty case
 failed as expected). doc/integration.rst describes the views
