@@ -173,7 +173,34 @@ The 399 of the last pass lie in one square of about 75 um, x = 83 to
 touch a net of the new cells (eco_net_*, eco_fanout_*), and 30 touch VSS.
 36 nets were then over the antenna ratio.
 The stage's antenna repair inserted 56 diodes and 2 jumpers, and its
-second detailed route had not ended when this record was written.
+second detailed route read 1,824, 875, 842, 783 and 773 violations after
+its first five passes, the first two at about 4.5 minutes each. The
+stage was then stopped (make reports it Terminated), since its route
+could not end in the time at hand at about one busy thread a pass; it
+wrote no database.
+
+``scripts/check_global_route.py`` on the stage's log, read after its
+first route, printed::
+
+   GLOBAL ROUTE CHECK PASS: overflow Metal2 0, Metal3 0, Metal4 0, Metal5 0 (last of 1 congestion tables in build/flow/eco_function.log)
+
+This is the own check's script run by hand on an unfinished stage, not
+``make eco-global-route-check``, which needs the stage's database.
+
+To see what lies in the square, a copy of flow/eco_function.tcl outside
+the repository, changed only to write the database at the end of a dry
+run (ECO_DRY_RUN=1), ran on the same final database at 4 threads. It
+gave the stage's figures again (0 moved, 2 resized, the same legalized
+HPWL of 6,310,791.6 um). In the window x = 80 to 160 um, y = 1,100 to
+1,185 um, cells covered 52% of the area before the ECO and 70% after it:
+198 of the 1,551 instances that the base lacks sit there (a22oi, nand3,
+buf_4 and xnor2 most often) and cover 36%, and 145 of the 658 base
+cells that the stage removes as dead logic had stood there.
+Over the 20 um bins of the violations the cells covered 55 to 84%, the
+new ones 25 to 57%; the whole base stands at 57.4%. The crowding of the
+patch's new cells in this window, which the two free sites
+beside each new cell during legalization do not prevent, is the likely
+cause of the violations; no run has tried a remedy yet.
 
 6 Not run, and noticed
 ======================

@@ -141,5 +141,5 @@ capacitance by 1.12 at the slow corner.
    26   cff2b14  last stage          +0.011    0.0       +0.080  --          0    finish report, 57.4%
    26   cff2b14  sign-off, partial   +0.011    --        +0.080  --          --   slack, clocks, electrical, antenna
    26   ea15368  sign-off            +0.011    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
-   26   ea15368  ECO revision        -0.341    --        --      0           399  placement est.; route unfinished
+   26   ea15368  ECO revision        -0.341    --        --      0           399  placement est.; stopped at 773
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -72,7 +72,7 @@ tree, which changes the frozen clock tree. Since commit 8fd4905 the patch
 builds each of the sorter's four comparisons as a three-level tree and
 each register select in one step, with the same function and register
 names; its worst sorter path in an unplaced timing of the synthesized
-design fell from 8.70 to 6.33 ns. At commit ea15368 the ECO
+design fell from 8.70 to 6.33 ns. At commit cff2b14 the ECO
 configuration's design, bench, coverage and mutants items pass
 (`signoff run signoff/crabeater_mud_eco.toml --only
 design,bench,coverage,mutants`, in run 26's clone; the same three mutants
@@ -86,8 +86,11 @@ u_front.u_sorter.kept_energy[2][23]. Its global route had no overflow.
 Its detailed route left 399 violations after its eleventh and last pass,
 all in one square of about 75 um at x = 83 to 156 um, y = 1,105 to
 1,181 um, most of them on the new cells' nets.
-The stage then repairs antennas and routes again; it wrote no database
-from which its revision could be checked or signed off.
+In that square the new cells took the cells' share of the area from
+52% to 70%. The stage then
+repaired antennas and routed again, and was stopped after five passes
+of that route (773 violations); it wrote no database from which its
+revision could be checked or signed off.
 Its setup, routing and frozen clock-tree misses stand in signoff/pending.
 
 The repairs went into new layouts from synthesis (runs 22, 24 and 26), so no
@@ -107,7 +110,7 @@ revision's latest figures.
 | Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 21: no miss | met (base), open (ECO) |
 | Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
 | Antenna | ratio <= 200 | no net over | run 21: pass | met (base), open (ECO) |
-| Global-route overflow, DRC | 0 | 0 overflow in all three congestion tables of the global route (GLOBAL ROUTE CHECK PASS); 0 violations in every route; DRC (8,959 s) and LVS pass. Run 24, the previous base: 15 overflows (Metal3 4, Metal5 11) | stage on run 26's base: 0 overflow; detailed route 399 violations after its first route's last pass | met (base), open (ECO) |
+| Global-route overflow, DRC | 0 | 0 overflow in all three congestion tables of the global route (GLOBAL ROUTE CHECK PASS); 0 violations in every route; DRC (8,959 s) and LVS pass. Run 24, the previous base: 15 overflows (Metal3 4, Metal5 11) | stage on run 26's base: 0 overflow; detailed route 399 violations after its first route, 773 when stopped | met (base), open (ECO) |
 | RTL against netlist (rtl) | pass | pass (7 of 7 items; 13 of 40,974 points on 20,000 random cycles) | run 18: pass | met (base), open (ECO) |
 | Synthesized logic cells | <= 200,000 | 99,661 after synthesis; size passes | patched netlist: 1,121 gates and 97 registers added (commit 8fd4905) | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
@@ -249,7 +252,9 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,957
+gate-level runs. From a clean clone with an empty HOME it passed in 1,705
+s on commit 189a08f (11 of 11 steps, beside the ECO stage's detailed route
+and a dry run of the stage), in 1,957
 s on commit 80abd59 (11 of 11 steps, alone), in 2,124 s on commit a72b5a7
 (11 of 11 steps, beside run 26's placement and clock
 tree, on a machine on which the flow's stages took about twice as long as
@@ -258,7 +263,5 @@ and sign-off run), in 1,524 s on commit 71892bf (10 of 10 steps, beside
 run 24's global route), in 1,493 s on commit 56748c4 (10 of 10 steps,
 alone) and in 1,397 s on commit 45079a6 (10 of 10 steps, alone). Each is
 over the 20-minute aim; the sign-off function lane takes most of it
-(1,385 s alone on b4d5d17, 1,956 s alone on 80abd59). Commits after
-80abd59 change only the README, runs/ and signoff/pending, whose changed
-key the lock item reads without error. Earlier passes are in this file's history; release 1.0's
+(1,385 s alone on b4d5d17, 1,956 s alone on 80abd59, 1,699 s on 189a08f). Earlier passes are in this file's history; release 1.0's
 commit 65f9f0b passed in 1,185 s.
