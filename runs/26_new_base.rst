@@ -200,7 +200,15 @@ Over the 20 um bins of the violations the cells covered 55 to 84%, the
 new ones 25 to 57%; the whole base stands at 57.4%. The crowding of the
 patch's new cells in this window, which the two free sites
 beside each new cell during legalization do not prevent, is the likely
-cause of the violations; no run has tried a remedy yet.
+cause of the violations.
+
+The same copy ran twice more as dry runs, with the stage's ECO_PADDING
+variable at 4 and at 6 free sites beside each new cell in place of 2.
+The window's share of cells fell to 62% and 57%, but the repair ended at
+-1.618 ns and -1.891 ns by the placement estimate (775 and 774 failing
+endpoints, 3 existing cells resized), against -0.341 ns with 2. Wider
+padding everywhere therefore trades the crowding for setup; neither
+setting was routed.
 
 6 Not run, and noticed
 ======================

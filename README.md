@@ -263,5 +263,7 @@ and sign-off run), in 1,524 s on commit 71892bf (10 of 10 steps, beside
 run 24's global route), in 1,493 s on commit 56748c4 (10 of 10 steps,
 alone) and in 1,397 s on commit 45079a6 (10 of 10 steps, alone). Each is
 over the 20-minute aim; the sign-off function lane takes most of it
-(1,385 s alone on b4d5d17, 1,956 s alone on 80abd59, 1,699 s on 189a08f). Earlier passes are in this file's history; release 1.0's
+(1,385 s alone on b4d5d17, 1,956 s alone on 80abd59, 1,699 s on 189a08f). Commits after
+189a08f change only the README, runs/ and signoff/pending, whose rows the
+lock item of both configurations reads without error. Earlier passes are in this file's history; release 1.0's
 commit 65f9f0b passed in 1,185 s.
