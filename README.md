@@ -91,7 +91,9 @@ In that square the new cells took the cells' share of the area from
 repaired antennas and routed again, and was stopped after five passes
 of that route (773 violations); it wrote no database from which its
 revision could be checked or signed off.
-Its setup, routing and frozen clock-tree misses stand in signoff/pending.
+Its setup, routing and frozen clock-tree misses, and its own database
+checks and hand-off views, which need its database, stand in
+signoff/pending.
 
 The repairs went into new layouts from synthesis (runs 22, 24 and 26), so no
 ECO or metal-change script was written for them and none is kept outside
@@ -100,8 +102,11 @@ the build.
 Release 1.0 stays the tag v1.0 (run 14). No release is declared from run
 26, since the ECO revision is not signed off.
 
-The table compares the targets with run 26's base revision and the ECO
-revision's latest figures.
+The table compares the targets with run 26's base revision (flow of
+commit cff2b14, sign-off run at ea15368) and the ECO revision's latest
+figures: its stage on run 26's base at ea15368, and the last ECO runs that
+reached sign-off, run 21 (commit c4c5c9a, on run 21's base) and run 18
+(commit 1123e50).
 
 | Target | Limit | Base revision (run 26) | ECO revision (latest) | State |
 |---|---|---|---|---|
