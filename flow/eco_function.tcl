@@ -47,7 +47,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # ---------------------------------------------------------------
 # Names
@@ -406,6 +405,172 @@ if {$worst < 0} {
     settle $gates
 }
 
+# ---------------------------------------------------------------
+# Room for the patch
+# ---------------------------------------------------------------
+
+# Settled at the mean of their pins, the new gates gather on the same few
+# sites inside the sorter, and the legalizer then pushes them out in
+# whatever order it meets them. Here each 10 um bin of the core takes new
+# gates only up to a share of its row area (ECO_ROOM_CAP, 0.65 by default),
+# counting the existing cells without the dead logic that the patch
+# leaves. The gates take their bins in order of their worst net's weight,
+# the heaviest first, so that the failing chains keep their settled
+# places; a gate that finds its bin full goes to the nearest point of the
+# nearest bin with room. In dry runs of this stage on run 26's final
+# database (placement and repair, without the route), caps of 0.55, 0.60
+# and 0.65 ended the repair at -1.231, -0.505 and -0.291 ns by the
+# placement estimate (the last at an estimator path that the patch does
+# not touch); without the cap it ended at -0.341 ns, and with 4 or 6 sites
+# of padding on every new cell at -1.618 and -1.891 ns.
+set room_cap 0.65
+if {[info exists ::env(ECO_ROOM_CAP)]} {
+    set room_cap $::env(ECO_ROOM_CAP)
+}
+set room_bin [expr {10 * $dbu}]
+
+# The cells that will be dead once the rewired inputs are released, found
+# as the dead-logic removal below finds them, without removing them.
+proc dead_cells {released} {
+    set dead [dict create]
+    set queue [lmap net $released {expr {$net eq "NULL" ? [continue] : $net}}]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[llength [$net getBTerms]]} continue
+        set live 0
+        foreach iterm [loads_of $net] {
+            if {![dict exists $dead [$iterm getInst]]} {
+                set live 1
+                break
+            }
+        }
+        if {$live} continue
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_logic [$driver getInst]] || [dict exists $dead [$driver getInst]]} continue
+        set inst [$driver getInst]
+        dict set dead $inst 1
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {$input ne "NULL" && [$iterm isInputSignal] && [$input getSigType] ni {POWER GROUND}} {
+                lappend queue $input
+            }
+        }
+    }
+    return $dead
+}
+
+proc is_logic {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$master findMTerm CLK] eq "NULL" && ![string match sg13g2_tie* [$master getName]]}]
+}
+
+# Adds the overlap of a box with the bins to the array named by var
+proc add_to_bins {var x0 y0 x1 y1} {
+    upvar $var bins
+    set step $::room_bin
+    for {set bx [expr {$x0 / $step}]} {$bx * $step < $x1} {incr bx} {
+        set left  [expr {max($x0, $bx * $step)}]
+        set right [expr {min($x1, ($bx + 1) * $step)}]
+        if {$right <= $left} continue
+        for {set by [expr {$y0 / $step}]} {$by * $step < $y1} {incr by} {
+            set bottom [expr {max($y0, $by * $step)}]
+            set top    [expr {min($y1, ($by + 1) * $step)}]
+            if {$top <= $bottom} continue
+            set key $bx,$by
+            if {![info exists bins($key)]} {
+                set bins($key) 0.0
+            }
+            set bins($key) [expr {$bins($key) + double($right - $left) * ($top - $bottom)}]
+        }
+    }
+}
+
+set dead_soon [dead_cells $released]
+array set room_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    add_to_bins room_rows [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+array set room_used {}
+foreach inst [$block getInsts] {
+    if {[dict exists $is_new $inst] || [dict exists $dead_soon $inst] || [$inst getPlacementStatus] eq "UNPLACED"} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    add_to_bins room_used [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc room_share {key} {
+    set used [expr {[info exists ::room_used($key)] ? $::room_used($key) : 0.0}]
+    return [expr {[info exists ::room_rows($key)] && $::room_rows($key) > 0 ? $used / $::room_rows($key) : 1.0}]
+}
+
+proc cell_weight {inst} {
+    set weight 0.0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            set weight [expr {max($weight, [weight_of $net])}]
+        }
+    }
+    return $weight
+}
+
+set keyed [lmap inst $gates {list [cell_weight $inst] [$inst getName] $inst}]
+set ordered [lmap entry [lsort -real -decreasing -index 0 [lsort -dictionary -index 1 $keyed]] {lindex $entry 2}]
+set room_moved 0
+set room_far 0
+foreach inst $ordered {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    lassign [$inst getLocation] x y
+    set cx [expr {$x + [$master getWidth] / 2}]
+    set cy [expr {$y + [$master getHeight] / 2}]
+    set home_x [expr {$cx / $room_bin}]
+    set home_y [expr {$cy / $room_bin}]
+    set best ""
+    for {set ring 0} {$ring <= 12 && $best eq ""} {incr ring} {
+        for {set bx [expr {$home_x - $ring}]} {$bx <= $home_x + $ring} {incr bx} {
+            for {set by [expr {$home_y - $ring}]} {$by <= $home_y + $ring} {incr by} {
+                if {max(abs($bx - $home_x), abs($by - $home_y)) != $ring} continue
+                set key $bx,$by
+                if {![info exists room_rows($key)]} continue
+                set used [expr {[info exists room_used($key)] ? $room_used($key) : 0.0}]
+                if {$used + $area > $room_cap * $room_rows($key)} continue
+                set px [expr {min(max($cx, $bx * $room_bin + 1), ($bx + 1) * $room_bin - 1)}]
+                set py [expr {min(max($cy, $by * $room_bin + 1), ($by + 1) * $room_bin - 1)}]
+                set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $key $px $py]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        # No bin within 12 rings has room: the gate stays, and the
+        # legalizer finds it a site.
+        incr room_far
+        set key $home_x,$home_y
+        set px $cx
+        set py $cy
+    } else {
+        lassign $best distance key px py
+    }
+    if {![info exists room_used($key)]} {
+        set room_used($key) 0.0
+    }
+    set room_used($key) [expr {$room_used($key) + $area}]
+    if {$px != $cx || $py != $cy} {
+        $inst setLocation [expr {$px - [$master getWidth] / 2}] [expr {$py - [$master getHeight] / 2}]
+        incr room_moved
+    }
+}
+set room_peak 0.0
+foreach key [array names room_used] {
+    set room_peak [expr {max($room_peak, [room_share $key])}]
+}
+puts "Room: [llength $gates] new gates over bins of [expr {$room_bin / $dbu}] um capped at $room_cap of their rows, [dict size $dead_soon] dead cells left out, $room_moved gates moved to a bin with room, $room_far without one; highest share [format %.2f $room_peak]"
+
 # The legalizer keeps two free sites beside each new cell. Without them it
 # packed the patch into the free sites around the sorter, up to 70% of a
 # 20 um square in new cells on run 22's final database (49% with the
@@ -730,15 +895,10 @@ if {$grown != [llength $stitched]} {
 
 # Gates that fed only the old inputs of the rewired registers now drive
 # nothing, and are taken out back to the first gate with another load.
-proc is_logic {inst} {
-    set master [$inst getMaster]
-    return [expr {![$master isBlock] && [$master findMTerm CLK] eq "NULL" && ![string match sg13g2_tie* [$master getName]]}]
-}
 
 # The queue holds net names, since a net can be released or reached more
-# than once. The dead nets themselves are destroyed only after the
-# incremental global route: destroying a net that it has marked dirty
-# crashed it (signal 11 in updateDirtyRoutes).
+# than once. The dead nets themselves are destroyed just before the
+# global route below.
 set removed {}
 set dead_nets {}
 set queue [lmap net $released {expr {$net eq "NULL" ? [continue] : [$net getName]}}]
@@ -1118,8 +1278,6 @@ foreach net [dict values $touched_nets] {
 }
 puts "Routed nets taken up: $destroyed"
 
-# The route prints its congestion table for make eco-global-route-check.
-global_route -end_incremental -verbose
 foreach name $dead_nets {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
@@ -1128,14 +1286,22 @@ foreach name $dead_nets {
 }
 global_connect
 
-# Every other signal net is drawn again too, along the guides of the base's
-# route. Drawn around the kept wires, the patch's nets left a few routing
-# windows with most of the work: on run 22's final database the detailed
-# route's 0th pass took about 30 minutes at 3 threads and left 14,135
-# violations, and on run 23's it had not ended after 37 minutes at 10
-# threads, while the base's whole route took 25 minutes at 10 threads.
-# Clock nets keep their wires, so that the tree's delays stay the base's,
-# except those of the new leaf buffers.
+# Every other signal net is taken up too, and the patched design is then
+# routed globally as a whole, on the layers and with the derating of the
+# base's global route (flow/global_route.tcl), before the detailed route
+# draws every signal net again along its new guide. The global router
+# skips a net that has wires and takes its wires as obstructions: with the
+# untouched nets' wires kept, on run 26's final database it routed only
+# the 2,525 nets taken up above, incrementally, into the tracks that the
+# base's wires left (its Metal2 resource was 169,328 against 392,652 in the
+# base's global route), on Metal1 to Metal5 without derating, and printed
+# no overflow. The detailed route, which drew every signal net again along
+# the base's guides and those, then left 399 violations after 11 passes,
+# all in one square beside the sorter, and from the fifth pass on worked
+# at about one thread. Clock nets keep their wires, so that the tree's
+# delays stay the base's, except those of the new leaf buffers and the
+# leaves that gain registers. The route prints its congestion table for
+# make eco-global-route-check.
 set redrawn 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -1145,12 +1311,23 @@ foreach net [$block getNets] {
         incr redrawn
     }
 }
-puts "Signal nets drawn again along their guides: $redrawn"
+puts "Signal nets drawn again: $redrawn"
 incr destroyed $redrawn
 
+set_routing_layers -signal Metal2-$signal_top_layer -clock Metal2-$signal_top_layer
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.0
+pin_access
+global_route -congestion_iterations 30 -allow_congestion -verbose
+
+# Up to 21 passes: on run 26's final database the route still lowered its
+# count in its last passes (1,087, 990 and 399 violations), and a route
+# that ends with violations leaves the stage without a database.
 set_routing_layers -signal Metal1-$signal_top_layer
 file delete -force $eco_dir/route_drc.rpt
-set route_args [list -output_drc $eco_dir/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 10 -verbose 1]
+set route_args [list -output_drc $eco_dir/route_drc.rpt -drc_report_iter_step 10 -droute_end_iter 20 -verbose 1]
 detailed_route {*}$route_args
 
 if {[check_antennas]} {
