@@ -85,18 +85,19 @@ $(ECO_OUT)/design.json: $(DESIGN_JSON) $(ECO_SYNTH_FILES) $(ECO_BENCH_FILES) | e
 # Checks
 # ---------------------------------------------------------------
 
-ECO_CHECK := $(OPENROAD) -no_init -exit scripts/eco_check.tcl
+# The patch gives each new register's clock net.
+ECO_CHECK := ECO_PATCH=$(ECO_OUT)/eco_patch.tcl $(OPENROAD) -no_init -exit scripts/eco_check.tcl
 BAD_ECO   := tests/cases/eco_function_faults.tcl
 
 .PHONY: eco-check eco-check-faults eco-checks
 
-eco-check: $(ECO_OUT)/final.odb
+eco-check: $(ECO_OUT)/final.odb $(ECO_OUT)/eco_patch.tcl
 	@ECO_DB=$< ECO_BASE_DB=$(FLOW_OUT)/final.odb $(ECO_CHECK) > $(ECO_OUT)/eco_check.log 2>&1; status=$$?; \
 	grep -E "^(ECO CHECK|  )" $(ECO_OUT)/eco_check.log; \
 	grep -q "^ECO CHECK PASS" $(ECO_OUT)/eco_check.log && exit $$status || exit 1
 
 # The faulty case must fail, and on each fault that it plants.
-eco-check-faults: $(ECO_OUT)/final.odb
+eco-check-faults: $(ECO_OUT)/final.odb $(ECO_OUT)/eco_patch.tcl
 	@if ECO_DB=$< ECO_BASE_DB=$(FLOW_OUT)/final.odb ECO_EDITS=$(BAD_ECO) $(ECO_CHECK) > $(ECO_OUT)/eco_check_faults.log 2>&1; then \
 	    echo "eco_check passed the faulty case $(BAD_ECO)"; exit 1; fi
 	@for fault in $$(sed -n 's/^# expect: //p' $(BAD_ECO)); do \

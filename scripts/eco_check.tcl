@@ -208,12 +208,16 @@ verdict ctrl_leaf $problems $detail
 # Clock roots of the other new registers
 # ---------------------------------------------------------------
 
-# Every other new register hangs on the clock tree that clocks the base
-# registers of its own module: the first driver above its clock pin that
-# is no buffer must be the same cell as for those registers.
-proc clock_root {block inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+# Every other new register hangs on the clock tree that the patched
+# netlist gives it: the first driver above its clock pin that is no buffer
+# must be the same cell as above the base net that the patch (ECO_PATCH,
+# the stage's eco_patch.tcl) connects to its clock pin. The sorter's new
+# registers so hang below its clock gate, and its copy of CTRL bit 4 on
+# clk_core's tree, which the gate does not stop between bursts. The walk
+# stops after 64 buffers; clk_core's tree on run 26's final database is 25
+# buffers deep from its port, 11 of them the tree's delay buffers.
+proc net_root {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -231,31 +235,49 @@ proc clock_root {block inst} {
     return ""
 }
 
-set problems {}
-set module_roots [dict create]
-foreach name $base_registers {
-    set prefix [string range $name 0 [string last . $name]]
-    if {$prefix eq ""} continue
-    dict lappend module_roots $prefix $name
+# A net of the synthesized netlist in a database, under the names that
+# the flow gives it there
+proc base_net {block name} {
+    foreach candidate [list [string map {[ \\[ ] \\]} $name] $name "[string map {[ \\[ ] \\]} $name]_net"] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    return "NULL"
 }
-set roots [dict create]
+
+if {![info exists ::env(ECO_PATCH)] || ![file readable $::env(ECO_PATCH)]} {
+    puts "ECO CHECK FAIL: ECO_PATCH does not name a readable patch file"
+    exit 1
+}
+source $::env(ECO_PATCH)
+set patch_clock [dict create]
+foreach {name master pins} $eco_registers {
+    if {[dict exists $pins CLK]} {
+        dict set patch_clock $name [dict get $pins CLK]
+    }
+}
+
+set problems {}
 foreach name $tree_registers {
-    set inst [$block findInst $name]
-    set prefix [string range $name 0 [string last . $name]]
-    set root [clock_root $block $inst]
-    if {$root eq ""} {
-        lappend problems "$name has no clock root"
+    set plain [string map {\\ {}} $name]
+    if {![dict exists $patch_clock $plain]} {
+        lappend problems "$plain is not a register of the patch"
         continue
     }
-    if {![dict exists $roots $prefix]} {
-        set found {}
-        foreach other [dict get $module_roots $prefix] {
-            lappend found [clock_root $base [$base findInst $other]]
-        }
-        dict set roots $prefix [lsort -unique $found]
+    lassign [dict get $patch_clock $plain] kind clock_name
+    set clock_net [expr {$kind eq "base" ? [base_net $base $clock_name] : "NULL"}]
+    if {$clock_net eq "NULL"} {
+        lappend problems "$plain is clocked by [list $kind $clock_name] in the patch, which is no base net"
+        continue
     }
-    if {$root ni [dict get $roots $prefix]} {
-        lappend problems "$name is clocked from $root, its module's registers from [join [dict get $roots $prefix] {, }]"
+    set expected [net_root $clock_net]
+    set root [net_root [[[$block findInst $name] findITerm CLK] getNet]]
+    if {$root eq "" || $expected eq ""} {
+        lappend problems "$plain or its patch clock $clock_name has no clock root"
+    } elseif {$root ne $expected} {
+        lappend problems "$plain is clocked from $root, its patch clock $clock_name from $expected"
     }
 }
 set clock_buffers 0
@@ -266,7 +288,7 @@ foreach inst [$block getInsts] {
         incr clock_buffers
     }
 }
-verdict register_clocks $problems "[llength $tree_registers] other new registers on their modules' clock trees, $clock_buffers clock buffers added"
+verdict register_clocks $problems "[llength $tree_registers] other new registers on the clock trees of their patch clocks, $clock_buffers clock buffers added"
 
 if {$failures} {
     puts "ECO CHECK FAIL: $failures checks failed"
