@@ -142,4 +142,6 @@ capacitance by 1.12 at the slow corner.
    26   cff2b14  sign-off, partial   +0.011    --        +0.080  --          --   slack, clocks, electrical, antenna
    26   ea15368  sign-off            +0.011    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
    26   ea15368  ECO revision        -0.341    --        --      0           399  placement est.; stopped at 773
+   27   42f0037  ECO revision        -5.492    -570.8    -0.089  0           0    whole design routed again
+   27   42f0037  ECO sign-off        -6.760    --        -0.089  0           0    SIGNOFF FAIL, 24 pass
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -18,19 +18,19 @@ crabeater_mud,timed_endpoints,54208
 crabeater_mud,wire_length_um,6.9541e+06
 crabeater_mud_eco,bench_burst_cycles,3038
 crabeater_mud_eco,bench_latency_cycles,4402
-crabeater_mud_eco,bench_traffic_end_ns,550920
-crabeater_mud_eco,bench_traffic_start_ns,410829
-crabeater_mud_eco,cell_area_um2,1.93107e+06
-crabeater_mud_eco,cells_changed,0
+crabeater_mud_eco,bench_traffic_end_ns,550942
+crabeater_mud_eco,bench_traffic_start_ns,410851
+crabeater_mud_eco,cell_area_um2,1.89476e+06
+crabeater_mud_eco,cells_changed,6
 crabeater_mud_eco,core_area_um2,4.51466e+06
 crabeater_mud_eco,die_area_um2,4.60911e+06
-crabeater_mud_eco,excepted_endpoints,3272
+crabeater_mud_eco,excepted_endpoints,3165
 crabeater_mud_eco,exceptions,20
-crabeater_mud_eco,hold_slack_ns,-0.068463
+crabeater_mud_eco,hold_slack_ns,-0.089308
 crabeater_mud_eco,max_delays_ns,7.299
 crabeater_mud_eco,period_ns,7.299
-crabeater_mud_eco,power_mw,90.1787
-crabeater_mud_eco,setup_slack_ns,-0.848654
-crabeater_mud_eco,synth_cells,99769
-crabeater_mud_eco,timed_endpoints,54322
-crabeater_mud_eco,wire_length_um,7.08492e+06
+crabeater_mud_eco,power_mw,81.6557
+crabeater_mud_eco,setup_slack_ns,-6.7597
+crabeater_mud_eco,synth_cells,100169
+crabeater_mud_eco,timed_endpoints,54598
+crabeater_mud_eco,wire_length_um,7.22339e+06

@@ -61,7 +61,7 @@ Metal3 and Metal5 and missed the exit criterion; `make
 check-global-route` fails on an excerpt of its log with Metal3 4 and
 Metal5 11 (make check-global-route-faults, in CI).
 
-The ECO revision is not signed off and has no database. Its sorter
+The ECO revision is not signed off. Its sorter
 follows the requirement's rule (lags taken strongest first, a lag next to
 a kept one skipped): the ECO bench's twelve runs pass on the patched RTL,
 including the rising-run case that failed on the previous patch. The rule
@@ -78,22 +78,26 @@ configuration's design, bench, coverage and mutants items pass
 design,bench,coverage,mutants`, in run 26's clone; the same three mutants
 survive as in the base).
 
-`make eco-function FLOW_THREADS=6` on run 26's final database (runs/26_new_base.rst,
-section 5) added 1,218 cells, 17 leaf buffers on the sorter's tree and 1
-on clk_core's, moved no existing cell and resized 2, and ended its repair
-at -0.341 ns by the placement estimate, at
-u_front.u_sorter.kept_energy[2][23]. Its global route had no overflow.
-Its detailed route left 399 violations after its eleventh and last pass,
-all in one square of about 75 um at x = 83 to 156 um, y = 1,105 to
-1,181 um, most of them on the new cells' nets.
-In that square the new cells took the cells' share of the area from
-52% to 70%. The stage then
-repaired antennas and routed again, and was stopped after five passes
-of that route (773 violations); it wrote no database from which its
-revision could be checked or signed off.
-Its setup, routing and frozen clock-tree misses, and its own database
-checks and hand-off views, which need its database, stand in
-signoff/pending.
+Run 27 (runs/27_eco_route.rst, picture runs/routed_run27_eco.png) built
+the ECO revision from run 26's final database: `make eco-function
+FLOW_THREADS=14` at commit 42f0037 added the patch (1,569 instances with
+repair buffers and 17 leaf buffers, 16 on the sorter's tree and 1 on
+clk_core's), moved no existing cell, resized 4, and ended its repair at
+-0.291 ns by the placement estimate. The stage routes the patched design
+globally as a whole (0 overflow) and its detailed route ended with 0
+violations after 5 passes, where run 26's stage, which routed the patch
+incrementally around the base's wires, stalled at 399. Routing every net
+again cost the timing: its sign-off run (at 42f0037) reads `SIGNOFF FAIL
+crabeater_mud_eco (not signed off): 24 passed; failed: routing, antenna,
+electrical; open: frozen, slack`, with setup -6.760 ns at the slow corner
+(177 endpoints), -0.846 ns typical, hold -0.089 ns fast, 4 nets over the
+antenna ratio and 22 slew and 10 capacitance misses, since the global
+route took patch nets round the crowded sorter (708 um of wire for pins
+220 um apart) and changed base nets' routes. routing failed only on a
+stale pending row, since removed. drc, lvs, equiv, rtl, gatesim, bench,
+mutants, coverage, power and ir pass. Its own checks pass (`make
+eco-checks` at 58af363) and its hand-off views read back (`make
+handoff-eco`, READBACK PASS). Its misses stand in signoff/pending.
 
 The repairs went into new layouts from synthesis (runs 22, 24 and 26), so no
 ECO or metal-change script was written for them and none is kept outside
@@ -104,19 +108,19 @@ Release 1.0 stays the tag v1.0 (run 14). No release is declared from run
 
 The table compares the targets with run 26's base revision (flow of
 commit cff2b14, sign-off run at ea15368) and the ECO revision's latest
-figures: its stage on run 26's base at ea15368, and the last ECO runs that
-reached sign-off, run 21 (commit c4c5c9a, on run 21's base) and run 18
-(commit 1123e50).
+figures: run 27 (commit 42f0037, on run 26's base), whose sign-off run
+failed, and for items that run 27 does not give, run 21 (commit c4c5c9a,
+on run 21's base) and run 18 (commit 1123e50).
 
 | Target | Limit | Base revision (run 26) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.011 ns func slow (sign-off and finish report) | stage on run 26's base (commit ea15368): -0.341 ns by the placement estimate, before the route; last sign-off figure run 21 (previous patch): -0.073 ns at 4 endpoints | met (base), open (ECO) |
-| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (sign-off and finish report) | run 21: met, +0.080 ns fast | met (base), open (ECO) |
-| Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 21: no miss | met (base), open (ECO) |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 21: both within | met (base), open (ECO) |
-| Antenna | ratio <= 200 | no net over | run 21: pass | met (base), open (ECO) |
-| Global-route overflow, DRC | 0 | 0 overflow in all three congestion tables of the global route (GLOBAL ROUTE CHECK PASS); 0 violations in every route; DRC (8,959 s) and LVS pass. Run 24, the previous base: 15 overflows (Metal3 4, Metal5 11) | stage on run 26's base: 0 overflow; detailed route 399 violations after its first route, 773 when stopped | met (base), open (ECO) |
-| RTL against netlist (rtl) | pass | pass (7 of 7 items; 13 of 40,974 points on 20,000 random cycles) | run 18: pass | met (base), open (ECO) |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.011 ns func slow (sign-off and finish report) | run 27 sign-off: -6.760 ns func slow (177 endpoints), -0.846 ns typ | met (base), open (ECO) |
+| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (sign-off and finish report) | run 27 sign-off: -0.089 ns fast, func and shift | met (base), open (ECO) |
+| Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 27: 22 slew and 10 capacitance pins over at the slow corner (electrical 11 of 19) | met (base), open (ECO) |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 27: both within (clocks 16 of 16) | met |
+| Antenna | ratio <= 200 | no net over | run 27: 4 nets over on Metal3 (201 to 709) | met (base), open (ECO) |
+| Global-route overflow, DRC | 0 | 0 overflow in all three congestion tables of the global route (GLOBAL ROUTE CHECK PASS); 0 violations in every route; DRC (8,959 s) and LVS pass. Run 24, the previous base: 15 overflows (Metal3 4, Metal5 11) | run 27: 0 overflow (GLOBAL ROUTE CHECK PASS), 0 route violations, DRC (7,012 s) and LVS pass | met |
+| RTL against netlist (rtl) | pass | pass (7 of 7 items; 13 of 40,974 points on 20,000 random cycles) | run 27: pass (7 of 7) | met |
 | Synthesized logic cells | <= 200,000 | 99,661 after synthesis; size passes | patched netlist: 1,121 gates and 97 registers added (commit 8fd4905) | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
 | Utilization (own check) | 56% within 2 points | 57.4% | -- | met (base) |
@@ -125,14 +129,14 @@ reached sign-off, run 21 (commit c4c5c9a, on run 21's base) and run 18
 | SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.914 to 0.995 ns slow; hold met at every SRAM input | clock tree frozen but for new leaf buffers | met (base) |
 | Scan flush, four-state run (own checks) | pass | pass | not run | met (base) |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | stage on run 26's final database: 0 moved, 2 resized | met before the route |
-| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | 17 new leaf buffers on the sorter's tree and 1 on clk_core's (stage on run 26's final database) | open |
-| Hand-off views, read back | all views, READBACK PASS | written and read back (run 26) | not written | met (base), open (ECO) |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 26) | run 18: SIGNOFF OPEN | met (base), open (ECO) |
+| Moved plus resized cells (ECO) | <= 300 | -- | run 27: 0 moved, 4 resized (own check); sign-off goal figure 6 | met |
+| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | run 27: 16 new leaf buffers on the sorter's tree and 1 on clk_core's | open |
+| Hand-off views, read back | all views, READBACK PASS | written and read back (run 26) | run 27: written and read back (READBACK PASS) | met |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 26) | run 27: SIGNOFF FAIL, 24 pass | met (base), open (ECO) |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
-the last recorded sign-off runs (run 26 for the base revision, run 18 for
+the last recorded sign-off runs (run 26 for the base revision, run 27 for
 the ECO revision).
 
 Three mutants survive the bench in the sign-off runs of runs 11, 14 to 24
@@ -269,7 +273,9 @@ and sign-off run), in 1,524 s on commit 71892bf (10 of 10 steps, beside
 run 24's global route), in 1,493 s on commit 56748c4 (10 of 10 steps,
 alone) and in 1,397 s on commit 45079a6 (10 of 10 steps, alone). Each is
 over the 20-minute aim; the sign-off function lane takes most of it
-(1,385 s alone on b4d5d17, 1,956 s alone on 80abd59, 1,699 s on 189a08f, 1,642 s on 1263bbc). Commits after
-1263bbc change only the README and signoff/pending, whose rows the
-lock item of both configurations reads without error. Earlier passes are in this file's history; release 1.0's
+(1,385 s alone on b4d5d17, 1,956 s alone on 80abd59, 1,699 s on 189a08f, 1,642 s on 1263bbc). CI has not run on
+the commits after 1263bbc, which change the ECO stage, the ECO check and
+its make rules (none of them in a CI step), the README, runs/ and
+signoff/pending, whose rows the lock item of both configurations reads
+without error. Earlier passes are in this file's history; release 1.0's
 commit 65f9f0b passed in 1,185 s.
