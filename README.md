@@ -177,11 +177,13 @@ to a copy of the sources under build/eco, the patched RTL is synthesized,
 its difference from the base netlist is placed beside the sorter and
 buffered and sized with the existing cells held, except up to 200
 combinational cells on paths through new cells or through nets that new
-cells load, which may be resized; the new cells are legalized with two
-free sites beside each, and every signal net is routed again along its
-guide, clock nets keeping their wires, with macros, pins and power grid
-frozen. CTRL bit 4 joins the CTRL bits'
-clock leaf. The sorter's new registers of the falling-energy rule join the
+cells load, which may be resized; new gates fill each 10 um bin up to
+65% of its row area and are legalized with two free sites beside each;
+then every signal net's wires are taken up and the whole patched design
+is routed globally, with the base's layers and derating, and in detail,
+clock nets keeping their wires except on new and changed leaves, with
+macros, pins and power grid frozen. CTRL bit 4 joins the CTRL bits'
+clock leaf. The sorter's new registers join the
 sorter's clock leaves where a leaf has a spare load, and new leaf buffers
 on the sorter's tree otherwise, which changes the frozen clock tree
 (signoff/pending).
