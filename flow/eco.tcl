@@ -64,6 +64,41 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# ECO_FROZEN_CELLS names a list of cells, one a line with its name first,
+# that the round may not resize, move or take out: the base cells of the
+# functional ECO revision (base_cells.txt of flow/eco_function.tcl). The
+# sizing repairs see them as dont-touch, the steps of this script that
+# resize or take out cells themselves pass them by, and the legalizer holds
+# them in place. Their nets may still be buffered.
+set frozen_cells [dict create]
+if {[info exists ::env(ECO_FROZEN_CELLS)] && $::env(ECO_FROZEN_CELLS) ne ""} {
+    set handle [open $::env(ECO_FROZEN_CELLS)]
+    foreach line [split [read $handle] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        set inst [$block findInst [lindex $line 0]]
+        if {$inst ne "NULL"} {
+            dict set frozen_cells $inst [$inst isDoNotTouch]
+        }
+    }
+    close $handle
+    if {![dict size $frozen_cells]} {
+        error "ECO_FROZEN_CELLS $::env(ECO_FROZEN_CELLS) names no cell of $eco_in"
+    }
+    dict for {inst was} $frozen_cells {
+        $inst setDoNotTouch 1
+    }
+    puts "Frozen cells: [dict size $frozen_cells] from [file tail $::env(ECO_FROZEN_CELLS)]"
+}
+proc is_frozen {inst} {
+    return [dict exists $::frozen_cells $inst]
+}
+# The cells' own dont-touch flags go back before the database is written.
+proc release_frozen {} {
+    dict for {inst was} $::frozen_cells {
+        $inst setDoNotTouch $was
+    }
+}
+
 # ---------------------------------------------------------------
 # Parasitics of the routed wires
 # ---------------------------------------------------------------
@@ -120,6 +155,9 @@ set clock_edits 1
 if {[info exists ::env(ECO_CLOCK_EDITS)] && $::env(ECO_CLOCK_EDITS) == 0} {
     set clock_edits 0
     puts "Clock edits left out (ECO_CLOCK_EDITS=0)"
+}
+if {$clock_edits && [dict size $frozen_cells]} {
+    error "ECO_FROZEN_CELLS needs ECO_CLOCK_EDITS=0: the clock edits move and resize cells of the clock trees"
 }
 
 proc pin_arrival {iterm} {
@@ -1072,6 +1110,7 @@ puts "Signal nets without a wire before the repair: $unrouted"
 if {!$bypassed && !$added && !$port_buffers && !$leaf_sized && !$leaf_kept && !$leaf_buffers && !$leaf_moved && !$leaf_moves_port && !$tie_cells && !$unrouted && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
     global_route -end_incremental
+    release_frozen
     write_db $eco_out_db
     exit 0
 }
@@ -1132,7 +1171,7 @@ foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 20
 set hold_removed 0
 foreach name $hold_candidates {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
+    if {$inst eq "NULL" || [is_frozen $inst]} continue
     set ends [find_timing_paths -through [get_pins $name/X] -path_delay min -scenes fast -group_path_count 1 -endpoint_path_count 1]
     if {![llength $ends]} continue
     set hold [sta::time_sta_ui [[lindex $ends 0] slack]]
@@ -1283,6 +1322,7 @@ set cap_ratio 0.85
 set resized 0
 foreach entry [capacitance_pins $cap_ratio] {
     lassign $entry inst pin_name
+    if {[is_frozen $inst]} continue
     if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family drive]} continue
     foreach size {2 4 8 16} {
         set bigger [[ord::get_db] findMaster ${family}_$size]
@@ -1363,7 +1403,7 @@ foreach net [slew_nets $slew_ratio] {
     set driver [net_driver $net]
     if {$driver eq ""} continue
     set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [is_frozen $inst]} continue
     if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family drive]} continue
     foreach size {2 4 8 16} {
         set bigger [[ord::get_db] findMaster ${family}_$size]
@@ -1573,7 +1613,17 @@ set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 unset_dont_use $small_buffers
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set held {}
+dict for {inst was} $frozen_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # The wires of every net on a new, resized or moved cell are taken away, so
@@ -1702,4 +1752,5 @@ if {$violations} {
 if {$antenna_nets} {
     puts "Warning: $antenna_nets nets over the antenna ratio go on to sign-off (${eco_tag}_antennas.rpt)"
 }
+release_frozen
 write_db $eco_out_db

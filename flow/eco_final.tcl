@@ -242,6 +242,108 @@ dict for {name inst} $port_captures {
     }
     incr edits
 }
+
+# ---------------------------------------------------------------
+# Spare clock loads in the sorter
+# ---------------------------------------------------------------
+
+# The ECO revision adds 96 registers to the sorter, and each must join an
+# existing leaf of the sorter's gated clock tree, since the ECO may add no
+# clock buffer. The clock-tree stage gives that tree 16 leaves of 7
+# registers each under the kit's fanout limit of 8, so 16 spare loads,
+# while each net of the level above drives only 2 leaf buffers. Each leaf
+# of the tree with more than leaf_keep registers is split here: the half
+# of its registers farther from its driver, split by position, moves to a
+# new buffer of the driver's master on the driver's input net, at their
+# centre, so that they keep the insertion delay of their level. The new
+# leaves' wires are timed from the route, at sign-off.
+set leaf_keep 4
+set leaf_splits 0
+set sorter_gate [$block findInst u_front.u_sorter.u_gate.u_cell]
+if {$sorter_gate eq "NULL"} {
+    error "the sorter's clock gate u_front.u_sorter.u_gate.u_cell is not in the database"
+}
+set queue [list [[$sorter_gate findITerm GCLK] getNet]]
+set sorter_leaves {}
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend queue [[$inst findITerm X] getNet]
+        } elseif {[[$inst getMaster] findMTerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        } else {
+            # A leaf that also clocks something else is left as it is.
+            set registers {}
+            break
+        }
+    }
+    if {[llength $registers]} {
+        lappend sorter_leaves [list $net $registers]
+    }
+}
+foreach entry $sorter_leaves {
+    lassign $entry net registers
+    if {[llength $registers] <= $leaf_keep} continue
+    set driver [[net_driver $net] getInst]
+    set parent [[$driver findITerm A] getNet]
+    set parent_loads [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$parent_loads >= $fanout_max} {
+        puts "  [$net getName]: its driver's input net [$parent getName] already drives $parent_loads loads, left as it is"
+        continue
+    }
+    lassign [$driver getLocation] drive_x drive_y
+    set xs [lmap iterm $registers {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $registers {lindex [$iterm getAvgXY] 2}]
+    set use_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed [lmap iterm $registers x $xs y $ys {list [expr {$use_x ? $x : $y}] $iterm}]
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {[llength $sorted] / 2}]
+    set low  [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    # The group whose centre lies farther from the driver moves.
+    set far {}
+    set far_distance -1
+    foreach group [list $low $high] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] ok x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        set distance [expr {abs($centre_x - $drive_x) + abs($centre_y - $drive_y)}]
+        if {$distance > $far_distance} {
+            set far $group
+            set far_distance $distance
+            set far_centre [list $centre_x $centre_y]
+        }
+    }
+    set name eco_room_leaf_$leaf_splits
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation [expr {round([lindex $far_centre 0])}] [expr {round([lindex $far_centre 1])}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    lappend extra_nets $parent $net $leaf
+    puts [format "  %s: %d of its %d registers moved to %s on %s" [$net getName] [llength $far] [llength $registers] $name [$parent getName]]
+    incr leaf_splits
+    incr edits
+}
+puts "Sorter clock leaves split for spare loads: $leaf_splits of [llength $sorter_leaves]"
+
 report_slacks "After the edits, edited nets without wires"
 
 if {$edits == 0} {

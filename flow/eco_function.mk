@@ -40,6 +40,12 @@ $(ECO_OUT)/patch.stamp: scripts/eco_diff.py FORCE
 $(ECO_OUT)/eco.stamp: $(FLOW_DIR)/eco_function.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
 	$(content_stamp)
 
+$(ECO_OUT)/repair.stamp: $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
+	$(content_stamp)
+
+$(ECO_OUT)/finish.stamp: $(FLOW_DIR)/eco_function_finish.tcl $(FLOW_COMMON) $(FUNC_SDC) FORCE
+	$(content_stamp)
+
 # ---------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------
@@ -55,10 +61,38 @@ $(ECO_OUT)/eco_patch.tcl: $(FLOW_OUT)/synth.v $(ECO_OUT)/synth.v $(ECO_OUT)/patc
 	$(call run_timed_stage,eco_diff,$(PYTHON) scripts/eco_diff.py --base $(FLOW_OUT)/synth.v --patched $(ECO_OUT)/synth.v \
 	    --liberty $(ECO_LIBERTY) --new-registers $(foreach name,$(ECO_NEW_REGISTERS),'$(name)') --out $@)
 
-$(ECO_OUT)/final.odb: $(FLOW_OUT)/final.odb $(FLOW_OUT)/scan_chains.rpt $(ECO_OUT)/eco_patch.tcl $(ECO_OUT)/eco.stamp
+# The patch placed and the whole design routed again, with the list of
+# base cells that the rounds below may not change
+$(ECO_OUT)/routed.odb: $(FLOW_OUT)/final.odb $(FLOW_OUT)/scan_chains.rpt $(ECO_OUT)/eco_patch.tcl $(ECO_OUT)/eco.stamp
 	$(call run_timed_stage,eco_function,ECO_OUT=$(ECO_OUT) $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_function/eco_function.tcl)
 
-$(ECO_OUT)/final.v $(ECO_OUT)/final_pg.v $(ECO_OUT)/final.def $(ECO_OUT)/final.spef $(ECO_OUT)/scan_chains.rpt: $(ECO_OUT)/final.odb ;
+$(ECO_OUT)/base_cells.txt $(ECO_OUT)/route_summary.txt $(ECO_OUT)/route_drc.rpt $(ECO_OUT)/scan_chains.rpt: $(ECO_OUT)/routed.odb ;
+
+# Two repair rounds of the base's closure script on parasitics extracted
+# from the routed database before each, without clock edits and with
+# every base cell held: only new cells are sized, buffers and delay cells
+# are added, and the nets they touch are routed again. The second round
+# times the first one's cells with their wires.
+ECO_ROUND = ECO_CLOCK_EDITS=0 ECO_FROZEN_CELLS=$(ECO_OUT)/base_cells.txt
+
+$(ECO_OUT)/repaired.odb: $(ECO_OUT)/routed.odb $(ECO_OUT)/repair.stamp
+	$(call run_timed_stage,eco_function_extract,EXTRACT_DB=$(ECO_OUT)/routed.odb EXTRACT_SPEF=$(ECO_OUT)/routed.spef \
+	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_function_extract/extract.tcl)
+	$(call run_timed_stage,eco_function_round1,$(ECO_ROUND) ECO_IN=$(ECO_OUT)/routed.odb ECO_SPEF=$(ECO_OUT)/routed.spef \
+	    ECO_DRC_IN=$(ECO_OUT)/route_drc.rpt ECO_OUT_DB=$(ECO_OUT)/repair_round1.odb ECO_TAG=eco_function_round1 ECO_NAME=ecof \
+	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_function_round1/eco.tcl)
+	$(call run_timed_stage,eco_function_extract2,EXTRACT_DB=$(ECO_OUT)/repair_round1.odb EXTRACT_SPEF=$(ECO_OUT)/repair_round1.spef \
+	    $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_function_extract2/extract.tcl)
+	$(call run_timed_stage,eco_function_round2,$(ECO_ROUND) ECO_IN=$(ECO_OUT)/repair_round1.odb ECO_SPEF=$(ECO_OUT)/repair_round1.spef \
+	    ECO_DRC_IN=$(FLOW_OUT)/eco_function_round1_drc.rpt ECO_OUT_DB=$(ECO_OUT)/repaired.odb ECO_TAG=eco_function_round2 ECO_NAME=ecof2 \
+	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_function_round2/eco.tcl)
+
+# Fill, views and the report of changes against the base
+$(ECO_OUT)/final.odb: $(ECO_OUT)/repaired.odb $(ECO_OUT)/finish.stamp
+	$(call run_timed_stage,eco_function_finish,ECO_OUT=$(ECO_OUT) ECO_FINISH_IN=$(ECO_OUT)/repaired.odb \
+	    $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_OUT)/scripts/eco_function_finish/eco_function_finish.tcl)
+
+$(ECO_OUT)/final.v $(ECO_OUT)/final_pg.v $(ECO_OUT)/final.def $(ECO_OUT)/final.spef: $(ECO_OUT)/final.odb ;
 
 $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def $(FLOW_OUT)/gds.stamp
 	$(call run_timed_stage,eco_gds,$(KLAYOUT) -zz \
@@ -110,4 +144,13 @@ eco-check-faults: $(ECO_OUT)/final.odb $(ECO_OUT)/eco_patch.tcl
 eco-global-route-check: $(ECO_OUT)/final.odb
 	$(CHECK_GLOBAL_ROUTE) $(FLOW_OUT)/eco_function.log
 
-eco-checks: eco-check eco-check-faults eco-global-route-check
+# The scan flush through every chain and the four-state run, on the ECO
+# revision's netlist, each in a build folder of its own
+.PHONY: eco-scan-flush eco-xcheck
+eco-scan-flush: $(ECO_OUT)/final.v $(ECO_OUT)/scan_chains.rpt
+	$(MAKE) --no-print-directory scan-flush GATE_BUILD=build/gate/eco GATE_NETLIST=$(ECO_OUT)/final.v GATE_CHAINS=$(ECO_OUT)/scan_chains.rpt
+
+eco-xcheck: $(ECO_OUT)/final.v
+	$(MAKE) --no-print-directory xcheck GATE_BUILD=build/gate/eco_xcheck XCHECK_NETLIST=$(ECO_OUT)/final.v
+
+eco-checks: eco-check eco-check-faults eco-global-route-check eco-scan-flush eco-xcheck

@@ -1,0 +1,196 @@
+# ---------------------------------------------------------------
+# eco_function_finish.tcl  Fill, views and report of the ECO revision
+# ---------------------------------------------------------------
+
+# The last stage of the ECO revision takes the routed database of its last
+# repair round (ECO_FINISH_IN), places the fill, writes the database, DEF,
+# netlists and parasitics, and reports every change against the base
+# database from the list that flow/eco_function.tcl wrote before the patch
+# (base_cells.txt).
+
+source [file dirname [info script]]/platform.tcl
+
+set eco_dir $::env(ECO_OUT)
+set threads $::env(FLOW_THREADS)
+
+set fast_cell_lib  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set fast_sram_libs [lmap lib $sram_libs {string map {slow_1p08V_125C fast_1p32V_m55C} $lib}]
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+
+define_corners slow fast
+read_liberty -corner slow $cell_lib
+read_liberty -corner fast $fast_cell_lib
+foreach slow_lib $sram_libs fast_lib $fast_sram_libs {
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+}
+
+read_db $::env(ECO_FINISH_IN)
+set_thread_count $threads
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc is_fill {name} {
+    return [expr {[lsearch -exact $::fill_cells $name] >= 0}]
+}
+
+# ---------------------------------------------------------------
+# Changes against the base
+# ---------------------------------------------------------------
+
+set base [dict create]
+set handle [open $eco_dir/base_cells.txt]
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    if {[llength $line] != 5} {
+        error "base_cells.txt: unparsed line: $line"
+    }
+    lassign $line name master x y orient
+    if {[is_fill $master]} continue
+    dict set base $name [list $master $x $y $orient]
+}
+close $handle
+if {![dict size $base]} {
+    error "base_cells.txt lists no cell"
+}
+
+set summary [dict create]
+set leaf_lines {}
+set handle [open $eco_dir/route_summary.txt]
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign $line key value
+    if {$key eq "clock_leaves"} {
+        lappend leaf_lines $value
+    } else {
+        dict set summary $key $value
+    }
+}
+close $handle
+foreach key {ctrl_leaf registers_added nets_rerouted} {
+    if {![dict exists $summary $key]} {
+        error "route_summary.txt has no $key"
+    }
+}
+
+set moved 0
+set resized 0
+set new_cells {}
+set clock_buffers 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[is_fill $master]} continue
+    if {![dict exists $base $name]} {
+        lappend new_cells $inst
+        if {[string match sg13g2_buf_* $master]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+                incr clock_buffers
+            }
+        }
+        continue
+    }
+    lassign [dict get $base $name] base_master x y orient
+    if {$master ne $base_master} {
+        incr resized
+    } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+        incr moved
+    }
+}
+set removed 0
+dict for {name entry} $base {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts "Against the base: [llength $new_cells] cells added, $removed removed, $moved moved, $resized resized, $clock_buffers clock buffers added"
+
+# ---------------------------------------------------------------
+# Fill and views
+# ---------------------------------------------------------------
+
+remove_fillers
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+set antenna_nets [check_antennas -report_file $eco_dir/antennas.rpt]
+set violations 0
+set category [$block findMarkerCategory DRC]
+if {$category ne "NULL"} {
+    set violations [$category getMarkerCount]
+}
+
+# Database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $eco_dir/final.odb.part
+write_def $eco_dir/final.def
+write_verilog -remove_cells $fill_cells $eco_dir/final.v
+write_verilog -remove_cells $fill_cells -include_pwr_gnd $eco_dir/final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/final.spef
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $eco_dir/final_max.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $eco_dir/final_min.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $eco_dir/final_max.spef
+read_spef -corner fast $eco_dir/final_min.spef
+
+# ---------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------
+
+set handle [open $eco_dir/eco.rpt w]
+puts $handle "# Generated by flow/eco_function_finish.tcl, parasitics by OpenRCX, capacitance x1.12 slow and x0.88 fast"
+puts $handle [format "%-28s %s" ctrl_leaf [dict get $summary ctrl_leaf]]
+puts $handle [format "%-28s %d" cells_added [llength $new_cells]]
+puts $handle [format "%-28s %d" registers_added [dict get $summary registers_added]]
+puts $handle [format "%-28s %d" clock_buffers_added $clock_buffers]
+puts $handle [format "%-28s %d" cells_removed $removed]
+puts $handle [format "%-28s %d" cells_moved $moved]
+puts $handle [format "%-28s %d" cells_resized $resized]
+puts $handle [format "%-28s %d" nets_rerouted [dict get $summary nets_rerouted]]
+puts $handle [format "%-28s %d" drc_violations $violations]
+puts $handle [format "%-28s %d" antenna_nets $antenna_nets]
+foreach line $leaf_lines {
+    puts $handle $line
+}
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $handle [format "%-28s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f ns" "corner $corner" \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+puts $handle "new cells:"
+foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    puts $handle [format "  %-32s %-20s %10.2f %10.2f" [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+close $handle
+sta::redirect_file_begin $eco_dir/eco_timing.rpt
+foreach inst $new_cells {
+    if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        report_checks -through [get_pins "[$inst getName]/D"] -path_delay max -digits 3
+        report_checks -from [get_pins "[$inst getName]/CLK"] -path_delay max -digits 3
+    }
+}
+report_checks -path_delay max -group_path_count 5 -digits 3
+report_checks -path_delay min -group_path_count 5 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+puts [exec head -n 20 $eco_dir/eco.rpt]
+
+file rename -force $eco_dir/final.odb.part $eco_dir/final.odb
