@@ -686,7 +686,12 @@ needs far more: about 1,000 gates and 92 flops in the sorter. CTRL bit 4
 is a flop in regs beside the other CTRL bits and on their clock leaf,
 because a sorter leaf is gated off between bursts and would miss a CTRL
 write. It joins the registers' scan chain, and one static net carries it to
-the sorter's copy.
+the sorter's copy. The clock tree gives each leaf at most 8 registers, the
+kit's fanout limit, and the sorter's gated tree 16 leaves of 7, so the base
+layout's last closure stage splits each leaf of that tree in two, the new
+half behind a buffer of the same master on the same input net. The tree
+then has about 140 spare loads for the sorter's new flops, and the ECO adds
+no clock buffer.
 
 The base revision's RTL, model and bench stay as they are, so that make
 rebuilds the base database from them. The ECO revision's changes to the

@@ -250,13 +250,14 @@ dict for {name inst} $port_captures {
 # The ECO revision adds 96 registers to the sorter, and each must join an
 # existing leaf of the sorter's gated clock tree, since the ECO may add no
 # clock buffer. The clock-tree stage gives that tree 16 leaves of 7
-# registers each under the kit's fanout limit of 8, so 16 spare loads,
-# while each net of the level above drives only 2 leaf buffers. Each leaf
-# of the tree with more than leaf_keep registers is split here: the half
-# of its registers farther from its driver, split by position, moves to a
-# new buffer of the driver's master on the driver's input net, at their
-# centre, so that they keep the insertion delay of their level. The new
-# leaves' wires are timed from the route, at sign-off.
+# loads each (registers and the tree builder's dummy loads) under the
+# kit's fanout limit of 8, while each net of the level above drives only 2
+# leaf buffers. Each leaf of the tree with more than leaf_keep registers
+# is split here: the half of its registers farther from its driver, split
+# by position, moves to a new buffer of the driver's master on the
+# driver's input net, at their centre, so that they keep the insertion
+# delay of their level. The new leaves' wires are timed from the route, at
+# sign-off.
 set leaf_keep 4
 set leaf_splits 0
 set sorter_gate [$block findInst u_front.u_sorter.u_gate.u_cell]
@@ -276,6 +277,8 @@ while {[llength $queue]} {
             lappend queue [[$inst findITerm X] getNet]
         } elseif {[[$inst getMaster] findMTerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
             lappend registers $iterm
+        } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+            # A dummy load of the tree builder stays with the driver.
         } else {
             # A leaf that also clocks something else is left as it is.
             set registers {}

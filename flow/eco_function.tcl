@@ -685,12 +685,15 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-# A leaf that can take a new register drives only register clock pins: a
-# leaf that also drives a clock gate, an SRAM, a trim cell or a buffer
-# passes its delay on to a subtree whose timing the base closed.
+# A leaf that can take a new register drives only register clock pins and
+# the tree builder's dummy loads (inverters with no output net): a leaf
+# that also drives a clock gate, an SRAM, a trim cell or a buffer passes
+# its delay on to a subtree whose timing the base closed.
 proc register_leaf {leaf} {
     foreach iterm [loads_of $leaf] {
-        set master [[$iterm getInst] getMaster]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match sg13g2_inv_* [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} continue
         if {[$master isBlock] || [$master findMTerm Q] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
             return 0
         }

@@ -26,8 +26,9 @@ gds   = "$flow_out/eco_rev/final.gds"
 # adds is a new sink of an existing clock tree: CTRL bit 4 on a CTRL leaf,
 # and in the sorter the copy of the bit, the alternate lags, the registered
 # operands of ranks 0 and 1, the newest lag's energy and kept bit, and the
-# kept_energy bits above bit 24 that the base netlist lacks. The leaf buffers that the ECO stage adds for the sorter's
-# registers are not excepted.
+# kept_energy bits above bit 24 that the base netlist lacks. No clock cell
+# is excepted: the sorter's registers take spare loads of the leaves that
+# the base's last closure stage splits for them.
 [frozen]
 start  = "$flow_out/final.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree"]
