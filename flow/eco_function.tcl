@@ -708,12 +708,14 @@ proc register_leaf {leaf} {
 # leaf's wire. Pairs are taken nearest first within a reach that starts at
 # 40 um and widens by 40 um to 200 um. No clock buffer is added: the clock
 # tree is frozen, so a register that finds no spare load within 200 um
-# stops the stage. The base's last closure stage (flow/eco_final.tcl)
+# moves to one (below), and one that finds none at all stops the stage.
+# The base's last closure stage (flow/eco_final.tcl)
 # splits the leaves of the sorter's gated tree for the sorter's new
 # registers; run 27, on a base without that split, found spare loads
 # within 40 um for 8 of the 95.
 set leaf_reach_step [expr {40 * $dbu}]
 set leaf_reach_max  [expr {200 * $dbu}]
+set leaf_move_max   [expr {1500 * $dbu}]
 set leaf_report {}
 foreach root [lsort -unique [dict values $register_root]] {
     set leaves [lmap leaf [tree_leaves $root] {expr {[register_leaf $leaf] ? $leaf : [continue]}}]
@@ -756,13 +758,43 @@ foreach root [lsort -unique [dict values $register_root]] {
             dict set hung $inst $distance
         }
     }
+    # A register still without a leaf moves beside the nearest pin of the
+    # nearest leaf with a spare load, up to leaf_move_max away, and hangs
+    # there; the legalization below places it. The sorter's copy of CTRL
+    # bit 4 is such a register: its data input comes from CTRL across the
+    # die, so it settles far from the sorter, and clk_core's nearest spare
+    # loads lie 100 to 170 um from the sorter.
+    set moved_registers 0
+    foreach inst $registers {
+        if {[dict exists $hung $inst]} continue
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            if {[dict get $leaf_loads $leaf] >= $max_fanout} continue
+            foreach xy [dict get $leaf_pins $leaf] {
+                set d [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
+                if {$best eq "" || $d < [lindex $best 0]} {
+                    set best [list $d $leaf $xy]
+                }
+            }
+        }
+        if {$best eq "" || [lindex $best 0] > $leaf_move_max} continue
+        lassign $best distance leaf xy
+        $inst setLocation [expr {[lindex $xy 0] + 2 * $dbu}] [lindex $xy 1]
+        [$inst findITerm CLK] connect $leaf
+        touch $leaf
+        dict incr leaf_loads $leaf
+        dict set hung $inst 0
+        incr moved_registers
+        puts [format "  %s moved %.1f um to a spare load of %s" [$inst getName] [expr {double($distance) / $dbu}] [$leaf getName]]
+    }
     set waiting [lmap inst $registers {expr {[dict exists $hung $inst] ? [continue] : [$inst getName]}}]
     if {[llength $waiting]} {
-        error "[llength $waiting] new registers of clock net [$root getName] find no spare leaf load within [expr {$leaf_reach_max / $dbu}] um: [lrange $waiting 0 4]"
+        error "[llength $waiting] new registers of clock net [$root getName] find no spare leaf load within [expr {$leaf_move_max / $dbu}] um: [lrange $waiting 0 4]"
     }
     set distances [dict values $hung]
-    set line [format "Clock %s: %d new registers on existing leaves (%d register leaves, %d spare loads), farthest %.1f um from its leaf" \
-        [$root getName] [llength $registers] [llength $leaves] $spare [expr {double([tcl::mathfunc::max 0 {*}$distances]) / $dbu}]]
+    set line [format "Clock %s: %d new registers on existing leaves (%d register leaves, %d spare loads), farthest %.1f um from its leaf, %d moved to a leaf" \
+        [$root getName] [llength $registers] [llength $leaves] $spare [expr {double([tcl::mathfunc::max 0 {*}$distances]) / $dbu}] $moved_registers]
     puts $line
     lappend leaf_report $line
 }
