@@ -98,6 +98,17 @@ proc release_frozen {} {
         $inst setDoNotTouch $was
     }
 }
+# The buffer insertions of this script put a new cell ahead of chosen load
+# pins and change no held cell, but insert_buffer refuses a load pin of a
+# dont-touch cell (RSZ-3017), so the flags are lifted around each call.
+proc frozen_insert_buffer {args} {
+    release_frozen
+    set status [catch {uplevel 1 [list insert_buffer {*}$args]} result options]
+    dict for {inst was} $::frozen_cells {
+        $inst setDoNotTouch 1
+    }
+    return -options $options $result
+}
 
 # ---------------------------------------------------------------
 # Parasitics of the routed wires
@@ -1256,7 +1267,7 @@ foreach stage $long_stages {
         }
     }
     dict set long_nets [$net getName] 1
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+    frozen_insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
         -location [list [expr {double($drive_x) / $dbu + 4.0}] [expr {double($drive_y) / $dbu}]] \
         -buffer_name long_${eco_name}_$long_buffers -net_name long_${eco_name}_${long_buffers}_net
     puts [format "  long_%s_%d beside %s drives %d loads, the path's next pin %.0f um away" $eco_name $long_buffers [$inst getName] [llength $far] \
@@ -1362,7 +1373,7 @@ foreach entry [capacitance_pins $cap_ratio 1] {
     }
     set x [expr {($x + $sum_x / [llength $loads]) / 2.0}]
     set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    frozen_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name cap_${eco_name}_$cap_buffers -net_name cap_${eco_name}_${cap_buffers}_net
     incr cap_buffers
@@ -1437,7 +1448,7 @@ foreach net [slew_nets $slew_ratio] {
     }
     set x [expr {($x + $sum_x / [llength $loads]) / 2.0}]
     set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    frozen_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name slew_${eco_name}_$slew_buffers -net_name slew_${eco_name}_${slew_buffers}_net
     incr slew_buffers
@@ -1519,7 +1530,7 @@ foreach name $hold_pins {
     incr hold_left
     set cell_name hold_left_${eco_name}_$hold_cells
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $name] \
+    frozen_insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $name] \
         -location [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
         -buffer_name $cell_name -net_name ${cell_name}_net
     # insert_buffer appends a number to the names that it is given, so the
