@@ -64,12 +64,14 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# ECO_FROZEN_CELLS names a list of cells, one a line with its name first,
-# that the round may not resize, move or take out: the base cells of the
-# functional ECO revision (base_cells.txt of flow/eco_function.tcl). The
-# sizing repairs see them as dont-touch, the steps of this script that
-# resize or take out cells themselves pass them by, and the legalizer holds
-# them in place. Their nets may still be buffered.
+# ECO_FROZEN_CELLS names a list of cells, one a line as name and master
+# first: the base cells of the functional ECO revision (base_cells.txt of
+# flow/eco_function.tcl). The round may resize at most ECO_RESIZE_BUDGET of
+# them (default 0) and moves or takes out none: the steps of this script
+# that resize or take out cells themselves pass them by, the legalizer
+# holds them in place, and after the sizing repairs every held cell beyond
+# the budget gets its base master back. (Held as dont-touch, they make the
+# repairs stop where a buffer goes ahead of their pins: RSZ-3006.)
 set frozen_cells [dict create]
 if {[info exists ::env(ECO_FROZEN_CELLS)] && $::env(ECO_FROZEN_CELLS) ne ""} {
     set handle [open $::env(ECO_FROZEN_CELLS)]
@@ -77,37 +79,18 @@ if {[info exists ::env(ECO_FROZEN_CELLS)] && $::env(ECO_FROZEN_CELLS) ne ""} {
         if {$line eq "" || [string match #* $line]} continue
         set inst [$block findInst [lindex $line 0]]
         if {$inst ne "NULL"} {
-            dict set frozen_cells $inst [$inst isDoNotTouch]
+            dict set frozen_cells $inst [lindex $line 1]
         }
     }
     close $handle
     if {![dict size $frozen_cells]} {
         error "ECO_FROZEN_CELLS $::env(ECO_FROZEN_CELLS) names no cell of $eco_in"
     }
-    dict for {inst was} $frozen_cells {
-        $inst setDoNotTouch 1
-    }
     puts "Frozen cells: [dict size $frozen_cells] from [file tail $::env(ECO_FROZEN_CELLS)]"
 }
+set resize_budget [eco_setting ECO_RESIZE_BUDGET 0]
 proc is_frozen {inst} {
     return [dict exists $::frozen_cells $inst]
-}
-# The cells' own dont-touch flags go back before the database is written.
-proc release_frozen {} {
-    dict for {inst was} $::frozen_cells {
-        $inst setDoNotTouch $was
-    }
-}
-# The buffer insertions of this script put a new cell ahead of chosen load
-# pins and change no held cell, but insert_buffer refuses a load pin of a
-# dont-touch cell (RSZ-3017), so the flags are lifted around each call.
-proc frozen_insert_buffer {args} {
-    release_frozen
-    set status [catch {uplevel 1 [list insert_buffer {*}$args]} result options]
-    dict for {inst was} $::frozen_cells {
-        $inst setDoNotTouch 1
-    }
-    return -options $options $result
 }
 
 # ---------------------------------------------------------------
@@ -1121,7 +1104,6 @@ puts "Signal nets without a wire before the repair: $unrouted"
 if {!$bypassed && !$added && !$port_buffers && !$leaf_sized && !$leaf_kept && !$leaf_buffers && !$leaf_moved && !$leaf_moves_port && !$tie_cells && !$unrouted && min($slow_setup, $fast_setup, $slow_hold, $fast_hold) >= 0} {
     puts "Timing is met at both corners: nothing to repair"
     global_route -end_incremental
-    release_frozen
     write_db $eco_out_db
     exit 0
 }
@@ -1267,7 +1249,7 @@ foreach stage $long_stages {
         }
     }
     dict set long_nets [$net getName] 1
-    frozen_insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far \
         -location [list [expr {double($drive_x) / $dbu + 4.0}] [expr {double($drive_y) / $dbu}]] \
         -buffer_name long_${eco_name}_$long_buffers -net_name long_${eco_name}_${long_buffers}_net
     puts [format "  long_%s_%d beside %s drives %d loads, the path's next pin %.0f um away" $eco_name $long_buffers [$inst getName] [llength $far] \
@@ -1373,7 +1355,7 @@ foreach entry [capacitance_pins $cap_ratio 1] {
     }
     set x [expr {($x + $sum_x / [llength $loads]) / 2.0}]
     set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
-    frozen_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name cap_${eco_name}_$cap_buffers -net_name cap_${eco_name}_${cap_buffers}_net
     incr cap_buffers
@@ -1448,7 +1430,7 @@ foreach net [slew_nets $slew_ratio] {
     }
     set x [expr {($x + $sum_x / [llength $loads]) / 2.0}]
     set y [expr {($y + $sum_y / [llength $loads]) / 2.0}]
-    frozen_insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name slew_${eco_name}_$slew_buffers -net_name slew_${eco_name}_${slew_buffers}_net
     incr slew_buffers
@@ -1530,7 +1512,7 @@ foreach name $hold_pins {
     incr hold_left
     set cell_name hold_left_${eco_name}_$hold_cells
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-    frozen_insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $name] \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $name] \
         -location [list [expr {double($x) / $dbu - 4.0}] [expr {double($y) / $dbu}]] \
         -buffer_name $cell_name -net_name ${cell_name}_net
     # insert_buffer appends a number to the names that it is given, so the
@@ -1624,8 +1606,23 @@ set_dont_use $small_buffers
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 80
 unset_dont_use $small_buffers
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Held cells that the repairs resized beyond the budget get their base
+# master back, in name order.
+set frozen_resized {}
+dict for {inst master} $frozen_cells {
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend frozen_resized [list [$inst getName] $inst $master]
+    }
+}
+set reverted 0
+foreach entry [lrange [lsort -index 0 $frozen_resized] $resize_budget end] {
+    lassign $entry name inst master
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr reverted
+}
+puts "Held cells resized by the repairs: [llength $frozen_resized], budget $resize_budget, $reverted given their base master back"
 set held {}
-dict for {inst was} $frozen_cells {
+dict for {inst master} $frozen_cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
@@ -1763,5 +1760,4 @@ if {$violations} {
 if {$antenna_nets} {
     puts "Warning: $antenna_nets nets over the antenna ratio go on to sign-off (${eco_tag}_antennas.rpt)"
 }
-release_frozen
 write_db $eco_out_db

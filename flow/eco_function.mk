@@ -70,10 +70,12 @@ $(ECO_OUT)/base_cells.txt $(ECO_OUT)/route_summary.txt $(ECO_OUT)/route_drc.rpt 
 
 # Two repair rounds of the base's closure script on parasitics extracted
 # from the routed database before each, without clock edits and with
-# every base cell held: only new cells are sized, buffers and delay cells
-# are added, and the nets they touch are routed again. The second round
-# times the first one's cells with their wires.
-ECO_ROUND = ECO_CLOCK_EDITS=0 ECO_FROZEN_CELLS=$(ECO_OUT)/base_cells.txt
+# every base cell held in place: buffers and delay cells are added, new
+# cells sized, and at most 280 base cells in all may keep another size
+# than the base's (the requirement allows 300 moved or resized). The nets
+# they touch are routed again. The second round times the first one's
+# cells with their wires.
+ECO_ROUND = ECO_CLOCK_EDITS=0 ECO_FROZEN_CELLS=$(ECO_OUT)/base_cells.txt ECO_RESIZE_BUDGET=280
 
 $(ECO_OUT)/repaired.odb: $(ECO_OUT)/routed.odb $(ECO_OUT)/repair.stamp
 	$(call run_timed_stage,eco_function_extract,EXTRACT_DB=$(ECO_OUT)/routed.odb EXTRACT_SPEF=$(ECO_OUT)/routed.spef \
