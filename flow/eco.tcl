@@ -67,10 +67,10 @@ set dbu [$block getDbUnitsPerMicron]
 # ECO_FROZEN_CELLS names a list of cells, one a line as name and master
 # first: the base cells of the functional ECO revision (base_cells.txt of
 # flow/eco_function.tcl). The round may resize at most ECO_RESIZE_BUDGET of
-# them (default 0) and moves or takes out none: the steps of this script
-# that resize or take out cells themselves pass them by, the legalizer
-# holds them in place, and after the sizing repairs every held cell beyond
-# the budget gets its base master back. (Held as dont-touch, they make the
+# them (default 0), and moves or takes out none but those it resizes: the
+# steps of this script that resize or take out cells themselves pass them
+# by, the legalizer holds the others in place, and after the sizing
+# repairs every held cell beyond the budget gets its base master back. (Held as dont-touch, they make the
 # repairs stop where a buffer goes ahead of their pins: RSZ-3006.)
 set frozen_cells [dict create]
 if {[info exists ::env(ECO_FROZEN_CELLS)] && $::env(ECO_FROZEN_CELLS) ne ""} {
@@ -1621,9 +1621,12 @@ foreach entry [lrange [lsort -index 0 $frozen_resized] $resize_budget end] {
     incr reverted
 }
 puts "Held cells resized by the repairs: [llength $frozen_resized], budget $resize_budget, $reverted given their base master back"
+# A held cell that keeps another size may move as far as the legalizer
+# needs to fit it: locked, a larger master overlaps its neighbours and the
+# placement check fails (DPL-0033).
 set held {}
 dict for {inst master} $frozen_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
