@@ -144,4 +144,9 @@ capacitance by 1.12 at the slow corner.
    26   ea15368  ECO revision        -0.341    --        --      0           399  placement est.; stopped at 773
    27   42f0037  ECO revision        -5.492    -570.8    -0.089  0           0    whole design routed again
    27   42f0037  ECO sign-off        -6.760    --        -0.089  0           0    SIGNOFF FAIL, 24 pass
+   28   d0e83dd  ECO round 4         -0.317    --        +0.080  --          0    as the last stage read it
+   28   d0cacd3  last stage          +0.013    0.0       +0.080  0           0    sorter leaves split, 57.4%
+   28   d0cacd3  sign-off            +0.013    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
+   28   6575599  ECO revision        -5.266    --        -0.077  0           0    routed, no clock cell added
+   28   a5dc51d  ECO repair rounds   -17.331   -2004.7   +0.074  --          0    rounds made setup worse
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

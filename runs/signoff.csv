@@ -3,19 +3,19 @@ crabeater_mud,bench_burst_cycles,3038
 crabeater_mud,bench_latency_cycles,4402
 crabeater_mud,bench_traffic_end_ns,550942
 crabeater_mud,bench_traffic_start_ns,410851
-crabeater_mud,cell_area_um2,1.87584e+06
+crabeater_mud,cell_area_um2,1.87619e+06
 crabeater_mud,core_area_um2,4.51466e+06
 crabeater_mud,die_area_um2,4.60911e+06
 crabeater_mud,excepted_endpoints,3163
 crabeater_mud,exceptions,20
-crabeater_mud,hold_slack_ns,0.080242
+crabeater_mud,hold_slack_ns,0.080225
 crabeater_mud,max_delays_ns,7.299
 crabeater_mud,period_ns,7.299
-crabeater_mud,power_mw,81.5278
-crabeater_mud,setup_slack_ns,0.011255
+crabeater_mud,power_mw,81.5309
+crabeater_mud,setup_slack_ns,0.012824
 crabeater_mud,synth_cells,99651
 crabeater_mud,timed_endpoints,54208
-crabeater_mud,wire_length_um,6.9541e+06
+crabeater_mud,wire_length_um,6.95481e+06
 crabeater_mud_eco,bench_burst_cycles,3038
 crabeater_mud_eco,bench_latency_cycles,4402
 crabeater_mud_eco,bench_traffic_end_ns,550942

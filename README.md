@@ -10,137 +10,122 @@ valid/ready stream. It is one flat block, `crabeater_mud`, in IHP SG13G2 at
 137 MHz (slow corner), with ten SRAM macros. A functional ECO revision adds
 peak suppression to the lag sorter (CTRL bit 4).
 
-<img src="runs/routed_run26.png" alt="Routed layout of run 26" width="480">
+<img src="runs/routed_run28.png" alt="Routed layout of run 28" width="480">
 
-Routed layout of run 26, the signed-off base revision (make gds, commit
-cff2b14 from the global route on): sample buffers on the west edge, Gram
-banks on the east edge with their read and write-data registers in the
-channels, u_cand_mem and u_surv_mem on the north edge.
+Routed layout of run 28, the signed-off base revision (make gds, commit
+d0cacd3 for the last stage): sample buffers on the west edge, Gram banks
+on the east edge with their read and write-data registers in the
+channels, u_cand_mem and u_surv_mem on the north edge. The ECO revision
+built on it is runs/routed_run28_eco.png.
 
 ## Status
 
-The base revision is run 26 (runs/26_new_base.rst), a new layout from
-synthesis in a clean clone and an empty build folder, `make gds
-FLOW_THREADS=14`, with every stage from the global route on at commit
-cff2b14. Its RTL passes a transfer from the APB bridge to the core at
-most once: a transfer that the master holds through an APB reset, and
-that the bridge had already passed to the core, ends with
-apb_pslverr = 1 and no further effect. The held transfer takes no reset,
-the Gram banks' enables are cleared by the synchronized core reset at a
-clock edge, STATUS bit 4 stays set until a packet's last word has moved,
-and the copy assertions check only loaded copies (runs/22_reset_repairs.rst
-and runs/24_held_transfer.rst give the tests). The flow derates Metal3 by
-0.35 and Metal5 by 0 in the global route, where the TopMetal1 VSS strap's
-via stacks cross the eastbound nets of the north sample channel
-(runs/25_strap_column.rst); the incremental global routes after repair
-allow the overflow that the first route allows; the closure rounds end
-after the fourth; and a last stage, flow/eco_final.tcl, bypasses buffer
-chains on failing paths and delays the clock of failing input-port
-capture registers.
+The base revision is run 28 (runs/28_eco_room.rst): `make gds
+FLOW_THREADS=14` in a clean clone and an empty build folder, with the
+scripts of run 26 (runs/26_new_base.rst) up to the last closure round and
+a last stage that also splits the leaves of the sorter's gated clock tree
+(commit d0cacd3), so that the ECO revision's sorter registers find spare
+loads on existing leaves: the tree then has 32 leaves and 144 spare loads
+under the fanout limit of 8, where it had 16 leaves and 16. The last stage
+read the fourth closure round's database with run 26's figures (setup
+-0.317 ns slow, hold +0.080 ns fast) and made run 26's edits. Its RTL
+passes a transfer from the APB bridge to the core at most once: a
+transfer that the master holds through an APB reset, and that the bridge
+had already passed to the core, ends with apb_pslverr = 1 and no further
+effect. The held transfer takes no reset, the Gram banks' enables are
+cleared by the synchronized core reset at a clock edge, STATUS bit 4
+stays set until a packet's last word has moved, and the copy assertions
+check only loaded copies (runs/22_reset_repairs.rst and
+runs/24_held_transfer.rst give the tests). The flow derates Metal3 by 0.35
+and Metal5 by 0 in the global route (runs/25_strap_column.rst); the
+closure rounds end after the fourth; and the last stage,
+flow/eco_final.tcl, bypasses buffer chains on failing paths, delays the
+clock of failing input-port capture registers and splits the sorter's
+clock leaves.
 
 The base revision is signed off: `SIGNOFF PASS crabeater_mud: 28 passed;
-not applicable: lock, frozen, rebuilt, levels, faults, record` (run 26,
-`signoff run signoff/crabeater_mud.toml --record` in its clone at commit
-ea15368, whose flow, RTL, constraints and sign-off configuration are those
-of cff2b14). The lock item, not applicable in the clone, passed in the
-workspace's checkout with `signoff run signoff/crabeater_mud.toml --only
-lock`. Sign-off setup slack +0.011 ns and hold slack +0.080 ns; finish
-report setup +0.011 ns and hold +0.222 ns at the slow corner, hold
-+0.080 ns at the fast corner, with 123,474 placed instances. Its global
-route has no overflow (GLOBAL ROUTE CHECK PASS, last of 3 congestion
-tables) and its detailed route ended with 0 violations. Its layout checks
-(utilization 57.4%, aspect ratio 1.500, instances 1.00 times the plan,
-global-route overflow), the SRAM clock lead at both corners, the ECO room
-check, `make scan-flush` and `make xcheck` pass on its final database.
-`make handoff-base handoff-readback-faults` wrote run 26's base views
-and read them back (READBACK PASS; the faulty case failed as expected).
+not applicable: lock, frozen, rebuilt, levels, faults, record` (run 28,
+`signoff run signoff/crabeater_mud.toml --record -j 5` in its clone,
+started at commit d0cacd3, 4,717 s, drc the last to end). The lock item,
+not applicable in the clone, passed in the workspace's checkout with
+`signoff run signoff/crabeater_mud.toml --only lock`. Sign-off setup
+slack +0.013 ns and hold slack +0.080 ns; finish report setup +0.013 ns
+and hold +0.221 ns at the slow corner, hold +0.080 ns at the fast corner,
+with 123,486 placed instances. Its global route has no overflow (GLOBAL
+ROUTE CHECK PASS, last of 3 congestion tables) and every detailed route
+ended with 0 violations. `make layout-checks` (utilization 57.4%, aspect
+ratio 1.500, 123,486 instances or 1.00 times the plan, the SRAM clock lead
+0.913 to 0.994 ns at the slow corner with hold met at every SRAM input,
+the global-route check, and the fault case of each), `make eco-room`,
+`make scan-flush` and `make xcheck` pass on its final database.
+`make handoff-base handoff-readback-faults` wrote run 28's base views and
+read them back (READBACK PASS; the faulty case failed as expected).
 
-The previous signed-off base, run 24 (runs/24_held_transfer.rst,
-picture runs/routed_run24.png), left 15 global-routing overflows on
-Metal3 and Metal5 and missed the exit criterion; `make
-check-global-route` fails on an excerpt of its log with Metal3 4 and
-Metal5 11 (make check-global-route-faults, in CI).
+The previous signed-off base, run 26 (runs/26_new_base.rst), had the same
+flow without the split of the sorter's clock leaves.
 
-The ECO revision is not signed off. Its sorter
-follows the requirement's rule (lags taken strongest first, a lag next to
-a kept one skipped): the ECO bench's twelve runs pass on the patched RTL,
-including the rising-run case that failed on the previous patch. The rule
-needs about 1,100 gates and 97 new registers, 96 of them in the sorter,
-where the plan allowed 60 gates and one flop, so the ECO stage hangs new
-registers on their own clock trees and adds leaf buffers to the sorter's
-tree, which changes the frozen clock tree. Since commit 8fd4905 the patch
-builds each of the sorter's four comparisons as a three-level tree and
-each register select in one step, with the same function and register
-names; its worst sorter path in an unplaced timing of the synthesized
-design fell from 8.70 to 6.33 ns. At commit cff2b14 the ECO
-configuration's design, bench, coverage and mutants items pass
-(`signoff run signoff/crabeater_mud_eco.toml --only
-design,bench,coverage,mutants`, in run 26's clone; the same three mutants
-survive as in the base).
+The ECO revision is not signed off. Run 28's ECO revision (`make
+eco-function FLOW_THREADS=10`, then FLOW_THREADS=14 for the repair rounds,
+on run 28's base, flow of commit a5dc51d) adds no clock cell: all 97 new
+registers hang on existing leaves (95 on the sorter's split tree, CTRL bit
+4 on a CTRL leaf and its copy beside the sorter on clk_core's tree), 0
+base cells moved and 50 resized, the route ends with 0 violations and no
+net over the antenna ratio after two antenna rounds, and hold is met
+(+0.074 ns fast, stage report). Setup is far from met: -5.266 ns at the
+slow corner after the route, -15.481 ns after the first repair round and
+-17.331 ns (TNS -2,005 ns) after the second, by the stage's report with
+extracted parasitics. 23 of the sorter's new registers had no spare leaf
+load within 200 um and were moved 225 to 387 um to one, away from the
+logic they serve, and the first round's 181 long-wire buffers made the
+patch's paths slower, not faster (runs/28_eco_room.rst gives the
+figures). The ECO configuration's sign-off run was not run on run 28's
+ECO revision; its last full run is run 27's (SIGNOFF FAIL, 24 pass, on
+run 26's base). The ECO revision's misses stand in signoff/pending.
 
-Run 27 (runs/27_eco_route.rst, picture runs/routed_run27_eco.png) built
-the ECO revision from run 26's final database: `make eco-function
-FLOW_THREADS=14` at commit 42f0037 added the patch (1,569 instances with
-repair buffers and 17 leaf buffers, 16 on the sorter's tree and 1 on
-clk_core's), moved no existing cell, resized 4, and ended its repair at
--0.291 ns by the placement estimate. The stage routes the patched design
-globally as a whole (0 overflow) and its detailed route ended with 0
-violations after 5 passes, where run 26's stage, which routed the patch
-incrementally around the base's wires, stalled at 399. Routing every net
-again cost the timing: its sign-off run (at 42f0037) reads `SIGNOFF FAIL
-crabeater_mud_eco (not signed off): 24 passed; failed: routing, antenna,
-electrical; open: frozen, slack`, with setup -6.760 ns at the slow corner
-(177 endpoints), -0.846 ns typical, hold -0.089 ns fast, 4 nets over the
-antenna ratio and 22 slew and 10 capacitance misses, since the global
-route took patch nets round the crowded sorter (708 um of wire for pins
-220 um apart) and changed base nets' routes. routing failed only on a
-stale pending row, since removed. drc, lvs, equiv, rtl, gatesim, bench,
-mutants, coverage, power and ir pass. Its own checks pass (`make
-eco-checks` at 58af363) and its hand-off views read back (`make
-handoff-eco`, READBACK PASS). Its misses stand in signoff/pending.
-
-The repairs went into new layouts from synthesis (runs 22, 24 and 26), so no
-ECO or metal-change script was written for them and none is kept outside
-the build.
+The ECO patch is that of commit 8fd4905 (1,121 gates and 97 registers; the
+ECO bench's twelve runs, the rising-run case among them, pass on the
+patched RTL). A patch that clocked the sorter's new registers from the
+free-running clock with the gate's enable was tried and left out: clk_core
+has no spare leaf loads near the sorter (runs/28_eco_room.rst, section 1).
 
 Release 1.0 stays the tag v1.0 (run 14). No release is declared from run
-26, since the ECO revision is not signed off.
+28, since the ECO revision is not signed off.
 
-The table compares the targets with run 26's base revision (flow of
-commit cff2b14, sign-off run at ea15368) and the ECO revision's latest
-figures: run 27 (commit 42f0037, on run 26's base), whose sign-off run
-failed, and for items that run 27 does not give, run 21 (commit c4c5c9a,
-on run 21's base) and run 18 (commit 1123e50).
+The table compares the targets with run 28's base revision and the ECO
+revision's latest figures: run 28's ECO stage report (own figures, no
+sign-off run), and run 27's sign-off run (on run 26's base) where run 28
+gives none.
 
-| Target | Limit | Base revision (run 26) | ECO revision (latest) | State |
+| Target | Limit | Base revision (run 28) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.011 ns func slow (sign-off and finish report) | run 27 sign-off: -6.760 ns func slow (177 endpoints), -0.846 ns typ | met (base), open (ECO) |
-| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (sign-off and finish report) | run 27 sign-off: -0.089 ns fast, func and shift | met (base), open (ECO) |
-| Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 27: 22 slew and 10 capacitance pins over at the slow corner (electrical 11 of 19) | met (base), open (ECO) |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | both within | run 27: both within (clocks 16 of 16) | met |
-| Antenna | ratio <= 200 | no net over | run 27: 4 nets over on Metal3 (201 to 709) | met (base), open (ECO) |
-| Global-route overflow, DRC | 0 | 0 overflow in all three congestion tables of the global route (GLOBAL ROUTE CHECK PASS); 0 violations in every route; DRC (8,959 s) and LVS pass. Run 24, the previous base: 15 overflows (Metal3 4, Metal5 11) | run 27: 0 overflow (GLOBAL ROUTE CHECK PASS), 0 route violations, DRC (7,012 s) and LVS pass | met |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.013 ns func slow (sign-off and finish report) | run 28 stage report: -17.331 ns slow, -1.755 ns fast | met (base), open (ECO) |
+| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (sign-off and finish report) | run 28 stage report: +0.074 ns fast, +0.208 ns slow | met (base), open (ECO, no sign-off run) |
+| Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 27 sign-off: 22 slew and 10 capacitance pins over; run 28 not judged | met (base), open (ECO) |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | both within (clocks 16 of 16) | run 27: both within; run 28 not judged | met (base), open (ECO) |
+| Antenna | ratio <= 200 | no net over | run 28 stage report: no net over; no sign-off run | met (base), open (ECO) |
+| Global-route overflow, DRC | 0 | 0 overflow (GLOBAL ROUTE CHECK PASS); 0 violations in every route; DRC (4,717 s) and LVS pass | run 28: 0 overflow, 0 route violations; DRC and LVS not run | met (base), open (ECO) |
 | RTL against netlist (rtl) | pass | pass (7 of 7 items; 13 of 40,974 points on 20,000 random cycles) | run 27: pass (7 of 7) | met |
-| Synthesized logic cells | <= 200,000 | 99,661 after synthesis; size passes | patched netlist: 1,121 gates and 97 registers added (commit 8fd4905) | met |
+| Synthesized logic cells | <= 200,000 | 99,651 (sign-off figure); size passes | patched netlist: 1,121 gates and 97 registers added | met |
 | Die area (goal) | <= 4,610,000 um2 | 4,609,112 um2 (2,622.24 x 1,757.70 um) | same outline | met |
 | Utilization (own check) | 56% within 2 points | 57.4% | -- | met (base) |
 | Aspect ratio, pin sides, orientation, layers (own check) | 3:2, as specified | 1.500, all pass | frozen | met |
-| Placed instances (own check) | about 123,000, within 15% | 123,474 | -- | met (base) |
-| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.914 to 0.995 ns slow; hold met at every SRAM input | clock tree frozen but for new leaf buffers | met (base) |
-| Scan flush, four-state run (own checks) | pass | pass | not run | met (base) |
+| Placed instances (own check) | about 123,000, within 15% | 123,486 | -- | met (base) |
+| SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.913 to 0.994 ns slow; hold met at every SRAM input | clock tree frozen | met (base) |
+| Scan flush, four-state run (own checks) | pass | pass | not run on run 28's ECO revision | met (base), open (ECO) |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | run 27: 0 moved, 4 resized (own check); sign-off goal figure 6 | met |
-| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | run 27: 16 new leaf buffers on the sorter's tree and 1 on clk_core's | open |
-| Hand-off views, read back | all views, READBACK PASS | written and read back (run 26) | run 27: written and read back (READBACK PASS) | met |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 26) | run 27: SIGNOFF FAIL, 24 pass | met (base), open (ECO) |
+| Moved plus resized cells (ECO) | <= 300 | -- | run 28 stage report: 0 moved, 50 resized | met (own figure) |
+| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | run 28: no clock cell added; not judged by sign-off | open |
+| Hand-off views, read back | all views, READBACK PASS | written and read back (run 28) | run 27: written and read back | met (base), open (ECO) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 28) | run 27: SIGNOFF FAIL, 24 pass; run 28 not run | met (base), open (ECO) |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
-the last recorded sign-off runs (run 26 for the base revision, run 27 for
+the last recorded sign-off runs (run 28 for the base revision, run 27 for
 the ECO revision).
 
+
 Three mutants survive the bench in the sign-off runs of runs 11, 14 to 24
-and 26 (run 26 at ea15368: the same three, the mutants item passing) and are the known weaknesses:
+26 and 28 (run 28: the same three, the mutants item passing) and are the known weaknesses:
 `u_front.u_correlator.e1_value` never reset, `u_front.u_operands.arrival[0]`
 stuck at 1 in a word-gate enable and `u_front.u_cand_port.recent_uses[2]`
 stuck at 0 in the candidate-use limit. Why each survives is in
@@ -172,23 +157,23 @@ section 1).
 ## Revisions and hand-off
 
 The ECO revision is built from the base revision's routed database by
-`make eco-function` (flow/eco_function.tcl): the patches in eco/ are applied
-to a copy of the sources under build/eco, the patched RTL is synthesized,
-its difference from the base netlist is placed beside the sorter and
-buffered and sized with the existing cells held, except up to 200
-combinational cells on paths through new cells or through nets that new
-cells load, which may be resized; new gates fill each 10 um bin up to
-65% of its row area and are legalized with two free sites beside each;
-then every signal net's wires are taken up and the whole patched design
-is routed globally, with the base's layers and derating, and in detail,
-clock nets keeping their wires except on new and changed leaves, with
-macros, pins and power grid frozen. CTRL bit 4 joins the CTRL bits'
-clock leaf. The sorter's new registers join the
-sorter's clock leaves where a leaf has a spare load, and new leaf buffers
-on the sorter's tree otherwise, which changes the frozen clock tree
-(signoff/pending).
+`make eco-function`: the patches in eco/ are applied to a copy of the
+sources under build/eco, the patched RTL is synthesized, and
+flow/eco_function.tcl places its difference from the base netlist beside
+the sorter, hangs each new register on a spare load of an existing leaf
+of its clock's tree (moving it beside the nearest one where none lies
+within 200 um, and stopping where there is none), buffers and sizes the
+new logic with the existing cells held, takes up every signal net's wires
+and routes the whole design again with the base's layers and derating,
+and repairs antennas until no net is over (at most three rounds). Two
+rounds of flow/eco.tcl then repair the routed database without clock
+edits, with every base cell held in place and at most 280 resized, and
+flow/eco_function_finish.tcl places fill, writes the views and reports
+every change against the base. CTRL bit 4 joins the CTRL bits' clock
+leaf. Macros, pins, power grid and clock cells are frozen.
 `make eco-rtl-checks` runs the ECO bench and its fault cases, and
-`make eco-checks` the ECO database's own checks. Its sign-off
+`make eco-checks` the ECO database's own checks, its scan flush and its
+four-state run. Its sign-off
 configuration is signoff/crabeater_mud_eco.toml.
 
 `make handoff` writes the hand-off views of both revisions (GDS, LEF
@@ -199,7 +184,7 @@ it. Both revisions' views of run 14 were written and read back clean, and
 run 15's to run 18's `make signoff` wrote and read back the
 views of both revisions clean (the fault case failing as expected in runs
 15 to 18).
-Runs 21 and 22 wrote no hand-off views. Runs 23, 24 and 26 wrote the base
+Runs 21 and 22 wrote no hand-off views. Runs 23, 24, 26 and 28 wrote the base
 revision's views (`make handoff-base handoff-readback-faults`), not the
 ECO revision's, and read them back clean (READBACK PASS; the faulty case
 failed as expected). doc/integration.rst describes the views
