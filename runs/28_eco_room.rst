@@ -149,7 +149,25 @@ loads over the long routed wire, and the route of the touched nets after
 them was not looked at in this run. The cause of the step from -5.3 to
 -15.5 ns was not found.
 
-The ECO configuration's full sign-off run, the ECO checks (``make
+``signoff run signoff/crabeater_mud_eco.toml --only
+slack,electrical,antenna,frozen,clocks,goals -j 6`` on this ECO revision
+(in the clone at a5dc51d, whose open-item list still held run 27's rows)::
+
+   FAIL  antenna      1 of 2 items passed, 95 s
+   FAIL  frozen       6 of 7 items passed, 146 s
+   OPEN  electrical   7 of 19 items passed, 188 s
+   OPEN  slack        36 of 39 items passed, 188 s
+   PASS  clocks       16 of 16 items passed, 330 s
+
+antenna and frozen failed only on their stale open-item rows (nothing
+failed under them; the frozen clock tree and the antenna ratio pass), goals
+only on the figures that a partial run does not measure. Setup -17.331 ns
+slow, -6.607 ns typical, -1.755 ns fast (171 endpoints, worst
+u_front.energy[17] to u_front.u_sorter.source_energy[1][5]); hold met at
+every corner (+0.075 ns fast); 134 slew pins over at the slow corner
+(worst eco_cell_20/A1 8.157 ns) and 37 capacitance pins (worst
+u_front.u_sorter.kept_energy[2][7]_reg/Q 801 fF); cells_moved 19 and
+cells_resized 50. The full ECO sign-off run, the ECO checks (``make
 eco-checks``), the scan flush and the four-state run were not run on this
 ECO revision.
 

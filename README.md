@@ -78,9 +78,13 @@ extracted parasitics. 23 of the sorter's new registers had no spare leaf
 load within 200 um and were moved 225 to 387 um to one, away from the
 logic they serve, and the first round's 181 long-wire buffers made the
 patch's paths slower, not faster (runs/28_eco_room.rst gives the
-figures). The ECO configuration's sign-off run was not run on run 28's
-ECO revision; its last full run is run 27's (SIGNOFF FAIL, 24 pass, on
-run 26's base). The ECO revision's misses stand in signoff/pending.
+figures). A partial sign-off run of the ECO configuration on run 28's ECO
+revision (`--only slack,electrical,antenna,frozen,clocks,goals`) read
+setup -17.331 ns slow, -6.607 ns typical and -1.755 ns fast, hold met
+(+0.075 ns fast), 134 slew and 37 capacitance pins over at the slow
+corner, and passed clocks, antenna and the frozen clock tree (19 cells
+moved and 50 resized); no full ECO sign-off run was made on it, and the
+last full one is run 27's (SIGNOFF FAIL, 24 pass, on run 26's base). The ECO revision's misses stand in signoff/pending.
 
 The ECO patch is that of commit 8fd4905 (1,121 gates and 97 registers; the
 ECO bench's twelve runs, the rising-run case among them, pass on the
@@ -98,11 +102,11 @@ gives none.
 
 | Target | Limit | Base revision (run 28) | ECO revision (latest) | State |
 |---|---|---|---|---|
-| Setup, func and shift, slow and fast | >= 0 | met, +0.013 ns func slow (sign-off and finish report) | run 28 stage report: -17.331 ns slow, -1.755 ns fast | met (base), open (ECO) |
-| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (sign-off and finish report) | run 28 stage report: +0.074 ns fast, +0.208 ns slow | met (base), open (ECO, no sign-off run) |
-| Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 27 sign-off: 22 slew and 10 capacitance pins over; run 28 not judged | met (base), open (ECO) |
-| Clock slew, port skew | 150 ps typical, 0.5 ns | both within (clocks 16 of 16) | run 27: both within; run 28 not judged | met (base), open (ECO) |
-| Antenna | ratio <= 200 | no net over | run 28 stage report: no net over; no sign-off run | met (base), open (ECO) |
+| Setup, func and shift, slow and fast | >= 0 | met, +0.013 ns func slow (sign-off and finish report) | run 28 partial sign-off: -17.331 ns func slow (171 endpoints), -6.607 ns typ, -1.755 ns fast | met (base), open (ECO) |
+| Hold, func and shift | >= 0 | met at every corner, +0.080 ns fast (sign-off and finish report) | run 28 partial sign-off: met, +0.075 ns fast | met |
+| Slew, capacitance, fanout | Liberty limits | no miss (electrical 19 of 19) | run 28 partial sign-off: 134 slew pins (worst 8.157 ns) and 37 capacitance pins (worst 801 fF) over at the slow corner | met (base), open (ECO) |
+| Clock slew, port skew | 150 ps typical, 0.5 ns | both within (clocks 16 of 16) | run 28 partial sign-off: both within (clocks 16 of 16) | met |
+| Antenna | ratio <= 200 | no net over | run 28 partial sign-off: no net over | met |
 | Global-route overflow, DRC | 0 | 0 overflow (GLOBAL ROUTE CHECK PASS); 0 violations in every route; DRC (4,717 s) and LVS pass | run 28: 0 overflow, 0 route violations; DRC and LVS not run | met (base), open (ECO) |
 | RTL against netlist (rtl) | pass | pass (7 of 7 items; 13 of 40,974 points on 20,000 random cycles) | run 27: pass (7 of 7) | met |
 | Synthesized logic cells | <= 200,000 | 99,651 (sign-off figure); size passes | patched netlist: 1,121 gates and 97 registers added | met |
@@ -113,10 +117,10 @@ gives none.
 | SRAM clock lead (own check) | 0.90 to 1.00 ns slow | 0.913 to 0.994 ns slow; hold met at every SRAM input | clock tree frozen | met (base) |
 | Scan flush, four-state run (own checks) | pass | pass | not run on run 28's ECO revision | met (base), open (ECO) |
 | Burst period, latency | <= 3,950, <= 5,000 cycles | 3,038 and 4,402 cycles (bench passes) | ECO bench passes, same figures | met |
-| Moved plus resized cells (ECO) | <= 300 | -- | run 28 stage report: 0 moved, 50 resized | met (own figure) |
-| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | run 28: no clock cell added; not judged by sign-off | open |
+| Moved plus resized cells (ECO) | <= 300 | -- | run 28 partial sign-off: 19 moved, 50 resized (stage report: 0 moved, 50 resized) | met |
+| Frozen clock tree (ECO) | unchanged but for listed sinks | -- | run 28 partial sign-off: clock tree unchanged but for the listed sinks (the item's only miss was the stale open-item row, since removed) | met |
 | Hand-off views, read back | all views, READBACK PASS | written and read back (run 28) | run 27: written and read back | met (base), open (ECO) |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 28) | run 27: SIGNOFF FAIL, 24 pass; run 28 not run | met (base), open (ECO) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF PASS crabeater_mud, 28 pass (run 28) | run 27: SIGNOFF FAIL, 24 pass; run 28: partial run only | met (base), open (ECO) |
 
 Each open item stands in signoff/pending with its figure and cause.
 runs/runs.rst lists every run, and runs/signoff.csv holds the figures of
