@@ -14,7 +14,7 @@ ECO_RTL_FILES   := $(addprefix $(ECO_BUILD)/,$(shell python3 -c "import json; pr
 ECO_BENCH_FILES := $(addprefix $(ECO_BUILD)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))"))
 
 .PHONY: eco-rtl eco-patch-check eco-vectors eco-vectors-check eco-vectors-check-faults
-.PHONY: eco-bench eco-bench-faults eco-model-check
+.PHONY: eco-bench eco-bench-faults eco-model-check eco-gatesim eco-gatesim-faults
 
 # ---------------------------------------------------------------
 # Patched copy
@@ -110,6 +110,72 @@ eco-bench-faults: $(ECO_STAMP)
 	    { tail -n 20 $(ECO_BUILD)/bench_faults.log; echo "the faulty case did not fail on its packet"; exit 1; }
 	@grep -q "^BENCH FAIL" $(ECO_BUILD)/bench_faults.log || { echo "no BENCH FAIL line"; exit 1; }
 	@echo "the ECO bench failed the faulty case as expected"
+
+# ---------------------------------------------------------------
+# ECO bench on a netlist
+# ---------------------------------------------------------------
+
+# The routed netlist by default, or a synthesized one with
+# ECO_GATESIM_NETLIST=build/flow/eco_rev/synth.v. The bench reaches the
+# design through its ports alone, so it runs on a netlist unchanged, and
+# only the assertions inside the RTL are lost.
+ECO_GATESIM_NETLIST ?= build/flow/eco_rev/final.v
+ECO_GATESIM_BUILD   := $(ECO_BUILD)/gatesim
+ECO_GATESIM_BINARY  := $(ECO_GATESIM_BUILD)/obj/Vcrabeater_mud_tb
+ECO_GATESIM_RUN     := +test=peak_suppress +period_ns=7.299
+
+# Cell models
+ECO_GATESIM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+ECO_GATESIM_LIBERTY := $(ECO_GATESIM_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ECO_GATESIM_UDP     := $(ECO_GATESIM_KIT)/verilog/sg13g2_udp.v
+ECO_GATESIM_CELLS   := $(ECO_GATESIM_BUILD)/sg13g2_stdcell_liberty.v
+
+# Verilator drives the delayed inputs that the kit's flop models take from
+# $setuphold but not those from $recrem, so every kit flop with a reset
+# stays in reset. The cells are built from the Liberty functions instead.
+# Yosys reads no statetable, and the two clock gates keep the kit's model,
+# as in the RTL bench. Fill, decap and antenna cells come out as modules
+# without logic.
+$(ECO_GATESIM_CELLS): $(ECO_GATESIM_LIBERTY) $(ECO_GATESIM_KIT)/verilog/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	$(YOSYS) -q -p "read_liberty -ignore_miss_func $<; opt_clean; write_verilog -noattr $@.new" > $(@D)/cells.log 2>&1 || \
+	    { tail -n 20 $(@D)/cells.log; exit 1; }
+	awk '/^module sg13g2_s?lgcp_1 /, /^endmodule/' $(ECO_GATESIM_KIT)/verilog/sg13g2_stdcell.v >> $@.new
+	@test $$(grep -c "^module sg13g2_s\?lgcp_1" $@.new) = 2 || { echo "clock gate models missing from $@.new"; exit 1; }
+	@mv $@.new $@
+
+# A netlist named on the command line can be older than the binary, so the
+# binary follows a stamp of the netlist's path and content.
+$(ECO_GATESIM_BUILD)/netlist.stamp: $(ECO_GATESIM_NETLIST) FORCE
+	$(content_stamp)
+
+# Netlist bench
+$(ECO_GATESIM_BINARY): $(ECO_GATESIM_BUILD)/netlist.stamp $(ECO_GATESIM_CELLS) $(ECO_BENCH_FILES) eco/eco.mk
+	verilator --binary --timing --assert -j 2 --timescale 1ns/1ps \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY -DFUNCTIONAL \
+	    --top-module crabeater_mud_tb -Mdir $(ECO_GATESIM_BUILD)/obj \
+	    $(BENCH_SRAM_MODELS) $(ECO_GATESIM_UDP) $(ECO_GATESIM_CELLS) $(ECO_GATESIM_NETLIST) $(ECO_BENCH_FILES) \
+	    > $(ECO_GATESIM_BUILD)/build.log 2>&1 || { tail -n 30 $(ECO_GATESIM_BUILD)/build.log; exit 1; }
+	@touch $@
+
+# Rising run
+eco-gatesim: $(ECO_GATESIM_BINARY)
+	@start=$$(date +%s); \
+	$(ECO_GATESIM_BINARY) $(ECO_GATESIM_RUN) +case=eco/rising_run > $(ECO_GATESIM_BUILD)/rising_run.log 2>&1; \
+	grep -v "^- \|^$$" $(ECO_GATESIM_BUILD)/rising_run.log | tail -n 20; \
+	echo "eco-gatesim: rising_run on $(ECO_GATESIM_NETLIST) in $$(( $$(date +%s) - start )) s"; \
+	grep -v "^- \|^$$" $(ECO_GATESIM_BUILD)/rising_run.log | tail -n 1 | grep -qx "BENCH PASS"
+
+# The case with the base rule's packets must fail on them, as in
+# eco-bench-faults.
+eco-gatesim-faults: $(ECO_GATESIM_BINARY)
+	-$(ECO_GATESIM_BINARY) $(ECO_GATESIM_RUN) +case=eco/faulty_rule > $(ECO_GATESIM_BUILD)/faulty_rule.log 2>&1
+	@if grep -v "^- \|^$$" $(ECO_GATESIM_BUILD)/faulty_rule.log | tail -n 1 | grep -qx "BENCH PASS"; then \
+	    echo "the netlist bench passed the faulty case"; exit 1; fi
+	@grep -q "faulty_rule burst 0 (sequence 0) word .* expected" $(ECO_GATESIM_BUILD)/faulty_rule.log || \
+	    { tail -n 20 $(ECO_GATESIM_BUILD)/faulty_rule.log; echo "the faulty case did not fail on its packet"; exit 1; }
+	@grep -q "^BENCH FAIL" $(ECO_GATESIM_BUILD)/faulty_rule.log || { echo "no BENCH FAIL line"; exit 1; }
+	@echo "the netlist bench failed the faulty case as expected on $(ECO_GATESIM_NETLIST)"
 
 # ---------------------------------------------------------------
 # All of the above

@@ -177,7 +177,11 @@ every change against the base. CTRL bit 4 joins the CTRL bits' clock
 leaf. Macros, pins, power grid and clock cells are frozen.
 `make eco-rtl-checks` runs the ECO bench and its fault cases, and
 `make eco-checks` the ECO database's own checks, its scan flush and its
-four-state run. Its sign-off
+four-state run. `make eco-gatesim` runs the ECO bench's rising_run case in
+Verilator on the ECO revision's routed netlist, or on the netlist that
+`ECO_GATESIM_NETLIST` names, with cell models that Yosys builds from the
+kit's Liberty file, and `make eco-gatesim-faults` runs its faulty_rule
+case, which must fail on its packet. Its sign-off
 configuration is signoff/crabeater_mud_eco.toml.
 
 `make handoff` writes the hand-off views of both revisions (GDS, LEF
@@ -244,6 +248,7 @@ off.
 | `make signoff-eco` | ECO revision, ECO bench and checks, hand-off views of both revisions, the ECO `signoff run` |
 | `make eco-function` | the ECO revision's database, netlists, SPEFs and GDS in build/flow/eco_rev |
 | `make eco-rtl-checks` | ECO patches, vectors, model and bench, with their fault cases |
+| `make eco-gatesim`, `make eco-gatesim-faults` | ECO bench's rising_run case on the ECO netlist (`ECO_GATESIM_NETLIST`), and its faulty case |
 | `make handoff` | hand-off views of both revisions in build/flow/handoff, read back |
 | `make setup-classes` | failing setup endpoints of the last sign-off run by start and end bank |
 | `make long-nets LONG_NETS_DB=...` | logical nets over 1 mm on a placed database |
