@@ -181,7 +181,11 @@ four-state run. `make eco-gatesim` runs the ECO bench's rising_run case in
 Verilator on the ECO revision's routed netlist, or on the netlist that
 `ECO_GATESIM_NETLIST` names, with cell models that Yosys builds from the
 kit's Liberty file, and `make eco-gatesim-faults` runs its faulty_rule
-case, which must fail on its packet. Its sign-off
+case, which must fail on its packet. On the ECO revision's synthesized
+netlist the rising_run case passes (BENCH PASS) and faulty_rule fails on
+word 0 of its packet as expected. The build takes about 24 minutes beside a
+routing run and each case a few seconds. The routed ECO netlist has not
+been run yet. Its sign-off
 configuration is signoff/crabeater_mud_eco.toml.
 
 `make handoff` writes the hand-off views of both revisions (GDS, LEF
