@@ -86,7 +86,7 @@ ECO_SIGNOFF_CFG := signoff/crabeater_mud_eco.toml
 # step's status is kept, every step runs, and the target fails at its end if
 # any step failed. The ECO revision is built from the base final database.
 SIGNOFF_OWN_CHECKS     := eco-room layout-checks scan-flush xcheck sram-clock-final
-SIGNOFF_ECO_OWN_CHECKS := eco-rtl-checks eco-checks handoff handoff-readback-faults
+SIGNOFF_ECO_OWN_CHECKS := eco-rtl-checks eco-checks eco-gatesim eco-gatesim-faults handoff handoff-readback-faults
 
 signoff: gds $(POWER_SOURCES)
 	@status=0; \

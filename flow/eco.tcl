@@ -1207,13 +1207,20 @@ puts "Hold cells on paths under 0.10 ns: [llength $hold_candidates] found, $hold
 # that the repairs create are timed without one (EST-0027), and after them
 # the paths look met (a trial of this step after the setup repair, on the
 # same database, found no path under 0.02 ns).
+#
+# ECO_LONG_WIRES=0 leaves this step out. In the functional ECO revision of
+# run 28, the first repair round added 181 such buffers on the patch's
+# paths, and setup went from -5.3 to -15.5 ns after its route.
 set long_reach [expr {150.0 * $dbu}]
 set long_far   [expr {100.0 * $dbu}]
 set long_buffers 0
 set long_nets [dict create]
 # The paths' wires are all read before the first edit, since an edit
 # invalidates the timer's path objects.
-set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -slack_max 0.02]
+set ends {}
+if {[eco_setting ECO_LONG_WIRES 1]} {
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -slack_max 0.02]
+}
 set long_stages {}
 foreach end $ends {
     # The path's pins run from the endpoint back to the clock source; each

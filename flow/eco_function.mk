@@ -156,3 +156,13 @@ eco-xcheck: $(ECO_OUT)/final.v
 	$(MAKE) --no-print-directory xcheck GATE_BUILD=build/gate/eco_xcheck XCHECK_NETLIST=$(ECO_OUT)/final.v
 
 eco-checks: eco-check eco-check-faults eco-global-route-check eco-scan-flush eco-xcheck
+
+# The worst setup paths of one of the ECO databases that have an extracted
+# SPEF beside them (routed, repair_round1), stage by stage with their wires:
+# a diagnostic that builds nothing. make eco-paths ECO_PATHS_FOR=routed
+ECO_PATHS_FOR ?= routed
+.PHONY: eco-paths
+eco-paths:
+	@test -f $(ECO_OUT)/$(ECO_PATHS_FOR).odb -a -f $(ECO_OUT)/$(ECO_PATHS_FOR)_max.spef || { echo "no $(ECO_OUT)/$(ECO_PATHS_FOR).odb with its SPEF"; exit 1; }
+	$(call run_timed_stage,eco_paths_$(ECO_PATHS_FOR),PATHS_DB=$(ECO_OUT)/$(ECO_PATHS_FOR).odb PATHS_SPEF=$(ECO_OUT)/$(ECO_PATHS_FOR).spef \
+	    PATHS_OUT=$(ECO_OUT)/$(ECO_PATHS_FOR)_paths.rpt $(OPENROAD) -no_init -exit $(FLOW_OUT)/scripts/eco_paths_$(ECO_PATHS_FOR)/eco_paths.tcl)

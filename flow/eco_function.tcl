@@ -418,6 +418,150 @@ if {$worst < 0} {
 }
 
 # ---------------------------------------------------------------
+# Clock leaves of the new registers
+# ---------------------------------------------------------------
+
+# Leaves of a clock tree: the nets below its root, through the tree's
+# buffers, that drive registers from a buffer of the tree.
+proc tree_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set sinks 0
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } else {
+                incr sinks
+            }
+        }
+        set driver [driver_of $net]
+        if {$sinks && $driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# A leaf that can take a new register drives only register clock pins and
+# the tree builder's dummy loads (inverters with no output net): a leaf
+# that also drives a clock gate, an SRAM, a trim cell or a buffer passes
+# its delay on to a subtree whose timing the base closed.
+proc register_leaf {leaf} {
+    foreach iterm [loads_of $leaf] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match sg13g2_inv_* [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} continue
+        if {[$master isBlock] || [$master findMTerm Q] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The registers hang on their leaves before the gates take their final
+# places, and the gates then settle round them. A new register takes a
+# spare load of an existing leaf of its clock's tree, below the kit's
+# fanout limit of 8 that the tree's clusters were built to. The distance
+# is taken from the register's settled place to the leaf's nearest pin,
+# driver or register, and pairs are taken nearest first within a reach
+# that starts at 40 um and widens by 40 um to 200 um; a register with no
+# spare load within 200 um takes the nearest one left, up to 1,500 um
+# away. No clock buffer is added: the clock tree is frozen, and a register
+# that finds no spare load at all stops the stage. Each register that
+# settled more than 20 um from its leaf's nearest pin then moves beside
+# that pin and stays there while the gates settle again, so that the
+# patch gathers round the leaves that its registers hang on. When the
+# registers were placed by their data pins and hung afterwards (run 28),
+# 23 of the sorter's 95 found no spare load within 200 um and were moved
+# 225 to 387 um to one, away from the gates they serve, and the copy of
+# CTRL bit 4 moved 226 um; the route then read -5.3 ns where the placement
+# estimate had read -0.4 ns. The base's last closure stage
+# (flow/eco_final.tcl) splits the leaves of the sorter's gated tree so
+# that the sorter's new registers find spare loads on its leaves.
+set max_fanout 8
+set leaf_reach_step [expr {40 * $dbu}]
+set leaf_reach_max  [expr {200 * $dbu}]
+set leaf_move_max   [expr {1500 * $dbu}]
+set leaf_stay       [expr {20 * $dbu}]
+set leaf_report {}
+set register_leaf_of [dict create]
+foreach root [lsort -unique [dict values $register_root]] {
+    set leaves [lmap leaf [tree_leaves $root] {expr {[register_leaf $leaf] ? $leaf : [continue]}}]
+    set registers [lmap inst [dict keys $register_root] {expr {[dict get $register_root $inst] eq $root ? $inst : [continue]}}]
+    set leaf_pins [dict create]
+    set leaf_loads [dict create]
+    set spare 0
+    foreach leaf $leaves {
+        dict set leaf_pins $leaf [lmap iterm [$leaf getITerms] {pin_xy $iterm}]
+        dict set leaf_loads $leaf [llength [loads_of $leaf]]
+        incr spare [expr {max(0, $max_fanout - [llength [loads_of $leaf]])}]
+    }
+    set hung [dict create]
+    set far 0
+    for {set reach $leaf_reach_step} {[dict size $hung] < [llength $registers]} {incr reach $leaf_reach_step} {
+        if {$reach > $leaf_move_max} break
+        set pairs {}
+        foreach inst $registers {
+            if {[dict exists $hung $inst]} continue
+            lassign [$inst getLocation] x y
+            foreach leaf $leaves {
+                if {[dict get $leaf_loads $leaf] >= $max_fanout} continue
+                set best ""
+                foreach xy [dict get $leaf_pins $leaf] {
+                    set d [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
+                    if {$best eq "" || $d < [lindex $best 0]} {
+                        set best [list $d $xy]
+                    }
+                }
+                if {[lindex $best 0] <= $reach} {
+                    lappend pairs [list {*}$best $inst $leaf]
+                }
+            }
+        }
+        foreach pair [lsort -integer -index 0 $pairs] {
+            lassign $pair distance xy inst leaf
+            if {[dict exists $hung $inst] || [dict get $leaf_loads $leaf] >= $max_fanout} continue
+            [$inst findITerm CLK] connect $leaf
+            touch $leaf
+            dict incr leaf_loads $leaf
+            dict set hung $inst $distance
+            dict set register_leaf_of $inst $leaf
+            if {$reach > $leaf_reach_max} {
+                incr far
+            }
+            if {$distance > $leaf_stay} {
+                $inst setLocation [expr {[lindex $xy 0] + 2 * $dbu}] [lindex $xy 1]
+            }
+        }
+    }
+    set waiting [lmap inst $registers {expr {[dict exists $hung $inst] ? [continue] : [$inst getName]}}]
+    if {[llength $waiting]} {
+        error "[llength $waiting] new registers of clock net [$root getName] find no spare leaf load within [expr {$leaf_move_max / $dbu}] um: [lrange $waiting 0 4]"
+    }
+    set distances [dict values $hung]
+    set moved_registers [llength [lmap d $distances {expr {$d > $leaf_stay ? $d : [continue]}}]]
+    set line [format "Clock %s: %d new registers on existing leaves (%d register leaves, %d spare loads), %d settled over 200 um from a spare load, %d moved beside their leaf, farthest move %.1f um" \
+        [$root getName] [llength $registers] [llength $leaves] $spare $far $moved_registers [expr {double([tcl::mathfunc::max 0 {*}$distances]) / $dbu}]]
+    puts $line
+    lappend leaf_report $line
+}
+
+# The gates settle again round the hung registers, with the weights of the
+# failing nets above.
+set register_set [dict create]
+foreach inst [dict keys $register_root] {
+    dict set register_set $inst 1
+}
+settle [lmap inst $gates {expr {[dict exists $register_set $inst] ? [continue] : $inst}}]
+
+# ---------------------------------------------------------------
 # Room for the patch
 # ---------------------------------------------------------------
 
@@ -530,6 +674,10 @@ proc cell_weight {inst} {
 
 set keyed [lmap inst $gates {list [cell_weight $inst] [$inst getName] $inst}]
 set ordered [lmap entry [lsort -real -decreasing -index 0 [lsort -dictionary -index 1 $keyed]] {lindex $entry 2}]
+# The registers take their bins first, so that they stay nearest their
+# leaves.
+set ordered [concat [lmap inst $ordered {expr {[dict exists $register_set $inst] ? $inst : [continue]}}] \
+                    [lmap inst $ordered {expr {[dict exists $register_set $inst] ? [continue] : $inst}}]]
 set room_moved 0
 set room_far 0
 foreach inst $ordered {
@@ -626,7 +774,6 @@ check_placement -verbose
 
 # Each base input now takes the copy of its net with the nearest pin, below
 # the kit's fanout limit of 8.
-set max_fanout 8
 foreach iterm $new_inputs {
     set net [$iterm getNet]
     lassign [pin_xy $iterm] x y
@@ -654,150 +801,28 @@ foreach iterm $new_inputs {
 }
 
 # ---------------------------------------------------------------
-# Clock leaves of the new registers
+# Clock leaves after legalization
 # ---------------------------------------------------------------
 
-# Leaves of a clock tree: the nets below its root, through the tree's
-# buffers, that drive registers from a buffer of the tree.
-proc tree_leaves {root} {
-    set leaves {}
-    set queue [list $root]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set sinks 0
-        foreach iterm [loads_of $net] {
-            set inst [$iterm getInst]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-                set output [[$inst findITerm X] getNet]
-                if {$output ne "NULL"} {
-                    lappend queue $output
-                }
-            } else {
-                incr sinks
-            }
-        }
-        set driver [driver_of $net]
-        if {$sinks && $driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            lappend leaves $net
+# Each new register's distance to the nearest pin of its leaf, where the
+# legalizer put it
+set leaf_farthest 0
+foreach {inst leaf} $register_leaf_of {
+    lassign [$inst getLocation] x y
+    set distance ""
+    foreach iterm [$leaf getITerms] {
+        if {$iterm eq [$inst findITerm CLK]} continue
+        lassign [pin_xy $iterm] px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance eq "" || $d < $distance} {
+            set distance $d
         }
     }
-    return $leaves
+    set leaf_farthest [expr {max($leaf_farthest, $distance)}]
 }
-
-# A leaf that can take a new register drives only register clock pins and
-# the tree builder's dummy loads (inverters with no output net): a leaf
-# that also drives a clock gate, an SRAM, a trim cell or a buffer passes
-# its delay on to a subtree whose timing the base closed.
-proc register_leaf {leaf} {
-    foreach iterm [loads_of $leaf] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match sg13g2_inv_* [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} continue
-        if {[$master isBlock] || [$master findMTerm Q] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
-            return 0
-        }
-    }
-    return 1
-}
-
-# A new register takes a spare load of an existing leaf of its clock's
-# tree, below the kit's fanout limit of 8 that the tree's clusters were
-# built to. The distance is taken to the leaf's nearest pin, driver or
-# register, since the router joins the new pin to the nearest part of the
-# leaf's wire. Pairs are taken nearest first within a reach that starts at
-# 40 um and widens by 40 um to 200 um. No clock buffer is added: the clock
-# tree is frozen, so a register that finds no spare load within 200 um
-# moves to one (below), and one that finds none at all stops the stage.
-# The base's last closure stage (flow/eco_final.tcl)
-# splits the leaves of the sorter's gated tree for the sorter's new
-# registers; run 27, on a base without that split, found spare loads
-# within 40 um for 8 of the 95.
-set leaf_reach_step [expr {40 * $dbu}]
-set leaf_reach_max  [expr {200 * $dbu}]
-set leaf_move_max   [expr {1500 * $dbu}]
-set leaf_report {}
-foreach root [lsort -unique [dict values $register_root]] {
-    set leaves [lmap leaf [tree_leaves $root] {expr {[register_leaf $leaf] ? $leaf : [continue]}}]
-    set registers [lmap inst [dict keys $register_root] {expr {[dict get $register_root $inst] eq $root ? $inst : [continue]}}]
-    set leaf_pins [dict create]
-    set leaf_loads [dict create]
-    set spare 0
-    foreach leaf $leaves {
-        dict set leaf_pins $leaf [lmap iterm [$leaf getITerms] {pin_xy $iterm}]
-        dict set leaf_loads $leaf [llength [loads_of $leaf]]
-        incr spare [expr {max(0, $max_fanout - [llength [loads_of $leaf]])}]
-    }
-    set hung [dict create]
-    set far {}
-    for {set reach $leaf_reach_step} {$reach <= $leaf_reach_max && [dict size $hung] < [llength $registers]} {incr reach $leaf_reach_step} {
-        set pairs {}
-        foreach inst $registers {
-            if {[dict exists $hung $inst]} continue
-            lassign [$inst getLocation] x y
-            foreach leaf $leaves {
-                if {[dict get $leaf_loads $leaf] >= $max_fanout} continue
-                set distance ""
-                foreach xy [dict get $leaf_pins $leaf] {
-                    set d [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
-                    if {$distance eq "" || $d < $distance} {
-                        set distance $d
-                    }
-                }
-                if {$distance <= $reach} {
-                    lappend pairs [list $distance $inst $leaf]
-                }
-            }
-        }
-        foreach pair [lsort -integer -index 0 $pairs] {
-            lassign $pair distance inst leaf
-            if {[dict exists $hung $inst] || [dict get $leaf_loads $leaf] >= $max_fanout} continue
-            [$inst findITerm CLK] connect $leaf
-            touch $leaf
-            dict incr leaf_loads $leaf
-            dict set hung $inst $distance
-        }
-    }
-    # A register still without a leaf moves beside the nearest pin of the
-    # nearest leaf with a spare load, up to leaf_move_max away, and hangs
-    # there; the legalization below places it. The sorter's copy of CTRL
-    # bit 4 is such a register: its data input comes from CTRL across the
-    # die, so it settles far from the sorter, and clk_core's nearest spare
-    # loads lie 100 to 170 um from the sorter.
-    set moved_registers 0
-    foreach inst $registers {
-        if {[dict exists $hung $inst]} continue
-        lassign [$inst getLocation] x y
-        set best ""
-        foreach leaf $leaves {
-            if {[dict get $leaf_loads $leaf] >= $max_fanout} continue
-            foreach xy [dict get $leaf_pins $leaf] {
-                set d [expr {abs([lindex $xy 0] - $x) + abs([lindex $xy 1] - $y)}]
-                if {$best eq "" || $d < [lindex $best 0]} {
-                    set best [list $d $leaf $xy]
-                }
-            }
-        }
-        if {$best eq "" || [lindex $best 0] > $leaf_move_max} continue
-        lassign $best distance leaf xy
-        $inst setLocation [expr {[lindex $xy 0] + 2 * $dbu}] [lindex $xy 1]
-        [$inst findITerm CLK] connect $leaf
-        touch $leaf
-        dict incr leaf_loads $leaf
-        dict set hung $inst 0
-        incr moved_registers
-        puts [format "  %s moved %.1f um to a spare load of %s" [$inst getName] [expr {double($distance) / $dbu}] [$leaf getName]]
-    }
-    set waiting [lmap inst $registers {expr {[dict exists $hung $inst] ? [continue] : [$inst getName]}}]
-    if {[llength $waiting]} {
-        error "[llength $waiting] new registers of clock net [$root getName] find no spare leaf load within [expr {$leaf_move_max / $dbu}] um: [lrange $waiting 0 4]"
-    }
-    set distances [dict values $hung]
-    set line [format "Clock %s: %d new registers on existing leaves (%d register leaves, %d spare loads), farthest %.1f um from its leaf, %d moved to a leaf" \
-        [$root getName] [llength $registers] [llength $leaves] $spare [expr {double([tcl::mathfunc::max 0 {*}$distances]) / $dbu}] $moved_registers]
-    puts $line
-    lappend leaf_report $line
-}
+set line [format "Registers on leaves after legalization: farthest %.1f um from its leaf's nearest pin" [expr {double($leaf_farthest) / $dbu}]]
+puts $line
+lappend leaf_report $line
 
 # ---------------------------------------------------------------
 # Scan chain
@@ -1144,58 +1169,55 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 80 -seq
 # register decode's _168398_ (nor3_1, 1.06 ns) and _168399_ (inv_1, 0.90
 # ns), whose nets had gained eco_cell_318 to eco_cell_320 and a repair
 # buffer; no new cell lay on the path, so neither was freed.
-set patch_margin 0.60
-set patch_free_limit 200
-set patch_nets [dict create]
-foreach inst [dict keys $new_set] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-            dict set patch_nets $net 1
+proc free_patch_path_cells {new_set existing margin limit} {
+    set patch_nets [dict create]
+    foreach inst [dict keys $new_set] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                dict set patch_nets $net 1
+            }
         }
     }
-}
-set candidates {}
-set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -slack_max $patch_margin]
-foreach end $ends {
-    set cells {}
-    set through_patch 0
-    foreach pin [[$end path] pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "" || $iterm eq "NULL"} continue
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} break
-        if {$net ne "NULL" && [dict exists $patch_nets $net]} {
-            set through_patch 1
+    set candidates {}
+    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -slack_max $margin]
+    foreach end $ends {
+        set cells {}
+        set through_patch 0
+        foreach pin [[$end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL"} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} break
+            if {$net ne "NULL" && [dict exists $patch_nets $net]} {
+                set through_patch 1
+            }
+            set inst [$iterm getInst]
+            if {[dict exists $new_set $inst]} {
+                set through_patch 1
+            } elseif {[dict exists $existing $inst]} {
+                lappend cells $inst
+            }
         }
-        set inst [$iterm getInst]
-        if {[dict exists $new_set $inst]} {
-            set through_patch 1
-        } elseif {[dict exists $existing $inst]} {
-            lappend cells $inst
+        if {$through_patch} {
+            lappend candidates {*}$cells
         }
     }
-    if {$through_patch} {
-        lappend candidates {*}$cells
+    set path_count [llength $ends]
+    unset ends
+    set freed {}
+    set freed_set [dict create]
+    foreach inst $candidates {
+        if {[llength $freed] >= $limit} break
+        if {[dict exists $freed_set $inst]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} continue
+        dict set freed_set $inst 1
+        lappend freed $inst
+        $inst setDoNotTouch 0
     }
-}
-set patch_paths [llength $ends]
-unset ends
-set freed {}
-set freed_set [dict create]
-foreach inst $candidates {
-    if {[llength $freed] >= $patch_free_limit} break
-    if {[dict exists $freed_set $inst]} continue
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} continue
-    dict set freed_set $inst 1
-    lappend freed $inst
-    $inst setDoNotTouch 0
-}
-puts "Patch paths under $patch_margin ns by the placement estimate: $patch_paths; [llength $freed] existing cells freed for sizing"
-# The sizing move also swaps like input pins, which a held net refuses
-# (ODB-0372), so the signal nets of the freed cells are freed with them.
-if {[llength $freed]} {
+    # The sizing move also swaps like input pins, which a held net refuses
+    # (ODB-0372), so the signal nets of the freed cells are freed with them.
     set freed_nets {}
     foreach inst $freed {
         foreach iterm [$inst getITerms] {
@@ -1206,10 +1228,14 @@ if {[llength $freed]} {
             }
         }
     }
-    repair_timing -setup -setup_margin $patch_margin -repair_tns 100 -max_utilization 80 -sequence sizeup
+    puts "Patch paths under $margin ns: $path_count; [llength $freed] existing cells freed for sizing"
+    return [list $freed $freed_nets]
+}
+
+proc hold_again {freed freed_nets masters} {
     set sized 0
     foreach inst $freed {
-        if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+        if {[[$inst getMaster] getName] ne [dict get $masters $inst]} {
             incr sized
         }
         $inst setDoNotTouch 1
@@ -1217,7 +1243,17 @@ if {[llength $freed]} {
     foreach net $freed_nets {
         $net setDoNotTouch 1
     }
-    puts "Patch paths: $sized existing cells resized"
+    return $sized
+}
+
+set base_masters [dict create]
+foreach inst [dict keys $existing] {
+    dict set base_masters $inst [lindex [dict get $before [$inst getName]] 0]
+}
+lassign [free_patch_path_cells $new_set $existing 0.60 200] freed freed_nets
+if {[llength $freed]} {
+    repair_timing -setup -setup_margin 0.60 -repair_tns 100 -max_utilization 80 -sequence sizeup
+    puts "Patch paths: [hold_again $freed $freed_nets $base_masters] existing cells resized"
 }
 
 foreach inst [$block getInsts] {
@@ -1353,6 +1389,147 @@ set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.0
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose
+
+# Timing with the global route's wires, and the worst paths stage by stage
+# with their wires (flow/path_report.tcl), before the detailed route.
+# ECO_STOP_AT=global_route ends a trial of the stage here, with the
+# database of the global route and no detailed route.
+source [file dirname [info script]]/path_report.tcl
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "Global route estimate, %s corner: setup %.3f ns, hold %.3f ns" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+report_tns -digits 3
+report_path_wires $eco_dir/global_route_paths.rpt 40
+
+# Repair with the global route's wires
+# The placement estimate does not see the routes: on run 28's base the
+# stage's repair above ended at -0.382 ns by it, and the routed database
+# read -5.266 ns, which the repair rounds on the routed wires, which can
+# buffer only beside a driver, took to -17.3 ns. Here the routes are
+# known and the resizer can still buffer, as in the base's global route
+# stage (flow/global_route.tcl): slew, capacitance, fanout and long wires
+# are repaired on the patch, then setup by sizing and load splitting, and
+# the new cells are legalized and their nets routed again. Only the
+# patch's combinational cells and the buffers may change: every register
+# and every base cell keeps its master and place (the few that repair_design
+# resizes get their master back), and every net without a pin on a free
+# cell is held. ECO_GR_REPAIR=0 leaves this out.
+proc global_route_slacks {title} {
+    set values {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    }
+    puts [format "%s: setup %.3f ns (TNS %.1f) slow, %.3f ns fast; hold %.3f ns slow, %.3f ns fast" $title \
+        [lindex $values 0] [lindex $values 1] [lindex $values 3] [lindex $values 2] [lindex $values 5]]
+}
+global_route_slacks "Global route estimate before its repair"
+if {![info exists ::env(ECO_GR_REPAIR)] || $::env(ECO_GR_REPAIR) != 0} {
+    set free_cells [dict create]
+    set kept_masters [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $before [$inst getName]] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"} {
+            dict set kept_masters $inst [$master getName]
+        } else {
+            dict set free_cells $inst 1
+        }
+    }
+    set open_nets [dict create]
+    foreach inst [dict keys $free_cells] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+            dict set open_nets $net 1
+        }
+    }
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[dict exists $open_nets $net] || [$net isDoNotTouch]} continue
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+    puts "Global route repair: [dict size $free_cells] free cells, [dict size $open_nets] nets open, [llength $held_nets] held"
+
+    # repair_design stops on a held load pin of an open net (RSZ-3006), so
+    # it runs with the kept cells free, and those it resizes get their
+    # master back before the sizing below.
+    set_dont_use $dont_use_cells
+    repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20 -max_utilization 80 -verbose
+    set restored 0
+    set held_cells {}
+    dict for {inst master} $kept_masters {
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db findMaster $master]
+            incr restored
+        }
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    puts "Global route repair: $restored kept cells given their master back after repair_design"
+    global_route_slacks "Global route estimate after repair_design"
+    repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_utilization 80 -sequence sizeup,swap,split -verbose
+    global_route_slacks "Global route estimate after repair_timing"
+
+    # As at placement, the existing combinational cells on the patch's
+    # failing paths may take a larger size, at most 100 more of them.
+    set existing_now [dict create]
+    dict for {inst master} $kept_masters {
+        if {[dict exists $before [$inst getName]]} {
+            dict set existing_now $inst 1
+        }
+    }
+    lassign [free_patch_path_cells $free_cells $existing_now 0.30 100] freed freed_nets
+    if {[llength $freed]} {
+        repair_timing -setup -setup_margin 0.10 -repair_tns 100 -max_utilization 80 -sequence sizeup
+        puts "Global route repair: [hold_again $freed $freed_nets $kept_masters] existing cells resized"
+        global_route_slacks "Global route estimate after sizing existing cells"
+    }
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+
+    # The new and resized cells are legalized with every other cell locked,
+    # and the nets that moved are routed again.
+    set locked {}
+    set moving {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $kept_masters $inst]} {
+            if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq [dict get $kept_masters $inst]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend moving $inst
+        }
+    }
+    global_route -start_incremental -allow_congestion
+    pad_new_cells $moving
+    detailed_placement
+    pad_new_cells $moving 0
+    global_route -end_incremental -allow_congestion -verbose
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    estimate_parasitics -global_routing
+    global_route_slacks "Global route estimate after its repair"
+    report_tns -digits 3
+    report_path_wires $eco_dir/global_route_repaired_paths.rpt 40
+}
+if {[info exists ::env(ECO_STOP_AT)] && $::env(ECO_STOP_AT) eq "global_route"} {
+    write_db $eco_dir/global_route_trial.odb
+    exit 0
+}
 
 # Up to 21 passes: on run 26's final database the route still lowered its
 # count in its last passes (1,087, 990 and 399 violations), and a route

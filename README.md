@@ -164,12 +164,19 @@ The ECO revision is built from the base revision's routed database by
 `make eco-function`: the patches in eco/ are applied to a copy of the
 sources under build/eco, the patched RTL is synthesized, and
 flow/eco_function.tcl places its difference from the base netlist beside
-the sorter, hangs each new register on a spare load of an existing leaf
-of its clock's tree (moving it beside the nearest one where none lies
-within 200 um, and stopping where there is none), buffers and sizes the
-new logic with the existing cells held, takes up every signal net's wires
-and routes the whole design again with the base's layers and derating,
-and repairs antennas until no net is over (at most three rounds). Two
+the sorter. Each new register hangs on a spare load of an existing leaf
+of its clock's tree before the gates take their places (nearest first,
+stopping where there is none) and moves beside that leaf, and the gates
+then settle round the registers. The stage buffers and sizes the new
+logic with the existing cells held, takes up every signal net's wires
+and routes the whole design again globally with the base's layers and
+derating, repairs the patch once more with the global route's wires
+(buffers, sizes and at most 100 more existing cells resized), routes in
+detail and repairs antennas until no net is over (at most three rounds).
+The worst paths after the global route are written stage by stage with
+their wire lengths (global_route_paths.rpt and
+global_route_repaired_paths.rpt), and `make eco-paths` writes the same
+for the routed database or a repair round's. Two
 rounds of flow/eco.tcl then repair the routed database without clock
 edits, with every base cell held in place and at most 280 resized, and
 flow/eco_function_finish.tcl places fill, writes the views and reports
@@ -256,6 +263,7 @@ off.
 | `make handoff` | hand-off views of both revisions in build/flow/handoff, read back |
 | `make setup-classes` | failing setup endpoints of the last sign-off run by start and end bank |
 | `make long-nets LONG_NETS_DB=...` | logical nets over 1 mm on a placed database |
+| `make eco-paths ECO_PATHS_FOR=routed` | worst setup paths of the ECO revision's routed database (or repair_round1) with their wires |
 
 CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
