@@ -149,4 +149,7 @@ capacitance by 1.12 at the slow corner.
    28   d0cacd3  sign-off            +0.013    0.0       +0.080  --          0    SIGNOFF PASS, 28 pass
    28   6575599  ECO revision        -5.266    --        -0.077  0           0    routed, no clock cell added
    28   a5dc51d  ECO repair rounds   -17.331   -2004.7   +0.074  --          0    rounds made setup worse
+   29   2b5608a  last stage          +0.013    0.0       +0.080  0           0    run 28 rebuilt, same report
+   29   927f564  ECO global route    -2.996    -206.7    -0.104  0           --   before its repair
+   29   927f564  ECO global route    -1.786    -156.0    -0.104  0           --   after repair; stopped in DRT
    ===  =======  ==================  ========  ========  ======  ==========  ===  ====================

@@ -86,6 +86,22 @@ corner, and passed clocks, antenna and the frozen clock tree (19 cells
 moved and 50 resized); no full ECO sign-off run was made on it, and the
 last full one is run 27's (SIGNOFF FAIL, 24 pass, on run 26's base). The ECO revision's misses stand in signoff/pending.
 
+Run 29 (runs/29_eco_leaves_first.rst) rebuilt run 28's base on a new
+machine with `make gds FLOW_THREADS=14` at commit 2b5608a. Its finish
+report is run 28's line for line (setup +0.013 ns, hold +0.080 ns fast,
+123,486 instances); the sign-off run and the own checks were not
+repeated on it. The ECO stage of commit 927f564, which hangs the new
+registers on their leaves before the gates settle and repairs the patch
+once more with the global route's wires, ran on that base as far as its
+detailed route and was stopped there, so it left no routed database. By
+the global-route estimate its setup reads -2.996 ns at the slow corner
+before that repair, -1.036 ns after it and -1.786 ns once the repaired
+cells were legalized, against -0.485 ns by the placement estimate. The
+patch's comparator chains spread over about 300 by 260 um, because the
+base leaves little room round the sorter: 1,003 of the 1,217 new gates
+left their settled bins. The last finished ECO layout is still run 28's
+(flow of commit a5dc51d, on run 28's base).
+
 The ECO patch is that of commit 8fd4905 (1,121 gates and 97 registers; the
 ECO bench's twelve runs, the rising-run case among them, pass on the
 patched RTL). A patch that clocked the sorter's new registers from the
@@ -282,6 +298,8 @@ and sign-off run), in 1,524 s on commit 71892bf (10 of 10 steps, beside
 run 24's global route), in 1,493 s on commit 56748c4 (10 of 10 steps,
 alone) and in 1,397 s on commit 45079a6 (10 of 10 steps, alone). Each is
 over the 20-minute aim; the sign-off function lane takes most of it
-(1,385 s alone on b4d5d17, 1,956 s alone on 80abd59, 1,699 s on 189a08f, 1,642 s on 1263bbc). Commits after
-af02e20 change only the README. Earlier passes are in this file's history; release 1.0's
+(1,385 s alone on b4d5d17, 1,956 s alone on 80abd59, 1,699 s on 189a08f, 1,642 s on 1263bbc). CI on the landing of
+commit 2b5608a passed in 1,234 s. No local CI run was made on the later
+commits, which change ECO flow scripts, make rules outside CI's targets
+(eco/eco.mk gains eco-gatesim) and documents. Earlier passes are in this file's history; release 1.0's
 commit 65f9f0b passed in 1,185 s.
