@@ -285,7 +285,9 @@ CI runs three lanes side by side: the model's vector check, the unit
 benches and the ECO patch, vector and model checks; the sign-off function
 checks (lock, design, bench, coverage, mutants); and the flow through global
 placement with the constraint, floorplan and early sign-off checks, then the
-gate-level runs. From a clean clone with an empty HOME it passed in 1,800 s on commit
+gate-level runs. From a clean clone with an empty HOME it passed in 1,869 s on commit
+7b54e43 (11 of 11 steps, alone, on a machine on which the flow's stages
+took about 2.5 times as long as in run 28), in 1,800 s on commit
 af02e20 (11 of 11 steps, alone), in 1,646
 s on commit 1263bbc (11 of 11 steps, alone), in 1,705
 s on commit 189a08f (11 of 11 steps, beside the ECO stage's detailed route
@@ -299,7 +301,6 @@ run 24's global route), in 1,493 s on commit 56748c4 (10 of 10 steps,
 alone) and in 1,397 s on commit 45079a6 (10 of 10 steps, alone). Each is
 over the 20-minute aim; the sign-off function lane takes most of it
 (1,385 s alone on b4d5d17, 1,956 s alone on 80abd59, 1,699 s on 189a08f, 1,642 s on 1263bbc). CI on the landing of
-commit 2b5608a passed in 1,234 s. No local CI run was made on the later
-commits, which change ECO flow scripts, make rules outside CI's targets
-(eco/eco.mk gains eco-gatesim) and documents. Earlier passes are in this file's history; release 1.0's
+commit 2b5608a passed in 1,234 s. Later commits change only the README.
+Earlier passes are in this file's history; release 1.0's
 commit 65f9f0b passed in 1,185 s.
